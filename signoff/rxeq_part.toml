@@ -1,0 +1,39 @@
+include = "signoff/rxeq_part.limits.toml"
+design = "designs/rxeq_part.json"
+
+[files]
+synth = "build/rxeq_part/synth.v"
+odb = "build/rxeq_part/final.odb"
+gds = "build/rxeq_part/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rxeq_part/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rxeq_part/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/rxeq_part/mbist.sdc"]
+
+# Partition budget: the top keeps 60% of the period on every crossing.
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement"
