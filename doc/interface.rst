@@ -144,7 +144,7 @@ address         name    access reset        content
 0x010           STATUS  RO     0            bit 0 BIST running, bit 1 BIST done, bit 2 BIST fail
 0x014           DROP_COUNT RO  0            byte ``p``: bursts dropped by partition ``p``, saturating at 255
 0x018           MBIST_MAP RO   0            bits 17:0, one per SRAM (below)
-0x800 - 0xFFC   EST     RO     0            estimate store word ``(addr - 0x800) / 4``
+0x800 - 0xBFC   EST     RO     0            estimate store word ``(addr - 0x800) / 4``
 =============== ======= ====== ============ ===================================
 
 Writes use ``s_axi_wstrb`` per byte. Unused bits read 0. An address outside
@@ -233,8 +233,11 @@ Each level's controller tests its SRAMs with March C- through their BIST
 ports. ``mbist_en`` is synchronized at the top and distributed on ``clk`` to
 the partitions. When it rises, each controller raises its select register
 (holding every functional port idle, ``A_MEN`` low), raises ``A_BIST_EN`` one
-cycle later, and tests its SRAMs one after another. When all have finished,
-``A_BIST_EN`` falls, the select falls one cycle later and ``done`` rises.
+cycle later, and tests its SRAMs one after another. The SRAM datasheet allows
+no operation on either port in the cycle before and after ``A_BIST_EN``
+changes, so ``A_BIST_MEN`` stays low in the first two and the last two cycles
+in which ``A_BIST_EN`` is high. When all have finished, ``A_BIST_EN`` falls,
+the select falls one cycle later and ``done`` rises.
 ``mbist_done`` is high when all five controllers are done and stays high
 until ``mbist_en`` falls; ``mbist_fail`` is the OR of all SRAM failures and
 holds with it.

@@ -2,7 +2,7 @@ Kaikoura-RXEQ specification
 ============================
 
 Kaikoura-RXEQ equalizes the uplink of eight TETRA carriers, each received on two
-diversity antennas. It takes filtered-down baseband samples from the digital
+diversity antennas. It takes baseband samples from the digital
 down-converter, finds each burst's timing and channel from its training
 sequence, runs a 16-state sequence estimator over both halves of the burst and
 sends 6-bit soft bits on one AXI4-Stream port. Channel estimates are readable
@@ -139,18 +139,18 @@ modulo 16; 0 before the first marker):
 
 ``C[p] = round(16384*cos(p*pi/8))`` and ``S[p] = round(16384*sin(p*pi/8))``:
 
-== ===== ===== == ====== ======
-p  C     S     p  C      S
-== ===== ===== == ====== ======
-0  16384 0     8  -16384 0
-1  15137 6270  9  -15137 -6270
-2  11585 11585 10 -11585 -11585
-3  6270  15137 11 -6270  -15137
-4  0     16384 12 0      -16384
-5  -6270 15137 13 6270   -15137
-6  -11585 11585 14 11585 -11585
-7  -15137 6270 15 15137  -6270
-== ===== ===== == ====== ======
+== ====== ===== == ====== ======
+p  C      S     p  C      S
+== ====== ===== == ====== ======
+0  16384  0     8  -16384 0
+1  15137  6270  9  -15137 -6270
+2  11585  11585 10 -11585 -11585
+3  6270   15137 11 -6270  -15137
+4  0      16384 12 0      -16384
+5  -6270  15137 13 6270   -15137
+6  -11585 11585 14 11585  -11585
+7  -15137 6270  15 15137  -6270
+== ====== ===== == ====== ======
 
 Capture (``rxeq_capture``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -225,12 +225,12 @@ Passes
 The sequence estimator runs twice per burst, outward from the training
 sequence. Step ``n`` (0 to 109) of a pass decides symbol ``x_n``:
 
-============ ================= ============== ===================== =========
-pass         ``x_n``           ``x_-1, x_-2`` ``rho'_m``            dibit of step n
-============ ================= ============== ===================== =========
-first half   ``c_{108-n}``     ``c_109, c_110`` ``conj(rho_m)``     ``m_{109-n} = (x_{n-1} - x_n) mod 4``
-second half  ``c_{121+n}``     ``c_120, c_119`` ``rho_m``           ``m_{121+n} = (x_n - x_{n-1}) mod 4``
-============ ================= ============== ===================== =========
+============ ================= ================== ================= =========================================
+pass         ``x_n``           ``x_-1, x_-2``     ``rho'_m``        dibit of step n
+============ ================= ================== ================= =========================================
+first half   ``c_{108-n}``     ``c_109, c_110``   ``conj(rho_m)``   ``m_{109-n} = (x_{n-1} - x_n) mod 4``
+second half  ``c_{121+n}``     ``c_120, c_119``   ``rho_m``         ``m_{121+n} = (x_n - x_{n-1}) mod 4``
+============ ================= ================== ================= =========================================
 
 ``z'_n`` is ``z`` of the symbol ``x_n``. The first half is the backward pass
 and the second half the forward pass.
@@ -270,9 +270,10 @@ Soft bits (``rxeq_tb``, ``rxeq_soft``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 During traceback each step's symbol is given a reliability from the combined
-symbol and its neighbours on the traced path. With ``x_110 = x_111 = 0``
-standing for symbols beyond the burst (a zero contribution) and
-``conj(rho')`` the conjugate of ``rho'``:
+symbol and its neighbours on the traced path. In ``u_n`` a symbol ``x_k``
+stands for the point ``j^(x_k)``, the terms of ``x_110`` and ``x_111``
+(beyond the burst) are left out, and ``conj(rho')`` is the conjugate of
+``rho'``:
 
 ``u_n = z'_n - rho'_1 x_{n-1} - rho'_2 x_{n-2} - conj(rho'_1) x_{n+1} - conj(rho'_2) x_{n+2}``  (exact)
 
@@ -339,8 +340,8 @@ remains: filter and combine, forward pass, traceback, packet.
 Before each half it checks the capture position. Counting slot-start markers
 of antenna 0 since the burst's slot began, a half is overrun if two or more
 have passed, or one has and the carrier's capture counter plus 8 has reached
-the half's oldest sample (sample 2 for the first half, ``b + 242`` for the
-second). An overrun burst is dropped: it sends no further packet, and the
+the half's oldest sample (sample 2 for the first half, which lies below
+every burst's first sample ``b - 2``, and ``b + 242`` for the second). An overrun burst is dropped: it sends no further packet, and the
 partition pulses ``sb_drop`` once. A midamble event for a carrier whose
 previous burst has not finished drops that burst in the same way, after any
 half of it that is running. A long stall of ``m_sb_tready`` is the usual
@@ -356,3 +357,832 @@ stream is accepted at ``s_smp_*``. The bench measures ``burst_latency_cycles``
 from that input beat to the accepted last word of the burst's second-half
 packet. The limit is 3,000 cycles.
 
+
+Latency budget
+--------------
+
+A partition finishes the first half of each burst before the burst's window
+closes, so only the second halves of its two carriers remain after the close.
+They run one after the other because the burst buffer and the survivor store
+are single-port. The table counts cycles at 115 MHz from the input beat that
+completes the window to the last accepted word of carrier B's packet, with
+both carriers of the partition closing together, which is the worst case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 10 40
+
+   * - step
+     - 16 lanes
+     - 8 lanes
+     - made up of
+   * - filter output of the window's last sample
+     - 40
+     - 40
+     - filter, derotator and port registers
+   * - filter and combine A
+     - 232
+     - 232
+     - 110 symbols at 2 cycles, 12 to fill the pipeline
+   * - ACS of A
+     - 124
+     - 234
+     - 110 steps at 1 or 2 cycles, 14 to fill
+   * - traceback and soft bits of A
+     - 232
+     - 232
+     - 110 steps at 2 survivor accesses, 12 to fill
+   * - filter and combine B, while A's packet is read out
+     - 232
+     - 232
+     - as for A
+   * - ACS of B
+     - 124
+     - 234
+     - as for A
+   * - traceback and soft bits of B
+     - 232
+     - 232
+     - as for A
+   * - read-out of B
+     - 250
+     - 250
+     - 132 waiting at the merge, 110 survivor reads, 8 to fill
+   * - total
+     - 1,466
+     - 1,686
+     -
+
+A packet waits behind at most three others at the merge (3 x 44 = 132 cycles),
+because a waiting partition is granted before any other is served twice. The
+read-out then takes B's 110 survivor words to fill 44 packet words. The totals
+of about 1,470 and 1,690 cycles leave 51% and 44% of the 3,000-cycle limit.
+
+Carrier A's packet is read out while B is filtered. If it also waits behind
+three other packets, its read-out runs up to about 20 cycles past B's filter
+and delays B's ACS on the survivor store by that much, which the margin
+covers.
+
+Why the first half runs early
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first half has ample time before the close. Between the midamble event
+(sample 275) and the close (sample 499) every stream delivers 224 more
+samples. At the bench's fastest rate, one beat every 20 cycles shared by 16
+streams, that is about 72,000 cycles, and at the real rate about ten times
+more. The first halves of both carriers take about 1,200 cycles with 16
+lanes and 1,400 with 8, plus their correlations and fits.
+
+If the first halves waited for the close, the partition would have four halves
+to run after it instead of two, and the correlation and fit of both carriers
+would move behind the close as well. Each extra half adds its filter, ACS and
+traceback (232 + 124 + 232 = 588 cycles with 16 lanes, 232 + 234 + 232 = 698
+with 8).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15 15
+
+   * - cycles after the close
+     - 16 lanes
+     - 8 lanes
+   * - second halves (table above)
+     - 1,466
+     - 1,686
+   * - two first halves
+     - 1,176
+     - 1,396
+   * - total before correlation and fit
+     - 2,642
+     - 3,082
+
+With 8 lanes this is over the limit before the correlation is counted. With
+16 lanes it leaves 358 cycles for two correlations and fits and for two more
+packets at the merge. A correlation reads at least the 54 ring words of samples
+222 to 275 and a fit at least 12 more, so the margin would be under 8%, too
+little for figures that are still estimates.
+
+Memories
+--------
+
+Every SRAM is the kit's single-port macro with a BIST port
+(``RM_IHPSG13_1P_512x64_c2_bm_bist`` or ``RM_IHPSG13_1P_256x32_c2_bm_bist``)
+behind a wrapper (``rxeq_sram_512x64``, ``rxeq_sram_256x32``). Each partition
+holds four and the top two, 18 in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 10 14 20 24 12
+
+   * - instance
+     - level
+     - macro
+     - size (um)
+     - written by
+     - read by
+     - ``MBIST_MAP`` bit
+   * - ``u_ring0``
+     - partition
+     - 512x64
+     - 784.5 x 191.3
+     - ``rxeq_capture``
+     - ``rxeq_corr``, ``rxeq_lsfit``, ``rxeq_mfc``
+     - 4p
+   * - ``u_ring1``
+     - partition
+     - 512x64
+     - 784.5 x 191.3
+     - ``rxeq_capture``
+     - ``rxeq_corr``, ``rxeq_lsfit``, ``rxeq_mfc``
+     - 4p+1
+   * - ``u_burst``
+     - partition
+     - 256x32
+     - 416.6 x 118.8
+     - ``rxeq_mfc``
+     - ``rxeq_mlse``, ``rxeq_soft``
+     - 4p+2
+   * - ``u_surv``
+     - partition
+     - 256x32
+     - 416.6 x 118.8
+     - ``rxeq_mlse`` (decisions), ``rxeq_soft`` (soft bits)
+     - ``rxeq_tb`` (decisions), ``rxeq_sb_pack`` (soft bits)
+     - 4p+3
+   * - ``u_hist``
+     - top
+     - 256x32
+     - 416.6 x 118.8
+     - ``rxeq_rrc``, zeros after ``rst_n``
+     - ``rxeq_rrc``
+     - 16
+   * - ``u_est``
+     - top
+     - 256x32
+     - 416.6 x 118.8
+     - partitions over ``est_*``, zeros after ``rst_n``
+     - AXI4-Lite (``EST``)
+     - 17
+
+Ring buffer 0 belongs to local carrier A and ring buffer 1 to local carrier B.
+The words are laid out as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - word
+     - address
+     - content
+   * - ring buffer
+     - slot sample ``n``
+     - antenna 1 in bits 63:32 and antenna 0 in bits 31:0, each
+       ``{Q[15:0], I[15:0]}``, written as halves through the bit mask
+   * - burst buffer
+     - ``{l, n}``, step ``n`` of local carrier ``l``
+     - ``z'_n`` as ``{Q[15:0], I[15:0]}``
+   * - survivor decisions
+     - ``{l, n}``
+     - ``d(s)`` of state ``s`` in bits ``2s+1:2s``
+   * - survivor soft bits
+     - ``{l, n}``
+     - ``soft_1`` in bits 5:0, ``soft_2`` in bits 11:6, bits 31:12 zero
+   * - filter history
+     - ``{carrier[2:0], antenna, position[3:0]}``
+     - one input sample as ``{Q[15:0], I[15:0]}``
+   * - estimate
+     - ``{c[2:0], slot[1:0], word[2:0]}``
+     - as in Estimates
+
+The history position of a stream counts its accepted samples modulo 16. The
+word at the new sample's position holds the oldest of the 16 and is replaced
+by the new sample once the output is formed.
+
+Traceback writes the soft bits of step ``n`` into the word that held the
+decisions of step ``n``. This works in place because reading those decisions
+yields ``x_{n-2}``, the last symbol that the reliability of ``x_n`` needs, and
+the decisions are not read again.
+
+Access rules:
+
+- A wrapper takes at most one client request per cycle. The sequencer keeps
+  the clients apart, and the wrapper asserts it in simulation.
+- A read requested in cycle ``t`` returns its word from the wrapper's register
+  in cycle ``t+2``. The macro's output goes straight into that register, which
+  is placed at the macro's pins. At the slow corner ``A_DOUT`` settles 6.4 to
+  6.7 ns after ``A_CLK`` on the 512x64 and 5.1 to 5.4 ns on the 256x32 (the
+  kit's Liberty models), up to 7.1 ns with the 5% late derate. Of the
+  8.435 ns left after setup uncertainty that leaves about 1.4 ns, so no logic
+  may sit between ``A_DOUT`` and the register.
+- ``A_DLY`` is tied high, as the datasheet requires. ``A_CLK`` and
+  ``A_BIST_CLK`` both take ``clk``. ``VDD!`` and ``VDDARRAY!`` both connect to
+  VDD.
+- Macros are placed in orientation N or FS only. Their signal pins lie on
+  Metal2 along the bottom edge, so they face south in N and north in FS, and
+  always face the logic that uses them.
+
+BIST select rule
+~~~~~~~~~~~~~~~~
+
+The datasheet allows no read or write on either port in the cycle before and
+the cycle after a change of ``A_BIST_EN``. Each level's BIST controller drives
+``A_BIST_EN`` and a select from flops of its own and keeps this order:
+
+- The select rises one cycle before ``A_BIST_EN`` rises and falls one cycle
+  after ``A_BIST_EN`` falls. While the select is high every wrapper of the
+  level holds ``A_MEN`` low.
+- ``A_BIST_MEN`` is low in the first and the last cycle in which
+  ``A_BIST_EN`` is high.
+- From the first cycle of the synchronized ``mbist_en`` no client makes a new
+  request, so no request meets a high select.
+
+Every wrapper asserts the ``A_MEN`` side of the rule in simulation.
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 30 10 44
+
+   * - clock
+     - port
+     - ``func`` and ``mbist``
+     - ``shift``
+     - domain
+   * - ``clk``
+     - ``clk``
+     - 8.695 ns (115 MHz)
+     - 50 ns
+     - partitions, filter, estimate store, merge, BIST
+   * - ``aclk``
+     - ``aclk``
+     - 17.391 ns, ``clk`` divided by 2
+     - 50 ns
+     - AXI4-Lite slave, ``aclk`` side of the transfer
+
+Both clocks come from the chip's clock unit at the southwest corner. ``aclk``
+is declared as a clock generated from ``clk`` and divided by 2, so every
+``aclk`` rising edge falls on a ``clk`` rising edge. The transfer between the
+domains (``rxeq_cfg_xfer``) is timed on that common edge, at one ``clk``
+period in both directions, with no multicycle or false path. In ``shift`` both
+pins carry the 20 MHz scan clock in phase.
+
+Setup uncertainty is 0.26 ns and hold uncertainty 0.05 ns in every mode.
+On-chip variation is 5% on cell and net delays (0.95 early, 1.05 late). Setup
+and hold are checked at the slow corner (1.08 V, 125 C) and hold also at the
+fast corner (1.32 V, -40 C). The kit characterizes its fast SRAM models at
+-55 C, and we use them for the fast corner as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 12 30
+
+   * - ports
+     - edge
+     - clock
+     - external delay
+   * - ``s_smp_*``
+     - west
+     - ``clk``
+     - 3.5 ns
+   * - ``m_sb_*``
+     - east
+     - ``clk``
+     - 4.3 ns
+   * - ``s_axi_*``
+     - south
+     - ``aclk``
+     - 8.0 ns
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``mbist_done``,
+       ``mbist_fail``
+     - south
+     - ``clk``
+     - 50% of the period, 40% in ``shift``
+   * - ``rst_n``, ``aresetn``, ``mbist_en``
+     - southwest corner, south
+     - none
+     - one ``clk`` period to the first flop
+
+Every partition port is registered within 150 um of its pin. The partition's
+constraints give the top 60% of the period on each side of a partition port,
+and the flat timing across both levels is the real check.
+
+Modes
+~~~~~
+
+The three modes are set by case analysis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 10 12 32 24
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``mbist_en``
+     - BIST select and ``A_BIST_EN`` flops
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - 0
+     - select held at 0
+     - 115 MHz and 57.5 MHz
+   * - ``mbist``
+     - 0
+     - 0
+     - 1
+     - no case
+     - 115 MHz and 57.5 MHz
+   * - ``shift``
+     - 1
+     - 1
+     - no case
+     - no case
+     - 20 MHz on both pins
+
+A case on ``mbist_en`` stops at its synchronizer, so ``func`` also holds the
+select flops at 0 to time every functional port as in use.
+
+In ``mbist`` the select and ``A_BIST_EN`` flops carry no case. A constant has
+no transition, so a case there would leave the paths from these flops to
+``A_MEN`` and to the BIST inputs untimed, as they are in ``func``, and
+``shift`` times them only at 50 ns. The idle-cycle rule relies on ``A_MEN``
+falling within one cycle of the select rising, so these paths must be timed
+at 8.695 ns in one mode, and ``mbist`` is that mode.
+
+Resets
+~~~~~~
+
+Both resets assert asynchronously and release through two-stage synchronizers
+(``rxeq_reset_sync``), one per level and domain. The partition's ``rst_n``
+comes from the top's synchronized reset and passes the partition's own second
+synchronizer. Each domain learns of the other's reset through a two-stage
+synchronizer (``rxeq_sync``). In ``test_mode`` the reset synchronizers are
+bypassed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 36 20 34
+
+   * - reset
+     - clears
+     - keeps
+     - seen from the other domain
+   * - ``rst_n``
+     - The ``clk`` domain of the top and every partition, which is the
+       configuration, counters, pipelines, arbiters and BIST controllers.
+       After release ``u_hist`` and ``u_est`` are written with zeros for 256
+       cycles before the first sample is accepted.
+     - Partition SRAM contents, which are never read before being written.
+     - AXI accesses to any register but ``ID`` answer SLVERR (reads return 0)
+       while it is asserted and until the ``aclk`` side has seen its release.
+       An access outstanding when it asserts is answered SLVERR.
+   * - ``aresetn``
+     - The AXI slave and the ``aclk`` side of the transfer. AXI ready and
+       valid outputs are low while it is asserted.
+     - Configuration, estimates and the signal chain.
+     - A transfer in flight is dropped whole, so the ``clk`` side either
+       completes it or never starts it. Traffic goes on unchanged.
+
+A reset must last until every synchronizer that it reaches has taken it in,
+or a register could see a release without the assertion before it. We add the
+chains as if each began where the one before it ends, which bounds any order
+in which they see the reset. A two-stage synchronizer counts two edges of its
+own clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 10 10 20
+
+   * - reset
+     - synchronizer
+     - clock
+     - edges
+     - ``clk`` cycles
+   * - ``rst_n``
+     - top's ``rst_n`` synchronizer
+     - ``clk``
+     - 2
+     - 2
+   * -
+     - partition's second synchronizer
+     - ``clk``
+     - 2
+     - 2
+   * -
+     - ``aclk``-side synchronizer of ``rst_n``
+     - ``aclk``
+     - 2
+     - 4
+   * -
+     - sum
+     -
+     -
+     - 8
+   * - ``aresetn``
+     - ``aclk`` side's reset synchronizer
+     - ``aclk``
+     - 2
+     - 4
+   * -
+     - ``clk``-side synchronizer of ``aresetn``
+     - ``clk``
+     - 2
+     - 2
+   * -
+     - sum
+     -
+     -
+     - 6
+
+We take twice the sum. That covers one more edge at every synchronizer, for an
+input that changes just before an edge and misses it, and the edge on which
+the synchronously cleared transfer registers of the far side take the reset.
+For ``rst_n`` that need is 3 + 3 + 6 + 2 = 14 ``clk`` cycles against 16. For
+``aresetn`` it is 6 + 3 + 1 = 10 ``clk`` cycles, and twice the sum is 6
+``aclk`` cycles, which we round up to 8 so that both resets have the same
+minimum of 139 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 30
+
+   * - reset
+     - minimum assertion
+     - time
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - 139 ns
+   * - ``aresetn``
+     - 8 ``aclk`` cycles
+     - 139 ns
+
+The testbench applies each reset at exactly this length, alone and together,
+from a random start state and in every cycle of a transfer in both
+directions, with an access in the first cycle after release.
+
+``mbist_en`` is asynchronous as well. The top synchronizes it in two stages
+and sends it to the partitions on ``clk``.
+
+Floorplan
+---------
+
+The numbers below are first numbers, to be recomputed from the first
+synthesis.
+
+Partition
+~~~~~~~~~
+
+A partition holds about 17,000 cells at about 20 um2 each (0.34 mm2) and four
+SRAMs (2 x 784.5 x 191.3 um plus 2 x 416.6 x 118.8 um, 0.40 mm2). At 54%
+utilization, counting cells and macros over the core, the core is
+(0.34 + 0.40) / 0.54 = 1.37 mm2. Its width is set by a ring buffer, its 20 um
+halo and a corridor of about 90 um east of it, about 895 um. The height is
+then about 1,530 um, and the same width also gives the die its 2:1 outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - band, north to south
+     - height (um)
+     - contents
+   * - north rows
+     - 65
+     - cells and spare groups that reach over ring buffer 0
+   * - ``u_ring0``
+     - 191.3
+     - N, pins facing south, flush west
+   * - access band
+     - 120
+     - capture and the ring buffers' read and write logic, reached by both
+       ring buffers' pins
+   * - ``u_ring1``
+     - 191.3
+     - FS, pins facing north into the access band, flush west
+   * - logic
+     - about 960
+     - correlator, fit, filter and combiner, ACS array, traceback, with
+       ``u_burst`` and ``u_surv`` at the west edge
+   * - south rows
+     - within the logic
+     - output logic and port registers along the south edge
+
+The ring buffers sit flush west, so the east corridor of about 90 um carries
+the access band's traffic past them. ``u_burst`` (N, pins south) and
+``u_surv`` (FS, pins north) are stacked in one column against the west edge
+with a shared band of about 80 um between their pins. The column is
+118.8 + 80 + 118.8 = 318 um high and leaves 895 - 416.6 - 20 = about 460 um
+of width beside it for the north-south traffic.
+
+Every SRAM has a 20 um halo, and narrow gaps between macros and edges get
+soft blockages. The partition's 167 pins are all on its south edge. From
+west to east they are ``smp_*``, ``part_id`` and ``cfg_*``, then ``clk`` and
+``rst_n`` at the middle, then ``est_*``, the test ports and ``sb_*``. That
+is one pin per 5.4 um of edge.
+
+Die
+~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - band, north to south
+     - height (um)
+     - contents
+   * - supply band
+     - about 60
+     - supply taps and bars
+   * - partitions
+     - about 1,530
+     - ``u_part0`` to ``u_part3`` from west to east, 30 um channels between
+       them
+   * - top strip
+     - about 240
+     - the top's logic and SRAMs
+
+The width is 4 x 895 + 3 x 30 = 3,670 um and the height 1,830 um, about
+3,700 x 1,860 um with the edge margins, which is 2:1. Every partition touches
+the top strip with its south edge, so no partition signal crosses another
+partition or runs in a channel. The channels, at 30 um under the 40 um limit,
+carry only supply and a few buffers.
+
+The top strip holds, from west to east:
+
+- ``rxeq_smp_in`` and ``rxeq_rrc`` with ``u_hist`` at the west end, by the
+  ``s_smp_*`` pins,
+- the ``smp_*`` fan-out, ``u_est`` with ``rxeq_est_store``, ``rxeq_cfg``,
+  ``rxeq_cfg_xfer``, ``rxeq_regs``, the top's BIST and the centre of the clock
+  trunk in the middle, above the AXI4-Lite pins,
+- ``rxeq_merge`` at the east end, by the ``m_sb_*`` pins.
+
+``u_hist`` and ``u_est`` sit flush with the south edge in FS, pins facing
+north. Each takes 118.8 um and its halo of the 240 um, which leaves about
+100 um of rows above it. The strip's rows outside the SRAMs come to about
+0.76 mm2 against 0.22 mm2 of top cells, about 29%. The rest is room for the
+668 partition pins' wiring, the ``smp_*`` fan-out and the H-tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - edge
+     - pins
+     - count
+   * - north
+     - supply taps on TopMetal2
+     - 5 VDD, 5 VSS
+   * - west
+     - ``s_smp_*``
+     - 40
+   * - east
+     - ``m_sb_*``
+     - 42
+   * - south, middle
+     - ``s_axi_*``
+     - 106
+   * - south
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``mbist_*``
+     - 85
+   * - southwest corner
+     - ``clk``, ``aclk``, ``rst_n``, ``aresetn``
+     - 4
+
+Clock tree
+----------
+
+Most registers sit in the partitions, far from the clock corner, so the tree
+is built to reach the four partition clock pins at one delay. ``clk`` runs
+from the southwest pin along the top strip to the die's centre, about
+1,850 um, and then as an H-tree (placed buffers, double width and spacing) to
+the partition clock pins at the middle of each partition's south edge. The
+H-tree splits 925 um each way and then 462 um each way, so every partition
+pin is about 3,240 um of trunk from the clock pin.
+
+The top's own registers hang from a tap delayed by the partition's internal
+insertion, read from the partition's timing view at each corner, so that
+paths between the top and a partition see the same arrival at both ends.
+``aclk`` has its own tree from the same corner, balanced to the same leaf
+arrival, because ``aclk``-to-``clk`` paths are timed. Leaf clusters hold at
+most 8 sinks, the kit's fanout limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - slow corner
+     - budget
+     - limit
+   * - trunk, clock pin to partition pin
+     - 2.3 ns
+     -
+   * - partition tree
+     - 2.0 ns
+     -
+   * - insertion
+     - under 4.3 ns
+     - 5.1 ns
+   * - skew, flat across both levels
+     - under 0.7 ns
+     - 0.7 ns
+
+The trunk budget is about 0.7 ns per mm of buffered wire, and the insertion
+stays 0.8 ns (16%) below its limit.
+
+Power grid and IR
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 16 56
+
+   * - level
+     - layer
+     - direction
+     - use
+   * - partition
+     - Metal1
+     - east-west
+     - rails along the rows
+   * - partition
+     - Metal5
+     - east-west
+     - straps crossing the SRAMs' upright Metal4 supply pins
+   * - partition
+     - TopMetal1
+     - north-south
+     - straps, which are the partition's supply pins
+   * - top
+     - TopMetal1
+     - both
+     - grid in the strip, the channels and the supply band, VSS bar
+   * - top
+     - TopMetal2
+     - north-south
+     - straps of both nets over the whole die, VDD bar, tap stubs
+
+All current enters at the north edge, so the top's straps run north-south on
+TopMetal2, the thickest layer, against its preferred direction. Each lies
+over a partition TopMetal1 strap of its net and is stitched to it along its
+length. In the top's own analysis the partitions' straps are inside macros,
+so the TopMetal2 straps must carry the current to every partition connection
+by themselves. Strap positions are fixed from the partition's west edge, so
+the pattern repeats every 925 um and is wider across a channel.
+
+The supply band joins the taps to the straps with no crossing of the other
+net on one layer:
+
+- The VSS bar runs on TopMetal1 along the north edge, and the VSS taps drop
+  onto it.
+- The VDD bar runs on TopMetal2 south of it. The VDD taps run south on
+  TopMetal2 over the VSS bar and join it.
+- VDD straps run north into the VDD bar on TopMetal2.
+- VSS straps step down to TopMetal1 just south of the VDD bar, pass under it
+  and join the VSS bar.
+
+Every TopMetal2 line over 5 um wide keeps 5 um from any TopMetal2 line that
+runs beside it for over 50 um (the kit's rule TM2.bR), in straps and bars
+alike. The straps are 10 um wide with VDD and VSS alternating every 30 um, so
+20 um lies between neighbours.
+
+IR budget
+~~~~~~~~~
+
+The drops of the two levels add, so the 24 mV per rail (2% of 1.2 V) is
+shared evenly between them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - limit
+     - mV
+     - % of 1.2 V
+   * - per rail, at 1.25 x peak power
+     - 24
+     - 2
+   * - per level, at 1.25 x peak power
+     - 12
+     - 1
+   * - per level, at the workload's power
+     - 9.6
+     - 0.8
+
+Static drop is linear in load, so each level's limit at the workload's power
+is 1% / 1.25 = 0.8%. The workload is a slot with bursts on all eight
+carriers, and its power window is the processing after the windows close.
+
+We check the top's straps with the kit's sheet resistance of TopMetal2,
+0.0145 ohm per square, and of TopMetal1, 0.021 ohm per square (technology
+LEF, layers TopMetal2 and TopMetal1). At a first estimate of 100 mW the block
+draws 83 mA at 1.2 V.
+
+- A 10 um strap over the die's 1,860 um height is 186 squares, 2.7 ohm.
+  About 60 straps per net share the current, 1.4 mA each.
+- Fed from the north with the load spread along it, a strap drops
+  I x R / 2 = 1.9 mV. With the top strip's share of the cells (14%) at the far
+  end it drops about 2.1 mV.
+- The five taps are 740 um apart, so each feeds 370 um of bar in both
+  directions with 8.3 mA each way. A 25 um bar drops 0.9 mV on TopMetal2 (VDD)
+  and 1.3 mV on TopMetal1 (VSS).
+
+The top's share is then about 3.4 mV of its 9.6 mV, which leaves about 6 mV
+for the vias, the stitching and the strip's own grid. The straps cover 33% of
+TopMetal2 everywhere, inside the layer's density window of 25% to 70%, and
+1.4 mA is far below the layer's DC limit of 16 mA per um of width. The
+estimate is replaced by the workload's power once the first routed run gives
+it.
+
+Test
+----
+
+Scan
+~~~~
+
+Every flop is a mux-D scan flop. Chains hold at most 600 flops, and we plan
+at most 450, which leaves a third more room for flops that synthesis or an ECO
+adds. A chain holds flops of one clock domain only, so the top's ``aclk``
+flops take chains of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 26 42
+
+   * - level
+     - chains
+     - ``scan_in``, ``scan_out`` bits
+     - capacity at 450, at 600
+   * - top
+     - 8
+     - 0 to 7
+     - 3,600, 4,800 flops
+   * - partition ``p``
+     - 8
+     - ``8+8p`` to ``15+8p``
+     - 3,600, 4,800 flops
+
+Chains are stitched by location after placement. In ``test_mode`` the clock
+gates (``sg13g2_slgcp_1`` behind ``rxeq_clkgate``) are open and the reset
+synchronizers are bypassed. No chain ends on a synchronizer's first stage.
+The scan outputs are tied low in the RTL and wired when the chains are
+stitched. A load of 450 flops at 20 MHz takes 22.5 us. A shift simulation of
+the final netlists runs every chain.
+
+Memory BIST
+~~~~~~~~~~~
+
+Five controllers, one in each partition and one at the top, test their SRAMs
+one after another with March C-, which takes 10 operations per word. The
+synchronized ``mbist_en`` starts all of them. The partition controllers finish
+last, after 10 x (2 x 512 + 2 x 256) = 15,360 operation cycles and a few
+cycles to enter and leave. The top controller needs 5,120.
+
+``mbist_done`` rises when all five have finished, and ``mbist_fail`` reports
+any miscompare. ``STATUS`` shows running, done and fail, and ``MBIST_MAP``
+holds one fail bit per SRAM (Kaikoura-RXEQ interface, Register map). A
+simulation of the final netlist runs the full BIST and must pass. A second
+run forces a fault into one SRAM model and must fail, with the matching
+``MBIST_MAP`` bit set.
+
+Decap and spares
+----------------
+
+Decap
+~~~~~
+
+At each level at least half of the row area that placement leaves empty is
+filled with decap cells (``sg13g2_decap_4``, ``sg13g2_decap_8``) and the rest
+with fillers. Decap goes in before detailed routing. In a partition about
+0.86 mm2 of rows lies outside the macros and halos, and about 0.5 mm2 of it
+stays empty, so at least about 0.25 mm2 is decap.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare-cell groups take at least 1.5% of each level's cell area, about
+5,100 um2 in a partition and 3,300 um2 at the top. No core point may be over
+150 um from a group.
+
+- A square grid of at most 200 um leaves every point within 141 um of a node.
+- Over a ring buffer the macro's midline is 95.7 + 20 = 116 um from the rows
+  on either side. Groups in those rows must therefore be at most
+  2 x sqrt(150^2 - 116^2) = 190 um apart.
+- Over a top SRAM, flush with the south edge, the far edge is 139 um from the
+  rows above, so groups along those rows must be at most 114 um apart.
+- The partition's outer groups sit within about 90 um of its east and west
+  edges and in its north rows.
+
+At the top level the check covers the strip with the top's own groups. Points
+over a partition, in a channel or in the supply band are measured against the
+groups of the nearest partition, because no top logic sits there apart from
+supply and clock buffers. With the outer groups placed as above, those points
+are within 150 um.
+
+A partition then has about 40 groups of about 130 um2 each. A script measures
+the reach on the placed design at each level.

@@ -86,18 +86,29 @@ module rxeq_sram_256x32 #(
 
   // ACCESS CHECKS
   // Every client request must reach the macro: one client at a time, and
-  // none while BIST holds the port. The idle rule of the datasheet keeps
-  // A_MEN low from the cycle before A_BIST_EN rises to the cycle after it falls.
+  // none while BIST holds the port. The datasheet allows no operation on
+  // either port in the cycle before and after A_BIST_EN changes, so A_MEN
+  // stays low from the cycle before A_BIST_EN rises to the cycle after it
+  // falls, and A_BIST_MEN in the first two and last two cycles of A_BIST_EN.
   logic men_d;
   logic bist_en_d;
+  logic bist_en_d2;
+  logic bist_men_d;
+  logic bist_men_d2;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      men_d     <= 1'b0;
-      bist_en_d <= 1'b0;
+      men_d       <= 1'b0;
+      bist_en_d   <= 1'b0;
+      bist_en_d2  <= 1'b0;
+      bist_men_d  <= 1'b0;
+      bist_men_d2 <= 1'b0;
     end else begin
-      men_d     <= men;
-      bist_en_d <= bist_en;
+      men_d       <= men;
+      bist_en_d   <= bist_en;
+      bist_en_d2  <= bist_en_d;
+      bist_men_d  <= bist_men;
+      bist_men_d2 <= bist_men_d;
     end
   end
 
@@ -107,6 +118,8 @@ module rxeq_sram_256x32 #(
       assert (!(|req && bist_sel)) else $error("rxeq_sram_256x32: request lost to BIST");
       assert (!((bist_en || bist_en_d) && men)) else $error("rxeq_sram_256x32: A_MEN high beside A_BIST_EN");
       assert (!(bist_en && !bist_en_d && men_d)) else $error("rxeq_sram_256x32: A_MEN high before A_BIST_EN");
+      assert (!(bist_en && !(bist_en_d && bist_en_d2) && bist_men)) else $error("rxeq_sram_256x32: A_BIST_MEN high as A_BIST_EN rises");
+      assert (!(!bist_en && bist_en_d && (bist_men_d || bist_men_d2))) else $error("rxeq_sram_256x32: A_BIST_MEN high as A_BIST_EN falls");
     end
   end
 

@@ -1,0 +1,210 @@
+Kaikoura-RXEQ design review
+===========================
+
+Before design work the plan was worked through with concrete cases: area and
+pin counts against the floorplan, timing budgets across boundaries and
+corners, the clock and power plans, and the design's own hazards. Every
+finding below came with a case that fails. Each was fixed in the
+specification (Kaikoura-RXEQ specification and Kaikoura-RXEQ interface), or
+the table gives the reason for no change.
+
+Findings are grouped by the kind of failure:
+
+- O, ordinary operation,
+- L, limits, errors and mode changes,
+- B, budgets,
+- R, a second pass over the revised plan.
+
+A row's status stays planned until the test or run that covers it passes.
+Bench runs are named by their plusarg. A later change to the architecture is
+reviewed the same way and added here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 20 8
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - O1
+     - Latency was counted from the input of the window's last sample, which
+       leaves out the centred filter's delay. Filtered sample 499 exists only
+       once input sample 507 of that stream arrives, 2,560 cycles later at the
+       bench rate, so a bench counting from sample 499's input reads about
+       3,440 cycles against the 3,000 limit.
+     - high
+     - The window closes when the partition receives filtered sample 499. The
+       bench counts from the accepted input beat that completes it.
+     - ``+test=workload``, which prints ``FIGURE burst_latency_cycles``, held
+       to 3,000 by the locked goal
+     - planned
+   * - O2
+     - The survivor word is filled by 16 states x 2 bits, so nothing stored
+       lets ``rxeq_soft`` form a reliability, and a first half traced back
+       comes out in reverse order.
+     - high
+     - Each bit's reliability is recomputed during traceback from ``z'``, the
+       autocorrelation terms and the neighbouring decisions, as the Ungerboeck
+       metric change of the best path that differs in that bit. Soft bits are
+       written back into the survivor words and read out in time order.
+     - ``+test=workload`` compares every soft bit of both halves with the
+       reference model, and ``+test=stolen`` does the same for stolen bursts
+     - planned
+   * - O3, B5
+     - The latency table overlapped the combiner's writes with ACS reads on
+       the single-port burst buffer, and traceback with ACS on the survivor
+       store, so 62 to 100 cycles needed two accesses in one cycle.
+     - medium
+     - The two carriers of a partition are served one after the other. The
+       restated table gives about 1,470 cycles with 16 lanes and 1,690 with 8.
+     - ``+test=workload`` at ``ACS_LANES`` = 16 and in a second bench build at
+       8. The wrappers' assertions (at most one client per cycle, no request
+       while BIST holds the port) fire in every run. The merge's bounded-wait
+       assertion fires in every run, and the round-robin arbiter has a formal
+       proof.
+     - planned
+   * - O4
+     - A stolen burst carries normal training sequence 2. Correlating only the
+       configured sequence gives wrong timing and taps, and the soft bits go
+       out as unmarked garbage.
+     - medium
+     - Both normal training sequences are correlated and the stronger peak is
+       taken. The sequence found is reported in the timing word and in
+       ``m_sb_tuser``.
+     - ``+test=stolen``, with stolen bursts on several carriers
+     - planned
+   * - O5, L2
+     - Configuration was held in the ``aclk`` register file and again in each
+       partition. ``rst_n`` alone returned the partitions to their defaults
+       while AXI still read back the old values, so the host had no reason to
+       rewrite them.
+     - medium
+     - Configuration is held once, in the ``clk`` domain (``rxeq_cfg``,
+       mirrored over ``cfg_*``). ``rst_n`` alone resets every copy,
+       ``aresetn`` alone keeps them, and reads go through the transfer.
+     - ``+test=rst_alone`` and ``+test=areset_alone`` (configure, reset one
+       domain, read back, run traffic), ``+test=axi_map``
+     - planned
+   * - L1
+     - Asynchronous assertion of one domain's reset cleared the timed
+       transfer registers inside the other side's capture window, which
+       could write a wrong value into a live partition. An estimate read
+       outstanding when ``rst_n`` asserted was never answered and hung the
+       bus.
+     - high
+     - Transfer registers are cleared synchronously, and each side learns the
+       other's reset through a two-stage synchronizer. A half-done transfer
+       is dropped whole, and an outstanding core access is answered SLVERR.
+       Each reset has a minimum length.
+     - ``+test=xfer_resets`` (each reset alone in every cycle of a transfer
+       in both directions, with an access in the first cycle after release),
+       ``+test=reset_random`` (both resets at their minimum length, alone and
+       together, from a random state)
+     - planned
+   * - L3
+     - The ``mbist`` mode's case analysis on the port stopped at the
+       synchronizer, so ``mbist`` timed the same paths as ``func``. Nothing
+       kept the functional port idle around changes of ``A_BIST_EN``, as the
+       SRAM datasheet requires.
+     - medium
+     - A select register in each BIST controller forces ``A_MEN`` low from a
+       cycle before ``A_BIST_EN`` rises to a cycle after it falls. ``func``
+       holds the select at 0 by case analysis, and ``mbist`` leaves the
+       select and ``A_BIST_EN`` flops free (R2).
+     - sign-off timing in ``mbist`` mode, the wrappers' idle-cycle assertion
+       at all 18 SRAMs in every run, ``+test=mbist_traffic`` (traffic running
+       while ``mbist_en`` changes)
+     - planned
+   * - L4
+     - With 8 lanes a trellis step takes two cycles. Updating metrics in place
+       lets second-cycle states read first-cycle results of the same step, at
+       least four such reads for any split.
+     - medium
+     - The first cycle's metrics and decisions wait in a staging bank, and
+       all 16 commit at the end of the step.
+     - ``+test=workload`` in the bench build at ``ACS_LANES`` = 8, compared
+       with the reference model
+     - planned
+   * - L5
+     - A long stall on ``m_sb_tready`` holds the survivor store and burst
+       buffer while the ring buffer keeps filling. After about one slot a
+       first half reads the next slot's samples and goes out wrong and
+       unmarked.
+     - medium
+     - Before each half the sequencer checks the capture position against the
+       half's oldest sample. An overrun burst is dropped with no further
+       packet and counted, and the tolerated stall is specified.
+     - ``+test=stall``, with a stall longer than one slot
+     - planned
+   * - B1
+     - North-south straps of both rails on TopMetal2 alone cannot join their
+       tap bars without crossing the other net on one layer. Feeding one rail
+       down the three channels instead drops about 29 mV against 9.6 mV.
+     - high
+     - A supply band along the north edge holds a TopMetal2 VDD bar and a
+       TopMetal1 VSS bar. TopMetal2 straps of both nets run north-south over
+       the whole die, stitched to the partitions' TopMetal1 straps.
+     - sign-off IR at both levels at the workload's power, the project's
+       TopMetal2 spacing script
+     - planned
+   * - B2
+     - The burst buffer and survivor store side by side at mid-height leave
+       57 um of width for about 175 north-south signals.
+     - high
+     - The two 256x32 macros are stacked in one column against the west edge,
+       pins into a shared band, which leaves about 460 um beside them.
+     - global route of the partition with no overflow, the layout picture
+     - planned
+   * - B3
+     - The locked ``cells`` ceilings (22,000 at the top, 34,000 in a
+       partition) are twice the planned sizes of 11,000 and 17,000.
+     - none
+     - No change. The lock is a ceiling, because synthesis settings alone move
+       the count by half. The planned sizes stand in the specification, and
+       ``ACS_LANES`` is set to come nearest 17,000 per partition.
+     - cell counts of the first synthesis, recorded in the run table and the
+       README against 11,000 and 17,000
+     - planned
+   * - B4
+     - Ring buffer 0 flush with the partition's north edge leaves core points
+       about 211 um from any row, over the 150 um spare-cell reach.
+     - medium
+     - Rows of about 65 um lie above ring buffer 0, and the spare reach is
+       measured on the placed design.
+     - the floorplan check script at each level
+     - planned
+   * - R1
+     - Packets carried no slot number, so after a dropped burst the sink
+       misnumbers every later slot.
+     - high
+     - ``m_sb_tuser`` carries the slot and the training sequence. Each
+       partition pulses ``sb_drop`` per dropped burst, counted in
+       ``DROP_COUNT``.
+     - ``+test=stall``
+     - planned
+   * - R2
+     - The path from the BIST select to ``A_MEN`` was untimed at speed,
+       because ``func`` and ``mbist`` both held the select by case analysis.
+     - medium
+     - ``mbist`` sets no case on the select and ``A_BIST_EN`` flops.
+     - sign-off timing in ``mbist`` mode
+     - planned
+   * - R3
+     - BIST starting while a soft-bit packet is on its way corrupts the packet
+       or hangs it.
+     - medium
+     - A packet already started finishes at 44 words with zero-reliability
+       soft bits from the point where BIST takes the SRAMs, and with
+       ``m_sb_tlast``. BIST is not delayed.
+     - ``+test=mbist_traffic``
+     - planned
+   * - R4
+     - Software could read an estimate set that mixes two bursts.
+     - medium
+     - The timing word carries an update count, written odd before the other
+       words and even after them.
+     - ``+test=est_seqlock``
+     - planned
