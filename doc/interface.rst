@@ -8,32 +8,32 @@ edge). Every port is sampled or driven on the rising edge of its clock.
 Top ports
 ---------
 
-================= ===== ====== ===== ==========================================
-port              dir   width  clock function
-================= ===== ====== ===== ==========================================
-``clk``           in    1            core clock
-``aclk``          in    1            register clock, ``clk`` divided by 2
-``rst_n``         in    1      async core reset, active low
-``aresetn``       in    1      async register reset, active low
-``s_smp_tvalid``  in    1      clk   sample valid
-``s_smp_tready``  out   1      clk   sample ready
-``s_smp_tdata``   in    32     clk   ``{Q[15:0], I[15:0]}``
-``s_smp_tuser``   in    6      clk   ``{frame_start, slot_start, antenna, carrier[2:0]}``
-``m_sb_tvalid``   out   1      clk   soft-bit valid
-``m_sb_tready``   in    1      clk   soft-bit ready
-``m_sb_tdata``    out   32     clk   five soft bits
-``m_sb_tlast``    out   1      clk   last word of a packet
-``m_sb_tuser``    out   7      clk   ``{slot[1:0], sequence, half, carrier[2:0]}``
-``s_axi_awvalid`` in    1      aclk  write address valid
+================= ===== ====== ====== ==========================================
+port              dir   width  clock  function
+================= ===== ====== ====== ==========================================
+``clk``           in    1             core clock
+``aclk``          in    1             register clock, ``clk`` divided by 2
+``rst_n``         in    1      async  core reset, active low
+``aresetn``       in    1      async  register reset, active low
+``s_smp_tvalid``  in    1      clk    sample valid
+``s_smp_tready``  out   1      clk    sample ready
+``s_smp_tdata``   in    32     clk    ``{Q[15:0], I[15:0]}``
+``s_smp_tuser``   in    6      clk    ``{frame_start, slot_start, antenna, carrier[2:0]}``
+``m_sb_tvalid``   out   1      clk    soft-bit valid
+``m_sb_tready``   in    1      clk    soft-bit ready
+``m_sb_tdata``    out   32     clk    five soft bits
+``m_sb_tlast``    out   1      clk    last word of a packet
+``m_sb_tuser``    out   7      clk    ``{slot[1:0], sequence, half, carrier[2:0]}``
+``s_axi_awvalid`` in    1      aclk   write address valid
 ``s_axi_awready`` out   1      aclk
-``s_axi_awaddr``  in    12     aclk  byte address
+``s_axi_awaddr``  in    12     aclk   byte address
 ``s_axi_wvalid``  in    1      aclk
 ``s_axi_wready``  out   1      aclk
 ``s_axi_wdata``   in    32     aclk
-``s_axi_wstrb``   in    4      aclk  byte strobes
+``s_axi_wstrb``   in    4      aclk   byte strobes
 ``s_axi_bvalid``  out   1      aclk
 ``s_axi_bready``  in    1      aclk
-``s_axi_bresp``   out   2      aclk  OKAY (0) or SLVERR (2)
+``s_axi_bresp``   out   2      aclk   OKAY (0) or SLVERR (2)
 ``s_axi_arvalid`` in    1      aclk
 ``s_axi_arready`` out   1      aclk
 ``s_axi_araddr``  in    12     aclk
@@ -42,13 +42,13 @@ port              dir   width  clock function
 ``s_axi_rdata``   out   32     aclk
 ``s_axi_rresp``   out   2      aclk
 ``test_mode``     in    1      static scan test mode
-``scan_en``       in    1      clk   scan shift enable
-``scan_in``       in    40     clk   chains 0 to 7 at the top, 8+8p to 15+8p in partition p
+``scan_en``       in    1      clk    scan shift enable
+``scan_in``       in    40     clk    chains 0 to 7 at the top, 8+8p to 15+8p in partition p
 ``scan_out``      out   40     clk
-``mbist_en``      in    1      async starts memory BIST while high
-``mbist_done``    out   1      clk   all five controllers finished
-``mbist_fail``    out   1      clk   any miscompare
-================= ===== ====== ===== ==========================================
+``mbist_en``      in    1      async  starts memory BIST while high
+``mbist_done``    out   1      clk    all five controllers finished
+``mbist_fail``    out   1      clk    any miscompare
+================= ===== ====== ====== ==========================================
 
 Sample stream
 ~~~~~~~~~~~~~
@@ -134,18 +134,18 @@ through a timed transfer. One access is handled at a time; a write whose
 address and data are both present is taken before a read presented in the
 same cycle.
 
-=============== ======= ====== ============ ===================================
-address         name    access reset        content
-=============== ======= ====== ============ ===================================
-0x000           ID      RO     0x52584551   block identifier, in the ``aclk`` domain
-0x004           CARRIER_EN RW  0x000000FF   bit ``c`` enables carrier ``c``
-0x008           SOFT_SHIFT RW  0x00000009   bits 3:0, reliability shift
-0x00C           TS_SEL  RW     0x00000003   bit 0 sequence 1, bit 1 sequence 2
-0x010           STATUS  RO     0            bit 0 BIST running, bit 1 BIST done, bit 2 BIST fail
-0x014           DROP_COUNT RO  0            byte ``p``: bursts dropped by partition ``p``, saturating at 255
-0x018           MBIST_MAP RO   0            bits 17:0, one per SRAM (below)
-0x800 - 0xBFC   EST     RO     0            estimate store word ``(addr - 0x800) / 4``
-=============== ======= ====== ============ ===================================
+=============== ========== ====== ============ ===================================
+address         name       access reset        content
+=============== ========== ====== ============ ===================================
+0x000           ID         RO     0x52584551   block identifier, in the ``aclk`` domain
+0x004           CARRIER_EN RW     0x000000FF   bit ``c`` enables carrier ``c``
+0x008           SOFT_SHIFT RW     0x00000009   bits 3:0, reliability shift
+0x00C           TS_SEL     RW     0x00000003   bit 0 sequence 1, bit 1 sequence 2
+0x010           STATUS     RO     0            bit 0 BIST running, bit 1 BIST done, bit 2 BIST fail
+0x014           DROP_COUNT RO     0            byte ``p``: bursts dropped by partition ``p``, saturating at 255
+0x018           MBIST_MAP  RO     0            bits 17:0, one per SRAM (below)
+0x800 - 0xBFC   EST        RO     0            estimate store word ``(addr - 0x800) / 4``
+=============== ========== ====== ============ ===================================
 
 Writes use ``s_axi_wstrb`` per byte. Unused bits read 0. An address outside
 the map reads 0 and ignores writes, with OKAY. A write to a read-only
@@ -158,30 +158,30 @@ buffer 1, burst buffer and survivor store; bit 16 is the RRC history and bit
 Resets
 ------
 
-========== ================================================================
-reset      effect
-========== ================================================================
-``rst_n``  Clears the ``clk`` domain of the top and of every partition:
-           configuration to defaults, counters, pipelines, arbiters and
-           BIST controllers. After release the RRC history and the
-           estimate store are written with zeros (256 cycles) before the
-           first sample is accepted. The partitions' SRAM contents are not
-           cleared and are never read before being written. While
-           ``rst_n`` is asserted, and until the ``aclk`` side has seen its
-           release, AXI accesses to any register but ``ID`` answer SLVERR
-           (reads return 0), and an access outstanding when it asserts is
-           answered SLVERR.
+=========== ================================================================
+reset       effect
+=========== ================================================================
+``rst_n``   Clears the ``clk`` domain of the top and of every partition:
+            configuration to defaults, counters, pipelines, arbiters and
+            BIST controllers. After release the RRC history and the
+            estimate store are written with zeros (256 cycles) before the
+            first sample is accepted. The partitions' SRAM contents are not
+            cleared and are never read before being written. While
+            ``rst_n`` is asserted, and until the ``aclk`` side has seen its
+            release, AXI accesses to any register but ``ID`` answer SLVERR
+            (reads return 0), and an access outstanding when it asserts is
+            answered SLVERR.
 ``aresetn`` Clears the AXI slave and the ``aclk`` side of the transfer.
-           The configuration, estimates and the signal chain are kept. A
-           transfer in flight is dropped whole: the ``clk`` side either
-           completes it or never starts it. All AXI ready and valid outputs
-           are low while it is asserted.
-========== ================================================================
+            The configuration, estimates and the signal chain are kept. A
+            transfer in flight is dropped whole: the ``clk`` side either
+            completes it or never starts it. All AXI ready and valid outputs
+            are low while it is asserted.
+=========== ================================================================
 
 Both resets assert asynchronously and release synchronously (two-stage
 synchronizers). The minimum assertion is 16 ``clk`` cycles for ``rst_n`` and
-8 ``aclk`` cycles for ``aresetn``, so that both synchronizer chains of the
-other domain and the partitions' second synchronizer see each reset. Either
+8 ``aclk`` cycles for ``aresetn``, so that every synchronizer that a reset reaches takes it in
+(Kaikoura-RXEQ specification, Resets). Either
 reset may assert at any time, in any cycle of a transfer, and the first
 access after release is handled normally.
 
