@@ -176,12 +176,12 @@ symbols:
 
 ``A_a(t, j) = sum_{k=109..120} conj(c_k) * y_a(t + 2k)``  (exact, 21 bits)
 
-``M(t, j) = sum_a (|Re A_a| + |Im A_a|)``
+``M(t, j) = sum_a ((Re A_a)^2 + (Im A_a)^2)``  (exact, 43 bits)
 
 Offsets are visited in increasing order, sequence 1 before sequence 2 at each
 offset, and a candidate replaces the best so far only if its ``M`` is
 strictly larger. The winner gives the burst start ``b``, the sequence ``s``
-(0 for sequence 1, 1 for sequence 2) and the peak ``min(M >> 6, 65535)``.
+(0 for sequence 1, 1 for sequence 2) and the peak ``min(M >> 18, 65535)``.
 ``TS_SEL = 0`` behaves as 1.
 
 Least-squares fit (``rxeq_lsfit``)
