@@ -239,7 +239,8 @@ Sequence estimator (``rxeq_mlse``, ``rxeq_acs``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The state before step ``n`` is ``(x_{n-1}, x_{n-2})``, numbered
-``4*x_{n-1} + x_{n-2}``. The branch metric of step ``n`` from state
+``4*x_{n-1} + x_{n-2}``. In state numbers and dibits ``x_n`` is the index ``q``
+of the symbol, and in products it stands for the point ``j^q``. The branch metric of step ``n`` from state
 ``4*u + p`` to state ``4*v + u`` is the Ungerboeck metric
 
 ``w(u, p) = z'_n - rho'_1 * j^u - rho'_2 * j^p``  (exact, 18 bits)
@@ -249,7 +250,8 @@ The state before step ``n`` is ``(x_{n-1}, x_{n-2})``, numbered
 where ``Re(conj(j^v) * w)`` is ``w_I``, ``w_Q``, ``-w_I`` and ``-w_Q`` for
 ``v`` = 0 to 3. Path metrics are 18-bit and wrap modulo ``2^18``; metric
 ``a`` is larger than ``b`` when ``(a - b) mod 2^18`` lies in 1 to
-``2^17 - 1``. The add-compare-select of new state ``s' = 4*v + u`` is
+``2^17 - 1``. The candidates of one state never lie ``2^17`` or more apart
+(at most about 82,000), so this orders them totally. The add-compare-select of new state ``s' = 4*v + u`` is
 
 ``M'(s') = max over p of M(4*u + p) + BM(v, u, p)``,
 
