@@ -88,7 +88,8 @@ Partition ports
 ---------------
 
 Every partition port is on the partition's south edge and is registered
-inside the partition.
+inside the partition. The ready inputs drive only the enables of two-entry
+output stages.
 
 ================ ===== ====== ==============================================
 port             dir   width  function
@@ -214,8 +215,8 @@ Traffic while ``rst_n`` asserts    Samples are refused; packets in flight
                                    are abandoned without ``tlast``.
 Traffic while ``aresetn`` asserts  The signal chain continues unchanged.
 ``mbist_en`` rises                 Sample input stops and no new packet
-                                   starts. A packet already started is
-                                   finished at its full length with
+                                   starts. A packet whose read-out has
+                                   begun is finished at its full length with
                                    zero-reliability soft bits (0) from the
                                    point where BIST takes the SRAMs, and
                                    ``tlast``. Bursts in work are abandoned.

@@ -338,15 +338,18 @@ for the whole burst). Before the window closes it does the whole first half:
 correlation, fit, estimate write, filter and combine, backward pass, traceback
 and soft bits, and its packet. After the window close only the second half
 remains: filter and combine, forward pass, traceback, packet.
+When no half waits, a second half may start before its window closes, and
+its filter then reads each sample only after both antennas have captured it.
 
 Before each half it checks the capture position. Counting slot-start markers
 of antenna 0 since the burst's slot began, a half is overrun if two or more
-have passed, or one has and the carrier's capture counter plus 8 has reached
+have passed, or one has and the carrier's antenna 0 sample counter plus 8 has reached
 the half's oldest sample (sample 2 for the first half, which lies below
 every burst's first sample ``b - 2``, and ``b + 242`` for the second). An overrun burst is dropped: it sends no further packet, and the
 partition pulses ``sb_drop`` once. A midamble event for a carrier whose
-previous burst has not finished drops that burst in the same way, after any
-half of it that is running. A long stall of ``m_sb_tready`` is the usual
+previous burst has not finished drops that burst in the same way, once a
+running half has finished. A burst whose second half is running loses no
+packet and is not counted. A long stall of ``m_sb_tready`` is the usual
 cause, since a half's survivor words must be read out before the next pass
 on that carrier's half can start.
 

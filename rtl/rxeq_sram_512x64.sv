@@ -114,7 +114,7 @@ module rxeq_sram_512x64 #(
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert ($onehot0(req)) else $error("rxeq_sram_512x64: two clients in one cycle");
+      assert ((req & (req - 1'b1)) == '0) else $error("rxeq_sram_512x64: two clients in one cycle");
       assert (!(|req && bist_sel)) else $error("rxeq_sram_512x64: request lost to BIST");
       assert (!((bist_en || bist_en_d) && men)) else $error("rxeq_sram_512x64: A_MEN high beside A_BIST_EN");
       assert (!(bist_en && !bist_en_d && men_d)) else $error("rxeq_sram_512x64: A_MEN high before A_BIST_EN");

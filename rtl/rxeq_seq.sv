@@ -1,0 +1,422 @@
+// Burst scheduler: serves the two carriers' half-bursts one after the other and drops overrun bursts.
+module rxeq_seq (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            hold,
+
+  // CONFIGURATION
+  input  logic [1:0]      carrier_en,
+  input  logic [3:0]      soft_shift,
+  input  logic [1:0]      ts_sel,
+
+  // CAPTURE
+  input  logic [1:0]      mid_event,
+  input  logic [1:0]      close_event,
+  input  logic [1:0][1:0] slot,
+  input  logic [1:0][1:0] marks,
+  input  logic [1:0][8:0] position,
+  input  logic [1:0][8:0] level,
+
+  // JOB IN WORK
+  output logic            job_carrier,
+  output logic            job_half,           // 0 first half, 1 second half
+  output logic [5:0]      job_burst_start,
+  output logic            job_sequence,
+  output logic [15:0]     job_peak,
+  output logic [1:0]      job_slot,
+  output logic [1:0]      job_ts_sel,
+  output logic [3:0]      job_soft_shift,
+  output logic [1:0]      job_xm1,            // x_-1 and x_-2 of the pass
+  output logic [1:0]      job_xm2,
+  output logic            job_paced,          // second half started before its window closed
+  output logic [8:0]      job_level,
+
+  // UNITS
+  output logic            corr_start,
+  input  logic            corr_done,
+  input  logic [5:0]      corr_burst_start,
+  input  logic            corr_sequence,
+  input  logic [15:0]     corr_peak,
+  output logic            fit_start,
+  input  logic            fit_done,
+  output logic            est_start,
+  input  logic            est_done,
+  output logic            mfc_start,
+  output logic            mfc_abort,
+  input  logic            mfc_done,
+  output logic            mlse_start,
+  input  logic            mlse_done,
+
+  // PACKET
+  output logic            pkt_start,
+  output logic            pkt_carrier,
+  output logic            pkt_half,
+  output logic            pkt_sequence,
+  output logic [1:0]      pkt_slot,
+  input  logic            pkt_reading,        // survivor store in use by the packer
+  input  logic            pkt_idle,
+
+  output logic            sb_drop
+);
+
+  import rxeq_pkg::*;
+
+  typedef enum logic [2:0] {
+    NONE,
+    WAIT_FIRST,
+    RUN_FIRST,
+    WAIT_SECOND,
+    RUN_SECOND
+  } burst_t;
+
+  typedef enum logic [2:0] {
+    J_IDLE,
+    J_CORR,
+    J_FIT,
+    J_EST,
+    J_MFC,
+    J_MLSE_WAIT,
+    J_MLSE,
+    J_PACKET_WAIT
+  } job_t;
+
+  job_t              job;
+  burst_t            burst [2];
+  logic [1:0]        closed;
+  logic [1:0]        drop_after;
+
+  // settings taken at the midamble event
+  logic [1:0][1:0]   burst_slot;
+  logic [1:0][1:0]   burst_ts_sel;
+  logic [1:0][3:0]   burst_soft_shift;
+
+  // a burst whose midamble came while the previous one was running
+  logic [1:0]        next_valid;
+  logic [1:0]        next_enabled;
+  logic [1:0][1:0]   next_slot;
+  logic [1:0][1:0]   next_ts_sel;
+  logic [1:0][3:0]   next_soft_shift;
+
+  // correlation results
+  logic [1:0][5:0]   burst_start;
+  logic [1:0]        burst_sequence;
+  logic [1:0][15:0]  burst_peak;
+
+  logic [1:0]        eligible;
+  logic [1:0]        early;
+  logic              early_pick;
+  logic              job_early;
+  logic              complete;           // every sample of the early half captured
+  logic              leader;
+  logic              pick;
+  logic              pick_half;
+  logic [9:0]        oldest;
+  logic              overrun;
+  logic              begin_job;
+  logic              end_job;
+  logic [2:0]        drop_pending;
+
+  // JOB SELECTION
+  // Carrier A goes first when both wait. The overrun check compares the
+  // capture position with the oldest sample the half still needs.
+  //
+  // With nothing waiting, a second half whose window is still open starts
+  // early, its filter reading each sample once captured, so that little is
+  // left at the window close. The burst that needs the earlier sample goes
+  // first, and on equal starts the carrier whose streams arrive first in
+  // each sample period (leader). A midamble event, or the other carrier's
+  // half waiting while samples are still missing, takes the filter back,
+  // because a wait for samples can last a whole sample period.
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      eligible[l] = ~mid_event[l]
+                  & ((burst[l] == WAIT_FIRST) | ((burst[l] == WAIT_SECOND) & closed[l]));
+      early[l]    = ~mid_event[l] & (burst[l] == WAIT_SECOND) & ~closed[l];
+    end
+    if (early == 2'b11) begin
+      early_pick = (burst_start[1] == burst_start[0]) ? leader : (burst_start[1] < burst_start[0]);
+    end else begin
+      early_pick = ~early[0];
+    end
+    pick       = (eligible != 2'b00) ? ~eligible[0] : early_pick;
+    pick_half  = burst[pick] == WAIT_SECOND;
+    oldest     = pick_half ? 10'(burst_start[pick]) + 10'd242 : 10'd2;
+    overrun    = (marks[pick] == 2'd2)
+               | ((marks[pick] == 2'd1) & (10'(position[pick]) + 10'd8 >= oldest));
+    begin_job  = ~hold & (job == J_IDLE) & ((eligible != 2'b00) | (early != 2'b00));
+    end_job    = ~hold & (job == J_PACKET_WAIT) & pkt_idle;
+    complete   = 10'(level[job_carrier]) >= 10'(burst_start[job_carrier]) + 10'd464;
+    mfc_abort  = (job == J_MFC) & job_early & ~closed[job_carrier]
+               & ((mid_event != 2'b00) | (eligible[~job_carrier] & ~complete));
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      leader <= 1'b0;
+    end else if (level[0] != level[1]) begin
+      leader <= level[1] > level[0];
+    end
+  end
+
+  assign job_paced = job_half & ~closed[job_carrier];
+  assign job_level = level[job_carrier];
+
+  // JOB STEPS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      job          <= J_IDLE;
+      job_carrier  <= 1'b0;
+      job_half     <= 1'b0;
+      job_early    <= 1'b0;
+      corr_start   <= 1'b0;
+      fit_start    <= 1'b0;
+      est_start    <= 1'b0;
+      mfc_start    <= 1'b0;
+      mlse_start   <= 1'b0;
+      pkt_start    <= 1'b0;
+      pkt_carrier  <= 1'b0;
+      pkt_half     <= 1'b0;
+      pkt_sequence <= 1'b0;
+      pkt_slot     <= '0;
+    end else if (hold) begin
+      job        <= J_IDLE;
+      corr_start <= 1'b0;
+      fit_start  <= 1'b0;
+      est_start  <= 1'b0;
+      mfc_start  <= 1'b0;
+      mlse_start <= 1'b0;
+      pkt_start  <= 1'b0;
+    end else begin
+      corr_start <= 1'b0;
+      fit_start  <= 1'b0;
+      est_start  <= 1'b0;
+      mfc_start  <= 1'b0;
+      mlse_start <= 1'b0;
+      pkt_start  <= 1'b0;
+
+      case (job)
+        J_IDLE: begin
+          if (begin_job && !overrun) begin
+            job_carrier <= pick;
+            job_half    <= pick_half;
+            job_early   <= eligible == 2'b00;
+            job         <= pick_half ? J_MFC : J_CORR;
+            corr_start  <= ~pick_half;
+            mfc_start   <= pick_half;
+          end
+        end
+        J_CORR: begin
+          if (corr_done) begin
+            job       <= J_FIT;
+            fit_start <= 1'b1;
+          end
+        end
+        J_FIT: begin
+          if (fit_done) begin
+            job       <= J_EST;
+            est_start <= 1'b1;
+          end
+        end
+        J_EST: begin
+          if (est_done) begin
+            job       <= J_MFC;
+            mfc_start <= 1'b1;
+          end
+        end
+        J_MFC: begin
+          if (mfc_abort) begin
+            job <= J_IDLE;
+          end else if (mfc_done) begin
+            job <= J_MLSE_WAIT;
+          end
+        end
+        J_MLSE_WAIT: begin
+          // The packer of the previous half must be done with the survivor store.
+          if (!pkt_reading) begin
+            job        <= J_MLSE;
+            mlse_start <= 1'b1;
+          end
+        end
+        J_MLSE: begin
+          if (mlse_done) begin
+            job <= J_PACKET_WAIT;
+          end
+        end
+        default: begin
+          if (pkt_idle) begin
+            job          <= J_IDLE;
+            pkt_start    <= 1'b1;
+            pkt_carrier  <= job_carrier;
+            pkt_half     <= job_half;
+            pkt_sequence <= burst_sequence[job_carrier];
+            pkt_slot     <= burst_slot[job_carrier];
+          end
+        end
+      endcase
+    end
+  end
+
+  // CORRELATION RESULTS
+  always_ff @(posedge clk) begin
+    if (job == J_CORR && corr_done) begin
+      burst_start[job_carrier]    <= corr_burst_start;
+      burst_sequence[job_carrier] <= corr_sequence;
+      burst_peak[job_carrier]     <= corr_peak;
+    end
+  end
+
+  // BURST STATE
+  // A half that is running always completes. A midamble event meanwhile
+  // parks the new burst in next_* and, if the running half is the first,
+  // drops the old burst once that half is done.
+  burst_t          burst_next [2];
+  logic [1:0][1:0] drop_count;
+  logic [1:0][1:0] drops;
+  logic [1:0]      ending;
+  logic [1:0]      install;
+  logic [1:0]      park;
+  logic [1:0]      take;
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      burst_t state;
+      logic   running;
+      state         = burst[l];
+      drop_count[l] = 2'd0;
+      ending[l]     = end_job & (job_carrier == 1'(l));
+
+      if (begin_job && pick == 1'(l)) begin
+        if (overrun) begin
+          state         = NONE;
+          drop_count[l] = drop_count[l] + 2'd1;
+        end else begin
+          state = pick_half ? RUN_SECOND : RUN_FIRST;
+        end
+      end
+
+      if (mfc_abort && job_carrier == 1'(l)) begin
+        state = WAIT_SECOND;
+      end
+
+      if (ending[l]) begin
+        if (state == RUN_FIRST && !drop_after[l]) begin
+          state = WAIT_SECOND;
+        end else begin
+          if (state == RUN_FIRST) begin
+            drop_count[l] = drop_count[l] + 2'd1;
+          end
+          state = NONE;
+        end
+        if (next_valid[l]) begin
+          state = next_enabled[l] ? WAIT_FIRST : NONE;
+        end
+      end
+      install[l] = ending[l] & next_valid[l];
+
+      running = (state == RUN_FIRST) || (state == RUN_SECOND);
+      park[l] = mid_event[l] & running;
+      take[l] = mid_event[l] & ~running;
+      if (park[l] && next_valid[l] && next_enabled[l]) begin
+        drop_count[l] = drop_count[l] + 2'd1;
+      end
+      if (take[l]) begin
+        if (state == WAIT_FIRST || state == WAIT_SECOND) begin
+          drop_count[l] = drop_count[l] + 2'd1;
+        end
+        state = carrier_en[l] ? WAIT_FIRST : NONE;
+      end
+
+      burst_next[l] = state;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      burst            <= '{NONE, NONE};
+      closed           <= '0;
+      drop_after       <= '0;
+      next_valid       <= '0;
+      next_enabled     <= '0;
+      burst_slot       <= '0;
+      burst_ts_sel     <= '0;
+      burst_soft_shift <= '0;
+      next_slot        <= '0;
+      next_ts_sel      <= '0;
+      next_soft_shift  <= '0;
+      drops            <= '0;
+    end else if (hold) begin
+      burst      <= '{NONE, NONE};
+      drop_after <= '0;
+      next_valid <= '0;
+      drops      <= '0;
+    end else begin
+      burst <= burst_next;
+      drops <= drop_count;
+      for (int l = 0; l < 2; l++) begin
+        if (ending[l]) begin
+          drop_after[l] <= 1'b0;
+        end
+        if (install[l]) begin
+          next_valid[l]       <= 1'b0;
+          burst_slot[l]       <= next_slot[l];
+          burst_ts_sel[l]     <= next_ts_sel[l];
+          burst_soft_shift[l] <= next_soft_shift[l];
+        end
+        if (take[l]) begin
+          burst_slot[l]       <= slot[l];
+          burst_ts_sel[l]     <= ts_sel;
+          burst_soft_shift[l] <= soft_shift;
+        end
+        if (park[l]) begin
+          next_valid[l]      <= 1'b1;
+          next_enabled[l]    <= carrier_en[l];
+          next_slot[l]       <= slot[l];
+          next_ts_sel[l]     <= ts_sel;
+          next_soft_shift[l] <= soft_shift;
+          drop_after[l]      <= burst_next[l] == RUN_FIRST;
+        end
+        if (mid_event[l]) begin
+          closed[l] <= 1'b0;
+        end else if (close_event[l]) begin
+          closed[l] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // DROP PULSES
+  // Drops are counted and sent one pulse every other cycle, so that
+  // simultaneous drops stay separate pulses at the top.
+  logic drop_pulse;
+
+  assign drop_pulse = (drop_pending != 3'd0) & ~sb_drop;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_pending <= '0;
+      sb_drop      <= 1'b0;
+    end else begin
+      sb_drop      <= drop_pulse;
+      drop_pending <= drop_pending + 3'(drops[0]) + 3'(drops[1]) - 3'(drop_pulse);
+    end
+  end
+
+  // JOB OUTPUTS
+  assign job_burst_start = burst_start[job_carrier];
+  assign job_sequence    = burst_sequence[job_carrier];
+  assign job_peak        = burst_peak[job_carrier];
+  assign job_slot        = burst_slot[job_carrier];
+  assign job_ts_sel      = burst_ts_sel[job_carrier];
+  assign job_soft_shift  = burst_soft_shift[job_carrier];
+
+  always_comb begin
+    if (!job_half) begin
+      job_xm1 = job_sequence ? TS2_Q[0] : TS1_Q[0];
+      job_xm2 = job_sequence ? TS2_Q[1] : TS1_Q[1];
+    end else begin
+      job_xm1 = job_sequence ? TS2_Q[11] : TS1_Q[11];
+      job_xm2 = job_sequence ? TS2_Q[10] : TS1_Q[10];
+    end
+  end
+
+endmodule
