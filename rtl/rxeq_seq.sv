@@ -110,8 +110,12 @@ module rxeq_seq (
   logic              leader;
   logic              pick;
   logic              pick_half;
-  logic [9:0]        oldest;
+  logic [1:0][9:0]   oldest;
   logic              overrun;
+  logic [1:0]        overrun_first;
+  logic [1:0]        overrun_second;
+  logic              start_lower;
+  logic              start_equal;
   logic              begin_job;
   logic              end_job;
   logic [2:0]        drop_pending;
@@ -134,20 +138,40 @@ module rxeq_seq (
       early[l]    = ~mid_event[l] & (burst[l] == WAIT_SECOND) & ~closed[l];
     end
     if (early == 2'b11) begin
-      early_pick = (burst_start[1] == burst_start[0]) ? leader : (burst_start[1] < burst_start[0]);
+      early_pick = start_equal ? leader : start_lower;
     end else begin
       early_pick = ~early[0];
     end
     pick       = (eligible != 2'b00) ? ~eligible[0] : early_pick;
     pick_half  = burst[pick] == WAIT_SECOND;
-    oldest     = pick_half ? 10'(burst_start[pick]) + 10'd242 : 10'd2;
-    overrun    = (marks[pick] == 2'd2)
-               | ((marks[pick] == 2'd1) & (10'(position[pick]) + 10'd8 >= oldest));
+    overrun    = pick_half ? overrun_second[pick] : overrun_first[pick];
     begin_job  = ~hold & (job == J_IDLE) & ((eligible != 2'b00) | (early != 2'b00));
     end_job    = ~hold & (job == J_PACKET_WAIT) & pkt_idle;
     complete   = 10'(level[job_carrier]) >= 10'(burst_start[job_carrier]) + 10'd464;
     mfc_abort  = (job == J_MFC) & job_early & ~closed[job_carrier]
                & ((mid_event != 2'b00) | (eligible[~job_carrier] & ~complete));
+  end
+
+  assign oldest[0] = 10'(burst_start[0]) + 10'd242;
+  assign oldest[1] = 10'(burst_start[1]) + 10'd242;
+
+  // The overrun checks and the start order are registered a cycle ahead to
+  // keep them off the job-selection path. Positions move once a sample
+  // period and the check keeps 8 samples of margin, so the delay is harmless.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overrun_first  <= '0;
+      overrun_second <= '0;
+      start_lower    <= 1'b0;
+      start_equal    <= 1'b0;
+    end else begin
+      for (int l = 0; l < 2; l++) begin
+        overrun_first[l]  <= (marks[l] == 2'd2) | ((marks[l] == 2'd1) & (10'(position[l]) + 10'd8 >= 10'd2));
+        overrun_second[l] <= (marks[l] == 2'd2) | ((marks[l] == 2'd1) & (10'(position[l]) + 10'd8 >= oldest[l]));
+      end
+      start_lower <= burst_start[1] < burst_start[0];
+      start_equal <= burst_start[1] == burst_start[0];
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
