@@ -185,6 +185,7 @@ synchronizers). The minimum assertion is 16 ``clk`` cycles for ``rst_n`` and
 (Kaikoura-RXEQ specification, Resets). Either
 reset may assert at any time, in any cycle of a transfer, and the first
 access after release is handled normally.
+An access that the ``clk`` side completed before ``rst_n`` asserted may still be answered OKAY at the first ``aclk`` edge after the assertion.
 
 Where requests meet
 -------------------

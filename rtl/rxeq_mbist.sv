@@ -21,10 +21,14 @@ module rxeq_mbist #(
 
   localparam int INDEX_WIDTH = (NSRAM > 1) ? $clog2(NSRAM) : 1;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     IDLE,
     ENTER,
+    OPEN_FIRST,
+    OPEN_SECOND,
     RUN,
+    CLOSE_FIRST,
+    CLOSE_SECOND,
     LEAVE,
     SETTLE,
     FINISHED
@@ -85,12 +89,24 @@ module rxeq_mbist #(
         end
       end
       ENTER: begin
+        state_next = OPEN_FIRST;
+      end
+      OPEN_FIRST: begin
+        state_next = OPEN_SECOND;
+      end
+      OPEN_SECOND: begin
         state_next = RUN;
       end
       RUN: begin
         if (last_operation && address_end && last_element && last_sram) begin
-          state_next = LEAVE;
+          state_next = CLOSE_FIRST;
         end
+      end
+      CLOSE_FIRST: begin
+        state_next = CLOSE_SECOND;
+      end
+      CLOSE_SECOND: begin
+        state_next = LEAVE;
       end
       LEAVE: begin
         state_next = SETTLE;
@@ -119,14 +135,23 @@ module rxeq_mbist #(
 
   // SELECT AND BIST ENABLE
   // sel_q stays a flop of its own with nothing after it, because the timing
-  // modes set its output by case analysis.
+  // modes set its output by case analysis. The datasheet allows no access in
+  // the cycle next to a change of A_BIST_EN, so A_BIST_EN is high for two
+  // idle cycles on each side of the test.
+  logic sel_next;
+  logic bist_en_next;
+
+  assign bist_en_next = (state_next == OPEN_FIRST) || (state_next == OPEN_SECOND) || (state_next == RUN) ||
+                        (state_next == CLOSE_FIRST) || (state_next == CLOSE_SECOND);
+  assign sel_next     = bist_en_next || (state_next == ENTER) || (state_next == LEAVE);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sel_q     <= 1'b0;
       bist_en_q <= 1'b0;
     end else begin
-      sel_q     <= (state_next == ENTER) || (state_next == RUN) || (state_next == LEAVE);
-      bist_en_q <= (state_next == RUN);
+      sel_q     <= sel_next;
+      bist_en_q <= bist_en_next;
     end
   end
 
@@ -196,7 +221,15 @@ module rxeq_mbist #(
     end
   end
 
-  assign read_word    = rdata[64*check_index[1] +: 64];
+  always_comb begin
+    read_word = rdata[63:0];
+    for (int i = 1; i < NSRAM; i++) begin
+      if (check_index[1] == INDEX_WIDTH'(i)) begin
+        read_word = rdata[64*i +: 64];
+      end
+    end
+  end
+
   assign compare_mask = WIDE[check_index[1]] ? {64{1'b1}} : {32'd0, {32{1'b1}}};
   assign mismatch     = |((read_word ^ {64{expect_one[1]}}) & compare_mask);
 
