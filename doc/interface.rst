@@ -142,7 +142,7 @@ address         name       access reset        content
 0x004           CARRIER_EN RW     0x000000FF   bit ``c`` enables carrier ``c``
 0x008           SOFT_SHIFT RW     0x00000009   bits 3:0, reliability shift
 0x00C           TS_SEL     RW     0x00000003   bit 0 sequence 1, bit 1 sequence 2
-0x010           STATUS     RO     0            bit 0 BIST running, bit 1 BIST done, bit 2 BIST fail
+0x010           STATUS     RO     0            bit 0 BIST running, bit 1 BIST done (follows ``mbist_done``), bit 2 BIST fail (held until ``rst_n``)
 0x014           DROP_COUNT RO     0            byte ``p``: bursts dropped by partition ``p``, saturating at 255
 0x018           MBIST_MAP  RO     0            bits 17:0, one per SRAM (below)
 0x800 - 0xBFC   EST        RO     0            estimate store word ``(addr - 0x800) / 4``
@@ -169,7 +169,7 @@ reset       effect
             first sample is accepted. The partitions' SRAM contents are not
             cleared and are never read before being written. While
             ``rst_n`` is asserted, and until the ``aclk`` side has seen its
-            release, AXI accesses to any register but ``ID`` answer SLVERR
+            release, AXI accesses to any address but ``ID`` answer SLVERR
             (reads return 0), and an access outstanding when it asserts is
             answered SLVERR.
 ``aresetn`` Clears the AXI slave and the ``aclk`` side of the transfer.
@@ -221,6 +221,10 @@ Traffic while ``aresetn`` asserts  The signal chain continues unchanged.
                                    zero-reliability soft bits (0) from the
                                    point where BIST takes the SRAMs, and
                                    ``tlast``. Bursts in work are abandoned.
+EST read while BIST holds the      Answered OKAY with 0.
+estimate store
+A packet not yet taken by the      It does not start.
+merge when ``mbist_en`` rises
 ``mbist_en`` falls                 BIST results stay readable. The SRAM
                                    contents are undefined, so the signal
                                    chain stays stopped (``s_smp_tready``
@@ -241,5 +245,5 @@ changes, so ``A_BIST_MEN`` stays low in the first two and the last two cycles
 in which ``A_BIST_EN`` is high. When all have finished, ``A_BIST_EN`` falls,
 the select falls one cycle later and ``done`` rises.
 ``mbist_done`` is high when all five controllers are done and stays high
-until ``mbist_en`` falls; ``mbist_fail`` is the OR of all SRAM failures and
-holds with it.
+until ``mbist_en`` falls. ``mbist_fail`` is the OR of the per-SRAM failures,
+rises at the first miscompare and, with ``MBIST_MAP``, holds until ``rst_n``.

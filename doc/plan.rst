@@ -129,6 +129,7 @@ and ``h[16-i] = h[i]``. The sum of the taps is 32768. The output for sample
 carries the markers of input sample ``n``. The 16 older samples of each stream
 are kept in the history SRAM. After ``rst_n`` the history is cleared to zero,
 so the first outputs of each stream see zero samples before the first input.
+The first eight inputs of a stream after ``rst_n`` give no output.
 
 The output is then turned by ``-n*pi/8``, with ``n`` the slot sample number
 of the output (its position after the last slot-start marker of that stream,
@@ -596,7 +597,7 @@ the cycle after a change of ``A_BIST_EN``. Each level's BIST controller drives
 - The select rises one cycle before ``A_BIST_EN`` rises and falls one cycle
   after ``A_BIST_EN`` falls. While the select is high every wrapper of the
   level holds ``A_MEN`` low.
-- ``A_BIST_MEN`` is low in the first and the last cycle in which
+- ``A_BIST_MEN`` is low in the first two and the last two cycles in which
   ``A_BIST_EN`` is high.
 - From the first cycle of the synchronized ``mbist_en`` no client makes a new
   request, so no request meets a high select.
@@ -805,13 +806,16 @@ own clock.
      -
      - 6
 
-We take twice the sum. That covers one more edge at every synchronizer, for an
-input that changes just before an edge and misses it, and the edge on which
-the synchronously cleared transfer registers of the far side take the reset.
-For ``rst_n`` that need is 3 + 3 + 6 + 2 = 14 ``clk`` cycles against 16. For
-``aresetn`` it is 6 + 3 + 1 = 10 ``clk`` cycles, and twice the sum is 6
-``aclk`` cycles, which we round up to 8 so that both resets have the same
-minimum of 139 ns.
+An asserting reset reaches every synchronizer at once, so the chains take it
+in parallel. The need is the longest chain plus the edge on which the
+synchronously cleared transfer registers take the reset, and one more edge
+for an input that changes just before an edge and misses it. For ``rst_n``
+the longest chain is the ``aclk``-side view: two ``aclk`` edges (at most 5
+``clk`` cycles) plus the clearing edge, about 7 ``clk`` cycles, and 16 leaves
+twice that. For ``aresetn`` the ``aclk`` side's own view plus its clearing
+edge is 3 ``aclk`` cycles and the ``clk``-side view 3 ``clk`` cycles, so 8
+``aclk`` cycles leave more than twice the need. Both resets then have the
+same minimum of 139 ns.
 
 .. list-table::
    :header-rows: 1
