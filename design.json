@@ -83,7 +83,8 @@
   "model": "model/rxeq_model.py",
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
-    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "rxeq_part"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

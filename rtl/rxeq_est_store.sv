@@ -52,6 +52,8 @@ module rxeq_est_store (
   logic [1:0] choice;
   logic       found;
   logic       allocate;
+  logic       granted;               // est_ready is high, for grant_index
+  logic [1:0] grant_index;
 
   always_comb begin
     found  = 1'b0;
@@ -71,6 +73,7 @@ module rxeq_est_store (
       read_pending <= 1'b0;
       slot_read    <= 1'b0;
       est_ready    <= 4'b0000;
+      granted      <= 1'b0;
       pointer      <= 2'd0;
     end else begin
       if (read_start) begin
@@ -79,6 +82,7 @@ module rxeq_est_store (
         read_pending <= 1'b0;
       end
       slot_read <= read_pending && !clearing && !hold;
+      granted   <= allocate;
       est_ready <= '0;
       if (allocate) begin
         est_ready[choice] <= 1'b1;
@@ -91,9 +95,15 @@ module rxeq_est_store (
     if (read_start) begin
       pending_index <= read_index;
     end
+    if (allocate) begin
+      grant_index <= choice;
+    end
   end
 
   // ACCESS STAGE
+  // The word and index are taken through grant_index rather than est_ready,
+  // whose flops drive the long wires to the partitions. A granted partition
+  // holds its word, and write_valid still checks the handshake.
   logic        write_valid;
   logic        read_valid;
   logic [7:0]  access_addr;
@@ -112,12 +122,11 @@ module rxeq_est_store (
   always_ff @(posedge clk) begin
     if (slot_read) begin
       access_addr <= pending_index;
+    end else if (granted) begin
+      access_addr <= {grant_index, est_index[6*grant_index +: 6]};
     end
-    for (int p = 0; p < 4; p++) begin
-      if (est_valid[p] && est_ready[p]) begin
-        access_addr <= {2'(p), est_index[6*p +: 6]};
-        write_word  <= est_data[32*p +: 32];
-      end
+    if (granted) begin
+      write_word <= est_data[32*grant_index +: 32];
     end
   end
 

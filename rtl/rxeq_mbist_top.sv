@@ -11,6 +11,7 @@ module rxeq_mbist_top (
 
   // TOP SRAMS (0 RRC history, 1 estimate store)
   output logic        hold,
+  output logic        request,         // mbist_en synchronized, a cycle ahead of hold
   output logic        sel,
   output logic        bist_en,
   output logic [1:0]  bist_men,
@@ -45,6 +46,8 @@ module rxeq_mbist_top (
       part_mbist_en <= enable_sync;
     end
   end
+
+  assign request = enable_sync;
 
   // TOP CONTROLLER
   // Both top SRAMs are 256x32, so the upper address bit and the upper data

@@ -4,7 +4,7 @@ module rxeq_rrc
 (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        hold,          // BIST: no SRAM request and no output
+  input  logic        bist_request,  // synchronized mbist_en
   output logic        clearing,      // history being cleared after reset
 
   // ACCEPTED BEAT
@@ -37,6 +37,20 @@ module rxeq_rrc
       if (clear_address == 8'd255) begin
         clearing <= 1'b0;
       end
+    end
+  end
+
+  // BIST HOLD
+  // A copy of the BIST controller's hold, kept beside the history SRAM
+  // because the controller is across the strip. Like the controller's, it
+  // rises a cycle after the request and stays until reset.
+  logic hold;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold <= 1'b0;
+    end else if (bist_request) begin
+      hold <= 1'b1;
     end
   end
 
@@ -114,10 +128,11 @@ module rxeq_rrc
   end
 
   // HISTORY SEQUENCE
-  // Step t reads one older sample x[m-k]; step 16 writes the new sample over
-  // the oldest. Each pair (x[m-i], x[m-16+i]) is read back to back so that
-  // the second word can be added to the first as it arrives, and the centre
-  // sample x[m-8] comes last.
+  // Step t reads one older sample x[m-k], and step 15 writes the new sample
+  // over the oldest. Each pair (x[m-i], x[m-16+i]) is read back to back so
+  // that the second word can be added to the first as it arrives. The centre
+  // sample x[m-8] is read last, after the write, so that the pair before it
+  // has the multiplier for two cycles.
   typedef enum logic [1:0] {
     READ_OLDEST,                     // pairs with the new sample
     READ_FIRST,                      // first of a pair, held
@@ -147,11 +162,11 @@ module rxeq_rrc
   end
 
   always_comb begin
-    if (sequence_step == 5'd0 || sequence_step == 5'd16) begin
+    if (sequence_step == 5'd0 || sequence_step == 5'd15) begin
       read_kind   = READ_OLDEST;
       read_offset = 4'd0;
       read_tap    = 4'd0;
-    end else if (sequence_step == 5'd15) begin
+    end else if (sequence_step == 5'd16) begin
       read_kind   = READ_CENTRE;
       read_offset = 4'd8;
       read_tap    = 4'd8;
@@ -167,87 +182,131 @@ module rxeq_rrc
   end
 
   assign hist_req   = (clearing || sequence_active) && !hold;
-  assign hist_we    = clearing || (sequence_active && sequence_step == 5'd16);
+  assign hist_we    = clearing || (sequence_active && sequence_step == 5'd15);
   assign hist_addr  = clearing ? clear_address : {job_stream, job_pointer - read_offset};
   assign hist_wdata = clearing ? 32'd0 : job_sample;
 
   // READ TAGS
-  logic [1:0] tag_valid;
-  read_kind_t tag_kind [0:1];
-  logic [3:0] tag_tap  [0:1];
+  // Each read's kind follows it to its data two cycles later and is decoded
+  // into flags on the way, so that the pre-add selects come from flops.
+  logic       tag_valid;
+  read_kind_t tag_kind;
+  logic [3:0] tag_tap [0:1];
+  logic       data_oldest;
+  logic       data_first;
+  logic       data_second;
+  logic       data_centre;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tag_valid <= 2'b00;
+      tag_valid   <= 1'b0;
+      data_oldest <= 1'b0;
+      data_first  <= 1'b0;
+      data_second <= 1'b0;
+      data_centre <= 1'b0;
     end else begin
-      tag_valid <= {tag_valid[0], sequence_active && (sequence_step != 5'd16)};
+      tag_valid   <= sequence_active && (sequence_step != 5'd15);
+      data_oldest <= tag_valid && (tag_kind == READ_OLDEST);
+      data_first  <= tag_valid && (tag_kind == READ_FIRST);
+      data_second <= tag_valid && (tag_kind == READ_SECOND);
+      data_centre <= tag_valid && (tag_kind == READ_CENTRE);
     end
   end
 
   always_ff @(posedge clk) begin
-    tag_kind[0] <= read_kind;
-    tag_tap[0]  <= read_tap;
-    tag_kind[1] <= tag_kind[0];
-    tag_tap[1]  <= tag_tap[0];
+    tag_kind   <= read_kind;
+    tag_tap[0] <= read_tap;
+    tag_tap[1] <= tag_tap[0];
   end
 
   // PRE-ADD
-  // The centre sample waits one cycle in centre_word so that the pair before
-  // it has the multiplier for two cycles.
+  // The centre sample goes through the adder with a zero partner.
   logic signed [15:0] read_i;
   logic signed [15:0] read_q;
   logic [31:0]        first_word;
-  logic [31:0]        centre_word;
-  logic               centre_pending;
+  logic               pre_load;
+  logic [31:0]        partner;
   logic               pre_valid;
   logic               pre_second;    // Q of the pre-add goes to the multiplier
+  logic               pre_first;     // tap 0, which starts the sums
   logic signed [16:0] pre_i;
   logic signed [16:0] pre_q;
   logic [3:0]         pre_tap;
 
-  assign read_i = signed'(hist_rdata[15:0]);
-  assign read_q = signed'(hist_rdata[31:16]);
+  assign read_i   = signed'(hist_rdata[15:0]);
+  assign read_q   = signed'(hist_rdata[31:16]);
+  assign pre_load = data_oldest || data_second || data_centre;
+  assign partner  = ({32{data_oldest}} & job_sample) | ({32{data_second}} & first_word);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pre_valid      <= 1'b0;
-      pre_second     <= 1'b0;
-      centre_pending <= 1'b0;
+      pre_valid  <= 1'b0;
+      pre_second <= 1'b0;
     end else begin
-      pre_valid      <= (tag_valid[1] && (tag_kind[1] == READ_OLDEST || tag_kind[1] == READ_SECOND)) || centre_pending;
-      pre_second     <= pre_valid;
-      centre_pending <= tag_valid[1] && (tag_kind[1] == READ_CENTRE);
+      pre_valid  <= pre_load;
+      pre_second <= pre_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (tag_valid[1] && tag_kind[1] == READ_FIRST) begin
+    if (data_first) begin
       first_word <= hist_rdata;
     end
-    if (tag_valid[1] && tag_kind[1] == READ_CENTRE) begin
-      centre_word <= hist_rdata;
-    end
-    if (centre_pending) begin
-      pre_i   <= 17'(signed'(centre_word[15:0]));
-      pre_q   <= 17'(signed'(centre_word[31:16]));
-      pre_tap <= 4'd8;
-    end else if (tag_valid[1] && tag_kind[1] == READ_OLDEST) begin
-      pre_i   <= 17'(read_i) + 17'(signed'(job_sample[15:0]));
-      pre_q   <= 17'(read_q) + 17'(signed'(job_sample[31:16]));
-      pre_tap <= tag_tap[1];
-    end else if (tag_valid[1] && tag_kind[1] == READ_SECOND) begin
-      pre_i   <= 17'(read_i) + 17'(signed'(first_word[15:0]));
-      pre_q   <= 17'(read_q) + 17'(signed'(first_word[31:16]));
-      pre_tap <= tag_tap[1];
+    if (pre_load) begin
+      pre_i     <= 17'(read_i) + 17'(signed'(partner[15:0]));
+      pre_q     <= 17'(read_q) + 17'(signed'(partner[31:16]));
+      pre_tap   <= tag_tap[1];
+      pre_first <= data_oldest;
     end
   end
 
+  // MULTIPLIER ARITHMETIC
+  // Synthesis builds the adders as ripple chains, so no stage below adds
+  // across more than about 20 bits. Both multipliers take radix-4 Booth
+  // digits of the coefficient in pairs, one pair of partial products per
+  // stage. A negative digit selects the complement of its multiple, and the
+  // missing one is added in the same sum.
+  function automatic logic signed [20:0] booth_pair(input logic signed [16:0] a, input logic [4:0] bits);
+    logic signed [20:0] term [0:1];
+    logic [1:0]         negative;
+    for (int i = 0; i < 2; i++) begin
+      logic [2:0]         digit;
+      logic signed [17:0] multiple;
+      digit = bits[2*i +: 3];
+      if (digit[1] ^ digit[0]) begin
+        multiple = 18'(a);
+      end else if (digit == 3'b011 || digit == 3'b100) begin
+        multiple = 18'(a) <<< 1;
+      end else begin
+        multiple = '0;
+      end
+      negative[i] = digit[2];
+      term[i]     = 21'(signed'(multiple ^ {18{digit[2]}}));
+    end
+    return term[0] + (term[1] <<< 2) + 21'({negative[1], 1'b0, negative[0]});
+  endfunction
+
+  function automatic logic signed [24:0] booth_sum(input logic signed [20:0] low, input logic signed [20:0] high);
+    return 25'(low) + (25'(high) <<< 4);
+  endfunction
+
+  function automatic logic signed [15:0] saturate(input logic signed [16:0] value);
+    if (value > 17'sd32767) begin
+      return 16'sh7FFF;
+    end else if (value < -17'sd32768) begin
+      return 16'sh8000;
+    end
+    return value[15:0];
+  endfunction
+
   // FILTER MULTIPLIER
-  // Two stages: the coefficient is split into a low byte and a signed high
-  // byte, and the two partial products are added in the second stage.
+  // The coefficient is split into a low byte and a signed high byte. Each
+  // product leaves as the two partial products, and the accumulators add
+  // them in with the high one shifted by eight.
   logic               fop_valid;
   logic               fop_q;
   logic               fop_last;
+  logic               fop_first;
   logic signed [16:0] fop_a;
   logic signed [15:0] fop_b;
 
@@ -270,13 +329,42 @@ module rxeq_rrc
     end else if (pre_second) begin
       fop_a <= pre_q;
     end
+    fop_first <= pre_first;
+  end
+
+  logic               fpair_valid;
+  logic               fpair_q;
+  logic               fpair_last;
+  logic               fpair_first;
+  logic signed [20:0] fpair_low  [0:1];
+  logic signed [20:0] fpair_high [0:1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fpair_valid <= 1'b0;
+      fpair_q     <= 1'b0;
+      fpair_last  <= 1'b0;
+    end else begin
+      fpair_valid <= fop_valid;
+      fpair_q     <= fop_q;
+      fpair_last  <= fop_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fpair_first   <= fop_first;
+    fpair_low[0]  <= booth_pair(fop_a, {fop_b[3:0], 1'b0});
+    fpair_low[1]  <= booth_pair(fop_a, fop_b[7:3]);
+    fpair_high[0] <= booth_pair(fop_a, fop_b[11:7]);
+    fpair_high[1] <= booth_pair(fop_a, fop_b[15:11]);
   end
 
   logic               fpart_valid;
   logic               fpart_q;
   logic               fpart_last;
-  logic signed [25:0] fpart_low;
-  logic signed [24:0] fpart_high;
+  logic               fpart_first;
+  logic signed [24:0] fpart_low;
+  logic signed [23:0] fpart_high;    // bit 24 drops out of the 32-bit sum
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -284,60 +372,74 @@ module rxeq_rrc
       fpart_q     <= 1'b0;
       fpart_last  <= 1'b0;
     end else begin
-      fpart_valid <= fop_valid;
-      fpart_q     <= fop_q;
-      fpart_last  <= fop_last;
+      fpart_valid <= fpair_valid;
+      fpart_q     <= fpair_q;
+      fpart_last  <= fpair_last;
     end
   end
 
   always_ff @(posedge clk) begin
-    fpart_low  <= fop_a * signed'({1'b0, fop_b[7:0]});
-    fpart_high <= fop_a * signed'(fop_b[15:8]);
-  end
-
-  logic               fprod_valid;
-  logic               fprod_q;
-  logic               fprod_last;
-  logic signed [31:0] fprod;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fprod_valid <= 1'b0;
-      fprod_q     <= 1'b0;
-      fprod_last  <= 1'b0;
-    end else begin
-      fprod_valid <= fpart_valid;
-      fprod_q     <= fpart_q;
-      fprod_last  <= fpart_last;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    fprod <= 32'(fpart_low) + (32'(fpart_high) <<< 8);
+    fpart_first <= fpair_first;
+    fpart_low   <= booth_sum(fpair_low[0], fpair_low[1]);
+    fpart_high  <= 24'(booth_sum(fpair_high[0], fpair_high[1]));
   end
 
   // FILTER ACCUMULATORS
-  // Each sum starts from 2^14, which makes the shift below round. The sums
-  // are set back to it as they are read, so the adder has no select in front.
+  // The 32-bit sums of I and Q are split at bit 16. The lower half adds
+  // first and passes its carry to the upper half, which adds a cycle later.
+  // Tap 0 starts each sum from 2^14, which makes the shift below round.
+  logic               fupper_valid;
+  logic               fupper_q;
+  logic               fupper_last;
+  logic               fupper_first;
+  logic [1:0]         fupper_carry;
+  logic [8:0]         fupper_low;    // bits 24:16 of the low partial product
+  logic [15:0]        fupper_high;   // bits 23:8 of the high partial product
+  logic [15:0]        lower_base;
+  logic [17:0]        lower_sum;
+  logic [15:0]        sum_i_lower;
+  logic [15:0]        sum_q_lower;
+  logic [15:0]        sum_i_upper;
+  logic [15:0]        sum_q_upper;
+  logic [15:0]        upper_base;
+  logic [15:0]        upper_sum;
   logic               filter_done;
-  logic signed [31:0] sum_i;
-  logic signed [31:0] sum_q;
+
+  assign lower_base = fpart_first ? 16'd16384 : (fpart_q ? sum_q_lower : sum_i_lower);
+  assign lower_sum  = 18'(lower_base) + 18'(fpart_low[15:0]) + 18'({fpart_high[7:0], 8'd0});
+  assign upper_base = fupper_first ? 16'd0 : (fupper_q ? sum_q_upper : sum_i_upper);
+  assign upper_sum  = upper_base + 16'(signed'(fupper_low)) + fupper_high + 16'(fupper_carry);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      filter_done <= 1'b0;
-      sum_i       <= 32'sd16384;
-      sum_q       <= 32'sd16384;
+      fupper_valid <= 1'b0;
+      fupper_q     <= 1'b0;
+      fupper_last  <= 1'b0;
+      filter_done  <= 1'b0;
     end else begin
-      filter_done <= fprod_valid && fprod_last;
-      if (filter_done) begin
-        sum_i <= 32'sd16384;
-        sum_q <= 32'sd16384;
-      end else if (fprod_valid && !fprod_q) begin
-        sum_i <= sum_i + fprod;
-      end else if (fprod_valid && fprod_q) begin
-        sum_q <= sum_q + fprod;
-      end
+      fupper_valid <= fpart_valid;
+      fupper_q     <= fpart_q;
+      fupper_last  <= fpart_last;
+      filter_done  <= fupper_valid && fupper_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fpart_valid && !fpart_q) begin
+      sum_i_lower <= lower_sum[15:0];
+    end
+    if (fpart_valid && fpart_q) begin
+      sum_q_lower <= lower_sum[15:0];
+    end
+    fupper_first <= fpart_first;
+    fupper_carry <= lower_sum[17:16];
+    fupper_low   <= fpart_low[24:16];
+    fupper_high  <= fpart_high[23:8];
+    if (fupper_valid && !fupper_q) begin
+      sum_i_upper <= upper_sum;
+    end
+    if (fupper_valid && fupper_q) begin
+      sum_q_upper <= upper_sum;
     end
   end
 
@@ -372,25 +474,16 @@ module rxeq_rrc
   logic signed [15:0] filtered_i;
   logic signed [15:0] filtered_q;
 
-  function automatic logic signed [15:0] saturate(input logic signed [16:0] value);
-    if (value > 17'sd32767) begin
-      return 16'sh7FFF;
-    end else if (value < -17'sd32768) begin
-      return 16'sh8000;
-    end
-    return value[15:0];
-  endfunction
-
   always_ff @(posedge clk) begin
     if (filter_done) begin
-      filtered_i <= saturate(sum_i[31:15]);
-      filtered_q <= saturate(sum_q[31:15]);
+      filtered_i <= saturate({sum_i_upper, sum_i_lower[15]});
+      filtered_q <= saturate({sum_q_upper, sum_q_lower[15]});
     end
   end
 
   // DEROTATION
-  // Four products: f_I*C and f_Q*S give y_I, then after a free cycle in
-  // which the sum is read and set back, f_Q*C and f_I*(-S) give y_Q.
+  // Four products: f_I*C and f_Q*S give y_I, then after a free cycle f_Q*C
+  // and f_I*(-S) give y_Q. The first product of each pair starts the sum.
   logic [4:0] rot_step;              // one-hot
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -404,6 +497,7 @@ module rxeq_rrc
   logic               rop_valid;
   logic               rop_q;
   logic               rop_last;
+  logic               rop_first;
   logic signed [15:0] rop_a;
   logic signed [15:0] rop_b;
 
@@ -420,6 +514,7 @@ module rxeq_rrc
   end
 
   always_ff @(posedge clk) begin
+    rop_first <= rot_step[0] || rot_step[3];
     case (1'b1)
       rot_step[0]: begin
         rop_a <= filtered_i;
@@ -442,9 +537,37 @@ module rxeq_rrc
     endcase
   end
 
+  logic               rpair_valid;
+  logic               rpair_q;
+  logic               rpair_last;
+  logic               rpair_first;
+  logic signed [20:0] rpair_low  [0:1];
+  logic signed [20:0] rpair_high [0:1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rpair_valid <= 1'b0;
+      rpair_q     <= 1'b0;
+      rpair_last  <= 1'b0;
+    end else begin
+      rpair_valid <= rop_valid;
+      rpair_q     <= rop_q;
+      rpair_last  <= rop_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rpair_first   <= rop_first;
+    rpair_low[0]  <= booth_pair(17'(rop_a), {rop_b[3:0], 1'b0});
+    rpair_low[1]  <= booth_pair(17'(rop_a), rop_b[7:3]);
+    rpair_high[0] <= booth_pair(17'(rop_a), rop_b[11:7]);
+    rpair_high[1] <= booth_pair(17'(rop_a), rop_b[15:11]);
+  end
+
   logic               rpart_valid;
   logic               rpart_q;
   logic               rpart_last;
+  logic               rpart_first;
   logic signed [24:0] rpart_low;
   logic signed [23:0] rpart_high;
 
@@ -454,68 +577,82 @@ module rxeq_rrc
       rpart_q     <= 1'b0;
       rpart_last  <= 1'b0;
     end else begin
-      rpart_valid <= rop_valid;
-      rpart_q     <= rop_q;
-      rpart_last  <= rop_last;
+      rpart_valid <= rpair_valid;
+      rpart_q     <= rpair_q;
+      rpart_last  <= rpair_last;
     end
   end
 
   always_ff @(posedge clk) begin
-    rpart_low  <= rop_a * signed'({1'b0, rop_b[7:0]});
-    rpart_high <= rop_a * signed'(rop_b[15:8]);
+    rpart_first <= rpair_first;
+    rpart_low   <= booth_sum(rpair_low[0], rpair_low[1]);
+    rpart_high  <= 24'(booth_sum(rpair_high[0], rpair_high[1]));
   end
 
-  logic               rprod_valid;
-  logic               rprod_q;
-  logic               rprod_last;
-  logic signed [31:0] rprod;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rprod_valid <= 1'b0;
-      rprod_q     <= 1'b0;
-      rprod_last  <= 1'b0;
-    end else begin
-      rprod_valid <= rpart_valid;
-      rprod_q     <= rpart_q;
-      rprod_last  <= rpart_last;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    rprod <= 32'(rpart_low) + (32'(rpart_high) <<< 8);
-  end
-
-  // Each sum starts from 2^13 for the rounding.
+  // ROTATION SUM
+  // Split at bit 16 as the filter sums are. Each sum starts from 2^13 for
+  // the rounding.
+  logic               rupper_valid;
+  logic               rupper_q;
+  logic               rupper_last;
+  logic               rupper_first;
+  logic [1:0]         rupper_carry;
+  logic [8:0]         rupper_low;
+  logic [15:0]        rupper_high;
+  logic [15:0]        rot_lower_base;
+  logic [17:0]        rot_lower_sum;
+  logic [15:0]        rot_upper_base;
+  logic [15:0]        rot_upper_sum;
+  logic [15:0]        rot_lower;
+  logic [15:0]        rot_upper;
   logic               rot_done_i;
   logic               rot_done_q;
-  logic signed [31:0] rot_sum;
+
+  assign rot_lower_base = rpart_first ? 16'd8192 : rot_lower;
+  assign rot_lower_sum  = 18'(rot_lower_base) + 18'(rpart_low[15:0]) + 18'({rpart_high[7:0], 8'd0});
+  assign rot_upper_base = rupper_first ? 16'd0 : rot_upper;
+  assign rot_upper_sum  = rot_upper_base + 16'(signed'(rupper_low)) + rupper_high + 16'(rupper_carry);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rot_done_i <= 1'b0;
-      rot_done_q <= 1'b0;
-      rot_sum    <= 32'sd8192;
+      rupper_valid <= 1'b0;
+      rupper_q     <= 1'b0;
+      rupper_last  <= 1'b0;
+      rot_done_i   <= 1'b0;
+      rot_done_q   <= 1'b0;
     end else begin
-      rot_done_i <= rprod_valid && rprod_last && !rprod_q;
-      rot_done_q <= rprod_valid && rprod_last && rprod_q;
-      if (rot_done_i || rot_done_q) begin
-        rot_sum <= 32'sd8192;
-      end else if (rprod_valid) begin
-        rot_sum <= rot_sum + rprod;
-      end
+      rupper_valid <= rpart_valid;
+      rupper_q     <= rpart_q;
+      rupper_last  <= rpart_last;
+      rot_done_i   <= rupper_valid && rupper_last && !rupper_q;
+      rot_done_q   <= rupper_valid && rupper_last && rupper_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rpart_valid) begin
+      rot_lower <= rot_lower_sum[15:0];
+    end
+    rupper_first <= rpart_first;
+    rupper_carry <= rot_lower_sum[17:16];
+    rupper_low   <= rpart_low[24:16];
+    rupper_high  <= rpart_high[23:8];
+    if (rupper_valid) begin
+      rot_upper <= rot_upper_sum;
     end
   end
 
   // OUTPUT REGISTERS
+  // The next pair may already be adding into the lower half while a sum is
+  // read here. Its result lands at the end of the cycle, after the read.
   logic signed [15:0] rotated_i;
 
   always_ff @(posedge clk) begin
     if (rot_done_i) begin
-      rotated_i <= saturate(rot_sum[30:14]);
+      rotated_i <= saturate({rot_upper[14:0], rot_lower[15:14]});
     end
     if (rot_done_q) begin
-      smp_data <= {saturate(rot_sum[30:14]), rotated_i};
+      smp_data <= {saturate({rot_upper[14:0], rot_lower[15:14]}), rotated_i};
       smp_user <= {rot_markers, rot_stream[0], rot_stream[1]};
     end
   end

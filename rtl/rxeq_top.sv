@@ -72,6 +72,7 @@ module rxeq_top (
   logic [3:0]  part_done;
   logic [15:0] part_fail;
   logic        bist_hold;
+  logic        bist_request;
   logic        bist_sel;
   logic        bist_en;
   logic [1:0]  bist_men;
@@ -92,6 +93,7 @@ module rxeq_top (
     .part_done     (part_done),
     .part_fail     (part_fail),
     .hold          (bist_hold),
+    .request       (bist_request),
     .sel           (bist_sel),
     .bist_en       (bist_en),
     .bist_men      (bist_men),
@@ -135,21 +137,21 @@ module rxeq_top (
   );
 
   rxeq_rrc u_rrc (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
-    .hold       (bist_hold),
-    .clearing   (hist_clearing),
-    .beat_valid (beat_valid),
-    .beat_data  (beat_data),
-    .beat_user  (beat_user),
-    .hist_req   (hist_req),
-    .hist_we    (hist_we),
-    .hist_addr  (hist_addr),
-    .hist_wdata (hist_wdata),
-    .hist_rdata (hist_rdata),
-    .smp_valid  (smp_valid),
-    .smp_data   (smp_data),
-    .smp_user   (smp_user)
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .bist_request (bist_request),
+    .clearing     (hist_clearing),
+    .beat_valid   (beat_valid),
+    .beat_data    (beat_data),
+    .beat_user    (beat_user),
+    .hist_req     (hist_req),
+    .hist_we      (hist_we),
+    .hist_addr    (hist_addr),
+    .hist_wdata   (hist_wdata),
+    .hist_rdata   (hist_rdata),
+    .smp_valid    (smp_valid),
+    .smp_data     (smp_data),
+    .smp_user     (smp_user)
   );
 
   rxeq_sram_256x32 #(
