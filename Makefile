@@ -1,0 +1,152 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+.SECONDEXPANSION:
+
+# Stages run one at a time with the thread count that flow/settings.tcl
+# pins, so a run takes the same share of the machine and repeats exactly.
+.NOTPARALLEL:
+
+LEVEL ?= rxeq_part
+include flow/$(LEVEL).mk
+
+# The RTL list is the one the design description gives, unless RTL_LEVEL
+# names another on the command line or in the environment.
+RTL_$(LEVEL) ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+RTL := $(RTL_$(LEVEL))
+ifeq ($(strip $(RTL)),)
+$(error no RTL for $(LEVEL): $(DESIGN_JSON) is missing or lists no files)
+endif
+export LEVEL RTL
+export TMPDIR := /tmp
+
+BUILD := build/$(LEVEL)
+HASH := $(BUILD)/hash
+LOGS := $(BUILD)/logs
+REPORTS := $(BUILD)/reports
+YOSYS := yosys -q
+OPENROAD := openroad -no_init -no_splash -exit
+
+# CONTENT HASHES
+# A stage is redone when the content of one of its inputs changes, never
+# for a newer date alone, because a checkout lays every file anew. Each
+# input has a hash file that is rewritten only when its content differs.
+hashes = $(patsubst %,$(HASH)/%.sha,$(1))
+
+$(HASH)/%.sha: % FORCE
+	@mkdir -p $(dir $@)
+	@sha1sum < $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(HASH)/rtl.list: FORCE
+	@mkdir -p $(dir $@)
+	@echo $(RTL) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+COMMON := flow/settings.tcl flow/$(LEVEL).mk
+OPEN := $(COMMON) flow/open.tcl constraints/$(LEVEL)/mbist.sdc constraints/$(LEVEL)/ports.sdc
+ifeq ($(LEVEL),rxeq_top)
+PARTITION := build/rxeq_part/views/rxeq_part.lef build/rxeq_part/views/rxeq_part_slow.lib
+OPEN += $(PARTITION)
+endif
+
+# SYNTHESIS
+SYNTH_IN := $(COMMON) flow/synth.tcl flow/abc_delay.script flow/unbuffer.v $(RTL)
+
+$(BUILD)/synth.v: $(call hashes,$(SYNTH_IN)) $(HASH)/rtl.list
+	@mkdir -p $(LOGS)
+	$(YOSYS) -l $(LOGS)/synth.log -c flow/synth.tcl
+	@grep -E "cells|Chip area" $(REPORTS)/synth_stat_buffered.txt $(REPORTS)/synth_stat.txt
+
+# FLOORPLAN
+FLOORPLAN_IN := $(OPEN) flow/floorplan_$(LEVEL).tcl flow/floorplan_common.tcl $(BUILD)/synth.v
+
+$(BUILD)/floorplan.odb: $(call hashes,$(FLOORPLAN_IN))
+	@mkdir -p $(LOGS)
+	$(OPENROAD) flow/floorplan_$(LEVEL).tcl 2>&1 | tee $(LOGS)/floorplan.log
+
+# SCAN FLOPS
+$(BUILD)/scan.odb: $(call hashes,$(OPEN) flow/scan.tcl $(BUILD)/floorplan.odb)
+	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(LOGS)/scan.log
+
+# POWER GRID
+$(BUILD)/pdn.odb: $(call hashes,$(OPEN) flow/pdn_$(LEVEL).tcl flow/pdn_common.tcl $(BUILD)/scan.odb)
+	$(OPENROAD) flow/pdn_$(LEVEL).tcl 2>&1 | tee $(LOGS)/pdn.log
+
+# GLOBAL PLACEMENT
+$(BUILD)/gplace.odb: $(call hashes,$(OPEN) flow/gplace.tcl flow/stitch.tcl $(BUILD)/pdn.odb)
+	$(OPENROAD) flow/gplace.tcl 2>&1 | tee $(LOGS)/gplace.log
+
+# CONSTRAINTS OF EVERY MODE
+# Each mode's SDC is read on the placed netlist with its chains, so a name
+# that matches nothing or an unconstrained endpoint in any mode stops here.
+ALL_MODES := func mbist shift
+SETUP := $(patsubst %,$(REPORTS)/setup_%.txt,$(ALL_MODES))
+
+$(REPORTS)/setup_%.txt: $$(call hashes,$(OPEN) constraints/$(LEVEL)/%.sdc flow/check_mode.tcl $(BUILD)/gplace.odb)
+	MODE=$* $(OPENROAD) flow/check_mode.tcl 2>&1 | tee $(LOGS)/setup_$*.log
+
+# REPAIR AND DETAILED PLACEMENT
+$(BUILD)/place.odb: $(call hashes,$(OPEN) flow/place.tcl $(BUILD)/gplace.odb)
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/place.log
+
+# PLACED TIMING
+MODES := func mbist
+TIMING := $(patsubst %,$(REPORTS)/place_timing_%.txt,$(MODES))
+
+$(REPORTS)/place_timing_%.txt: $$(call hashes,$(OPEN) constraints/$(LEVEL)/%.sdc flow/timing.tcl $(BUILD)/place.odb)
+	MODE=$* $(OPENROAD) flow/timing.tcl 2>&1 | tee $(LOGS)/timing_$*.log
+	@echo "$(LEVEL) $*: $$(tr '\n' ' ' < $@)"
+
+# FLOORPLAN AND SCAN TARGETS
+$(REPORTS)/targets.txt: $(call hashes,$(COMMON) scripts/check_targets.tcl $(BUILD)/place.odb)
+	$(OPENROAD) scripts/check_targets.tcl 2>&1 | tee $(LOGS)/targets.log
+
+# PARTITION VIEWS
+VIEWS := build/rxeq_part/views
+VIEW_IN := $(COMMON) constraints/rxeq_part/view.sdc flow/views.tcl build/rxeq_part/final.odb
+
+$(VIEWS)/rxeq_part_%.lib: $$(call hashes,$(VIEW_IN))
+	CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee build/rxeq_part/logs/views_$*.log
+
+$(VIEWS)/rxeq_part.lef: $(VIEWS)/rxeq_part_slow.lib
+
+ifeq ($(LEVEL),rxeq_top)
+$(PARTITION): FORCE
+	$(MAKE) LEVEL=rxeq_part views
+endif
+
+# STAGES
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
+scan: $(BUILD)/scan.odb
+pdn: $(BUILD)/pdn.odb
+gplace: $(BUILD)/gplace.odb
+modes: $(SETUP)
+place: $(BUILD)/place.odb $(SETUP) $(TIMING) $(REPORTS)/targets.txt
+timing: $(TIMING)
+targets: $(REPORTS)/targets.txt
+views: $(patsubst %,$(VIEWS)/rxeq_part_%.lib,slow typ fast)
+
+# CI
+# The partition through global placement. Each stage stops on its own
+# fault: an unmatched constraint when an SDC is read, an illegal macro at
+# the floorplan, an unconnected supply at the grid and an unconstrained
+# endpoint in any mode once the chains are in.
+ci-flow:
+	$(MAKE) LEVEL=rxeq_part gplace modes
+
+# Every case under tests/cases must make its check fail, with its message.
+CASES := $(sort $(wildcard tests/cases/*.patch) $(wildcard tests/cases/*.sh))
+
+test-cases:
+	@failed=0; for case in $(CASES); do \
+	    scripts/run_case.sh $$case || failed=1; \
+	done; exit $$failed
+
+clean:
+	rm -rf $(BUILD)
+
+.PHONY: FORCE synth floorplan scan pdn gplace modes place timing targets views ci-flow test-cases clean
+include flow/backend.mk

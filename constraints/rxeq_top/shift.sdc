@@ -1,0 +1,34 @@
+# SCAN CLOCK
+create_clock -name clk -period 50.0 [get_ports clk]
+# In shift both clock pins carry the same scan clock, so aclk is declared as
+# clk undivided and in phase.
+create_generated_clock -name aclk -source [get_ports clk] -divide_by 1 [get_ports aclk]
+
+set_clock_uncertainty -setup 0.26 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# SCAN SHIFT MODE
+# Test mode opens every clock gate and bypasses the reset synchronizers for
+# the whole scan test.
+set_case_analysis 1 [get_ports test_mode]
+# Shift mode times only the scan paths: every flop takes its scan input.
+set_case_analysis 1 [get_ports scan_en]
+
+# PORT BUDGETS
+set shift_budget [expr {0.4 * [get_property [get_clocks clk] period]}]
+set sample_budget $shift_budget
+set softbit_budget $shift_budget
+set axi_budget $shift_budget
+set test_budget $shift_budget
+
+# PORTS
+source constraints/rxeq_top/ports.sdc

@@ -1,0 +1,2 @@
+# Partition: RTL from its design description, package first
+DESIGN_JSON := designs/rxeq_part.json

@@ -1,0 +1,2 @@
+# Top: RTL from its design description, package first
+DESIGN_JSON := design.json

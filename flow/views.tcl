@@ -1,0 +1,46 @@
+set database build/rxeq_part/final.odb
+set corner $::env(CORNER)
+source flow/settings.tcl
+set views build/rxeq_part/views
+file mkdir $views
+
+# Each timing view is written in a session with its corner's libraries
+# alone. With several corners loaded, every view gets the slow corner's
+# clock-to-output, which hides hold misses at the top.
+read_db $database
+foreach lib [corner_libs $corner] {
+    read_liberty $lib
+}
+source $platform_dir/setRC.tcl
+
+# PARASITICS
+# The kit's extraction rules hold one nominal model. The slow and fast
+# views scale it by the 11% that sign-off's own corners take from nominal.
+set rc_scale [dict get {slow 1.11 typ 1.0 fast 0.89} $corner]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+adjust_rc -res_factor $rc_scale -cc_factor $rc_scale -gndc_factor $rc_scale
+write_spef $views/rxeq_part_$corner.spef
+read_spef $views/rxeq_part_$corner.spef
+
+# TIMING MODEL
+# The view is written from the clock alone, with no driving cell, so that
+# the top's own drivers and loads are not counted twice. The clock is
+# propagated so that every arc carries the partition's own insertion.
+read_sdc constraints/rxeq_part/view.sdc
+set_propagated_clock [all_clocks]
+write_timing_model -library_name rxeq_part_$corner -cell_name rxeq_part $views/rxeq_part_$corner.lib
+
+# ABSTRACT AND NETLIST
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $views/rxeq_part.lef
+    set physical {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[regexp {^sg13g2_(fill|decap)} [$master getName]]} {
+                lappend physical [$master getName]
+            }
+        }
+    }
+    write_verilog -remove_cells $physical $views/rxeq_part.v
+}

@@ -1,0 +1,14 @@
+level,run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,note
+rxeq_part,part_first_placement,place,-1.762,-112.723,-0.131,,,628207,3400967-dirty,first full RTL; 43957 cells (85042 with ABC buffers); func and mbist equal; utilization 56.8% with a 5% repair allowance
+rxeq_part,part_ripple_adders,place,-2.217,-113.735,-0.260,,,631177,3400967-dirty,Yosys default ripple carry; 41623 cells; utilization 55.7%
+rxeq_part,part_prefix_adders,place,-1.006,-77.186,-0.299,,,634380,3400967-dirty,Sklansky carry map on the same RTL; 42518 cells; utilization 55.6%; adopted
+rxeq_top,top_standin_grid,place,,,,,,,3400967-dirty,stand-in top RTL with the placed partition's abstract; supply grid and band checked; timing of the stand-in not meaningful
+rxeq_part,part_acs8,place,-1.589,-68.088,-0.258,,,531400,9d5e1a8-dirty,ACS_LANES 8; 33831 cells (40354 with ABC buffers); utilization 53.0%; only u_seq misses the 5% bound
+rxeq_top,top_first_placement,place,-4.454,-132.560,-0.215,,,,c364683-dirty,full top RTL; 10180 cells (10581 with ABC buffers); die 3885.6 x 2290.2 um; u_rrc accumulator and reset fan-out miss
+rxeq_part,part_seq_registered,place,-0.498,-7.877,-0.294,,,536914,3f0c2c9-dirty,sequencer checks registered; 33890 cells; utilization 53.1%; u_mlse ACS staging misses the 5% bound by 0.07 ns
+rxeq_part,part_abc_min_delay,place,0.137,0.000,-0.175,,,539889,3f0c2c9-dirty,ABC maps for least delay (map -B 0.9); same RTL as part_seq_registered; 36525 cells; utilization 52.2%; adopted
+rxeq_part,part_outline_aspect,place,-0.919,-28.942,-0.247,,,542734,3f0c2c9-dirty,width from the top's 2:1 outline (core 1001.76 x 1795.50); utilization 52.4%; ACS metric flop drives 0.2 pF at 1.26 ns
+rxeq_top,top_outline_aspect,place,-0.073,-0.073,-0.311,,,,3f0c2c9-dirty,die 4365.6 x 2116.3 um (2.06:1); 10266 cells; one u_rrc endpoint
+rxeq_part,part_repair_slew75,place,-0.372,-7.005,-0.274,,,552938,3f0c2c9-dirty,repair_design slew margin 75%; utilization 52.9%; only the ACS loop misses (34 endpoints)
+rxeq_top,top_repair_slew75,place,1.472,0.000,-0.231,,,,3f0c2c9-dirty,repair_design slew margin 75%; all endpoints met
+rxeq_top,top_final,place,1.138,0.000,-0.181,,,202305,9bff5ed-dirty,top RTL with split filter sums; 9386 cells (9760 with ABC buffers); 8 chains of at most 231 flops; all target items pass
