@@ -137,6 +137,21 @@ views: $(patsubst %,$(VIEWS)/rxeq_part_%.lib,slow typ fast)
 ci-flow:
 	$(MAKE) LEVEL=rxeq_part gplace modes
 
+# The test command of the README, run by .ci/run on a clean checkout.
+CI := build/ci
+SIGNOFF_JOBS ?= 8
+ci:
+	@mkdir -p $(CI)
+	signoff run signoff/rxeq_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI)/top-function
+	signoff run signoff/rxeq_part.toml --only lock,design -j 2 --out $(CI)/part-design
+	formal/run.sh
+	python3 model/check_decode.py
+	$(MAKE) LEVEL=rxeq_part ci-flow targets
+	$(MAKE) test-cases
+	signoff run signoff/rxeq_part.toml --early build/rxeq_part/place.odb -j 4 --out $(CI)/part-early
+	$(MAKE) LEVEL=rxeq_top synth
+	signoff run signoff/rxeq_top.toml --early build/rxeq_top/synth.v -j 4 --out $(CI)/top-early
+
 # Every case under tests/cases must make its check fail, with its message.
 CASES := $(sort $(wildcard tests/cases/*.patch) $(wildcard tests/cases/*.sh))
 
@@ -148,5 +163,5 @@ test-cases:
 clean:
 	rm -rf $(BUILD)
 
-.PHONY: FORCE synth floorplan scan pdn gplace modes place timing targets views ci-flow test-cases clean
+.PHONY: ci FORCE synth floorplan scan pdn gplace modes place timing targets views ci-flow test-cases clean
 include flow/backend.mk

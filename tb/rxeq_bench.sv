@@ -1,0 +1,2073 @@
+module rxeq_bench;
+
+  // CONSTANTS
+
+  localparam logic [31:0] ID_VALUE = 32'h5258_4551;
+
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CARRIER_EN = 12'h004;
+  localparam logic [11:0] ADDR_SOFT_SHIFT = 12'h008;
+  localparam logic [11:0] ADDR_TS_SEL = 12'h00C;
+  localparam logic [11:0] ADDR_STATUS = 12'h010;
+  localparam logic [11:0] ADDR_DROP_COUNT = 12'h014;
+  localparam logic [11:0] ADDR_MBIST_MAP = 12'h018;
+  localparam logic [11:0] ADDR_EST = 12'h800;
+
+  localparam logic [1:0] OKAY = 2'd0;
+  localparam logic [1:0] SLVERR = 2'd2;
+
+  localparam int RST_N_CYCLES = 16;
+  localparam int ARESETN_CYCLES = 8;
+  localparam int CLEAR_CYCLES = 256;
+  localparam int BEAT_SPACING = 20;
+  localparam int PACKET_WORDS = 44;
+  localparam int AXI_TIMEOUT = 2000;       // aclk cycles
+
+  // The specification gives no figure for these two, so they are the bench's own allowances.
+  localparam int SLVERR_GRACE = 8;         // aclk cycles after rst_n release in which SLVERR may still come
+  localparam int MBIST_LATENCY = 4;        // clk cycles from mbist_en to the stopped input
+  localparam int READY_GRACE = 16;         // clk cycles past the clearing for s_smp_tready to rise
+
+  localparam int MAX_BEATS = 65536;
+  localparam int MAX_PACKETS = 160;
+  localparam int MAX_BURSTS = 80;
+  localparam int MAX_PORT_LOG = 512;
+
+  localparam int SINK_READY = 0;
+  localparam int SINK_BRIEF = 1;
+  localparam int SINK_HOLD = 2;
+  localparam int SINK_RANDOM = 3;
+
+  localparam logic [31:0] RW_DEFAULT [3] = '{32'h0000_00FF, 32'h0000_0009, 32'h0000_0003};
+  localparam logic [31:0] RW_MASK [3] = '{32'h0000_00FF, 32'h0000_000F, 32'h0000_0003};
+  localparam logic [11:0] RW_ADDRESS [3] = '{ADDR_CARRIER_EN, ADDR_SOFT_SHIFT, ADDR_TS_SEL};
+
+  // CLOCKS AND RESETS
+
+  real period_ns = 8.695;
+  logic clk = 1'b0;
+  logic aclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic aresetn = 1'b0;
+  longint cycle = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns * 0.5 * 1ns);
+      clk = 1'b1;
+      aclk = ~aclk;
+      #(period_ns * 0.5 * 1ns);
+      clk = 1'b0;
+    end
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // DESIGN
+
+  logic        s_smp_tvalid = 1'b0;
+  logic        s_smp_tready;
+  logic [31:0] s_smp_tdata = '0;
+  logic [5:0]  s_smp_tuser = '0;
+  logic        m_sb_tvalid;
+  logic        m_sb_tready = 1'b0;
+  logic [31:0] m_sb_tdata;
+  logic        m_sb_tlast;
+  logic [6:0]  m_sb_tuser;
+  logic        s_axi_awvalid = 1'b0;
+  logic        s_axi_awready;
+  logic [11:0] s_axi_awaddr = '0;
+  logic        s_axi_wvalid = 1'b0;
+  logic        s_axi_wready;
+  logic [31:0] s_axi_wdata = '0;
+  logic [3:0]  s_axi_wstrb = '0;
+  logic        s_axi_bvalid;
+  logic        s_axi_bready = 1'b0;
+  logic [1:0]  s_axi_bresp;
+  logic        s_axi_arvalid = 1'b0;
+  logic        s_axi_arready;
+  logic [11:0] s_axi_araddr = '0;
+  logic        s_axi_rvalid;
+  logic        s_axi_rready = 1'b0;
+  logic [31:0] s_axi_rdata;
+  logic [1:0]  s_axi_rresp;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [39:0] scan_in = '0;
+  logic [39:0] scan_out;
+  logic        mbist_en = 1'b0;
+  logic        mbist_done;
+  logic        mbist_fail;
+
+  rxeq_top dut (
+    .clk           (clk),
+    .aclk          (aclk),
+    .rst_n         (rst_n),
+    .aresetn       (aresetn),
+    .s_smp_tvalid  (s_smp_tvalid),
+    .s_smp_tready  (s_smp_tready),
+    .s_smp_tdata   (s_smp_tdata),
+    .s_smp_tuser   (s_smp_tuser),
+    .m_sb_tvalid   (m_sb_tvalid),
+    .m_sb_tready   (m_sb_tready),
+    .m_sb_tdata    (m_sb_tdata),
+    .m_sb_tlast    (m_sb_tlast),
+    .m_sb_tuser    (m_sb_tuser),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .mbist_en      (mbist_en),
+    .mbist_done    (mbist_done),
+    .mbist_fail    (mbist_fail)
+  );
+
+  // VERDICT
+
+  string test_name = "";
+  string phase = "start";
+  int errors = 0;
+  longint watchdog_limit = 100000;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40)
+      $display("BENCH FAIL [%s] cycle %0d: %s", phase, cycle, message);
+    if (errors == 200) begin
+      $display("BENCH FAIL %s stopped after %0d errors", test_name, errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic void fatal(string message);
+    fail(message);
+    $display("BENCH FAIL %s stopped in %s with %0d errors", test_name, phase, errors);
+    $finish;
+  endfunction
+
+  task automatic finish_run();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    $finish;
+  endtask
+
+  // RANDOM NUMBERS
+
+  // An own generator keeps every run repeatable from +seed alone, whatever the simulator's seed.
+  logic [31:0] random_state = 32'h2545_F491;
+
+  function automatic logic [31:0] random_word();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random_word() % 32'(high - low + 1));
+  endfunction
+
+  // CASE FILES
+
+  logic [39:0] stim [MAX_BEATS];
+  logic [31:0] packet_line [MAX_PACKETS * 45];
+  logic [31:0] est_expected [256];
+  logic [31:0] burst_line [MAX_BURSTS];
+  logic [31:0] config_line [3];
+  logic [31:0] count_line [3];
+
+  string case_name = "";
+  int beat_count = 0;
+  int packet_count = 0;
+  int burst_count = 0;
+
+  int burst_carrier [MAX_BURSTS];
+  int burst_ordinal [MAX_BURSTS];
+  int burst_beat [MAX_BURSTS];
+  int burst_first [MAX_BURSTS];       // packet index of the first half
+  int burst_second [MAX_BURSTS];      // packet index of the second half
+  int packet_partner [MAX_PACKETS];   // first half of a second-half packet, else -1
+  int slot_start_beat [8];            // carrier 0 antenna 0 slot starts
+  int slot_starts = 0;
+
+  function automatic logic [6:0] expected_user(int index);
+    return packet_line[index * 45][6:0];
+  endfunction
+
+  function automatic logic [31:0] expected_word(int index, int word);
+    return packet_line[index * 45 + 1 + word];
+  endfunction
+
+  task automatic load_case(string name);
+    string folder;
+    int seen_first [8];
+    int seen_second [8];
+    int found;
+
+    folder = {"tests/cases/", name, "/"};
+    case_name = name;
+    foreach (count_line[i]) count_line[i] = 32'hFFFF_FFFF;
+    foreach (config_line[i]) config_line[i] = 32'hFFFF_FFFF;
+    $readmemh({folder, "counts.hex"}, count_line);
+    $readmemh({folder, "config.hex"}, config_line);
+    beat_count = int'(count_line[0]);
+    packet_count = int'(count_line[1]);
+    burst_count = int'(count_line[2]);
+    if (count_line[0] == 0 || count_line[0] > MAX_BEATS || count_line[1] > MAX_PACKETS || count_line[2] > MAX_BURSTS
+        || count_line[1] == 32'hFFFF_FFFF || count_line[2] == 32'hFFFF_FFFF)
+      fatal($sformatf("%scounts.hex is missing or out of range (%h %h %h)", folder, count_line[0], count_line[1], count_line[2]));
+    if (config_line[2] == 32'hFFFF_FFFF)
+      fatal($sformatf("%sconfig.hex is missing or short", folder));
+
+    // Sentinels left in place show a file shorter than counts.hex says.
+    stim[beat_count - 1] = '1;
+    $readmemh({folder, "stim.hex"}, stim);
+    if (stim[beat_count - 1][39:38] != 2'b00)
+      fatal($sformatf("%sstim.hex holds fewer than %0d beats", folder, beat_count));
+    if (packet_count > 0) begin
+      packet_line[packet_count * 45 - 1] = 32'hDEAD_0000;
+      packet_line[packet_count * 45 - 45] = 32'hFFFF_FFFF;
+      $readmemh({folder, "packets.hex"}, packet_line);
+      if (packet_line[packet_count * 45 - 45][31:7] != 0 || packet_line[packet_count * 45 - 1][31:30] != 0)
+        fatal($sformatf("%spackets.hex holds fewer than %0d packets", folder, packet_count));
+    end
+    est_expected[255] = 32'hDEAD_BEEF;
+    $readmemh({folder, "est.hex"}, est_expected);
+    if (est_expected[255] == 32'hDEAD_BEEF)
+      fatal($sformatf("%sest.hex holds fewer than 256 words", folder));
+    if (burst_count > 0) begin
+      burst_line[burst_count - 1] = 32'hFFFF_FFFF;
+      $readmemh({folder, "bursts.hex"}, burst_line);
+      if (burst_line[burst_count - 1] == 32'hFFFF_FFFF)
+        fatal($sformatf("%sbursts.hex holds fewer than %0d bursts", folder, burst_count));
+    end
+
+    // slot starts of carrier 0 antenna 0
+    slot_starts = 0;
+    for (int beat = 0; beat < beat_count; beat++)
+      if (stim[beat][36] && stim[beat][35:32] == 4'd0 && slot_starts < 8) begin
+        slot_start_beat[slot_starts] = beat;
+        slot_starts++;
+      end
+
+    // pair packets with bursts
+    foreach (seen_first[c]) begin
+      seen_first[c] = 0;
+      seen_second[c] = 0;
+    end
+    for (int index = 0; index < packet_count; index++) begin
+      packet_partner[index] = -1;
+      if (expected_user(index)[3])
+        for (int back = index - 1; back >= 0; back--)
+          if (expected_user(back)[3] == 1'b0 && expected_user(back)[2:0] == expected_user(index)[2:0]
+              && expected_user(back)[6:5] == expected_user(index)[6:5]) begin
+            packet_partner[index] = back;
+            break;
+          end
+    end
+    for (int burst = 0; burst < burst_count; burst++) begin
+      burst_carrier[burst] = int'(burst_line[burst][31:28]);
+      burst_ordinal[burst] = int'(burst_line[burst][27:20]);
+      burst_beat[burst] = int'(burst_line[burst][19:0]);
+      burst_first[burst] = -1;
+      burst_second[burst] = -1;
+      if (burst_carrier[burst] > 7 || burst_beat[burst] >= beat_count)
+        fatal($sformatf("%sbursts.hex line %0d is out of range (%h)", folder, burst, burst_line[burst]));
+      found = 0;
+      for (int index = 0; index < packet_count; index++)
+        if (int'(expected_user(index)[2:0]) == burst_carrier[burst] && !expected_user(index)[3]) begin
+          if (found == seen_first[burst_carrier[burst]]) begin
+            burst_first[burst] = index;
+            break;
+          end
+          found++;
+        end
+      found = 0;
+      for (int index = 0; index < packet_count; index++)
+        if (int'(expected_user(index)[2:0]) == burst_carrier[burst] && expected_user(index)[3]) begin
+          if (found == seen_second[burst_carrier[burst]]) begin
+            burst_second[burst] = index;
+            break;
+          end
+          found++;
+        end
+      seen_first[burst_carrier[burst]]++;
+      seen_second[burst_carrier[burst]]++;
+    end
+    $display("NOTE case %s: %0d beats, %0d packets, %0d bursts, %0d slot starts, config %h %h %h",
+             name, beat_count, packet_count, burst_count, slot_starts, config_line[0], config_line[1], config_line[2]);
+  endtask
+
+  // STREAM STATE
+
+  bit feed_on = 0;
+  bit feed_random = 0;
+  int feed_index = 0;
+  int feed_end = 0;
+  int feed_presented = 0;
+  bit feed_taken = 0;
+  logic [7:0] feed_mask = 8'hFF;
+  int feed_gap_percent = 0;
+  longint accept_cycle [MAX_BEATS];
+  longint beats_accepted = 0;
+  longint last_accept_cycle = -1000;
+
+  int sink_mode = SINK_READY;
+  int sink_pause = 0;
+
+  bit check_packets = 0;
+  bit packet_got [MAX_PACKETS];
+  longint packet_end [MAX_PACKETS];
+  int packets_matched = 0;
+  int packets_wrong = 0;
+  int packets_unexpected = 0;
+  int packets_seen = 0;
+  int packets_abandoned = 0;
+
+  logic [31:0] packet_word [PACKET_WORDS];
+  longint packet_word_cycle [PACKET_WORDS];
+  logic [6:0] packet_user = '0;
+  int packet_length = 0;
+  bit sink_held = 0;
+  logic [31:0] held_data = '0;
+  logic held_last = 1'b0;
+  logic [6:0] held_user = '0;
+
+  int port_partition [MAX_PORT_LOG];
+  longint port_end [MAX_PORT_LOG];
+  int port_packets = 0;
+
+  bit cut_pending = 0;
+  int cut_word = 0;
+  bit cut_checked = 0;
+
+  // RESET AND BIST STATE
+
+  int rst_epoch = 0;
+  longint rst_low_edges = 0;
+  longint rst_release_edges = 0;
+  longint rst_release_aclk = 0;
+  longint aresetn_low_edges = 0;
+  longint mbist_high_edges = 0;
+  bit mbist_stopped = 0;
+  bit mbist_fail_seen = 0;
+
+  // AXI MONITOR STATE
+
+  longint aw_taken = 0;
+  longint w_taken = 0;
+  longint b_taken = 0;
+  longint ar_taken = 0;
+  longint r_taken = 0;
+  bit b_held = 0;
+  bit r_held = 0;
+  logic [1:0] b_held_resp = '0;
+  logic [1:0] r_held_resp = '0;
+  logic [31:0] r_held_data = '0;
+
+  // SOFT-BIT STREAM DRIVER AND SAMPLE SOURCE
+
+  always @(negedge clk) begin
+    logic [39:0] beat;
+
+    if (!feed_on) begin
+      s_smp_tvalid = 1'b0;
+      feed_taken = 0;
+    end else if (!s_smp_tvalid || feed_taken) begin
+      feed_taken = 0;
+      s_smp_tvalid = 1'b0;
+      if (feed_gap_percent == 0 || random_range(0, 99) >= feed_gap_percent) begin
+        if (feed_random) begin
+          beat = {8'h00, random_word()};
+          beat[34:32] = 3'(random_range(0, 7));
+          beat[35] = random_range(0, 1) == 1;
+          beat[36] = random_range(0, 99) == 0;
+          beat[37] = beat[36] && random_range(0, 3) == 0;
+          {s_smp_tuser, s_smp_tdata} = beat[37:0];
+          s_smp_tvalid = 1'b1;
+        end else begin
+          while (feed_index < feed_end && !feed_mask[stim[feed_index][34:32]])
+            feed_index++;
+          if (feed_index < feed_end) begin
+            {s_smp_tuser, s_smp_tdata} = stim[feed_index][37:0];
+            feed_presented = feed_index;
+            s_smp_tvalid = 1'b1;
+          end
+        end
+      end
+    end
+
+    case (sink_mode)
+      SINK_READY: m_sb_tready = 1'b1;
+      SINK_HOLD: m_sb_tready = 1'b0;
+      SINK_RANDOM: m_sb_tready = random_range(0, 99) < 60;
+      default: begin
+        if (sink_pause > 0) begin
+          sink_pause--;
+          m_sb_tready = 1'b0;
+        end else if (random_range(0, 99) < 2) begin
+          sink_pause = random_range(0, 7);
+          m_sb_tready = 1'b0;
+        end else begin
+          m_sb_tready = 1'b1;
+        end
+      end
+    endcase
+  end
+
+  function automatic bit feed_done();
+    return feed_on && !feed_random && !s_smp_tvalid && feed_index >= feed_end;
+  endfunction
+
+  // PACKET CHECKS
+
+  function automatic bit same_packet_key(logic [6:0] first, logic [6:0] second);
+    return first[6:5] == second[6:5] && first[3:0] == second[3:0];
+  endfunction
+
+  function automatic bit words_match(int index);
+    for (int word = 0; word < PACKET_WORDS; word++)
+      if (packet_word[word] !== expected_word(index, word))
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic string user_text(logic [6:0] user);
+    return $sformatf("carrier %0d slot %0d half %0d sequence %0d", user[2:0], user[6:5], user[3], user[4] + 1);
+  endfunction
+
+  function automatic void report_mismatch(int index);
+    int wrong = 0;
+    int first = -1;
+    for (int word = 0; word < PACKET_WORDS; word++)
+      if (packet_word[word] !== expected_word(index, word)) begin
+        wrong++;
+        if (first < 0)
+          first = word;
+      end
+    if (packet_user != expected_user(index))
+      fail($sformatf("packet %s arrived with tuser %h, expected %h (%s)", user_text(expected_user(index)), packet_user,
+                     expected_user(index), user_text(expected_user(index))));
+    if (wrong > 0)
+      fail($sformatf("packet %s: %0d of 44 words differ, first word %0d got %h expected %h (first word accepted at cycle %0d)",
+                     user_text(expected_user(index)), wrong, first, packet_word[first], expected_word(index, first),
+                     packet_word_cycle[0]));
+  endfunction
+
+  function automatic void check_cut_packet();
+    int index = -1;
+    int differ = -1;
+    for (int candidate = 0; candidate < packet_count; candidate++)
+      if (same_packet_key(expected_user(candidate), packet_user) && !packet_got[candidate]) begin
+        index = candidate;
+        break;
+      end
+    cut_checked = 1;
+    if (index < 0) begin
+      fail($sformatf("packet cut by BIST (%s) matches no expected packet", user_text(packet_user)));
+      return;
+    end
+    packet_got[index] = 1;
+    for (int word = 0; word < PACKET_WORDS; word++)
+      if (packet_word[word] !== expected_word(index, word)) begin
+        differ = word;
+        break;
+      end
+    $display("NOTE packet cut by BIST: mbist_en rose at word %0d, first word from BIST on is %0d", cut_word, differ);
+    if (packet_word[PACKET_WORDS - 1] != 0)
+      fail($sformatf("packet cut by BIST at word %0d ends with soft bits %h, expected zero", cut_word, packet_word[PACKET_WORDS - 1]));
+    if (differ < 0)
+      return;
+    for (int field = 0; field < 5; field++)
+      if (packet_word[differ][6 * field +: 6] != 0 && packet_word[differ][6 * field +: 6] != expected_word(index, differ)[6 * field +: 6])
+        fail($sformatf("packet cut by BIST: word %0d is %h, neither expected %h nor zero", differ, packet_word[differ],
+                       expected_word(index, differ)));
+    for (int word = differ + 1; word < PACKET_WORDS; word++)
+      if (packet_word[word] != 0) begin
+        fail($sformatf("packet cut by BIST: word %0d is %h after zero soft bits began", word, packet_word[word]));
+        break;
+      end
+  endfunction
+
+  function automatic void packet_done();
+    int candidate = -1;
+    int exact = -1;
+    int chosen;
+
+    packets_seen++;
+    if (port_packets < MAX_PORT_LOG) begin
+      port_partition[port_packets] = int'(packet_user[2:1]);
+      port_end[port_packets] = cycle;
+      port_packets++;
+    end
+    if (cut_pending) begin
+      cut_pending = 0;
+      check_cut_packet();
+      return;
+    end
+    if (!check_packets)
+      return;
+
+    for (int index = 0; index < packet_count; index++)
+      if (!packet_got[index] && same_packet_key(expected_user(index), packet_user)) begin
+        if (candidate < 0)
+          candidate = index;
+        if (expected_user(index) == packet_user && words_match(index)) begin
+          exact = index;
+          break;
+        end
+      end
+    if (candidate < 0) begin
+      packets_unexpected++;
+      fail($sformatf("unexpected packet %s (none or no more of this kind expected in case %s)", user_text(packet_user), case_name));
+      return;
+    end
+    chosen = exact >= 0 ? exact : candidate;
+    packet_got[chosen] = 1;
+    packet_end[chosen] = cycle;
+    if (exact >= 0)
+      packets_matched++;
+    else begin
+      packets_wrong++;
+      report_mismatch(chosen);
+    end
+    if (packet_partner[chosen] >= 0 && !packet_got[packet_partner[chosen]])
+      fail($sformatf("second half %s arrived before its first half", user_text(packet_user)));
+  endfunction
+
+  // SAMPLING MONITOR
+
+  // Every check samples here, at the rising clk edge, before the design's registers move.
+  always @(posedge clk) begin
+    longint since_accept;
+
+    // sample stream
+    since_accept = cycle - last_accept_cycle;
+    if (s_smp_tvalid && s_smp_tready && rst_n) begin
+      feed_taken = 1;
+      beats_accepted++;
+      last_accept_cycle = cycle;
+      if (!feed_random) begin
+        accept_cycle[feed_presented] = cycle;
+        feed_index = feed_presented + 1;
+      end
+    end
+    if (!rst_n) begin
+      if (rst_low_edges >= 1 && s_smp_tready)
+        fail("s_smp_tready high while rst_n is asserted");
+    end else if (s_smp_tready) begin
+      if (rst_release_edges < CLEAR_CYCLES)
+        fail($sformatf("s_smp_tready high %0d cycles after rst_n release, inside the %0d-cycle clearing", rst_release_edges, CLEAR_CYCLES));
+      if (mbist_stopped)
+        fail("s_smp_tready high after mbist_en rose, before rst_n");
+      if (since_accept < BEAT_SPACING)
+        fail($sformatf("s_smp_tready high %0d cycles after an accepted beat", since_accept));
+    end else if (s_smp_tvalid && since_accept >= BEAT_SPACING && rst_release_edges >= CLEAR_CYCLES + READY_GRACE
+                 && !mbist_stopped && mbist_high_edges == 0 && !mbist_en) begin
+      fail($sformatf("s_smp_tready low %0d cycles after the last accepted beat with a beat waiting", since_accept));
+    end
+
+    // soft-bit stream
+    if (!rst_n) begin
+      if (packet_length > 0)
+        packets_abandoned++;
+      packet_length = 0;
+      cut_pending = 0;
+      sink_held = 0;
+      if (rst_low_edges >= 1 && m_sb_tvalid)
+        fail("m_sb_tvalid high while rst_n is asserted");
+    end else begin
+      if (sink_held && !(m_sb_tvalid && m_sb_tdata == held_data && m_sb_tlast == held_last && m_sb_tuser == held_user))
+        fail($sformatf("m_sb payload changed while stalled: valid %b data %h last %b user %h, held %h %b %h", m_sb_tvalid,
+                       m_sb_tdata, m_sb_tlast, m_sb_tuser, held_data, held_last, held_user));
+      sink_held = m_sb_tvalid && !m_sb_tready;
+      held_data = m_sb_tdata;
+      held_last = m_sb_tlast;
+      held_user = m_sb_tuser;
+      if (m_sb_tvalid && m_sb_tready) begin
+        if (packet_length == 0) begin
+          packet_user = m_sb_tuser;
+          if (mbist_stopped)
+            fail($sformatf("packet %s started after mbist_en rose", user_text(m_sb_tuser)));
+        end else if (m_sb_tuser != packet_user)
+          fail($sformatf("m_sb_tuser changed from %h to %h inside a packet at word %0d", packet_user, m_sb_tuser, packet_length));
+        packet_word[packet_length] = m_sb_tdata;
+        packet_word_cycle[packet_length] = cycle;
+        packet_length++;
+        if (m_sb_tlast) begin
+          if (packet_length != PACKET_WORDS)
+            fail($sformatf("m_sb_tlast on word %0d of packet %s, expected on word 43", packet_length - 1, user_text(packet_user)));
+          else
+            packet_done();
+          packet_length = 0;
+        end else if (packet_length == PACKET_WORDS) begin
+          fail($sformatf("packet %s has no m_sb_tlast on word 43", user_text(packet_user)));
+          packet_length = 0;
+        end
+      end
+    end
+
+    // AXI4-Lite, at rising aclk edges
+    if (aclk) begin
+      if (!aresetn) begin
+        aw_taken = 0;
+        w_taken = 0;
+        b_taken = 0;
+        ar_taken = 0;
+        r_taken = 0;
+        b_held = 0;
+        r_held = 0;
+      end else begin
+        if (b_held && !(s_axi_bvalid && s_axi_bresp == b_held_resp))
+          fail("s_axi_bvalid or s_axi_bresp changed before s_axi_bready");
+        if (r_held && !(s_axi_rvalid && s_axi_rresp == r_held_resp && s_axi_rdata == r_held_data))
+          fail("s_axi_rvalid, s_axi_rdata or s_axi_rresp changed before s_axi_rready");
+        if (s_axi_bvalid && (aw_taken <= b_taken || w_taken <= b_taken))
+          fail("s_axi_bvalid with no write outstanding");
+        if (s_axi_rvalid && ar_taken <= r_taken)
+          fail("s_axi_rvalid with no read outstanding");
+        if (s_axi_bvalid && s_axi_bresp != OKAY && s_axi_bresp != SLVERR)
+          fail($sformatf("s_axi_bresp is %0d", s_axi_bresp));
+        if (s_axi_rvalid && s_axi_rresp != OKAY && s_axi_rresp != SLVERR)
+          fail($sformatf("s_axi_rresp is %0d", s_axi_rresp));
+        if (s_axi_awvalid && s_axi_awready) aw_taken++;
+        if (s_axi_wvalid && s_axi_wready) w_taken++;
+        if (s_axi_bvalid && s_axi_bready) b_taken++;
+        if (s_axi_arvalid && s_axi_arready) ar_taken++;
+        if (s_axi_rvalid && s_axi_rready) r_taken++;
+        b_held = s_axi_bvalid && !s_axi_bready;
+        b_held_resp = s_axi_bresp;
+        r_held = s_axi_rvalid && !s_axi_rready;
+        r_held_resp = s_axi_rresp;
+        r_held_data = s_axi_rdata;
+      end
+      if (rst_n)
+        rst_release_aclk++;
+      else
+        rst_release_aclk = 0;
+    end
+    if (!aresetn && aresetn_low_edges >= 1
+        && (s_axi_awready || s_axi_wready || s_axi_bvalid || s_axi_arready || s_axi_rvalid))
+      fail($sformatf("AXI ready or valid output high while aresetn is asserted (aw %b w %b b %b ar %b r %b)",
+                     s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid));
+
+    // BIST outputs
+    if (mbist_fail && rst_n && rst_release_edges > 4 && !mbist_fail_seen) begin
+      mbist_fail_seen = 1;
+      fail("mbist_fail is high");
+    end
+
+    // reset and BIST trackers
+    if (rst_n) begin
+      rst_release_edges++;
+      rst_low_edges = 0;
+    end else begin
+      rst_low_edges++;
+      rst_release_edges = 0;
+      last_accept_cycle = -1000;
+      mbist_stopped = 0;
+    end
+    aresetn_low_edges = aresetn ? 0 : aresetn_low_edges + 1;
+    mbist_high_edges = mbist_en ? mbist_high_edges + 1 : 0;
+    if (mbist_high_edges >= MBIST_LATENCY && rst_n)
+      mbist_stopped = 1;
+
+    if (cycle >= watchdog_limit)
+      fatal($sformatf("watchdog: run %s passed %0d cycles", test_name, watchdog_limit));
+  end
+
+  // AXI4-LITE MASTER
+
+  typedef struct {
+    logic [1:0] response;
+    logic [31:0] read_data;
+    bit aborted;
+    bit in_reset;              // rst_n low when the address was taken
+    longint release_aclk;      // aclk edges since rst_n release when the address was taken
+    int epoch_start;
+    int epoch_end;
+    longint start_cycle;
+    longint end_cycle;
+  } access_t;
+
+  bit axi_jitter = 0;
+  bit write_busy = 0;
+  bit read_busy = 0;
+
+  // Tasks start and end on a drive point: the falling clk edge just after a rising aclk edge.
+  task automatic drive_point();
+    @(negedge clk);
+    while (!aclk)
+      @(negedge clk);
+  endtask
+
+  // Waits for the read channel and a drive point.
+  task automatic wait_read_free();
+    while (read_busy || !aclk)
+      @(negedge clk);
+  endtask
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe, output access_t access);
+    int address_delay = 0;
+    int data_delay = 0;
+    int response_delay = 0;
+    bit address_done = 0;
+    bit data_done = 0;
+    int waited = 0;
+
+    if (write_busy)
+      fatal("two writes at once on the bench's AXI master");
+    write_busy = 1;
+    access = '{default: 0};
+    access.epoch_start = rst_epoch;
+    access.start_cycle = cycle;
+    if (axi_jitter) begin
+      address_delay = random_range(0, 2);
+      data_delay = random_range(0, 2);
+      response_delay = random_range(0, 2);
+    end
+    s_axi_awaddr = address;
+    s_axi_wdata = data;
+    s_axi_wstrb = strobe;
+    while (!(address_done && data_done)) begin
+      s_axi_awvalid = !address_done && address_delay == 0;
+      s_axi_wvalid = !data_done && data_delay == 0;
+      if (address_delay > 0) address_delay--;
+      if (data_delay > 0) data_delay--;
+      @(posedge aclk);
+      if (!aresetn) begin
+        access.aborted = 1;
+        break;
+      end
+      if (s_axi_awvalid && s_axi_awready) begin
+        address_done = 1;
+        access.in_reset = !rst_n;
+        access.release_aclk = rst_release_aclk;
+      end
+      if (s_axi_wvalid && s_axi_wready)
+        data_done = 1;
+      @(negedge clk);
+      waited++;
+      if (waited > AXI_TIMEOUT)
+        fatal($sformatf("AXI write to %h: address or data not taken in %0d aclk cycles (awready %b wready %b)",
+                        address, AXI_TIMEOUT, s_axi_awready, s_axi_wready));
+    end
+    if (access.aborted) begin
+      @(negedge clk);
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      access.epoch_end = rst_epoch;
+      access.end_cycle = cycle;
+      write_busy = 0;
+      return;
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    // A delayed ready counts from the edge that first shows the response valid.
+    forever begin
+      s_axi_bready = response_delay == 0;
+      @(posedge aclk);
+      if (!aresetn) begin
+        access.aborted = 1;
+        break;
+      end
+      if (s_axi_bvalid && s_axi_bready) begin
+        access.response = s_axi_bresp;
+        break;
+      end
+      if (s_axi_bvalid && response_delay > 0)
+        response_delay--;
+      @(negedge clk);
+      waited++;
+      if (waited > AXI_TIMEOUT)
+        fatal($sformatf("AXI write to %h: no response in %0d aclk cycles", address, AXI_TIMEOUT));
+    end
+    @(negedge clk);
+    s_axi_bready = 1'b0;
+    access.epoch_end = rst_epoch;
+    access.end_cycle = cycle;
+    write_busy = 0;
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output access_t access);
+    int address_delay = 0;
+    int response_delay = 0;
+    int waited = 0;
+    bit address_done = 0;
+
+    if (read_busy)
+      fatal("two reads at once on the bench's AXI master");
+    read_busy = 1;
+    access = '{default: 0};
+    access.epoch_start = rst_epoch;
+    access.start_cycle = cycle;
+    if (axi_jitter) begin
+      address_delay = random_range(0, 2);
+      response_delay = random_range(0, 2);
+    end
+    s_axi_araddr = address;
+    while (!address_done) begin
+      s_axi_arvalid = address_delay == 0;
+      if (address_delay > 0) address_delay--;
+      @(posedge aclk);
+      if (!aresetn) begin
+        access.aborted = 1;
+        break;
+      end
+      if (s_axi_arvalid && s_axi_arready) begin
+        address_done = 1;
+        access.in_reset = !rst_n;
+        access.release_aclk = rst_release_aclk;
+      end
+      @(negedge clk);
+      waited++;
+      if (waited > AXI_TIMEOUT)
+        fatal($sformatf("AXI read of %h: address not taken in %0d aclk cycles", address, AXI_TIMEOUT));
+    end
+    if (access.aborted) begin
+      @(negedge clk);
+      s_axi_arvalid = 1'b0;
+      access.epoch_end = rst_epoch;
+      access.end_cycle = cycle;
+      read_busy = 0;
+      return;
+    end
+    s_axi_arvalid = 1'b0;
+    forever begin
+      s_axi_rready = response_delay == 0;
+      @(posedge aclk);
+      if (!aresetn) begin
+        access.aborted = 1;
+        break;
+      end
+      if (s_axi_rvalid && s_axi_rready) begin
+        access.response = s_axi_rresp;
+        access.read_data = s_axi_rdata;
+        break;
+      end
+      if (s_axi_rvalid && response_delay > 0)
+        response_delay--;
+      @(negedge clk);
+      waited++;
+      if (waited > AXI_TIMEOUT)
+        fatal($sformatf("AXI read of %h: no response in %0d aclk cycles", address, AXI_TIMEOUT));
+    end
+    @(negedge clk);
+    s_axi_rready = 1'b0;
+    access.epoch_end = rst_epoch;
+    access.end_cycle = cycle;
+    read_busy = 0;
+  endtask
+
+  // REGISTER MODEL
+
+  // Each read-write register keeps the set of values that it may hold, since a write cut by a reset may or may not land.
+  logic [31:0] shadow_value [3][4];
+  int shadow_count [3] = '{1, 1, 1};
+
+  function automatic int rw_index(logic [11:0] address);
+    for (int index = 0; index < 3; index++)
+      if (address == RW_ADDRESS[index])
+        return index;
+    return -1;
+  endfunction
+
+  function automatic bit is_mapped(logic [11:0] address);
+    return address <= ADDR_MBIST_MAP || address >= ADDR_EST;
+  endfunction
+
+  function automatic logic [31:0] merge(logic [31:0] old, logic [31:0] data, logic [3:0] strobe, logic [31:0] mask);
+    logic [31:0] result = old;
+    for (int lane = 0; lane < 4; lane++)
+      if (strobe[lane])
+        result[8 * lane +: 8] = data[8 * lane +: 8];
+    return result & mask;
+  endfunction
+
+  function automatic void shadow_defaults();
+    for (int index = 0; index < 3; index++) begin
+      shadow_value[index][0] = RW_DEFAULT[index];
+      shadow_count[index] = 1;
+    end
+  endfunction
+
+  function automatic bit shadow_has(int index, logic [31:0] value);
+    for (int slot = 0; slot < shadow_count[index]; slot++)
+      if (shadow_value[index][slot] == value)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic void shadow_add(int index, logic [31:0] value);
+    if (!shadow_has(index, value) && shadow_count[index] < 4) begin
+      shadow_value[index][shadow_count[index]] = value;
+      shadow_count[index]++;
+    end
+  endfunction
+
+  function automatic void shadow_write(int index, logic [31:0] data, logic [3:0] strobe, bit keep_old);
+    logic [31:0] merged [4];
+    int count = shadow_count[index];
+    for (int slot = 0; slot < count; slot++)
+      merged[slot] = merge(shadow_value[index][slot], data, strobe, RW_MASK[index]);
+    if (!keep_old)
+      shadow_count[index] = 0;
+    for (int slot = 0; slot < count; slot++)
+      shadow_add(index, merged[slot]);
+  endfunction
+
+  function automatic string shadow_text(int index);
+    string text = "";
+    for (int slot = 0; slot < shadow_count[index]; slot++)
+      text = {text, $sformatf(" %h", shadow_value[index][slot])};
+    return text;
+  endfunction
+
+  // Response rules of the register map and of the resets.
+  function automatic void judge(access_t access, bit is_write, logic [11:0] address);
+    bit cut_by_reset = access.epoch_end != access.epoch_start;
+    bit near_release = access.release_aclk < SLVERR_GRACE;
+    string what;
+    if (is_write)
+      what = $sformatf("write to %h", address);
+    else
+      what = $sformatf("read of %h", address);
+    if (access.aborted)
+      return;
+    if (address == ADDR_ID) begin
+      if (access.response != OKAY)
+        fail($sformatf("%s answered %0d, expected OKAY", what, access.response));
+      if (!is_write && access.read_data != ID_VALUE)
+        fail($sformatf("ID read %h", access.read_data));
+      return;
+    end
+    if (access.in_reset && is_mapped(address) && access.response != SLVERR)
+      fail($sformatf("%s taken while rst_n is asserted answered %0d, expected SLVERR", what, access.response));
+    if (access.response == SLVERR && !access.in_reset && !near_release && !cut_by_reset)
+      fail($sformatf("%s answered SLVERR with rst_n released for %0d aclk cycles", what, access.release_aclk));
+    if (!is_write && access.response == SLVERR && access.read_data != 0)
+      fail($sformatf("%s answered SLVERR with data %h, expected 0", what, access.read_data));
+  endfunction
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe, output access_t access);
+    int index = rw_index(address);
+    axi_write(address, data, strobe, access);
+    judge(access, 1, address);
+    if (index >= 0 && access.epoch_end == access.epoch_start) begin
+      if (access.aborted)
+        shadow_write(index, data, strobe, 1);
+      else if (access.response == OKAY)
+        shadow_write(index, data, strobe, 0);
+    end
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output access_t access);
+    int index = rw_index(address);
+    axi_read(address, access);
+    judge(access, 0, address);
+    if (access.aborted || access.response != OKAY || access.epoch_end != access.epoch_start)
+      return;
+    if (index >= 0) begin
+      if (!shadow_has(index, access.read_data))
+        fail($sformatf("register %h read %h, expected one of%s", address, access.read_data, shadow_text(index)));
+      shadow_value[index][0] = access.read_data;
+      shadow_count[index] = 1;
+    end else if (!is_mapped(address) && access.read_data != 0) begin
+      fail($sformatf("unmapped address %h read %h, expected 0", address, access.read_data));
+    end
+  endtask
+
+  task automatic write_ok(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF);
+    access_t access;
+    reg_write(address, data, strobe, access);
+    if (access.response != OKAY || access.aborted)
+      fail($sformatf("write to %h answered %0d (aborted %0d), expected OKAY", address, access.response, access.aborted));
+  endtask
+
+  task automatic read_ok(logic [11:0] address, output logic [31:0] value);
+    access_t access;
+    reg_read(address, access);
+    if (access.response != OKAY || access.aborted)
+      fail($sformatf("read of %h answered %0d (aborted %0d), expected OKAY", address, access.response, access.aborted));
+    value = access.read_data;
+  endtask
+
+  task automatic expect_read(logic [11:0] address, logic [31:0] expected, string what);
+    logic [31:0] value;
+    read_ok(address, value);
+    if (value != expected)
+      fail($sformatf("%s: read %h, expected %h", what, value, expected));
+  endtask
+
+  // Poll until the aclk side has seen the rst_n release and answers OKAY.
+  task automatic wait_core_ready();
+    access_t access;
+    for (int attempt = 0; attempt < 64; attempt++) begin
+      reg_read(ADDR_CARRIER_EN, access);
+      if (!access.aborted && access.response == OKAY)
+        return;
+    end
+    fatal("core registers still answer SLVERR 64 reads after rst_n release");
+  endtask
+
+  task automatic check_registers();
+    access_t access;
+    for (int index = 0; index < 3; index++)
+      reg_read(RW_ADDRESS[index], access);
+  endtask
+
+  // RESETS
+
+  task automatic assert_rst_n();
+    rst_n = 1'b0;
+    rst_epoch++;
+    shadow_defaults();
+  endtask
+
+  // Called on a falling clk edge. rst_n is seen low by exactly RST_N_CYCLES rising edges.
+  task automatic pulse_rst_n();
+    assert_rst_n();
+    repeat (RST_N_CYCLES) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  // Called on a falling clk edge. Release lands on a drive point.
+  task automatic pulse_aresetn();
+    aresetn = 1'b0;
+    repeat (ARESETN_CYCLES) @(posedge aclk);
+    @(negedge clk);
+    aresetn = 1'b1;
+  endtask
+
+  task automatic reset_both();
+    @(negedge clk);
+    assert_rst_n();
+    aresetn = 1'b0;
+    feed_on = 0;
+    repeat (RST_N_CYCLES + 2) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    drive_point();
+    aresetn = 1'b1;
+    repeat (CLEAR_CYCLES + 8) @(posedge clk);
+    drive_point();
+    wait_core_ready();
+  endtask
+
+  // CASE RUNS
+
+  task automatic clear_packets();
+    for (int index = 0; index < MAX_PACKETS; index++) begin
+      packet_got[index] = 0;
+      packet_end[index] = 0;
+    end
+    packets_matched = 0;
+    packets_wrong = 0;
+    packets_unexpected = 0;
+  endtask
+
+  task automatic write_case_config();
+    write_ok(ADDR_CARRIER_EN, config_line[0]);
+    write_ok(ADDR_SOFT_SHIFT, config_line[1]);
+    write_ok(ADDR_TS_SEL, config_line[2]);
+    check_registers();
+  endtask
+
+  // Carriers left out of the mask get no samples at all. The streams are independent, so the packets of the fed carriers do not change.
+  task automatic start_feed(logic [7:0] mask);
+    @(negedge clk);
+    feed_random = 0;
+    feed_mask = mask;
+    feed_index = 0;
+    feed_end = beat_count;
+    feed_taken = 0;
+    for (int beat = 0; beat < beat_count; beat++)
+      accept_cycle[beat] = -1;
+    feed_on = 1;
+  endtask
+
+  task automatic wait_feed_done();
+    while (!feed_done())
+      @(negedge clk);
+  endtask
+
+  function automatic int missing_packets();
+    int missing = 0;
+    for (int index = 0; index < packet_count; index++)
+      if (!packet_got[index])
+        missing++;
+    return missing;
+  endfunction
+
+  task automatic wait_packets(int limit);
+    int waited = 0;
+    while (missing_packets() > 0 && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (missing_packets() > 0) begin
+      for (int index = 0; index < packet_count; index++)
+        if (!packet_got[index])
+          fail($sformatf("packet %s never arrived (%0d cycles after the last beat)", user_text(expected_user(index)), limit));
+    end
+  endtask
+
+  task automatic read_estimates(output logic [31:0] value [256]);
+    drive_point();
+    for (int index = 0; index < 256; index++)
+      read_ok(ADDR_EST + 12'(index * 4), value[index]);
+  endtask
+
+  // Words that the case never writes read zero, because rst_n cleared the store before the case.
+  task automatic check_estimates();
+    logic [31:0] value [256];
+    int wrong = 0;
+    read_estimates(value);
+    for (int index = 0; index < 256; index++)
+      if (value[index] != est_expected[index]) begin
+        wrong++;
+        if (wrong <= 8)
+          fail($sformatf("estimate word %0d (carrier %0d slot %0d word %0d) read %h, expected %h", index, index >> 5,
+                         (index >> 3) & 3, index & 7, value[index], est_expected[index]));
+      end
+    if (wrong > 8)
+      fail($sformatf("%0d estimate words differ in all", wrong));
+  endtask
+
+  task automatic run_case(string name, bit feed_all, bit estimates);
+    string saved = phase;
+    phase = {saved, "/", name};
+    load_case(name);
+    drive_point();
+    write_case_config();
+    clear_packets();
+    check_packets = 1;
+    start_feed(feed_all ? 8'hFF : config_line[0][7:0]);
+    wait_feed_done();
+    wait_packets(20000);
+    repeat (200) @(negedge clk);
+    if (estimates)
+      check_estimates();
+    $display("NOTE case %s: %0d packets matched, %0d wrong, %0d unexpected, %0d beats accepted", name, packets_matched,
+             packets_wrong, packets_unexpected, beats_accepted);
+    phase = saved;
+  endtask
+
+  // Waits on a falling clk edge until a packet has 2 to 8 words accepted.
+  task automatic wait_packet_in_flight(int limit);
+    int waited = 0;
+    while (!(packet_length >= 2 && packet_length <= 8)) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit)
+        fatal($sformatf("no packet in flight within %0d cycles", limit));
+    end
+  endtask
+
+  // TEST: WORKLOAD, STOLEN, SHIFT4
+
+  task automatic test_plain(string name, bit latency);
+    longint worst = -1;
+    longint close_first = -1;
+    longint end_last = 0;
+    int worst_burst = -1;
+
+    sink_mode = SINK_BRIEF;
+    reset_both();
+    run_case(name, 1, 1);
+    if (!latency)
+      return;
+    for (int burst = 0; burst < burst_count; burst++) begin
+      longint latency_cycles;
+      if (burst_second[burst] < 0 || !packet_got[burst_second[burst]] || accept_cycle[burst_beat[burst]] < 0) begin
+        fail($sformatf("burst %0d (carrier %0d slot ordinal %0d) has no latency", burst, burst_carrier[burst], burst_ordinal[burst]));
+        continue;
+      end
+      latency_cycles = packet_end[burst_second[burst]] - accept_cycle[burst_beat[burst]];
+      $display("NOTE burst %0d carrier %0d slot ordinal %0d: window closes at cycle %0d, first half ends at %0d, second half at %0d, latency %0d",
+               burst, burst_carrier[burst], burst_ordinal[burst], accept_cycle[burst_beat[burst]], packet_end[burst_first[burst]],
+               packet_end[burst_second[burst]], latency_cycles);
+      if (latency_cycles > worst) begin
+        worst = latency_cycles;
+        worst_burst = burst;
+      end
+      if (burst_ordinal[burst] == burst_ordinal[burst_count - 1]
+          && (close_first < 0 || accept_cycle[burst_beat[burst]] < close_first))
+        close_first = accept_cycle[burst_beat[burst]];
+      if (packet_end[burst_second[burst]] > end_last)
+        end_last = packet_end[burst_second[burst]];
+    end
+    if (worst_burst >= 0) begin
+      $display("NOTE worst latency %0d cycles: burst %0d, carrier %0d, slot ordinal %0d", worst, worst_burst,
+               burst_carrier[worst_burst], burst_ordinal[worst_burst]);
+      $display("FIGURE burst_latency_cycles %0d", worst);
+      $display("FIGURE window_close_ns %0.1f", real'(close_first) * period_ns);
+      $display("FIGURE last_packet_ns %0.1f", real'(end_last + 1) * period_ns);
+    end
+  endtask
+
+  // TEST: RST_N ALONE
+
+  task automatic test_rst_alone();
+    access_t access;
+    access_t outstanding;
+    access_t first;
+    int core_in_reset = 0;
+
+    sink_mode = SINK_BRIEF;
+    reset_both();
+    load_case("short");
+
+    // CARRIER_EN keeps the carriers of case short, so that a packet is in flight when rst_n asserts.
+    phase = "configure";
+    write_ok(ADDR_CARRIER_EN, 32'h0000_00A5 | config_line[0]);
+    write_ok(ADDR_SOFT_SHIFT, 32'h0000_0005);
+    write_ok(ADDR_TS_SEL, 32'h0000_0002);
+    check_registers();
+
+    phase = "traffic before rst_n";
+    check_packets = 0;
+    start_feed(config_line[0][7:0]);
+    wait_packet_in_flight(200000);
+
+    // The first read is taken just before rst_n and is outstanding when it asserts. The read after release goes out on the
+    // first drive point at which the read channel is free.
+    phase = "rst_n";
+    drive_point();
+    fork
+      begin
+        reg_read(ADDR_SOFT_SHIFT, outstanding);
+        if (!rst_n) begin
+          reg_read(ADDR_CARRIER_EN, access);
+          core_in_reset += access.in_reset;
+        end
+        if (!rst_n)
+          reg_read(ADDR_ID, access);
+        if (!rst_n) begin
+          reg_write(ADDR_TS_SEL, 32'h1, 4'hF, access);
+          core_in_reset += access.in_reset;
+        end
+      end
+      begin
+        @(posedge aclk);
+        @(negedge clk);
+        assert_rst_n();
+        feed_on = 0;
+        repeat (RST_N_CYCLES) @(posedge clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+        wait_read_free();
+        reg_read(ADDR_CARRIER_EN, first);
+      end
+    join
+    $display("NOTE read outstanding at rst_n answered %0d; %0d core accesses were taken during rst_n", outstanding.response, core_in_reset);
+    $display("NOTE first read after rst_n taken %0d aclk cycles after release, answered %0d with %h", first.release_aclk,
+             first.response, first.read_data);
+    if (core_in_reset == 0)
+      fail("no core access was taken while rst_n was asserted, so SLVERR went unchecked");
+    if (first.response == OKAY && first.read_data != RW_DEFAULT[0])
+      fail($sformatf("first read after rst_n returned CARRIER_EN %h", first.read_data));
+
+    phase = "after rst_n";
+    drive_point();
+    wait_core_ready();
+    check_registers();
+    expect_read(ADDR_CARRIER_EN, RW_DEFAULT[0], "CARRIER_EN after rst_n");
+    expect_read(ADDR_SOFT_SHIFT, RW_DEFAULT[1], "SOFT_SHIFT after rst_n");
+    expect_read(ADDR_TS_SEL, RW_DEFAULT[2], "TS_SEL after rst_n");
+    expect_read(ADDR_STATUS, 0, "STATUS after rst_n");
+    expect_read(ADDR_DROP_COUNT, 0, "DROP_COUNT after rst_n");
+    expect_read(ADDR_MBIST_MAP, 0, "MBIST_MAP after rst_n");
+    expect_read(ADDR_ID, ID_VALUE, "ID after rst_n");
+    repeat (CLEAR_CYCLES + 8) @(posedge clk);
+
+    phase = "short after rst_n";
+    run_case("short", 0, 1);
+  endtask
+
+  // TEST: ARESETN ALONE
+
+  task automatic test_areset_alone();
+    access_t access;
+    access_t cut;
+    logic [31:0] value;
+
+    sink_mode = SINK_BRIEF;
+    reset_both();
+    load_case("shift4");
+    phase = "configure";
+    drive_point();
+    write_case_config();
+
+    phase = "shift4";
+    clear_packets();
+    check_packets = 1;
+    start_feed(8'hFF);
+    wait_packet_in_flight(400000);
+
+    // A read is taken and still open when aresetn asserts.
+    phase = "aresetn";
+    drive_point();
+    fork
+      reg_read(ADDR_TS_SEL, cut);
+      begin
+        @(posedge aclk);
+        @(negedge clk);
+        pulse_aresetn();
+      end
+    join
+    if (!cut.aborted)
+      $display("NOTE read open at aresetn completed with %0d before the reset", cut.response);
+
+    // access in the first aclk cycle after release
+    phase = "after aresetn";
+    reg_read(ADDR_SOFT_SHIFT, access);
+    if (access.aborted || access.response != OKAY || access.read_data != config_line[1])
+      fail($sformatf("first read after aresetn answered %0d with %h, expected OKAY with %h", access.response, access.read_data,
+                     config_line[1]));
+    expect_read(ADDR_CARRIER_EN, config_line[0], "CARRIER_EN after aresetn");
+    expect_read(ADDR_TS_SEL, config_line[2], "TS_SEL after aresetn");
+    expect_read(ADDR_ID, ID_VALUE, "ID after aresetn");
+    read_ok(ADDR_DROP_COUNT, value);
+    if (value != 0)
+      fail($sformatf("DROP_COUNT %h after aresetn", value));
+
+    phase = "shift4 after aresetn";
+    wait_feed_done();
+    wait_packets(20000);
+    repeat (200) @(negedge clk);
+    check_estimates();
+    $display("NOTE case shift4 across aresetn: %0d packets matched, %0d wrong, %0d unexpected", packets_matched, packets_wrong,
+             packets_unexpected);
+  endtask
+
+  // TEST: RESETS IN EVERY CYCLE OF A TRANSFER
+
+  function automatic string operation_name(int operation);
+    case (operation)
+      0: return "register write";
+      1: return "register read";
+      default: return "estimate read";
+    endcase
+  endfunction
+
+  function automatic string reset_name(int kind);
+    case (kind)
+      0: return "rst_n";
+      1: return "aresetn";
+      default: return "both resets";
+    endcase
+  endfunction
+
+  task automatic xfer_access(int operation, logic [31:0] data, output access_t access);
+    case (operation)
+      0: reg_write(ADDR_CARRIER_EN, data, 4'hF, access);
+      1: reg_read(ADDR_CARRIER_EN, access);
+      default: reg_read(ADDR_EST + 12'h1A4, access);
+    endcase
+  endtask
+
+  task automatic xfer_set_known(int step);
+    drive_point();
+    write_ok(ADDR_CARRIER_EN, step[0] ? 32'h0000_00A5 : 32'h0000_003C);
+    write_ok(ADDR_SOFT_SHIFT, 32'(step % 16));
+    write_ok(ADDR_TS_SEL, 32'(1 + step % 3));
+    check_registers();
+  endtask
+
+  task automatic xfer_episode(bit use_rst_n, int operation, int offset, int step);
+    access_t access;
+    access_t after;
+    logic [31:0] new_value;
+
+    xfer_set_known(step);
+    new_value = step[0] ? 32'h0000_005A : 32'h0000_00C3;
+    drive_point();
+    fork
+      xfer_access(operation, new_value, access);
+      begin
+        repeat (offset) @(negedge clk);
+        if (use_rst_n)
+          pulse_rst_n();
+        else
+          pulse_aresetn();
+        wait_read_free();
+        reg_read(ADDR_CARRIER_EN, after);
+      end
+    join
+
+    if (!use_rst_n) begin
+      if (after.aborted || after.response != OKAY)
+        fail($sformatf("aresetn at offset %0d of a %s: first read after release answered %0d (aborted %0d)", offset,
+                       operation_name(operation), after.response, after.aborted));
+    end else if (!access.aborted && access.response == OKAY && operation == 1 && access.epoch_end == access.epoch_start
+                 && access.read_data != (step[0] ? 32'hA5 : 32'h3C)) begin
+      fail($sformatf("read cut by rst_n at offset %0d returned %h", offset, access.read_data));
+    end
+    drive_point();
+    if (use_rst_n) begin
+      wait_core_ready();
+      expect_read(ADDR_CARRIER_EN, RW_DEFAULT[0], $sformatf("CARRIER_EN after rst_n at offset %0d", offset));
+      expect_read(ADDR_SOFT_SHIFT, RW_DEFAULT[1], $sformatf("SOFT_SHIFT after rst_n at offset %0d", offset));
+      expect_read(ADDR_TS_SEL, RW_DEFAULT[2], $sformatf("TS_SEL after rst_n at offset %0d", offset));
+    end else begin
+      check_registers();
+    end
+  endtask
+
+  task automatic measure_transfer(int operation, output int length);
+    access_t access;
+    xfer_set_known(0);
+    drive_point();
+    xfer_access(operation, 32'h0000_0011, access);
+    length = int'(access.end_cycle - access.start_cycle);
+    $display("NOTE %s takes %0d clk cycles from valid to the response handshake", operation_name(operation), length);
+  endtask
+
+  task automatic test_xfer_resets();
+    int length;
+    int step = 0;
+    int episodes = 0;
+
+    sink_mode = SINK_READY;
+    reset_both();
+    for (int operation = 0; operation < 3; operation++) begin
+      phase = $sformatf("measure %0d", operation);
+      measure_transfer(operation, length);
+      for (int reset_kind = 0; reset_kind < 2; reset_kind++)
+        for (int offset = 0; offset <= length + 3; offset++) begin
+          phase = $sformatf("%s at offset %0d of a %s", reset_name(reset_kind), offset, operation_name(operation));
+          axi_jitter = 0;
+          xfer_episode(reset_kind == 0, operation, offset, step);
+          step++;
+          episodes++;
+        end
+    end
+    $display("NOTE %0d reset episodes across transfers", episodes);
+  endtask
+
+  // TEST: RANDOM RESETS
+
+  bit random_traffic = 0;
+
+  task automatic random_accesses();
+    access_t access;
+    logic [11:0] address;
+    int index;
+    while (random_traffic) begin
+      drive_point();
+      case (random_range(0, 5))
+        // Writes mostly keep carriers 0 and 5 enabled, so that bursts reach the soft-bit port.
+        0, 1: begin
+          index = random_range(0, 2);
+          reg_write(RW_ADDRESS[index], random_word() | (index == 0 && random_range(0, 3) > 0 ? 32'h21 : 32'h0),
+                    4'(random_range(0, 15)), access);
+        end
+        2: reg_read(RW_ADDRESS[random_range(0, 2)], access);
+        3: reg_read(ADDR_EST + 12'(random_range(0, 255) * 4), access);
+        4: reg_read(ADDR_ID, access);
+        default: begin
+          address = 12'(random_range(0, 7) * 4);
+          reg_read(address, access);
+        end
+      endcase
+      repeat (random_range(0, 6)) @(negedge clk);
+    end
+  endtask
+
+  task automatic random_reset(int kind);
+    int skew;
+    @(negedge clk);
+    case (kind)
+      0: begin
+        feed_on = 0;
+        pulse_rst_n();
+      end
+      1: pulse_aresetn();
+      default: begin
+        skew = random_range(-12, 12);
+        fork
+          begin
+            if (skew > 0) repeat (skew) @(negedge clk);
+            feed_on = 0;
+            pulse_rst_n();
+          end
+          begin
+            if (skew < 0) repeat (-skew) @(negedge clk);
+            pulse_aresetn();
+          end
+        join
+      end
+    endcase
+  endtask
+
+  task automatic test_reset_random();
+    int kinds [6] = '{0, 1, 2, 0, 1, 2};
+    int swap;
+    int other;
+
+    reset_both();
+    load_case("short");
+    for (int index = 5; index > 0; index--) begin
+      other = random_range(0, index);
+      swap = kinds[index];
+      kinds[index] = kinds[other];
+      kinds[other] = swap;
+    end
+    // The last reset includes rst_n, so that the final case starts from defaults.
+    for (int index = 0; index < 5 && kinds[5] == 1; index++)
+      if (kinds[index] != 1) begin
+        kinds[5] = kinds[index];
+        kinds[index] = 1;
+      end
+
+    phase = "random";
+    sink_mode = SINK_RANDOM;
+    check_packets = 0;
+    axi_jitter = 1;
+    random_traffic = 1;
+    fork
+      random_accesses();
+      begin
+        // Mostly one carrier of case short is fed, which reaches its first packet about 13000 cycles after a rst_n.
+        for (int episode = 0; episode < 6; episode++) begin
+          feed_gap_percent = random_range(0, 20);
+          if (!feed_on) begin
+            feed_random = random_range(0, 3) == 0;
+            if (feed_random)
+              feed_on = 1;
+            else
+              case (random_range(0, 3))
+                0: start_feed(8'h01);
+                1: start_feed(8'h20);
+                2: start_feed(config_line[0][7:0]);
+                default: start_feed(8'(random_word()) | config_line[0][7:0]);
+              endcase
+          end
+          $display("NOTE episode %0d feeds %s, mask %h, gaps %0d%%", episode, feed_random ? "random beats" : "case short",
+                   feed_mask, feed_gap_percent);
+          repeat (random_range(4000, 24000)) @(negedge clk);
+          phase = $sformatf("random reset %0d (%s)", episode, reset_name(kinds[episode]));
+          $display("NOTE %s at cycle %0d: %0d beats accepted, %0d packets seen, %0d words into a packet, AXI busy %b%b, CARRIER_EN%s",
+                   phase, cycle, beats_accepted, packets_seen, packet_length, write_busy, read_busy, shadow_text(0));
+          random_reset(kinds[episode]);
+          phase = "random";
+        end
+        random_traffic = 0;
+      end
+    join
+    feed_on = 0;
+    feed_random = 0;
+    feed_gap_percent = 0;
+    axi_jitter = 0;
+    $display("NOTE random phase: %0d packets seen, %0d abandoned by rst_n, %0d beats accepted", packets_seen, packets_abandoned,
+             beats_accepted);
+
+    phase = "after random resets";
+    drive_point();
+    wait_core_ready();
+    expect_read(ADDR_CARRIER_EN, RW_DEFAULT[0], "CARRIER_EN after the last rst_n");
+    expect_read(ADDR_SOFT_SHIFT, RW_DEFAULT[1], "SOFT_SHIFT after the last rst_n");
+    expect_read(ADDR_TS_SEL, RW_DEFAULT[2], "TS_SEL after the last rst_n");
+    repeat (CLEAR_CYCLES + 8) @(posedge clk);
+    sink_mode = SINK_BRIEF;
+    run_case("short", 0, 1);
+  endtask
+
+  // TEST: BIST WITH TRAFFIC
+
+  task automatic test_mbist_traffic();
+    logic [31:0] value;
+    int waited;
+    longint rise_cycle;
+
+    sink_mode = SINK_READY;
+    reset_both();
+    load_case("short");
+    phase = "short before BIST";
+    drive_point();
+    write_case_config();
+    clear_packets();
+    check_packets = 1;
+    start_feed(config_line[0][7:0]);
+    wait_packet_in_flight(200000);
+
+    phase = "BIST";
+    @(negedge clk);
+    cut_pending = 1;
+    cut_checked = 0;
+    cut_word = packet_length;
+    mbist_en = 1'b1;
+    rise_cycle = cycle;
+    $display("NOTE mbist_en rises after cycle %0d, at word %0d of packet %s", cycle, packet_length, user_text(packet_user));
+    waited = 0;
+    while (!cut_checked && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!cut_checked)
+      fail("the packet in flight when mbist_en rose did not end within 2000 cycles");
+
+    drive_point();
+    read_ok(ADDR_STATUS, value);
+    if (!mbist_done && (value[0] != 1'b1 || value[1] != 1'b0))
+      fail($sformatf("STATUS %h while BIST runs, expected running", value));
+    waited = 0;
+    while (!mbist_done) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 400000)
+        fatal("mbist_done did not rise within 400000 cycles");
+    end
+    $display("NOTE BIST finished %0d cycles after mbist_en rose", cycle - rise_cycle);
+    if (mbist_fail)
+      fail("mbist_fail high after BIST of fault-free memories");
+    drive_point();
+    read_ok(ADDR_STATUS, value);
+    if (value[2:0] != 3'b010)
+      fail($sformatf("STATUS %h after BIST, expected done without fail", value));
+    expect_read(ADDR_MBIST_MAP, 0, "MBIST_MAP after BIST");
+    repeat (200) @(negedge clk);
+    if (!mbist_done)
+      fail("mbist_done fell while mbist_en is high");
+
+    phase = "after BIST";
+    @(negedge clk);
+    mbist_en = 1'b0;
+    repeat (16) @(negedge clk);
+    if (mbist_done)
+      fail("mbist_done still high 16 cycles after mbist_en fell");
+    if (mbist_fail)
+      fail("mbist_fail high after mbist_en fell");
+    drive_point();
+    read_ok(ADDR_STATUS, value);
+    if (value[2] != 1'b0 || value[0] != 1'b0)
+      fail($sformatf("STATUS %h after mbist_en fell", value));
+    expect_read(ADDR_MBIST_MAP, 0, "MBIST_MAP after mbist_en fell");
+
+    // The chain must stay stopped. The feeder keeps a beat waiting to prove it.
+    start_feed(8'hFF);
+    repeat (3000) @(negedge clk);
+    if (beats_accepted > 0 && last_accept_cycle > rise_cycle)
+      fail("a beat was accepted after BIST");
+    feed_on = 0;
+
+    phase = "rst_n after BIST";
+    @(negedge clk);
+    pulse_rst_n();
+    drive_point();
+    wait_core_ready();
+    repeat (CLEAR_CYCLES + 8) @(posedge clk);
+    phase = "short after BIST";
+    run_case("short", 0, 1);
+  endtask
+
+  // TEST: SINK STALL
+
+  function automatic bit burst_complete(int burst);
+    return burst_first[burst] >= 0 && burst_second[burst] >= 0 && packet_got[burst_first[burst]] && packet_got[burst_second[burst]];
+  endfunction
+
+  task automatic test_stall();
+    int stall_begin;
+    int stall_end;
+    longint release_cycle;
+    int first_after;
+    int incomplete [4];
+    logic [31:0] value [256];
+    logic [31:0] drops;
+    int last_burst_of_set [256];
+    bit seen [4];
+    int waited;
+
+    sink_mode = SINK_BRIEF;
+    reset_both();
+    load_case("stall");
+    if (slot_starts < 4)
+      fatal($sformatf("case stall has %0d slot starts, expected 4", slot_starts));
+
+    // The stall runs from the middle of the second slot to three quarters into the third, 1.25 slots in all.
+    stall_begin = slot_start_beat[1] + (slot_start_beat[2] - slot_start_beat[1]) / 2;
+    stall_end = slot_start_beat[2] + 3 * (slot_start_beat[3] - slot_start_beat[2]) / 4;
+
+    phase = "stall";
+    drive_point();
+    write_case_config();
+    expect_read(ADDR_DROP_COUNT, 0, "DROP_COUNT before the stall");
+    clear_packets();
+    check_packets = 1;
+    start_feed(8'hFF);
+    while (feed_index < stall_begin)
+      @(negedge clk);
+    sink_mode = SINK_HOLD;
+    $display("NOTE m_sb_tready held low from cycle %0d", cycle);
+    while (feed_index < stall_end)
+      @(negedge clk);
+    sink_mode = SINK_READY;
+    release_cycle = cycle;
+    first_after = port_packets;
+    $display("NOTE m_sb_tready released at cycle %0d", cycle);
+
+    // Every partition has a packet waiting at the release, so the first four are from four partitions.
+    waited = 0;
+    while (port_packets < first_after + 4 && waited < 100000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (port_packets < first_after + 4)
+      fail("fewer than four packets followed the stall");
+    else begin
+      foreach (seen[p]) seen[p] = 0;
+      for (int index = first_after; index < first_after + 4; index++) begin
+        if (seen[port_partition[index]])
+          fail($sformatf("partition %0d was served twice in the first four packets after the stall", port_partition[index]));
+        seen[port_partition[index]] = 1;
+      end
+    end
+
+    sink_mode = SINK_BRIEF;
+    wait_feed_done();
+    waited = 0;
+    while (waited < 20000) begin
+      bit last_done = 1;
+      for (int burst = 0; burst < burst_count; burst++)
+        if (burst_ordinal[burst] == burst_ordinal[burst_count - 1] && !packet_got[burst_second[burst]])
+          last_done = 0;
+      if (last_done)
+        break;
+      @(negedge clk);
+      waited++;
+    end
+    repeat (500) @(negedge clk);
+
+    phase = "after stall";
+    foreach (incomplete[p]) incomplete[p] = 0;
+    for (int burst = 0; burst < burst_count; burst++) begin
+      if (!burst_complete(burst)) begin
+        incomplete[burst_carrier[burst] / 2]++;
+        if (burst_ordinal[burst] == burst_ordinal[0] || burst_ordinal[burst] == burst_ordinal[burst_count - 1])
+          fail($sformatf("burst of carrier %0d in slot ordinal %0d, outside the stall, did not arrive complete",
+                         burst_carrier[burst], burst_ordinal[burst]));
+      end
+    end
+    drive_point();
+    read_ok(ADDR_DROP_COUNT, drops);
+    $display("NOTE incomplete bursts per partition %0d %0d %0d %0d, DROP_COUNT %h", incomplete[0], incomplete[1], incomplete[2],
+             incomplete[3], drops);
+    for (int partition = 0; partition < 4; partition++)
+      if (int'(drops[8 * partition +: 8]) != incomplete[partition])
+        fail($sformatf("partition %0d dropped %0d bursts by DROP_COUNT, but %0d did not arrive complete", partition,
+                       drops[8 * partition +: 8], incomplete[partition]));
+
+    // A dropped burst may have written its estimates or not. Counts run behind after a burst dropped before its fit.
+    read_estimates(value);
+    foreach (last_burst_of_set[index]) last_burst_of_set[index] = -1;
+    for (int burst = 0; burst < burst_count; burst++)
+      if (burst_first[burst] >= 0)
+        last_burst_of_set[{burst_carrier[burst][2:0], expected_user(burst_first[burst])[6:5]}] = burst;
+    for (int set = 0; set < 32; set++) begin
+      int burst = last_burst_of_set[set];
+      bit equal = 1;
+      bit zero = 1;
+      for (int word = 0; word < 8; word++) begin
+        logic [31:0] got = value[set * 8 + word];
+        logic [31:0] expected = est_expected[set * 8 + word];
+        if (word == 6) begin
+          if (got[31:24] > expected[31:24] || got[24])
+            equal = 0;
+          got[31:24] = 0;
+          expected[31:24] = 0;
+        end
+        if (got != expected) equal = 0;
+        if (value[set * 8 + word] != 0) zero = 0;
+      end
+      if (burst < 0 && !zero || burst >= 0 && !equal && !(zero && !burst_complete(burst)))
+        fail($sformatf("estimates of carrier %0d slot %0d: timing word %h, expected %h", set >> 2, set & 3, value[set * 8 + 6],
+                       est_expected[set * 8 + 6]));
+    end
+    $display("NOTE case stall: %0d packets matched, %0d wrong, %0d unexpected", packets_matched, packets_wrong, packets_unexpected);
+  endtask
+
+  // TEST: ESTIMATE READS AGAINST PARTITION WRITES
+
+  task automatic test_est_seqlock();
+    int carriers [2];
+    int slot_number [2];
+    logic [31:0] timing_before [2];
+    logic [31:0] word_value [2][8];
+    int step [2];
+    int retries [2];
+    int accepted [2];
+    bit updated [2];
+    int found = 0;
+    bit traffic_over = 0;
+    longint over_cycle = 0;
+    access_t access;
+
+    sink_mode = SINK_BRIEF;
+    reset_both();
+    load_case("short");
+    for (int index = 0; index < packet_count && found < 2; index++)
+      if (!expected_user(index)[3]) begin
+        carriers[found] = int'(expected_user(index)[2:0]);
+        slot_number[found] = int'(expected_user(index)[6:5]);
+        found++;
+      end
+    if (found < 2)
+      fatal("case short has fewer than two bursts");
+    $display("NOTE reading estimate sets of carrier %0d slot %0d and carrier %0d slot %0d", carriers[0], slot_number[0],
+             carriers[1], slot_number[1]);
+
+    phase = "est_seqlock";
+    drive_point();
+    write_case_config();
+    clear_packets();
+    check_packets = 1;
+    for (int k = 0; k < 2; k++) begin
+      read_ok(ADDR_EST + 12'(((carriers[k] * 4 + slot_number[k]) * 8 + 6) * 4), timing_before[k]);
+      step[k] = 0;
+      retries[k] = 0;
+      accepted[k] = 0;
+      updated[k] = 0;
+    end
+    start_feed(8'hFF);
+
+    // Sets are read in a chain: the timing word that closes one set opens the next, so no partition write can fall between sets.
+    drive_point();
+    while (!(updated[0] && updated[1])) begin
+      for (int k = 0; k < 2; k++) begin
+        int base = (carriers[k] * 4 + slot_number[k]) * 8;
+        int word = step[k] < 6 ? step[k] : step[k] == 6 ? 7 : 6;
+        if (updated[k])
+          continue;
+        read_ok(ADDR_EST + 12'((base + word) * 4), word_value[k][word]);
+        step[k]++;
+        if (word != 6)
+          continue;
+        step[k] = 0;
+        if (word_value[k][6] != timing_before[k] || timing_before[k][24]) begin
+          retries[k]++;
+        end else begin
+          bit zero = 1;
+          bit equal = 1;
+          accepted[k]++;
+          for (int w = 0; w < 8; w++) begin
+            if (word_value[k][w] != 0) zero = 0;
+            if (word_value[k][w] != est_expected[base + w]) equal = 0;
+          end
+          if (word_value[k][6][31:24] == 0 && !zero)
+            fail($sformatf("carrier %0d: consistent set with update count 0 holds data (word 0 %h)", carriers[k], word_value[k][0]));
+          if (word_value[k][6][31:24] != 0 && !equal)
+            for (int w = 0; w < 8; w++)
+              if (word_value[k][w] != est_expected[base + w])
+                fail($sformatf("carrier %0d: consistent set has word %0d %h, expected %h", carriers[k], w, word_value[k][w],
+                               est_expected[base + w]));
+          if (word_value[k][6][31:24] != 0)
+            updated[k] = 1;
+        end
+        timing_before[k] = word_value[k][6];
+      end
+      if (feed_done() && !traffic_over) begin
+        traffic_over = 1;
+        over_cycle = cycle;
+      end
+      if (traffic_over && cycle > over_cycle + 20000)
+        fatal($sformatf("estimate sets not updated by the end of the case (carrier %0d %0d, carrier %0d %0d)", carriers[0],
+                        updated[0], carriers[1], updated[1]));
+    end
+    $display("NOTE seqlock: carrier %0d %0d sets accepted %0d retries, carrier %0d %0d sets accepted %0d retries", carriers[0],
+             accepted[0], retries[0], carriers[1], accepted[1], retries[1]);
+    for (int k = 0; k < 2; k++)
+      if (retries[k] == 0)
+        fail($sformatf("carrier %0d: the chained reads saw its update without a retry", carriers[k]));
+
+    wait_feed_done();
+    wait_packets(20000);
+    repeat (200) @(negedge clk);
+    check_estimates();
+    $display("NOTE case short: %0d packets matched, %0d wrong, %0d unexpected", packets_matched, packets_wrong, packets_unexpected);
+  endtask
+
+  // TEST: REGISTER MAP
+
+  task automatic same_cycle_write_read(logic [11:0] address, logic [31:0] data);
+    access_t write_access;
+    access_t read_access;
+    fork
+      reg_write(address, data, 4'hF, write_access);
+      axi_read(address, read_access);
+    join
+    if (write_access.response != OKAY || read_access.response != OKAY)
+      fail($sformatf("write and read of %h in one cycle answered %0d and %0d", address, write_access.response, read_access.response));
+    if (read_access.read_data != (data & RW_MASK[rw_index(address)]))
+      fail($sformatf("read presented with a write of %h to %h returned %h, expected the new value", data, address,
+                     read_access.read_data));
+    drive_point();
+  endtask
+
+  task automatic test_axi_map();
+    logic [11:0] unmapped [8] = '{12'h01C, 12'h020, 12'h044, 12'h084, 12'h104, 12'h204, 12'h404, 12'h7FC};
+    logic [31:0] value;
+    int index;
+    access_t access;
+
+    sink_mode = SINK_READY;
+    reset_both();
+    phase = "identifier and defaults";
+    drive_point();
+    expect_read(ADDR_ID, ID_VALUE, "ID");
+    write_ok(ADDR_ID, 32'h0);
+    expect_read(ADDR_ID, ID_VALUE, "ID after a write");
+    for (int reg_index = 0; reg_index < 3; reg_index++)
+      expect_read(RW_ADDRESS[reg_index], RW_DEFAULT[reg_index], "default");
+    expect_read(ADDR_STATUS, 0, "STATUS default");
+    expect_read(ADDR_DROP_COUNT, 0, "DROP_COUNT default");
+    expect_read(ADDR_MBIST_MAP, 0, "MBIST_MAP default");
+
+    phase = "byte strobes";
+    write_ok(ADDR_CARRIER_EN, 32'hFFFF_FF5A, 4'b0001);
+    expect_read(ADDR_CARRIER_EN, 32'h5A, "CARRIER_EN byte 0");
+    write_ok(ADDR_CARRIER_EN, 32'h0000_00A5, 4'b0000);
+    expect_read(ADDR_CARRIER_EN, 32'h5A, "CARRIER_EN with no strobe");
+    write_ok(ADDR_CARRIER_EN, 32'hFFFF_FF3C, 4'b1110);
+    expect_read(ADDR_CARRIER_EN, 32'h5A, "CARRIER_EN with byte 0 not strobed");
+    write_ok(ADDR_CARRIER_EN, 32'hFFFF_FFFF, 4'b1111);
+    expect_read(ADDR_CARRIER_EN, 32'hFF, "CARRIER_EN unused bits");
+    write_ok(ADDR_SOFT_SHIFT, 32'hFFFF_FFF3);
+    expect_read(ADDR_SOFT_SHIFT, 32'h3, "SOFT_SHIFT unused bits");
+    write_ok(ADDR_SOFT_SHIFT, 32'h0000_0707, 4'b0010);
+    expect_read(ADDR_SOFT_SHIFT, 32'h3, "SOFT_SHIFT byte 1");
+    write_ok(ADDR_SOFT_SHIFT, 32'h0000_000C, 4'b0001);
+    expect_read(ADDR_SOFT_SHIFT, 32'hC, "SOFT_SHIFT byte 0");
+    write_ok(ADDR_TS_SEL, 32'hFFFF_FFFE);
+    expect_read(ADDR_TS_SEL, 32'h2, "TS_SEL unused bits");
+    write_ok(ADDR_TS_SEL, 32'h1, 4'b0000);
+    expect_read(ADDR_TS_SEL, 32'h2, "TS_SEL with no strobe");
+    write_ok(ADDR_TS_SEL, 32'h1, 4'b0001);
+    expect_read(ADDR_TS_SEL, 32'h1, "TS_SEL byte 0");
+    for (int trial = 0; trial < 24; trial++) begin
+      index = random_range(0, 2);
+      write_ok(RW_ADDRESS[index], random_word(), 4'(random_range(0, 15)));
+      check_registers();
+    end
+
+    phase = "read-only registers";
+    write_ok(ADDR_STATUS, 32'hFFFF_FFFF);
+    write_ok(ADDR_DROP_COUNT, 32'hFFFF_FFFF);
+    write_ok(ADDR_MBIST_MAP, 32'hFFFF_FFFF);
+    write_ok(ADDR_EST + 12'h010, 32'hFFFF_FFFF);
+    expect_read(ADDR_STATUS, 0, "STATUS after a write");
+    expect_read(ADDR_DROP_COUNT, 0, "DROP_COUNT after a write");
+    expect_read(ADDR_MBIST_MAP, 0, "MBIST_MAP after a write");
+    expect_read(ADDR_EST + 12'h010, 0, "estimate word 4 after a write");
+    expect_read(ADDR_EST, 0, "estimate word 0 after rst_n");
+    expect_read(ADDR_EST + 12'h3FC, 0, "estimate word 255 after rst_n");
+    check_registers();
+
+    phase = "unmapped addresses";
+    for (int k = 0; k < 8; k++) begin
+      reg_read(unmapped[k], access);
+      if (access.response != OKAY || access.read_data != 0)
+        fail($sformatf("unmapped %h read answered %0d with %h", unmapped[k], access.response, access.read_data));
+      write_ok(unmapped[k], 32'hFFFF_FFFF);
+      check_registers();
+    end
+
+    phase = "write and read in one cycle";
+    same_cycle_write_read(ADDR_CARRIER_EN, 32'h0000_0077);
+    same_cycle_write_read(ADDR_SOFT_SHIFT, 32'h0000_0005);
+    same_cycle_write_read(ADDR_TS_SEL, 32'h0000_0002);
+    same_cycle_write_read(ADDR_CARRIER_EN, 32'h0000_00E1);
+
+    phase = "back-to-back accesses";
+    for (int trial = 0; trial < 32; trial++) begin
+      index = random_range(0, 2);
+      if (trial % 2 == 0)
+        reg_write(RW_ADDRESS[index], random_word(), 4'hF, access);
+      else
+        reg_read(RW_ADDRESS[index], access);
+      if (access.response != OKAY)
+        fail($sformatf("back-to-back access %0d answered %0d", trial, access.response));
+    end
+    axi_jitter = 1;
+    for (int trial = 0; trial < 32; trial++) begin
+      index = random_range(0, 2);
+      if (trial % 3 == 0)
+        reg_write(RW_ADDRESS[index], random_word(), 4'(random_range(0, 15)), access);
+      else
+        reg_read(RW_ADDRESS[random_range(0, 2)], access);
+    end
+    axi_jitter = 0;
+    check_registers();
+  endtask
+
+  // RUN SELECTION
+
+  initial begin
+    int seed = 1;
+
+    shadow_defaults();
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
+    if (random_state == 0)
+      random_state = 1;
+    $display("NOTE test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+
+    case (test_name)
+      "workload": watchdog_limit = 450000;
+      "stolen": watchdog_limit = 450000;
+      "shift4": watchdog_limit = 240000;
+      "areset_alone": watchdog_limit = 240000;
+      "rst_alone": watchdog_limit = 150000;
+      "xfer_resets": watchdog_limit = 60000;
+      "reset_random": watchdog_limit = 260000;
+      "mbist_traffic": watchdog_limit = 250000;
+      "stall": watchdog_limit = 800000;
+      "est_seqlock": watchdog_limit = 240000;
+      "axi_map": watchdog_limit = 20000;
+      default: fatal($sformatf("unknown test %s", test_name));
+    endcase
+
+    phase = test_name;
+    case (test_name)
+      "workload": test_plain("workload", 1);
+      "stolen": test_plain("stolen", 0);
+      "shift4": test_plain("shift4", 0);
+      "areset_alone": test_areset_alone();
+      "rst_alone": test_rst_alone();
+      "xfer_resets": test_xfer_resets();
+      "reset_random": test_reset_random();
+      "mbist_traffic": test_mbist_traffic();
+      "stall": test_stall();
+      "est_seqlock": test_est_seqlock();
+      "axi_map": test_axi_map();
+      default: ;
+    endcase
+    $display("NOTE %s finished at cycle %0d", test_name, cycle);
+    finish_run();
+  end
+
+endmodule
