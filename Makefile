@@ -152,6 +152,21 @@ ci:
 	$(MAKE) LEVEL=rxeq_top synth
 	signoff run signoff/rxeq_top.toml --early build/rxeq_top/synth.v -j 4 --out $(CI)/top-early
 
+# 16-LANE BENCH
+# The partition is built with 8 lanes. This run holds a 16-lane build of the
+# same RTL to the model's soft bits and the latency limit.
+SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,RM_IHPSG13_1P_256x32_c2_bm_bist.v RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+LANES16 := build/bench_lanes16
+
+bench-lanes16:
+	@mkdir -p $(LANES16)
+	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DRXEQ_ACS_LANES=16 \
+	    --top-module rxeq_bench --Mdir $(LANES16)/obj -o bench tb/models/sg13g2_slgcp_1.v $(SRAM_MODELS) $(TOP_RTL) tb/rxeq_bench.sv > $(LANES16)/build.log 2>&1
+	$(LANES16)/obj/bench +test=workload +period_ns=8.695 > $(LANES16)/workload.log 2>&1
+	@grep FIGURE $(LANES16)/workload.log
+	@grep -v "^- " $(LANES16)/workload.log | tail -1 | grep -qx "BENCH PASS"
+
 # Every case under tests/cases must make its check fail, with its message.
 CASES := $(sort $(wildcard tests/cases/*.patch) $(wildcard tests/cases/*.sh))
 
@@ -163,5 +178,5 @@ test-cases:
 clean:
 	rm -rf $(BUILD)
 
-.PHONY: ci FORCE synth floorplan scan pdn gplace modes place timing targets views ci-flow test-cases clean
+.PHONY: ci bench-lanes16 FORCE synth floorplan scan pdn gplace modes place timing targets views ci-flow test-cases clean
 include flow/backend.mk

@@ -36,3 +36,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
+
+# The partition is built with 8 lanes; this run holds the 16-lane build to
+# the same soft bits and the latency limit.
+[[extra_bench]]
+top = "rxeq_bench"
+files = ["tb/rxeq_bench.sv"]
+plusargs = ["+test=workload"]
+defines = ["RXEQ_ACS_LANES=16"]
