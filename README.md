@@ -9,15 +9,49 @@ Channel estimates, timing and power are readable over AXI4-Lite. It is built
 in IHP SG13G2 at 115 MHz as a top level (`rxeq_top`) holding four copies of
 one hardened partition (`rxeq_part`) and 18 SRAMs.
 
-LAYOUT_PICTURE
+![Top level after placement: four partitions under the north supply band, the top's strip with its two SRAMs along the south edge](runs/rxeq_top_place.png)
+
+The picture is drawn by `flow/picture.py` from the placed top (run
+top_final in runs/runs.csv); the partitions appear as their abstracts.
 
 ## Targets and results
 
-RESULTS_TABLE
+Figures come from the runs named, at commit COMMIT unless the run table says
+otherwise. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and
+0.26 ns setup uncertainty, after placement with ideal clocks, so it is an
+estimate until the clock tree and routing exist.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock | 115 MHz (8.695 ns) | partition WNS -0.372 ns, top +1.138 ns (func and mbist) | part_repair_slew75, top_final |
+| burst latency after window close | at most 3,000 cycles | 312 cycles (8 lanes), 201 (16 lanes) | bench `+test=workload`, `make bench-lanes16` |
+| soft bits against the reference model | every bit | equal in every bench run | `signoff --only bench` (15 of 15 items) |
+| partition cells | 17,000 planned, 34,000 locked ceiling | 36,525 (8 lanes) | part_abc_min_delay |
+| top cells | 11,000 planned, 22,000 locked ceiling | 9,386 | top_final |
+| partition utilization | 54% | 52.9% | part_repair_slew75 |
+| outline | about 2:1 | 4,365.6 x 2,116.3 um (2.06:1) | top_final |
+| channels between partitions | under 40 um | 30 um | top_final |
+| scan chains | at most 600 flops | 432 (partition), 231 (top) | part_repair_slew75, top_final |
+| merge bounded wait | proved | proved by k-induction; a broken copy fails | `formal/run.sh` |
+| mutants | 85% of 30, 70% of 20 in control | 80% and 60% | CI mutants |
 
 ## Status
 
-STATUS
+Closed:
+- Specification, interface notes and design review (doc/).
+- Full-size RTL of every unit, the reference model with its decode check,
+  the generated cases, and the self-checking testbench. All 11 bench runs
+  pass against the model, at 8 and at 16 lanes.
+- Constraints for func, shift and mbist at both levels, and the flow through
+  placement at both levels on the planned floorplan. `signoff run --early`
+  passes its checks at both levels.
+
+Open:
+- Mutants: 24 of 30 and 12 of 20 caught, under the bars (tb/pending).
+- The partition's ACS loop misses the period by 0.37 ns after placement.
+- The partition is about twice its planned 17,000 cells even at 8 lanes.
+- Clock trees, routing, GDS, views and the whole sign-off runs of both
+  levels. The design is not signed off.
 
 ## Using the repository
 
