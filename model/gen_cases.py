@@ -53,7 +53,9 @@ CASES = {
         "bursts": [[0] * 8],
         "snr": 20.0,
         "config": {"SOFT_SHIFT": 4, "TS_SEL": 1},
-        "amplitudes": [4096, 1448, 1024, 724, 512, 512, 362, 362],
+        # Carrier 7 is driven into clipping so that the filter's saturation
+        # is exercised; its burst then decodes with bit errors, as it should.
+        "amplitudes": [4096, 1448, 1024, 724, 512, 512, 362, 26000],
     },
 }
 
