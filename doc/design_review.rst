@@ -15,7 +15,8 @@ Findings are grouped by the kind of failure:
 - B, budgets,
 - R, a second pass over the revised plan.
 
-A row's status stays planned until the test or run that covers it passes.
+A row's status names the result of the test or run that covers it, as of
+the runs recorded in the run table; open means not yet run or not yet met.
 Bench runs are named by their plusarg. A later change to the architecture is
 reviewed the same way and added here.
 
@@ -40,7 +41,7 @@ reviewed the same way and added here.
        bench counts from the accepted input beat that completes it.
      - ``+test=workload``, which prints ``FIGURE burst_latency_cycles``, held
        to 3,000 by the locked goal
-     - planned
+     - passes: 312 cycles at 8 lanes
    * - O2
      - The survivor word is filled by 16 states x 2 bits, so nothing stored
        lets ``rxeq_soft`` form a reliability, and a first half traced back
@@ -52,7 +53,7 @@ reviewed the same way and added here.
        written back into the survivor words and read out in time order.
      - ``+test=workload`` compares every soft bit of both halves with the
        reference model, and ``+test=stolen`` does the same for stolen bursts
-     - planned
+     - passes
    * - O3, B5
      - The latency table overlapped the combiner's writes with ACS reads on
        the single-port burst buffer, and traceback with ACS on the survivor
@@ -65,7 +66,7 @@ reviewed the same way and added here.
        while BIST holds the port) fire in every run. The merge's bounded-wait
        assertion fires in every run, and the round-robin arbiter has a formal
        proof.
-     - planned
+     - passes: 312 cycles at 8 lanes, 201 at 16
    * - O4
      - A stolen burst carries normal training sequence 2. Correlating only the
        configured sequence gives wrong timing and taps, and the soft bits go
@@ -75,7 +76,7 @@ reviewed the same way and added here.
        taken. The sequence found is reported in the timing word and in
        ``m_sb_tuser``.
      - ``+test=stolen``, with stolen bursts on several carriers
-     - planned
+     - passes
    * - O5, L2
      - Configuration was held in the ``aclk`` register file and again in each
        partition. ``rst_n`` alone returned the partitions to their defaults
@@ -87,7 +88,7 @@ reviewed the same way and added here.
        ``aresetn`` alone keeps them, and reads go through the transfer.
      - ``+test=rst_alone`` and ``+test=areset_alone`` (configure, reset one
        domain, read back, run traffic), ``+test=axi_map``
-     - planned
+     - passes
    * - L1
      - Asynchronous assertion of one domain's reset cleared the timed
        transfer registers inside the other side's capture window, which
@@ -103,7 +104,7 @@ reviewed the same way and added here.
        in both directions, with an access in the first cycle after release),
        ``+test=reset_random`` (both resets at their minimum length, alone and
        together, from a random state)
-     - planned
+     - passes
    * - L3
      - The ``mbist`` mode's case analysis on the port stopped at the
        synchronizer, so ``mbist`` timed the same paths as ``func``. Nothing
@@ -117,7 +118,7 @@ reviewed the same way and added here.
      - sign-off timing in ``mbist`` mode, the wrappers' idle-cycle assertion
        at all 18 SRAMs in every run, ``+test=mbist_traffic`` (traffic running
        while ``mbist_en`` changes)
-     - planned
+     - bench part passes; sign-off timing in mbist open
    * - L4
      - With 8 lanes a trellis step takes two cycles. Updating metrics in place
        lets second-cycle states read first-cycle results of the same step, at
@@ -127,7 +128,7 @@ reviewed the same way and added here.
        all 16 commit at the end of the step.
      - ``+test=workload`` in the bench build at ``ACS_LANES`` = 8, compared
        with the reference model
-     - planned
+     - passes at 8 and 16 lanes
    * - L5
      - A long stall on ``m_sb_tready`` holds the survivor store and burst
        buffer while the ring buffer keeps filling. After about one slot a
@@ -138,7 +139,7 @@ reviewed the same way and added here.
        half's oldest sample. An overrun burst is dropped with no further
        packet and counted, and the tolerated stall is specified.
      - ``+test=stall``, with a stall longer than one slot
-     - planned
+     - passes
    * - B1
      - North-south straps of both rails on TopMetal2 alone cannot join their
        tap bars without crossing the other net on one layer. Feeding one rail
@@ -149,7 +150,7 @@ reviewed the same way and added here.
        the whole die, stitched to the partitions' TopMetal1 straps.
      - sign-off IR at both levels at the workload's power, the project's
        TopMetal2 spacing script
-     - planned
+     - open: no final layout
    * - B2
      - The burst buffer and survivor store side by side at mid-height leave
        57 um of width for about 175 north-south signals.
@@ -157,7 +158,7 @@ reviewed the same way and added here.
      - The two 256x32 macros are stacked in one column against the west edge,
        pins into a shared band, which leaves about 460 um beside them.
      - global route of the partition with no overflow, the layout picture
-     - planned
+     - open: 770 overflowing edges over the ring buffers
    * - B3
      - The locked ``cells`` ceilings (22,000 at the top, 34,000 in a
        partition) are twice the planned sizes of 11,000 and 17,000.
@@ -167,7 +168,7 @@ reviewed the same way and added here.
        ``ACS_LANES`` is set to come nearest 17,000 per partition.
      - cell counts of the first synthesis, recorded in the run table and the
        README against 11,000 and 17,000
-     - planned
+     - recorded: 36,525 and 9,386 cells
    * - B4
      - Ring buffer 0 flush with the partition's north edge leaves core points
        about 211 um from any row, over the 150 um spare-cell reach.
@@ -175,7 +176,7 @@ reviewed the same way and added here.
      - Rows of about 65 um lie above ring buffer 0, and the spare reach is
        measured on the placed design.
      - the floorplan check script at each level
-     - planned
+     - open: 197 um after the clock tree
    * - R1
      - Packets carried no slot number, so after a dropped burst the sink
        misnumbers every later slot.
@@ -184,14 +185,14 @@ reviewed the same way and added here.
        partition pulses ``sb_drop`` per dropped burst, counted in
        ``DROP_COUNT``.
      - ``+test=stall``
-     - planned
+     - passes
    * - R2
      - The path from the BIST select to ``A_MEN`` was untimed at speed,
        because ``func`` and ``mbist`` both held the select by case analysis.
      - medium
      - ``mbist`` sets no case on the select and ``A_BIST_EN`` flops.
      - sign-off timing in ``mbist`` mode
-     - planned
+     - constraints done; sign-off timing open
    * - R3
      - BIST starting while a soft-bit packet is on its way corrupts the packet
        or hangs it.
@@ -200,11 +201,11 @@ reviewed the same way and added here.
        soft bits from the point where BIST takes the SRAMs, and with
        ``m_sb_tlast``. BIST is not delayed.
      - ``+test=mbist_traffic``
-     - planned
+     - passes
    * - R4
      - Software could read an estimate set that mixes two bursts.
      - medium
      - The timing word carries an update count, written odd before the other
        words and even after them.
      - ``+test=est_seqlock``
-     - planned
+     - passes
