@@ -105,10 +105,10 @@ $(REPORTS)/targets.txt: $(call hashes,$(COMMON) scripts/check_targets.tcl $(BUIL
 
 # PARTITION VIEWS
 VIEWS := build/rxeq_part/views
-VIEW_IN := $(COMMON) constraints/rxeq_part/view.sdc flow/views.tcl build/rxeq_part/final.odb
+VIEW_IN := $(COMMON) constraints/rxeq_part/view.sdc flow/abstract.tcl build/rxeq_part/place.odb
 
 $(VIEWS)/rxeq_part_%.lib: $$(call hashes,$(VIEW_IN))
-	CORNER=$* $(OPENROAD) flow/views.tcl 2>&1 | tee build/rxeq_part/logs/views_$*.log
+	CORNER=$* $(OPENROAD) flow/abstract.tcl 2>&1 | tee build/rxeq_part/logs/views_$*.log
 
 $(VIEWS)/rxeq_part.lef: $(VIEWS)/rxeq_part_slow.lib
 

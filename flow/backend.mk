@@ -39,3 +39,14 @@ final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
 .PHONY: cts route final gds
+
+# PARTITION VIEWS FROM THE ROUTED DATABASE
+# The views rule above still writes the placed partition's views, which the
+# top reads until the partition is routed. This writes the same files from
+# final.odb, each corner in a session of its own.
+final-views: build/rxeq_part/final.odb
+	for corner in slow typ fast; do \
+	    CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee build/rxeq_part/logs/final_views_$$corner.log || exit 1; \
+	done
+
+.PHONY: final-views

@@ -55,7 +55,8 @@ set markers 0
 if {[file exists $reports/route_drc.rpt]} {
     set markers [regexp -all -line {^\s*violation type} [read [open $reports/route_drc.rpt]]]
 }
-set antenna_nets [regexp -all -line {^\s*Net } [read [open $reports/route_antennas.txt]]]
+set antenna_nets -1
+regexp {Found (\d+) net violations} [read [open $reports/route_antennas.txt]] -> antenna_nets
 set summary [open $reports/final.txt w]
 dict with area {
     puts $summary [format "decap %.0f um2, fill %.0f um2, decap share %.1f%%" $decap $fill [expr {100 * $decap / ($decap + $fill)}]]

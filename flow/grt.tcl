@@ -11,6 +11,86 @@ foreach {layer adjustment} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15} {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# DETOURS AROUND MACROS
+# SRAMs block every vertical routing layer, and the global router searches
+# only a little beyond a net's bounding box. A net whose pins lie north and
+# south of a macro, with its box inside the macro's width, therefore stays
+# over the macro as overflow. Its loads beyond the macro get a buffer in the
+# free corridor past the macro's east edge, so that both parts can go round.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set corridor_offset [expr {40.0 * $dbu}]
+set edge_margin [expr {2.0 * $dbu}]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros [$inst getBBox]
+    }
+}
+set detours 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [llength [$net getBTerms]] > 0} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+            set driver $iterm
+        } else {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq "" || [llength $loads] == 0} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set x0 $driver_x
+    set x1 $driver_x
+    set y0 $driver_y
+    set y1 $driver_y
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        set x0 [expr {min($x0, $x)}]
+        set x1 [expr {max($x1, $x)}]
+        set y0 [expr {min($y0, $y)}]
+        set y1 [expr {max($y1, $y)}]
+    }
+    # Pins on a macro's own edge count as beyond it. Of the macros crossed,
+    # the one reaching furthest east sets the corridor.
+    set crossed ""
+    foreach box $macros {
+        if {$x0 < [$box xMin] || $x1 > [$box xMax]} continue
+        if {$y0 > [$box yMin] + $edge_margin || $y1 < [$box yMax] - $edge_margin} continue
+        if {$crossed eq "" || [$box xMax] > [$crossed xMax]} {
+            set crossed $box
+        }
+    }
+    if {$crossed eq ""} continue
+    set middle [expr {([$crossed yMin] + [$crossed yMax]) / 2.0}]
+    set far {}
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        if {($y > $middle) != ($driver_y > $middle)} {
+            lappend far [string map {\\ {}} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    if {[llength $far] == 0} continue
+    set sta_net [get_nets -quiet [$net getName]]
+    set pins {}
+    foreach pin [get_pins -quiet -of_objects $sta_net] {
+        if {[string map {\\ {}} [get_full_name $pin]] in $far} {
+            lappend pins $pin
+        }
+    }
+    if {[llength $pins] != [llength $far]} {
+        error "[$net getName]: [llength $pins] of [llength $far] loads found"
+    }
+    set x [expr {([$crossed xMax] + $corridor_offset) / double($dbu) + ($detours % 8) * 20.0}]
+    set y [expr {$middle / $dbu + ($detours / 8 % 8 - 4) * 20.0}]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $sta_net -load_pins $pins -location [list $x $y] \
+        -buffer_name detour_$detours -net_name detour_$detours
+    incr detours
+}
+puts "$detours nets buffered round a macro"
+detailed_placement
+
 # GLOBAL ROUTE
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/grt_congestion.rpt -verbose

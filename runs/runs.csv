@@ -12,3 +12,6 @@ rxeq_top,top_outline_aspect,place,-0.073,-0.073,-0.311,,,,3f0c2c9-dirty,die 4365
 rxeq_part,part_repair_slew75,place,-0.372,-7.005,-0.274,,,552938,3f0c2c9-dirty,repair_design slew margin 75%; utilization 52.9%; only the ACS loop misses (34 endpoints)
 rxeq_top,top_repair_slew75,place,1.472,0.000,-0.231,,,,3f0c2c9-dirty,repair_design slew margin 75%; all endpoints met
 rxeq_top,top_final,place,1.138,0.000,-0.181,,,202305,9bff5ed-dirty,top RTL with split filter sums; 9386 cells (9760 with ABC buffers); 8 chains of at most 231 flops; all target items pass
+rxeq_part,part_clock_tree,cts,0.036,0.000,0.028,,,629210,8be5177-dirty,slow corner with placement parasitics; fast hold +0.046; insertion 1.827 ns mean and 0.606 ns spread at the slow corner; 73 spare groups 2.1% but reach 197 um
+rxeq_part,part_global_route,grt,,,,770,,,8be5177-dirty,overflow over u_ring1 and u_ring0; best attempt 599 edges with corridor buffers on 348 nets; detailed routing not started
+rxeq_top,top_clock_tree_trial,cts,-8.598,,-26.672,,,,c82da40-dirty,tree on the placed partition view whose clock pin claims 8.98 ns of insertion; repair stopped at RSZ-0060; without that insertion the trunk reaches u_part1/clk at 5.73 ns
