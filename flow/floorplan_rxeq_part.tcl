@@ -31,7 +31,10 @@ set core_width [snap_up [expr {max($outline_width, $ring_width + $halo + $part_e
 set north_rows [snap_near $part_north_rows $row_height]
 set access_band [snap_near $part_access_band $row_height]
 set store_band [snap_near $part_store_band $row_height]
-set stack [expr {$north_rows + 2 * $ring_height + $access_band + 2 * $halo \
+# Rows between ring buffer 1's halo and the burst buffer's halo keep spare
+# cells within reach of the ring buffer's west half.
+set ring_store_rows [snap_near 40.0 $row_height]
+set stack [expr {$north_rows + 2 * $ring_height + $access_band + 2 * $halo + $ring_store_rows \
     + 2 * $store_height + $store_band + $halo + $part_south_rows}]
 set area_height [expr {$core_area / $core_width}]
 set core_height [snap_up [expr {max($area_height, $stack)}] $row_height]
@@ -52,7 +55,7 @@ set y [snap_down [expr {$y1 - $north_rows - $ring_height}] $row_height $y0]
 place_macro_at $ring0 $x0 $y R0
 set y [snap_down [expr {$y - $access_band - $ring_height}] $row_height $y0]
 place_macro_at $ring1 $x0 $y MX
-set y [snap_down [expr {$y - 2 * $halo - $store_height}] $row_height $y0]
+set y [snap_down [expr {$y - 2 * $halo - $ring_store_rows - $store_height}] $row_height $y0]
 place_macro_at $burst $x0 $y R0
 set y [snap_down [expr {$y - $store_band - $store_height}] $row_height $y0]
 place_macro_at $survivor $x0 $y MX
@@ -60,6 +63,15 @@ if {$y - $y0 < $part_south_rows} {
     error "the macro stack leaves [expr {$y - $y0}] um of rows at the south edge"
 }
 finish_macros
+
+# WIRING CORRIDOR
+# Nothing north of ring buffer 0 talks to it, so its rows are left to spare
+# cells. The corridor beside both ring buffers is left to buffers, so that
+# its vertical tracks carry the access band's traffic south.
+lassign [halo_box $ring0] ring_x0 ring_y0 ring_x1 north_y
+lassign [halo_box $ring1] ring_x0 south_y ring_x1 ring_y1
+create_blockage -soft -region [list $x0 $north_y $x1 $y1]
+create_blockage -soft -region [list $ring_x1 $south_y $x1 $north_y]
 
 # PINS
 # Every port is on the south edge, ordered by where its traffic goes at
