@@ -15,4 +15,4 @@ rxeq_top,top_final,place,1.138,0.000,-0.181,,,202305,9bff5ed-dirty,top RTL with 
 rxeq_part,part_clock_tree,cts,0.036,0.000,0.028,,,629210,8be5177-dirty,slow corner with placement parasitics; fast hold +0.046; insertion 1.827 ns mean and 0.606 ns spread at the slow corner; 73 spare groups 2.1% but reach 197 um
 rxeq_part,part_global_route,grt,,,,770,,,8be5177-dirty,overflow over u_ring1 and u_ring0; best attempt 599 edges with corridor buffers on 348 nets; detailed routing not started
 rxeq_top,top_clock_tree_trial,cts,-8.598,,-26.672,,,,c82da40-dirty,tree on the placed partition view whose clock pin claims 8.98 ns of insertion; repair stopped at RSZ-0060; without that insertion the trunk reaches u_part1/clk at 5.73 ns
-rxeq_part,part_floorplan_corridor,grt,-0.109,-0.510,0.112,0,,,working tree,soft blockages on north rows and corridor; 40 um rows under ring buffer 1; spare reach 140 um; placed WNS -0.267
+rxeq_part,part_floorplan_corridor,grt,-0.109,-0.510,0.112,0,,,1984bee,soft blockages on north rows and corridor; 40 um rows under ring buffer 1; spare reach 140 um; placed WNS -0.267
