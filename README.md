@@ -23,12 +23,15 @@ estimate until the clock tree and routing exist.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns) | partition WNS -0.372 ns, top +1.138 ns (func and mbist) | part_repair_slew75, top_final |
+| core clock | 115 MHz (8.695 ns) | partition -0.267 ns placed, +0.062 ns after the clock tree, -0.109 ns after repair at global route; top +1.138 ns placed | part_floorplan_corridor, top_final |
 | burst latency after window close | at most 3,000 cycles | 312 cycles (8 lanes), 201 (16 lanes) | bench `+test=workload`, `make bench-lanes16` |
 | soft bits against the reference model | every bit | equal in every bench run | `signoff --only bench` (15 of 15 items) |
 | partition cells | 17,000 planned, 34,000 locked ceiling | 36,525 (8 lanes) | part_abc_min_delay |
 | top cells | 11,000 planned, 22,000 locked ceiling | 9,386 | top_final |
-| partition utilization | 54% | 52.9% | part_repair_slew75 |
+| partition utilization | 54% | 52.9% placed, about 57% after the clock tree | part_floorplan_corridor |
+| partition global route | no overflow | 0 overflowing edges | part_floorplan_corridor |
+| spare-cell reach | at most 150 um | 140 um (partition) | part_floorplan_corridor |
+| partition clock tree | insertion within 5.1 ns flat, skew 0.7 ns | 1.83 ns mean insertion, 0.41 ns spread of register arrivals (slow) | part_floorplan_corridor |
 | outline | about 2:1 | 4,365.6 x 2,116.3 um (2.06:1) | top_final |
 | channels between partitions | under 40 um | 30 um | top_final |
 | scan chains | at most 600 flops | 432 (partition), 231 (top) | part_repair_slew75, top_final |
@@ -48,10 +51,14 @@ Closed:
 
 Open:
 - Mutants: 24 of 30 and 12 of 20 caught, under the bars (tb/pending).
-- The partition's ACS loop misses the period by 0.37 ns after placement.
+- The partition misses the period by 0.11 ns after repair at global route (slow corner).
 - The partition is about twice its planned 17,000 cells even at 8 lanes.
-- Clock trees, routing, GDS, views and the whole sign-off runs of both
-  levels. The design is not signed off.
+- The partition has its clock tree and a clean global route; detailed
+  routing, decap, fill, GDS, views and its whole sign-off run are not done.
+- The top's clock tree needs the plan's hand-built trunk: a trial with the
+  stock builder put the partition pins 5.7 ns down the tree
+  (top_clock_tree_trial). Routing, GDS and the top's sign-off run are not
+  done. The design is not signed off.
 
 ## Using the repository
 
