@@ -23,7 +23,7 @@ module rxeq_bench;
   localparam int PACKET_WORDS = 44;
   localparam int AXI_TIMEOUT = 2000;       // aclk cycles
 
-  // The specification gives no figure for these two, so they are the bench's own allowances.
+  // bench allowances for latencies with no fixed figure
   localparam int SLVERR_GRACE = 8;         // aclk cycles after rst_n release in which SLVERR may still come
   localparam int MBIST_LATENCY = 4;        // clk cycles from mbist_en to the stopped input
   localparam int READY_GRACE = 16;         // clk cycles past the clearing for s_smp_tready to rise
@@ -207,6 +207,8 @@ module rxeq_bench;
   int burst_first [MAX_BURSTS];       // packet index of the first half
   int burst_second [MAX_BURSTS];      // packet index of the second half
   int packet_partner [MAX_PACKETS];   // first half of a second-half packet, else -1
+  bit packet_loose [MAX_PACKETS];     // only the sequence bit is checked
+  bit set_loose [32];                 // only the count and sequence of the timing word are checked
   int slot_start_beat [8];            // carrier 0 antenna 0 slot starts
   int slot_starts = 0;
 
@@ -275,7 +277,9 @@ module rxeq_bench;
       seen_first[c] = 0;
       seen_second[c] = 0;
     end
+    foreach (set_loose[set]) set_loose[set] = 0;
     for (int index = 0; index < packet_count; index++) begin
+      packet_loose[index] = 0;
       packet_partner[index] = -1;
       if (expected_user(index)[3])
         for (int back = index - 1; back >= 0; back--)
@@ -343,6 +347,7 @@ module rxeq_bench;
   int packets_unexpected = 0;
   int packets_seen = 0;
   int packets_abandoned = 0;
+  int carrier_last [8];                // latest matched packet of each carrier
 
   logic [31:0] packet_word [PACKET_WORDS];
   longint packet_word_cycle [PACKET_WORDS];
@@ -371,6 +376,7 @@ module rxeq_bench;
   longint mbist_high_edges = 0;
   bit mbist_stopped = 0;
   bit mbist_fail_seen = 0;
+  bit ready_seen = 0;
 
   // AXI MONITOR STATE
 
@@ -545,7 +551,11 @@ module rxeq_bench;
     chosen = exact >= 0 ? exact : candidate;
     packet_got[chosen] = 1;
     packet_end[chosen] = cycle;
-    if (exact >= 0)
+    if (packet_loose[chosen]) begin
+      packets_matched++;
+      if (!packet_user[4])
+        fail($sformatf("packet %s found sequence 1 with only sequence 2 enabled", user_text(packet_user)));
+    end else if (exact >= 0)
       packets_matched++;
     else begin
       packets_wrong++;
@@ -553,6 +563,10 @@ module rxeq_bench;
     end
     if (packet_partner[chosen] >= 0 && !packet_got[packet_partner[chosen]])
       fail($sformatf("second half %s arrived before its first half", user_text(packet_user)));
+    if (chosen < carrier_last[packet_user[2:0]])
+      fail($sformatf("packet %s arrived after a later packet of its carrier", user_text(packet_user)));
+    else
+      carrier_last[packet_user[2:0]] = chosen;
   endfunction
 
   // SAMPLING MONITOR
@@ -576,6 +590,9 @@ module rxeq_bench;
       if (rst_low_edges >= 1 && s_smp_tready)
         fail("s_smp_tready high while rst_n is asserted");
     end else if (s_smp_tready) begin
+      if (!ready_seen)
+        $display("NOTE s_smp_tready first high at edge %0d after rst_n release", rst_release_edges + 1);
+      ready_seen = 1;
       if (rst_release_edges < CLEAR_CYCLES)
         fail($sformatf("s_smp_tready high %0d cycles after rst_n release, inside the %0d-cycle clearing", rst_release_edges, CLEAR_CYCLES));
       if (mbist_stopped)
@@ -686,6 +703,7 @@ module rxeq_bench;
       rst_release_edges = 0;
       last_accept_cycle = -1000;
       mbist_stopped = 0;
+      ready_seen = 0;
     end
     aresetn_low_edges = aresetn ? 0 : aresetn_low_edges + 1;
     mbist_high_edges = mbist_en ? mbist_high_edges + 1 : 0;
@@ -1085,6 +1103,7 @@ module rxeq_bench;
     packets_matched = 0;
     packets_wrong = 0;
     packets_unexpected = 0;
+    foreach (carrier_last[c]) carrier_last[c] = -1;
   endtask
 
   task automatic write_case_config();
@@ -1139,13 +1158,32 @@ module rxeq_bench;
       read_ok(ADDR_EST + 12'(index * 4), value[index]);
   endtask
 
+  task automatic check_estimates_clear(string when);
+    logic [31:0] value [256];
+    int written = 0;
+    read_estimates(value);
+    for (int index = 0; index < 256; index++)
+      if (value[index] != 0) begin
+        written++;
+        if (written <= 4)
+          fail($sformatf("estimate word %0d (carrier %0d slot %0d word %0d) reads %h %s, expected 0", index, index >> 5,
+                         (index >> 3) & 3, index & 7, value[index], when));
+      end
+  endtask
+
   // Words that the case never writes read zero, because rst_n cleared the store before the case.
   task automatic check_estimates();
     logic [31:0] value [256];
     int wrong = 0;
     read_estimates(value);
     for (int index = 0; index < 256; index++)
-      if (value[index] != est_expected[index]) begin
+      if (set_loose[index >> 3] && (index & 7) != 6) begin
+        continue;
+      end else if (set_loose[index >> 3]) begin
+        if (value[index][31:24] != est_expected[index][31:24] || value[index][23:21] != 3'b100)
+          fail($sformatf("timing word of carrier %0d slot %0d reads %h with only sequence 2 enabled, expected count %h",
+                         index >> 5, (index >> 3) & 3, value[index], est_expected[index][31:24]));
+      end else if (value[index] != est_expected[index]) begin
         wrong++;
         if (wrong <= 8)
           fail($sformatf("estimate word %0d (carrier %0d slot %0d word %0d) read %h, expected %h", index, index >> 5,
@@ -1189,8 +1227,6 @@ module rxeq_bench;
 
   task automatic test_plain(string name, bit latency);
     longint worst = -1;
-    longint close_first = -1;
-    longint end_last = 0;
     int worst_burst = -1;
 
     sink_mode = SINK_BRIEF;
@@ -1212,66 +1248,100 @@ module rxeq_bench;
         worst = latency_cycles;
         worst_burst = burst;
       end
-      if (burst_ordinal[burst] == burst_ordinal[burst_count - 1]
-          && (close_first < 0 || accept_cycle[burst_beat[burst]] < close_first))
-        close_first = accept_cycle[burst_beat[burst]];
-      if (packet_end[burst_second[burst]] > end_last)
-        end_last = packet_end[burst_second[burst]];
     end
     if (worst_burst >= 0) begin
       $display("NOTE worst latency %0d cycles: burst %0d, carrier %0d, slot ordinal %0d", worst, worst_burst,
                burst_carrier[worst_burst], burst_ordinal[worst_burst]);
       $display("FIGURE burst_latency_cycles %0d", worst);
-      $display("FIGURE window_close_ns %0.1f", real'(close_first) * period_ns);
-      $display("FIGURE last_packet_ns %0.1f", real'(end_last + 1) * period_ns);
     end
+  endtask
+
+  // TEST: STOLEN BURSTS
+
+  // TS_SEL is 2 from the start of the last slot, so that slot is correlated with sequence 2 alone. Its sequence-2 bursts
+  // come out as with both sequences enabled. Its sequence-1 bursts must report sequence 2, with contents that the case
+  // does not give.
+  task automatic test_stolen();
+    int last_ordinal;
+
+    sink_mode = SINK_BRIEF;
+    reset_both();
+    load_case("stolen");
+    last_ordinal = burst_ordinal[burst_count - 1];
+    for (int burst = 0; burst < burst_count; burst++)
+      if (burst_ordinal[burst] == last_ordinal && burst_first[burst] >= 0 && !expected_user(burst_first[burst])[4]) begin
+        packet_loose[burst_first[burst]] = 1;
+        if (burst_second[burst] >= 0)
+          packet_loose[burst_second[burst]] = 1;
+        set_loose[{burst_carrier[burst][2:0], expected_user(burst_first[burst])[6:5]}] = 1;
+      end
+
+    phase = "stolen";
+    drive_point();
+    write_case_config();
+    clear_packets();
+    check_packets = 1;
+    start_feed(8'hFF);
+    while (feed_index < slot_start_beat[slot_starts - 1])
+      @(negedge clk);
+    drive_point();
+    write_ok(ADDR_TS_SEL, 32'h2);
+    check_registers();
+    wait_feed_done();
+    wait_packets(20000);
+    repeat (200) @(negedge clk);
+    check_estimates();
+    $display("NOTE case stolen: %0d packets matched, %0d wrong, %0d unexpected", packets_matched, packets_wrong,
+             packets_unexpected);
   endtask
 
   // TEST: RST_N ALONE
 
   task automatic test_rst_alone();
     access_t access;
-    access_t outstanding;
     access_t first;
     int core_in_reset = 0;
+    bit id_in_reset = 0;
 
     sink_mode = SINK_BRIEF;
     reset_both();
     load_case("short");
 
-    // CARRIER_EN keeps the carriers of case short, so that a packet is in flight when rst_n asserts.
+    // One carrier in each partition is enabled and fed (0, 2, 5 and 7), so that every partition has written estimates and
+    // a packet is in flight when rst_n asserts.
     phase = "configure";
-    write_ok(ADDR_CARRIER_EN, 32'h0000_00A5 | config_line[0]);
+    write_ok(ADDR_CARRIER_EN, 32'h0000_00A5);
     write_ok(ADDR_SOFT_SHIFT, 32'h0000_0005);
     write_ok(ADDR_TS_SEL, 32'h0000_0002);
     check_registers();
 
     phase = "traffic before rst_n";
     check_packets = 0;
-    start_feed(config_line[0][7:0]);
+    start_feed(8'hA5);
     wait_packet_in_flight(200000);
 
-    // The first read is taken just before rst_n and is outstanding when it asserts. The read after release goes out on the
-    // first drive point at which the read channel is free.
+    // While rst_n is asserted an ID read, a core read and a core write are presented in turn. The read after release goes
+    // out on the first drive point with the read channel free. Accesses outstanding at the assertion are the business of
+    // the transfer run.
     phase = "rst_n";
     drive_point();
     fork
       begin
-        reg_read(ADDR_SOFT_SHIFT, outstanding);
+        while (rst_n)
+          @(negedge clk);
+        drive_point();
+        reg_read(ADDR_ID, access);
+        id_in_reset = access.in_reset;
         if (!rst_n) begin
           reg_read(ADDR_CARRIER_EN, access);
           core_in_reset += access.in_reset;
         end
-        if (!rst_n)
-          reg_read(ADDR_ID, access);
         if (!rst_n) begin
           reg_write(ADDR_TS_SEL, 32'h1, 4'hF, access);
           core_in_reset += access.in_reset;
         end
       end
       begin
-        @(posedge aclk);
-        @(negedge clk);
         assert_rst_n();
         feed_on = 0;
         repeat (RST_N_CYCLES) @(posedge clk);
@@ -1281,9 +1351,11 @@ module rxeq_bench;
         reg_read(ADDR_CARRIER_EN, first);
       end
     join
-    $display("NOTE read outstanding at rst_n answered %0d; %0d core accesses were taken during rst_n", outstanding.response, core_in_reset);
+    $display("NOTE %0d core accesses and %0d ID reads were taken during rst_n", core_in_reset, id_in_reset);
     $display("NOTE first read after rst_n taken %0d aclk cycles after release, answered %0d with %h", first.release_aclk,
              first.response, first.read_data);
+    if (!id_in_reset)
+      fail("no ID read was taken while rst_n was asserted");
     if (core_in_reset == 0)
       fail("no core access was taken while rst_n was asserted, so SLVERR went unchecked");
     if (first.response == OKAY && first.read_data != RW_DEFAULT[0])
@@ -1301,6 +1373,7 @@ module rxeq_bench;
     expect_read(ADDR_MBIST_MAP, 0, "MBIST_MAP after rst_n");
     expect_read(ADDR_ID, ID_VALUE, "ID after rst_n");
     repeat (CLEAR_CYCLES + 8) @(posedge clk);
+    check_estimates_clear("after rst_n");
 
     phase = "short after rst_n";
     run_case("short", 0, 1);
@@ -1313,9 +1386,13 @@ module rxeq_bench;
     access_t cut;
     logic [31:0] value;
 
+    // TS_SEL 0 behaves as 1, the value of case shift4.
     sink_mode = SINK_BRIEF;
     reset_both();
     load_case("shift4");
+    if (config_line[2] != 1)
+      fatal($sformatf("case shift4 has TS_SEL %h, expected 1", config_line[2]));
+    config_line[2] = 0;
     phase = "configure";
     drive_point();
     write_case_config();
@@ -1478,11 +1555,13 @@ module rxeq_bench;
     while (random_traffic) begin
       drive_point();
       case (random_range(0, 5))
-        // Writes mostly keep carriers 0 and 5 enabled, so that bursts reach the soft-bit port.
+        // Writes keep carriers 0, 2, 5 and 7 enabled, so that their bursts reach the soft-bit port.
         0, 1: begin
+          logic [31:0] data = random_word();
           index = random_range(0, 2);
-          reg_write(RW_ADDRESS[index], random_word() | (index == 0 && random_range(0, 3) > 0 ? 32'h21 : 32'h0),
-                    4'(random_range(0, 15)), access);
+          if (index == 0)
+            data |= 32'hA5;
+          reg_write(RW_ADDRESS[index], data, 4'(random_range(0, 15)), access);
         end
         2: reg_read(RW_ADDRESS[random_range(0, 2)], access);
         3: reg_read(ADDR_EST + 12'(random_range(0, 255) * 4), access);
@@ -1550,24 +1629,32 @@ module rxeq_bench;
     fork
       random_accesses();
       begin
-        // Mostly one carrier of case short is fed, which reaches its first packet about 13000 cycles after a rst_n.
+        // Mostly one carrier of case short is fed, so that its burst runs from about 12000 to 23000 cycles after a rst_n and
+        // the resets fall in every stage of it. Carriers 2 and 7 carry noise only in this case, which still makes bursts.
         for (int episode = 0; episode < 6; episode++) begin
           feed_gap_percent = random_range(0, 20);
           if (!feed_on) begin
-            feed_random = random_range(0, 3) == 0;
+            int choice = random_range(0, 7);
+            logic [7:0] single [4] = '{8'h01, 8'h04, 8'h20, 8'h80};
+            feed_random = choice == 0;
             if (feed_random)
               feed_on = 1;
+            else if (choice < 7)
+              start_feed(single[random_range(0, 3)]);
             else
-              case (random_range(0, 3))
-                0: start_feed(8'h01);
-                1: start_feed(8'h20);
-                2: start_feed(config_line[0][7:0]);
-                default: start_feed(8'(random_word()) | config_line[0][7:0]);
-              endcase
+              start_feed(8'hA5);
           end
           $display("NOTE episode %0d feeds %s, mask %h, gaps %0d%%", episode, feed_random ? "random beats" : "case short",
                    feed_mask, feed_gap_percent);
-          repeat (random_range(4000, 24000)) @(negedge clk);
+          repeat (random_range(6000, 28000)) @(negedge clk);
+          if (kinds[episode] != 1 && random_range(0, 1) == 1) begin
+            int word = random_range(1, 43);
+            int waited = 0;
+            while (packet_length < word && waited < 20000) begin
+              @(negedge clk);
+              waited++;
+            end
+          end
           phase = $sformatf("random reset %0d (%s)", episode, reset_name(kinds[episode]));
           $display("NOTE %s at cycle %0d: %0d beats accepted, %0d packets seen, %0d words into a packet, AXI busy %b%b, CARRIER_EN%s",
                    phase, cycle, beats_accepted, packets_seen, packet_length, write_busy, read_busy, shadow_text(0));
@@ -1584,12 +1671,11 @@ module rxeq_bench;
     $display("NOTE random phase: %0d packets seen, %0d abandoned by rst_n, %0d beats accepted", packets_seen, packets_abandoned,
              beats_accepted);
 
+    // A random write taken after the last release may have landed, so the register model judges the values.
     phase = "after random resets";
     drive_point();
     wait_core_ready();
-    expect_read(ADDR_CARRIER_EN, RW_DEFAULT[0], "CARRIER_EN after the last rst_n");
-    expect_read(ADDR_SOFT_SHIFT, RW_DEFAULT[1], "SOFT_SHIFT after the last rst_n");
-    expect_read(ADDR_TS_SEL, RW_DEFAULT[2], "TS_SEL after the last rst_n");
+    check_registers();
     repeat (CLEAR_CYCLES + 8) @(posedge clk);
     sink_mode = SINK_BRIEF;
     run_case("short", 0, 1);
@@ -1679,6 +1765,7 @@ module rxeq_bench;
     drive_point();
     wait_core_ready();
     repeat (CLEAR_CYCLES + 8) @(posedge clk);
+    check_estimates_clear("after BIST and rst_n");
     phase = "short after BIST";
     run_case("short", 0, 1);
   endtask
@@ -1689,16 +1776,45 @@ module rxeq_bench;
     return burst_first[burst] >= 0 && burst_second[burst] >= 0 && packet_got[burst_first[burst]] && packet_got[burst_second[burst]];
   endfunction
 
+  // Holds m_sb_tready low while the feed runs from beat first to beat last. Every partition has a packet waiting at the
+  // release, so the next four packets come from four partitions.
+  task automatic stall_sink(int first, int last);
+    int logged;
+    int waited = 0;
+    bit seen [4];
+
+    while (feed_index < first)
+      @(negedge clk);
+    sink_mode = SINK_HOLD;
+    $display("NOTE m_sb_tready held low from cycle %0d (beat %0d)", cycle, first);
+    while (feed_index < last)
+      @(negedge clk);
+    sink_mode = SINK_READY;
+    logged = port_packets;
+    $display("NOTE m_sb_tready released at cycle %0d (beat %0d)", cycle, last);
+    while (port_packets < logged + 4 && waited < 100000) begin
+      @(negedge clk);
+      waited++;
+    end
+    sink_mode = SINK_BRIEF;
+    if (port_packets < logged + 4) begin
+      fail("fewer than four packets followed the stall");
+      return;
+    end
+    foreach (seen[p]) seen[p] = 0;
+    for (int index = logged; index < logged + 4; index++) begin
+      if (seen[port_partition[index]])
+        fail($sformatf("partition %0d was served twice in the first four packets after the stall", port_partition[index]));
+      seen[port_partition[index]] = 1;
+    end
+  endtask
+
   task automatic test_stall();
-    int stall_begin;
-    int stall_end;
-    longint release_cycle;
-    int first_after;
+    int slot_beats;
     int incomplete [4];
     logic [31:0] value [256];
     logic [31:0] drops;
     int last_burst_of_set [256];
-    bit seen [4];
     int waited;
 
     sink_mode = SINK_BRIEF;
@@ -1706,10 +1822,7 @@ module rxeq_bench;
     load_case("stall");
     if (slot_starts < 4)
       fatal($sformatf("case stall has %0d slot starts, expected 4", slot_starts));
-
-    // The stall runs from the middle of the second slot to three quarters into the third, 1.25 slots in all.
-    stall_begin = slot_start_beat[1] + (slot_start_beat[2] - slot_start_beat[1]) / 2;
-    stall_end = slot_start_beat[2] + 3 * (slot_start_beat[3] - slot_start_beat[2]) / 4;
+    slot_beats = slot_start_beat[1] - slot_start_beat[0];
 
     phase = "stall";
     drive_point();
@@ -1718,35 +1831,13 @@ module rxeq_bench;
     clear_packets();
     check_packets = 1;
     start_feed(8'hFF);
-    while (feed_index < stall_begin)
-      @(negedge clk);
-    sink_mode = SINK_HOLD;
-    $display("NOTE m_sb_tready held low from cycle %0d", cycle);
-    while (feed_index < stall_end)
-      @(negedge clk);
-    sink_mode = SINK_READY;
-    release_cycle = cycle;
-    first_after = port_packets;
-    $display("NOTE m_sb_tready released at cycle %0d", cycle);
 
-    // Every partition has a packet waiting at the release, so the first four are from four partitions.
-    waited = 0;
-    while (port_packets < first_after + 4 && waited < 100000) begin
-      @(negedge clk);
-      waited++;
-    end
-    if (port_packets < first_after + 4)
-      fail("fewer than four packets followed the stall");
-    else begin
-      foreach (seen[p]) seen[p] = 0;
-      for (int index = first_after; index < first_after + 4; index++) begin
-        if (seen[port_partition[index]])
-          fail($sformatf("partition %0d was served twice in the first four packets after the stall", port_partition[index]));
-        seen[port_partition[index]] = 1;
-      end
-    end
+    // The first stall, 0.75 slot from the middle of slot 0, must lose nothing. It holds the first halves of slot 0 until
+    // slot 1 has begun, so their second halves start after a slot-start marker. The second stall, 1.25 slots from 0.6
+    // into slot 1, drops bursts of slots 1 and 2.
+    stall_sink(slot_start_beat[0] + slot_beats / 2, slot_start_beat[1] + slot_beats / 4);
+    stall_sink(slot_start_beat[1] + 3 * slot_beats / 5, slot_start_beat[2] + 17 * slot_beats / 20);
 
-    sink_mode = SINK_BRIEF;
     wait_feed_done();
     waited = 0;
     while (waited < 20000) begin
@@ -1767,7 +1858,7 @@ module rxeq_bench;
       if (!burst_complete(burst)) begin
         incomplete[burst_carrier[burst] / 2]++;
         if (burst_ordinal[burst] == burst_ordinal[0] || burst_ordinal[burst] == burst_ordinal[burst_count - 1])
-          fail($sformatf("burst of carrier %0d in slot ordinal %0d, outside the stall, did not arrive complete",
+          fail($sformatf("burst of carrier %0d in slot ordinal %0d, outside the long stall, did not arrive complete",
                          burst_carrier[burst], burst_ordinal[burst]));
       end
     end
@@ -2054,7 +2145,7 @@ module rxeq_bench;
     phase = test_name;
     case (test_name)
       "workload": test_plain("workload", 1);
-      "stolen": test_plain("stolen", 0);
+      "stolen": test_stolen();
       "shift4": test_plain("shift4", 0);
       "areset_alone": test_areset_alone();
       "rst_alone": test_rst_alone();
