@@ -16,8 +16,8 @@ top_final in runs/runs.csv); the partitions appear as their abstracts.
 
 ## Targets and results
 
-Figures come from the runs named, at commit COMMIT unless the run table says
-otherwise. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and
+Figures come from the runs named; runs/runs.csv gives the commit of each
+flow run, and the bench and mutant figures are from CI on commit 335f560. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and
 0.26 ns setup uncertainty, after placement with ideal clocks, so it is an
 estimate until the clock tree and routing exist.
 
@@ -36,7 +36,7 @@ estimate until the clock tree and routing exist.
 | channels between partitions | under 40 um | 30 um | top_final |
 | scan chains | at most 600 flops | 432 (partition), 231 (top) | part_repair_slew75, top_final |
 | merge bounded wait | proved | proved by k-induction; a broken copy fails | `formal/run.sh` |
-| mutants | 85% of 30, 70% of 20 in control | 80% and 60% | CI mutants |
+| mutants | 85% of 30, 70% of 20 in control | 80% and 65% | CI mutants (runs/mutants.rst) |
 
 ## Status
 
@@ -50,7 +50,7 @@ Closed:
   passes its checks at both levels.
 
 Open:
-- Mutants: 24 of 30 and 12 of 20 caught, under the bars (tb/pending).
+- Mutants: 24 of 30 and 13 of 20 caught, under the bars (signoff/pending).
 - The partition misses the period by 0.11 ns after repair at global route (slow corner).
 - The partition is about twice its planned 17,000 cells even at 8 lanes.
 - The partition has its clock tree and a clean global route; detailed
