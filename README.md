@@ -17,9 +17,10 @@ top_final in runs/runs.csv); the partitions appear as their abstracts.
 ## Targets and results
 
 Figures come from the runs named; runs/runs.csv gives the commit of each
-flow run, and the bench and mutant figures are from CI on commit 335f560. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and
-0.26 ns setup uncertainty, after placement with ideal clocks, so it is an
-estimate until the clock tree and routing exist.
+flow run, and the bench and mutant figures are from CI on commit 335f560.
+Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.26 ns setup
+uncertainty, with estimated wires, so it is an estimate until the routed
+layout is extracted.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -31,7 +32,7 @@ estimate until the clock tree and routing exist.
 | partition utilization | 54% | 52.9% placed, about 57% after the clock tree | part_floorplan_corridor |
 | partition global route | no overflow | 0 overflowing edges | part_floorplan_corridor |
 | spare-cell reach | at most 150 um | 140 um (partition) | part_floorplan_corridor |
-| partition clock tree | insertion within 5.1 ns flat, skew 0.7 ns | 1.83 ns mean insertion, 0.41 ns spread of register arrivals (slow) | part_floorplan_corridor |
+| partition clock tree | insertion within 5.1 ns flat, skew 0.7 ns | 1.83 ns mean insertion (part_clock_tree), 0.41 ns spread of register arrivals (part_floorplan_corridor), slow corner | part_clock_tree, part_floorplan_corridor |
 | outline | about 2:1 | 4,365.6 x 2,116.3 um (2.06:1) | top_final |
 | channels between partitions | under 40 um | 30 um | top_final |
 | scan chains | at most 600 flops | 432 (partition), 231 (top) | part_repair_slew75, top_final |
@@ -44,7 +45,7 @@ Closed:
 - Specification, interface notes and design review (doc/).
 - Full-size RTL of every unit, the reference model with its decode check,
   the generated cases, and the self-checking testbench. All 11 bench runs
-  pass against the model, at 8 and at 16 lanes.
+  pass at 8 lanes, and the workload also passes at 16 lanes.
 - Constraints for func, shift and mbist at both levels, and the flow through
   placement at both levels on the planned floorplan. `signoff run --early`
   passes its checks at both levels.
@@ -66,8 +67,8 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-It runs the lock comparison, the design and testbench checks of `signoff`,
-the arbiter proof, the partition's flow through global placement with the
+It runs the lock comparison, the design, testbench and mutant checks of
+`signoff`, the arbiter proof, the model's decode check, the partition's flow through global placement with the
 floorplan check, and `signoff run --early` on both levels.
 
 Tools the project needs, all used where they are installed:
