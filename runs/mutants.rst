@@ -10,11 +10,12 @@ testbench                        all (30)   control    bars
 ================================ ========== ========== ========
 first bench                      24 (80%)   12 (60%)   85%, 70%
 sharper checks, shift4 clipping  24 (80%)   13 (65%)   85%, 70%
+further checks of the last bench 25 (83%)   13 (65%)   85%, 70%
 ================================ ========== ========== ========
 
 The second row adds packet order per carrier, a stolen-burst check with only
 sequence 2 enabled, the first ``s_smp_tready`` after reset, and a case
-(shift4) whose carrier 7 saturates the filter. The survivors of that run:
+(shift4) whose carrier 7 saturates the filter. The survivors of the second row's run (the last row catches one more):
 
 - ``rxeq_rrc`` line 296, a bit of the negative saturation compare stuck at 1:
   no case reaches that exact boundary on the negative side.

@@ -196,6 +196,10 @@ module rxeq_bench;
   logic [31:0] config_line [3];
   logic [31:0] count_line [3];
 
+  // The streams are independent and every carrier is processed alike, so a case fed under other carrier numbers gives
+  // the same packets and estimates under those numbers.
+  logic [2:0] carrier_map [8] = '{3'd0, 3'd1, 3'd2, 3'd3, 3'd4, 3'd5, 3'd6, 3'd7};
+
   string case_name = "";
   int beat_count = 0;
   int packet_count = 0;
@@ -262,6 +266,18 @@ module rxeq_bench;
       $readmemh({folder, "bursts.hex"}, burst_line);
       if (burst_line[burst_count - 1] == 32'hFFFF_FFFF)
         fatal($sformatf("%sbursts.hex holds fewer than %0d bursts", folder, burst_count));
+    end
+
+    // carrier numbers as fed
+    begin
+      logic [31:0] moved [256];
+      for (int index = 0; index < packet_count; index++)
+        packet_line[index * 45][2:0] = carrier_map[packet_line[index * 45][2:0]];
+      for (int index = 0; index < 256; index++)
+        moved[{carrier_map[index >> 5], 5'(index)}] = est_expected[index];
+      est_expected = moved;
+      for (int burst = 0; burst < burst_count; burst++)
+        burst_line[burst][30:28] = carrier_map[burst_line[burst][30:28]];
     end
 
     // slot starts of carrier 0 antenna 0
@@ -359,7 +375,6 @@ module rxeq_bench;
   logic [6:0] held_user = '0;
 
   int port_partition [MAX_PORT_LOG];
-  longint port_end [MAX_PORT_LOG];
   int port_packets = 0;
 
   bit cut_pending = 0;
@@ -391,7 +406,7 @@ module rxeq_bench;
   logic [1:0] r_held_resp = '0;
   logic [31:0] r_held_data = '0;
 
-  // SOFT-BIT STREAM DRIVER AND SAMPLE SOURCE
+  // STREAM DRIVERS
 
   always @(negedge clk) begin
     logic [39:0] beat;
@@ -416,6 +431,7 @@ module rxeq_bench;
             feed_index++;
           if (feed_index < feed_end) begin
             {s_smp_tuser, s_smp_tdata} = stim[feed_index][37:0];
+            s_smp_tuser[2:0] = carrier_map[stim[feed_index][34:32]];
             feed_presented = feed_index;
             s_smp_tvalid = 1'b1;
           end
@@ -523,7 +539,6 @@ module rxeq_bench;
     packets_seen++;
     if (port_packets < MAX_PORT_LOG) begin
       port_partition[port_packets] = int'(packet_user[2:1]);
-      port_end[port_packets] = cycle;
       port_packets++;
     end
     if (cut_pending) begin
@@ -1260,12 +1275,14 @@ module rxeq_bench;
 
   // TS_SEL is 2 from the start of the last slot, so that slot is correlated with sequence 2 alone. Its sequence-2 bursts
   // come out as with both sequences enabled. Its sequence-1 bursts must report sequence 2, with contents that the case
-  // does not give.
+  // does not give. Carriers 2 and 3, and 4 and 5, trade places, which puts sequence 2 on carriers 1, 5 and 6 in the first
+  // slot and on carriers 0, 2 and 7 in the last, so both carriers of every partition but partition 1 see it.
   task automatic test_stolen();
     int last_ordinal;
 
     sink_mode = SINK_BRIEF;
     reset_both();
+    carrier_map = '{3'd0, 3'd1, 3'd3, 3'd2, 3'd5, 3'd4, 3'd6, 3'd7};
     load_case("stolen");
     last_ordinal = burst_ordinal[burst_count - 1];
     for (int burst = 0; burst < burst_count; burst++)
@@ -1824,6 +1841,16 @@ module rxeq_bench;
       fatal($sformatf("case stall has %0d slot starts, expected 4", slot_starts));
     slot_beats = slot_start_beat[1] - slot_start_beat[0];
 
+    // Slot 2 runs with TS_SEL 2. Many of its bursts wait at their midamble event for the running half of the previous
+    // burst, and must still use the value taken then, so every packet of slot 2 reports sequence 2.
+    for (int burst = 0; burst < burst_count; burst++)
+      if (burst_ordinal[burst] == 2 && burst_first[burst] >= 0) begin
+        packet_loose[burst_first[burst]] = 1;
+        if (burst_second[burst] >= 0)
+          packet_loose[burst_second[burst]] = 1;
+        set_loose[{burst_carrier[burst][2:0], expected_user(burst_first[burst])[6:5]}] = 1;
+      end
+
     phase = "stall";
     drive_point();
     write_case_config();
@@ -1836,7 +1863,19 @@ module rxeq_bench;
     // slot 1 has begun, so their second halves start after a slot-start marker. The second stall, 1.25 slots from 0.6
     // into slot 1, drops bursts of slots 1 and 2.
     stall_sink(slot_start_beat[0] + slot_beats / 2, slot_start_beat[1] + slot_beats / 4);
-    stall_sink(slot_start_beat[1] + 3 * slot_beats / 5, slot_start_beat[2] + 17 * slot_beats / 20);
+    fork
+      stall_sink(slot_start_beat[1] + 3 * slot_beats / 5, slot_start_beat[2] + 17 * slot_beats / 20);
+      begin
+        while (feed_index < slot_start_beat[2])
+          @(negedge clk);
+        drive_point();
+        write_ok(ADDR_TS_SEL, 32'h2);
+        while (feed_index < slot_start_beat[3])
+          @(negedge clk);
+        drive_point();
+        write_ok(ADDR_TS_SEL, 32'h3);
+      end
+    join
 
     wait_feed_done();
     waited = 0;
@@ -1893,7 +1932,11 @@ module rxeq_bench;
         if (got != expected) equal = 0;
         if (value[set * 8 + word] != 0) zero = 0;
       end
-      if (burst < 0 && !zero || burst >= 0 && !equal && !(zero && !burst_complete(burst)))
+      if (set_loose[set]) begin
+        if (!zero && !value[set * 8 + 6][23])
+          fail($sformatf("timing word of carrier %0d slot %0d reads %h with only sequence 2 enabled", set >> 2, set & 3,
+                         value[set * 8 + 6]));
+      end else if (burst < 0 && !zero || burst >= 0 && !equal && !(zero && !burst_complete(burst)))
         fail($sformatf("estimates of carrier %0d slot %0d: timing word %h, expected %h", set >> 2, set & 3, value[set * 8 + 6],
                        est_expected[set * 8 + 6]));
     end

@@ -17,7 +17,7 @@ top_final in runs/runs.csv); the partitions appear as their abstracts.
 ## Targets and results
 
 Figures come from the runs named; runs/runs.csv gives the commit of each
-flow run, and the bench and mutant figures are from CI on commit 335f560.
+flow run, and the bench and mutant figures are from the signoff run on the last testbench commit.
 Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.26 ns setup
 uncertainty, with estimated wires, so it is an estimate until the routed
 layout is extracted.
@@ -37,7 +37,7 @@ layout is extracted.
 | channels between partitions | under 40 um | 30 um | top_final |
 | scan chains | at most 600 flops | 432 (partition), 231 (top) | part_repair_slew75, top_final |
 | merge bounded wait | proved | proved by k-induction; a broken copy fails | `formal/run.sh` |
-| mutants | 85% of 30, 70% of 20 in control | 80% and 65% | CI mutants (runs/mutants.rst) |
+| mutants | 85% of 30, 70% of 20 in control | 83% and 65% | CI mutants (runs/mutants.rst) |
 
 ## Status
 
@@ -51,7 +51,7 @@ Closed:
   passes its checks at both levels.
 
 Open:
-- Mutants: 24 of 30 and 13 of 20 caught, under the bars (signoff/pending).
+- Mutants: 25 of 30 and 13 of 20 caught, under the bars (signoff/pending).
 - The partition misses the period by 0.11 ns after repair at global route (slow corner).
 - The partition is about twice its planned 17,000 cells even at 8 lanes.
 - The partition has its clock tree and a clean global route; detailed
