@@ -341,6 +341,9 @@ and soft bits, and its packet. After the window close only the second half
 remains: filter and combine, forward pass, traceback, packet.
 When no half waits, a second half may start before its window closes, and
 its filter then reads each sample only after both antennas have captured it.
+A burst that starts early in the search range then often finishes before its
+window closes. Its latency is then negative, and the figure is the worst
+over all bursts.
 
 Before each half it checks the capture position. Counting slot-start markers
 of antenna 0 since the burst's slot began, a half is overrun if two or more
