@@ -76,7 +76,8 @@
       "+test=stall",
       "+test=est_seqlock",
       "+test=axi_map",
-      "+test=shift4"
+      "+test=shift4",
+      "+test=paced"
     ]
   },
   "spec": "doc/plan.rst",

@@ -55,7 +55,18 @@
     "seconds": 40,
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stolen",
+      "+test=rst_alone",
+      "+test=areset_alone",
+      "+test=xfer_resets +seed=1",
+      "+test=reset_random +seed=3",
+      "+test=mbist_traffic",
+      "+test=stall",
+      "+test=est_seqlock",
+      "+test=axi_map",
+      "+test=shift4",
+      "+test=paced"
     ]
   },
   "spec": "doc/plan.rst",

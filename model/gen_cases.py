@@ -57,6 +57,21 @@ CASES = {
         # is exercised; its burst then decodes with bit errors, as it should.
         "amplitudes": [4096, 1448, 1024, 724, 512, 512, 362, 26000],
     },
+    # Stream timing is varied by the bench on this case. Carrier 0 starts late
+    # in the search range, carriers 2 and 3 have fixed starts for a lag
+    # between them, and carrier 4 carries a single sample of value 1 on both
+    # antennas, which gives equal correlation energies at every even offset
+    # from 6 to 28 with both sequences.
+    "paced": {
+        "seed": 606,
+        "frames": [True],
+        "bursts": [[0, None, 0, 0, None, None, None, None]],
+        "starts": [[33, None, 19, 28, None, None, None, None]],
+        "snr": 20.0,
+        "config": {"CARRIER_EN": 0x1D},
+        "amplitudes": [4096, 4096, 4096, 4096, 0, 4096, 4096, 4096],
+        "unit_samples": {4: 246},
+    },
 }
 
 
@@ -110,7 +125,7 @@ def channel_taps(rng):
 
 # CASE
 
-def build_streams(rng, frames, bursts, snr, amplitudes):
+def build_streams(rng, frames, bursts, snr, amplitudes, starts=None, unit_samples=None):
     length = LEAD_IN + SLOT_SAMPLES * len(frames)
     clean = np.zeros((16, length), dtype=complex)
     truth = []
@@ -119,6 +134,8 @@ def build_streams(rng, frames, bursts, snr, amplitudes):
             if seq is None:
                 continue
             start = int(rng.integers(4, 36))
+            if starts and starts[ordinal][carrier] is not None:
+                start = starts[ordinal][carrier]
             bits, dibits = burst_dibits(rng, seq)
             symbols = burst_symbols(rng, dibits)
             first = LEAD_IN + ordinal * SLOT_SAMPLES + start - 2
@@ -146,6 +163,9 @@ def build_streams(rng, frames, bursts, snr, amplitudes):
     noise = rng.normal(0, 1 / np.sqrt(2), size=(16, length, 2)) * sigma[:, None, None]
     received = clean + noise[..., 0] + 1j * noise[..., 1]
     streams = np.clip(np.round(np.stack([received.real, received.imag], axis=-1)), -32768, 32767).astype(int)
+    for carrier, sample in (unit_samples or {}).items():
+        for antenna in range(2):
+            streams[2 * carrier + antenna, LEAD_IN + sample] = (1, 0)
     return streams, truth
 
 
@@ -169,9 +189,9 @@ def close_beat(ordinal, carrier):
     return 16 * time + 2 * carrier + 1
 
 
-def build_case(seed, frames, bursts, snr, config, amplitudes=None):
+def build_case(seed, frames, bursts, snr, config, amplitudes=None, starts=None, unit_samples=None):
     rng = np.random.default_rng(seed)
-    streams, truth = build_streams(rng, frames, bursts, snr, amplitudes or [AMPLITUDE] * 8)
+    streams, truth = build_streams(rng, frames, bursts, snr, amplitudes or [AMPLITUDE] * 8, starts, unit_samples)
     beats = stream_beats(streams, frames)
     results, _ = rxeq_model.run_case(beats, config)
     return beats, truth, results
@@ -204,7 +224,8 @@ def write_lines(path, lines):
 
 
 def write_case(directory, case):
-    beats, truth, results = build_case(case["seed"], case["frames"], case["bursts"], case["snr"], case["config"], case.get("amplitudes"))
+    beats, truth, results = build_case(case["seed"], case["frames"], case["bursts"], case["snr"], case["config"], case.get("amplitudes"),
+                                       case.get("starts"), case.get("unit_samples"))
     config = dict(rxeq_model.DEFAULT_CONFIG, **case["config"])
     results.sort(key=lambda result: (burst_ordinal(result), result["carrier"]))
 
@@ -223,7 +244,7 @@ def write_case(directory, case):
     os.makedirs(directory, exist_ok=True)
     write_lines(os.path.join(directory, "stim.hex"), [f"{user << 32 | data:010x}" for user, data in beats])
     write_lines(os.path.join(directory, "packets.hex"), packets)
-    write_lines(os.path.join(directory, "est.hex"), ["xxxxxxxx" if word is None else f"{word:08x}" for word in store])
+    write_lines(os.path.join(directory, "est.hex"), ["00000000" if word is None else f"{word:08x}" for word in store])
     write_lines(os.path.join(directory, "bursts.hex"), burst_lines)
     write_lines(os.path.join(directory, "config.hex"), [f"{config[name]:08x}" for name in ("CARRIER_EN", "SOFT_SHIFT", "TS_SEL")])
     write_lines(os.path.join(directory, "counts.hex"), [f"{len(beats):08x}", f"{len(packets) // 45:08x}", f"{len(burst_lines):08x}"])

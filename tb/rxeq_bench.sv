@@ -21,6 +21,7 @@ module rxeq_bench;
   localparam int CLEAR_CYCLES = 256;
   localparam int BEAT_SPACING = 20;
   localparam int PACKET_WORDS = 44;
+  localparam int LATENCY_LIMIT = 3000;     // clk cycles from the window close to the burst's last word
   localparam int AXI_TIMEOUT = 2000;       // aclk cycles
 
   // bench allowances for latencies with no fixed figure
@@ -347,7 +348,14 @@ module rxeq_bench;
   int feed_presented = 0;
   bit feed_taken = 0;
   logic [7:0] feed_mask = 8'hFF;
+  logic [15:0] stream_mask = 16'hFFFF; // bit 2c+a feeds carrier c antenna a
   int feed_gap_percent = 0;
+  int feed_order [MAX_BEATS];          // case beat presented at each feed position
+  logic [7:0] lag_mask = 8'h00;        // carriers fed lag_periods sample periods behind the others
+  int lag_periods = 0;
+  int pause_beat = -1;                 // case beat after which the feed stops for pause_cycles
+  int pause_cycles = 0;
+  longint pause_end = 0;
   longint accept_cycle [MAX_BEATS];
   longint beats_accepted = 0;
   longint last_accept_cycle = -1000;
@@ -402,6 +410,12 @@ module rxeq_bench;
   longint r_taken = 0;
   bit b_held = 0;
   bit r_held = 0;
+  longint write_take_edge = -1;       // aclk edge after the rst_n release that took the address, 0 while rst_n is low
+  longint read_take_edge = -1;
+  logic [11:0] write_take_address = '0;
+  logic [11:0] read_take_address = '0;
+  int write_take_epoch = 0;
+  int read_take_epoch = 0;
   logic [1:0] b_held_resp = '0;
   logic [1:0] r_held_resp = '0;
   logic [31:0] r_held_data = '0;
@@ -417,7 +431,7 @@ module rxeq_bench;
     end else if (!s_smp_tvalid || feed_taken) begin
       feed_taken = 0;
       s_smp_tvalid = 1'b0;
-      if (feed_gap_percent == 0 || random_range(0, 99) >= feed_gap_percent) begin
+      if (cycle >= pause_end && (feed_gap_percent == 0 || random_range(0, 99) >= feed_gap_percent)) begin
         if (feed_random) begin
           beat = {8'h00, random_word()};
           beat[34:32] = 3'(random_range(0, 7));
@@ -427,11 +441,13 @@ module rxeq_bench;
           {s_smp_tuser, s_smp_tdata} = beat[37:0];
           s_smp_tvalid = 1'b1;
         end else begin
-          while (feed_index < feed_end && !feed_mask[stim[feed_index][34:32]])
+          while (feed_index < feed_end && !(feed_mask[stim[feed_order[feed_index]][34:32]]
+                                            && stream_mask[{stim[feed_order[feed_index]][34:32], stim[feed_order[feed_index]][35]}]))
             feed_index++;
           if (feed_index < feed_end) begin
-            {s_smp_tuser, s_smp_tdata} = stim[feed_index][37:0];
-            s_smp_tuser[2:0] = carrier_map[stim[feed_index][34:32]];
+            beat = stim[feed_order[feed_index]];
+            {s_smp_tuser, s_smp_tdata} = beat[37:0];
+            s_smp_tuser[2:0] = carrier_map[beat[34:32]];
             feed_presented = feed_index;
             s_smp_tvalid = 1'b1;
           end
@@ -584,6 +600,23 @@ module rxeq_bench;
       carrier_last[packet_user[2:0]] = chosen;
   endfunction
 
+  // RELEASE RESPONSES
+
+  // The aclk side sees the rst_n release through the top's two clk stages and its own two aclk stages. An address taken
+  // on the first or second aclk edge after the release comes before that view, and one taken from the fourth edge on comes
+  // after it. The third edge may go either way.
+  function automatic void check_release_response(string what, longint take_edge, logic [11:0] address, int epoch,
+                                                 logic [1:0] response);
+    if (take_edge < 0 || epoch != rst_epoch || address[11:2] == 0)
+      return;
+    if (take_edge <= 2 && is_mapped(address) && response != SLVERR)
+      fail($sformatf("%s of %h taken on aclk edge %0d after the rst_n release answered %0d, expected SLVERR", what, address,
+                     take_edge, response));
+    else if (take_edge >= 4 && response != OKAY)
+      fail($sformatf("%s of %h taken on aclk edge %0d after the rst_n release answered %0d, expected OKAY", what, address,
+                     take_edge, response));
+  endfunction
+
   // SAMPLING MONITOR
 
   // Every check samples here, at the rising clk edge, before the design's registers move.
@@ -597,8 +630,10 @@ module rxeq_bench;
       beats_accepted++;
       last_accept_cycle = cycle;
       if (!feed_random) begin
-        accept_cycle[feed_presented] = cycle;
+        accept_cycle[feed_order[feed_presented]] = cycle;
         feed_index = feed_presented + 1;
+        if (feed_order[feed_presented] == pause_beat)
+          pause_end = cycle + pause_cycles;
       end
     end
     if (!rst_n) begin
@@ -669,6 +704,8 @@ module rxeq_bench;
         r_taken = 0;
         b_held = 0;
         r_held = 0;
+        write_take_edge = -1;
+        read_take_edge = -1;
       end else begin
         if (b_held && !(s_axi_bvalid && s_axi_bresp == b_held_resp))
           fail("s_axi_bvalid or s_axi_bresp changed before s_axi_bready");
@@ -682,6 +719,20 @@ module rxeq_bench;
           fail($sformatf("s_axi_bresp is %0d", s_axi_bresp));
         if (s_axi_rvalid && s_axi_rresp != OKAY && s_axi_rresp != SLVERR)
           fail($sformatf("s_axi_rresp is %0d", s_axi_rresp));
+        if (s_axi_bvalid && s_axi_bready)
+          check_release_response("write", write_take_edge, write_take_address, write_take_epoch, s_axi_bresp);
+        if (s_axi_rvalid && s_axi_rready)
+          check_release_response("read", read_take_edge, read_take_address, read_take_epoch, s_axi_rresp);
+        if (s_axi_awvalid && s_axi_awready) begin
+          write_take_edge = rst_n ? rst_release_aclk + 1 : 0;
+          write_take_address = s_axi_awaddr;
+          write_take_epoch = rst_epoch;
+        end
+        if (s_axi_arvalid && s_axi_arready) begin
+          read_take_edge = rst_n ? rst_release_aclk + 1 : 0;
+          read_take_address = s_axi_araddr;
+          read_take_epoch = rst_epoch;
+        end
         if (s_axi_awvalid && s_axi_awready) aw_taken++;
         if (s_axi_wvalid && s_axi_wready) w_taken++;
         if (s_axi_bvalid && s_axi_bready) b_taken++;
@@ -1110,6 +1161,16 @@ module rxeq_bench;
 
   // CASE RUNS
 
+  // Packets of carriers outside the mask count as taken, so one arriving is unexpected, and their estimates read zero.
+  task automatic keep_carriers(logic [7:0] mask);
+    for (int index = 0; index < packet_count; index++)
+      if (!mask[expected_user(index)[2:0]])
+        packet_got[index] = 1;
+    for (int index = 0; index < 256; index++)
+      if (!mask[index >> 5])
+        est_expected[index] = 0;
+  endtask
+
   task automatic clear_packets();
     for (int index = 0; index < MAX_PACKETS; index++) begin
       packet_got[index] = 0;
@@ -1136,9 +1197,32 @@ module rxeq_bench;
     feed_index = 0;
     feed_end = beat_count;
     feed_taken = 0;
-    for (int beat = 0; beat < beat_count; beat++)
+    for (int beat = 0; beat < beat_count; beat++) begin
       accept_cycle[beat] = -1;
+      feed_order[beat] = beat;
+    end
+    if (lag_mask != 0)
+      lag_order();
     feed_on = 1;
+  endtask
+
+  // Cases hold one beat of each stream per sample period, stream 2c+a at offset 2c+a. A lagging carrier's beats move
+  // lag_periods sample periods later, so its last periods are fed alone at the end.
+  task automatic lag_order();
+    int periods = beat_count / 16;
+    int position = 0;
+    for (int period = 0; period < periods + lag_periods; period++)
+      for (int stream = 0; stream < 16; stream++) begin
+        int source = period - (lag_mask[stream / 2] ? lag_periods : 0);
+        if (source >= 0 && source < periods) begin
+          if (stim[source * 16 + stream][35:32] != {stream[0], 3'(stream / 2)})
+            fatal($sformatf("case %s: beat %0d is not stream %0d, so it cannot be fed with a lag", case_name, source * 16 + stream, stream));
+          feed_order[position] = source * 16 + stream;
+          position++;
+        end
+      end
+    if (position != beat_count)
+      fatal($sformatf("case %s: %0d beats do not fill whole sample periods", case_name, beat_count));
   endtask
 
   task automatic wait_feed_done();
@@ -1240,15 +1324,10 @@ module rxeq_bench;
 
   // TEST: WORKLOAD, STOLEN, SHIFT4
 
-  task automatic test_plain(string name, bit latency);
+  task automatic check_latency(bit figure);
     longint worst = -1;
     int worst_burst = -1;
 
-    sink_mode = SINK_BRIEF;
-    reset_both();
-    run_case(name, 1, 1);
-    if (!latency)
-      return;
     for (int burst = 0; burst < burst_count; burst++) begin
       longint latency_cycles;
       if (burst_second[burst] < 0 || !packet_got[burst_second[burst]] || accept_cycle[burst_beat[burst]] < 0) begin
@@ -1259,6 +1338,9 @@ module rxeq_bench;
       $display("NOTE burst %0d carrier %0d slot ordinal %0d: window closes at cycle %0d, first half ends at %0d, second half at %0d, latency %0d",
                burst, burst_carrier[burst], burst_ordinal[burst], accept_cycle[burst_beat[burst]], packet_end[burst_first[burst]],
                packet_end[burst_second[burst]], latency_cycles);
+      if (latency_cycles > LATENCY_LIMIT)
+        fail($sformatf("burst %0d (carrier %0d slot ordinal %0d) took %0d cycles after its window closed, over the limit of %0d",
+                       burst, burst_carrier[burst], burst_ordinal[burst], latency_cycles, LATENCY_LIMIT));
       if (latency_cycles > worst) begin
         worst = latency_cycles;
         worst_burst = burst;
@@ -1267,8 +1349,67 @@ module rxeq_bench;
     if (worst_burst >= 0) begin
       $display("NOTE worst latency %0d cycles: burst %0d, carrier %0d, slot ordinal %0d", worst, worst_burst,
                burst_carrier[worst_burst], burst_ordinal[worst_burst]);
-      $display("FIGURE burst_latency_cycles %0d", worst);
+      if (figure)
+        $display("FIGURE burst_latency_cycles %0d", worst);
     end
+  endtask
+
+  task automatic test_plain(string name, bit latency);
+    sink_mode = SINK_BRIEF;
+    reset_both();
+    run_case(name, 1, 1);
+    if (latency)
+      check_latency(1);
+  endtask
+
+  // TEST: STREAM TIMING
+
+  // Carrier 3 runs 29 sample periods ahead of the others. Carrier 2 has the lower start, so its second half starts first
+  // and waits for samples, and it must give way when carrier 3's window closes, 13 samples before carrier 2's half has
+  // all of its own. The feed also stops for 6000 cycles once carrier 0's filtered sample 275 exists (input sample 283),
+  // so carrier 0's second half starts during the pause with its first ring words still to come. Carrier 4 holds one
+  // sample of value 1, so the correlator meets equal energies at 24 offset and sequence pairs, and the first in the
+  // specified order must win.
+  task automatic test_paced();
+    int pause_at;
+
+    sink_mode = SINK_BRIEF;
+    reset_both();
+    load_case("paced");
+    pause_at = slot_start_beat[0] + 283 * 16 + 1;
+    if (stim[pause_at][35:32] != 4'b1000)
+      fatal($sformatf("case paced: beat %0d is not carrier 0 antenna 1", pause_at));
+    lag_mask = 8'hF7;
+    lag_periods = 29;
+    pause_beat = pause_at;
+    pause_cycles = 6000;
+    run_case("paced", 1, 1);
+    check_latency(0);
+
+    // Only carriers 2 and 3 of case workload are fed, carrier 3 on antenna 0 alone, so it has no midamble event and
+    // counts two slot starts. Carrier 2 runs 215 sample periods behind, so carrier 3's second slot start falls after
+    // carrier 2's first midamble and before its second half starts. The overrun check counts carrier 2's own slot
+    // starts, none by then, so no burst is dropped and every packet must arrive.
+    phase = "paced/one antenna";
+    lag_mask = 8'h04;
+    lag_periods = 215;
+    pause_beat = -1;
+    stream_mask = 16'hFFFF & ~(16'd1 << 7);
+    reset_both();
+    load_case("workload");
+    drive_point();
+    write_case_config();
+    clear_packets();
+    keep_carriers(8'h04);
+    check_packets = 1;
+    start_feed(8'h0C);
+    wait_feed_done();
+    wait_packets(20000);
+    repeat (200) @(negedge clk);
+    check_estimates();
+    expect_read(ADDR_DROP_COUNT, 0, "DROP_COUNT with carrier 3 on one antenna");
+    $display("NOTE case workload, carriers 2 and 3: %0d packets matched, %0d wrong, %0d unexpected", packets_matched,
+             packets_wrong, packets_unexpected);
   endtask
 
   // TEST: STOLEN BURSTS
@@ -2174,6 +2315,7 @@ module rxeq_bench;
       "workload": watchdog_limit = 450000;
       "stolen": watchdog_limit = 450000;
       "shift4": watchdog_limit = 240000;
+      "paced": watchdog_limit = 320000;
       "areset_alone": watchdog_limit = 240000;
       "rst_alone": watchdog_limit = 150000;
       "xfer_resets": watchdog_limit = 60000;
@@ -2190,6 +2332,7 @@ module rxeq_bench;
       "workload": test_plain("workload", 1);
       "stolen": test_stolen();
       "shift4": test_plain("shift4", 0);
+      "paced": test_paced();
       "areset_alone": test_areset_alone();
       "rst_alone": test_rst_alone();
       "xfer_resets": test_xfer_resets();
