@@ -171,7 +171,10 @@ reset       effect
             ``rst_n`` is asserted, and until the ``aclk`` side has seen its
             release, AXI accesses to any address but ``ID`` answer SLVERR
             (reads return 0), and an access outstanding when it asserts is
-            answered SLVERR.
+            answered SLVERR. The release counts as seen from the fourth
+            ``aclk`` edge after it: an access whose address is taken on
+            the first or second edge answers SLVERR, one taken on the
+            fourth or a later edge is handled normally.
 ``aresetn`` Clears the AXI slave and the ``aclk`` side of the transfer.
             The configuration, estimates and the signal chain are kept. A
             transfer in flight is dropped whole: the ``clk`` side either

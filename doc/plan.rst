@@ -341,6 +341,8 @@ and soft bits, and its packet. After the window close only the second half
 remains: filter and combine, forward pass, traceback, packet.
 When no half waits, a second half may start before its window closes, and
 its filter then reads each sample only after both antennas have captured it.
+If it still waits for samples when the other carrier's half has its window
+closed, it gives way to that half and starts again later.
 A burst that starts early in the search range then often finishes before its
 window closes. Its latency is then negative, and the figure is the worst
 over all bursts.
