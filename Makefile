@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.SECONDARY:
+.NOTINTERMEDIATE:
 .SECONDEXPANSION:
 
 # Stages run one at a time with the thread count that flow/settings.tcl
@@ -48,6 +48,7 @@ COMMON := flow/settings.tcl flow/$(LEVEL).mk
 OPEN := $(COMMON) flow/open.tcl constraints/$(LEVEL)/mbist.sdc constraints/$(LEVEL)/ports.sdc
 ifeq ($(LEVEL),rxeq_top)
 PARTITION := build/rxeq_part/views/rxeq_part.lef build/rxeq_part/views/rxeq_part_slow.lib
+PARTITION_CORNERS := build/rxeq_part/views/rxeq_part_typ.lib build/rxeq_part/views/rxeq_part_fast.lib
 OPEN += $(PARTITION)
 endif
 
@@ -104,17 +105,22 @@ $(REPORTS)/targets.txt: $(call hashes,$(COMMON) scripts/check_targets.tcl $(BUIL
 	$(OPENROAD) scripts/check_targets.tcl 2>&1 | tee $(LOGS)/targets.log
 
 # PARTITION VIEWS
+# Written from the routed partition, each corner in a session of its own.
 VIEWS := build/rxeq_part/views
-VIEW_IN := $(COMMON) constraints/rxeq_part/view.sdc flow/abstract.tcl build/rxeq_part/place.odb
+VIEW_IN := $(COMMON) constraints/rxeq_part/view.sdc flow/views.tcl build/rxeq_part/final.odb
 
-$(VIEWS)/rxeq_part_%.lib: $$(call hashes,$(VIEW_IN))
-	CORNER=$* $(OPENROAD) flow/abstract.tcl 2>&1 | tee build/rxeq_part/logs/views_$*.log
+# The top has them made by the partition's own make.
+ifeq ($(LEVEL),rxeq_top)
+$(PARTITION) $(PARTITION_CORNERS): FORCE
+	$(MAKE) LEVEL=rxeq_part views
+else
+define view_rule
+$(VIEWS)/rxeq_part_$(1).lib: $(call hashes,$(VIEW_IN) build/rxeq_part/final_$(1).spef)
+	CORNER=$(1) $(OPENROAD) flow/views.tcl 2>&1 | tee build/rxeq_part/logs/views_$(1).log
+endef
+$(foreach corner,slow typ fast,$(eval $(call view_rule,$(corner))))
 
 $(VIEWS)/rxeq_part.lef: $(VIEWS)/rxeq_part_slow.lib
-
-ifeq ($(LEVEL),rxeq_top)
-$(PARTITION): FORCE
-	$(MAKE) LEVEL=rxeq_part views
 endif
 
 # STAGES
@@ -142,15 +148,32 @@ CI := build/ci
 SIGNOFF_JOBS ?= 8
 ci:
 	@mkdir -p $(CI)
-	signoff run signoff/rxeq_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI)/top-function
+	signoff run signoff/rxeq_top.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(CI)/top-function
 	signoff run signoff/rxeq_part.toml --only lock,design -j 2 --out $(CI)/part-design
 	formal/run.sh
 	python3 model/check_decode.py
 	$(MAKE) LEVEL=rxeq_part ci-flow targets
-	$(MAKE) test-cases
+	$(MAKE) test-cases gds-cases
 	signoff run signoff/rxeq_part.toml --early build/rxeq_part/place.odb -j 4 --out $(CI)/part-early
 	$(MAKE) LEVEL=rxeq_top synth
 	signoff run signoff/rxeq_top.toml --early build/rxeq_top/synth.v -j 4 --out $(CI)/top-early
+
+# SIGN-OFF
+# Both levels from the committed sources to GDS, the sign-off command on
+# each, then the project's own checks and their bad inputs. It runs outside
+# CI. Every part runs even when an earlier one fails, so that one pass shows
+# every failure, and the target fails if any part did.
+SIGNOFF_OUT := build/signoff
+
+signoff:
+	@status=0; \
+	$(MAKE) LEVEL=rxeq_part gds views final-timing || status=1; \
+	signoff run signoff/rxeq_part.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/rxeq_part || status=1; \
+	$(MAKE) LEVEL=rxeq_top gds final-timing || status=1; \
+	signoff run signoff/rxeq_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/rxeq_top || status=1; \
+	$(MAKE) -k checks gatesim fill-check check-tm2 check-antenna-strict || status=1; \
+	$(MAKE) -k checks-cases gatesim-cases gds-cases || status=1; \
+	exit $$status
 
 # 16-LANE BENCH
 # The partition is built with 8 lanes. This run holds a 16-lane build of the
@@ -178,5 +201,8 @@ test-cases:
 clean:
 	rm -rf $(BUILD)
 
-.PHONY: ci bench-lanes16 FORCE synth floorplan scan pdn gplace modes place timing targets views ci-flow test-cases clean
+.PHONY: ci signoff bench-lanes16 FORCE synth floorplan scan pdn gplace modes place timing targets views ci-flow test-cases clean
 include flow/backend.mk
+include scripts/checks.mk
+include scripts/gatesim.mk
+include scripts/gds.mk

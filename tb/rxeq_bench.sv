@@ -48,8 +48,8 @@ module rxeq_bench;
   real period_ns = 8.695;
   logic clk = 1'b0;
   logic aclk = 1'b0;
-  logic rst_n = 1'b0;
-  logic aresetn = 1'b0;
+  logic rst_n = 1'b1;
+  logic aresetn = 1'b1;
   longint cycle = 0;
 
   initial begin
@@ -93,7 +93,7 @@ module rxeq_bench;
   logic        s_axi_rready = 1'b0;
   logic [31:0] s_axi_rdata;
   logic [1:0]  s_axi_rresp;
-  logic        test_mode = 1'b0;
+  logic        test_mode = 1'b1;
   logic        scan_en = 1'b0;
   logic [39:0] scan_in = '0;
   logic [39:0] scan_out;
@@ -140,6 +140,19 @@ module rxeq_bench;
     .mbist_done    (mbist_done),
     .mbist_fail    (mbist_fail)
   );
+
+  // POWER-UP RESET
+  // A simulated flop is cleared only by a falling edge of its reset, and from a
+  // random start a synchronizer that already reads 0 passes no edge on. Both
+  // resets therefore fall once with the synchronizers bypassed, before the
+  // first clock edge, so that every level is cleared as in silicon.
+  initial begin
+    #(period_ns * 0.1 * 1ns);
+    rst_n = 1'b0;
+    aresetn = 1'b0;
+    #(period_ns * 0.1 * 1ns);
+    test_mode = 1'b0;
+  end
 
   // VERDICT
 
