@@ -1,0 +1,269 @@
+import argparse
+import collections
+import math
+import time
+
+import klayout.db as db
+
+LAYERS = ["Activ", "GatPoly", "Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--gds", required=True)
+parser.add_argument("--out", required=True)
+parser.add_argument("--layers", nargs="+", default=LAYERS, choices=LAYERS)
+parser.add_argument("--tile", type=float, default=200.0)
+parser.add_argument("--measure", action="store_true", help="measure each layer's density before and after fill")
+args = parser.parse_args()
+
+# RULES
+# Distances are the kit's fill rules (AFil, GFil, MFil, TM1Fil, TM2Fil) with
+# a small margin. A pattern is a fill shape (width, height) on a grid
+# (x pitch, y pitch). The first pattern of a group fills the free area, and
+# each later one fills what is left, kept one spacing away from the others.
+FILL = 22
+NOFILL = 23
+ROW_HEIGHT = 3.78
+
+Pattern = collections.namedtuple("Pattern", "name shapes pitch row_offset")
+
+METAL_LAYERS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67, "TopMetal1": 126, "TopMetal2": 134}
+METAL_SPACE = 0.45
+TOP_METAL_SPACE = 3.1
+TRANS_SPACE = {"Metal": 1.0, "TopMetal": 4.9}
+
+
+def metal_patterns(name, number):
+    if name.startswith("TopMetal"):
+        return [Pattern(name, [(number, 5.0, 10.0)], (8.2, 13.2), None)]
+    patterns = [Pattern(name, [(number, 3.5, 3.5)], (5.0, 5.0), None),
+                Pattern(name + "_small", [(number, 1.0, 1.0)], (1.45, 1.45), None)]
+    # Metal1 is short of the kit's global density in the rows, where filler
+    # cells leave a strip between the supply rails (0.22 um into the row on
+    # either side). A bar sized to that strip on the row grid fills it.
+    if name == "Metal1":
+        patterns.insert(1, Pattern(name + "_row", [(number, 4.0, 2.4)], (4.5, ROW_HEIGHT), 0.69))
+    return patterns
+
+
+# Activ goes in squares and GatPoly in bars that fill what the squares
+# leave, so that the two never overlap and no gate is drawn.
+ACTIV = 1
+GATPOLY = 5
+FRONT_END_SPACE = 1.2
+FRONT_END_LAYERS = [1, 5, 6, 7, 14, 26, 28, 31, 32, 46]
+PWELL_BLOCK = (46, 21)
+PWELL_BLOCK_SPACE = 1.6
+FRONT_END_PATTERNS = {
+    "Activ": Pattern("Activ", [(ACTIV, 4.0, 4.0)], (5.2, 5.2), None),
+    "GatPoly": Pattern("GatPoly", [(GATPOLY, 1.0, 4.0)], (2.6, 5.2), None),
+}
+
+# Macros are cells of the top larger than this on both sides. Their outline
+# is a keep-out on each layer that they draw, and their insides are not read.
+MACRO_SIDE = 20.0
+TRANS = (26, 0)
+NO_METAL_FILL = (160, 0)
+OUTLINE = (189, 4)
+
+started = time.time()
+layout = db.Layout()
+layout.read(args.gds)
+top = layout.top_cell()
+dbu = layout.dbu
+die = top.bbox()
+
+
+def um(value):
+    return int(round(value / dbu))
+
+
+def layer_indexes(number, datatypes=None, skip=()):
+    found = []
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if info.layer == number and (datatypes is None or info.datatype in datatypes) and info.datatype not in skip:
+            found.append(index)
+    return found
+
+
+def shapes_near(indexes, box, skip_cells=()):
+    region = db.Region()
+    for index in indexes:
+        iterator = db.RecursiveShapeIterator(layout, top, index, box)
+        if skip_cells:
+            iterator.unselect_cells(list(skip_cells))
+        region.insert(iterator)
+    return region
+
+
+# CELLS OF THE TOP
+# Outlines go on scratch layers of the top, which are deleted before the
+# output is written, so that each tile reads only the outlines near it.
+front_end = [index for number in FRONT_END_LAYERS for index in layer_indexes(number)]
+outline_index = layout.find_layer(*OUTLINE)
+device_outlines = layout.insert_layer(db.LayerInfo())
+macros = {}
+row_offsets = collections.Counter()
+devices = {}
+for instance in top.each_inst():
+    cell = instance.cell
+    box = cell.bbox()
+    if cell.cell_index() not in devices:
+        devices[cell.cell_index()] = any(not cell.bbox(index).empty() for index in front_end)
+    if devices[cell.cell_index()]:
+        top.shapes(device_outlines).insert(instance.bbox())
+        if outline_index is not None and box.height() < um(MACRO_SIDE):
+            outline = cell.bbox(outline_index).transformed(instance.cplx_trans)
+            row_offsets[(outline.bottom - die.bottom) % um(ROW_HEIGHT)] += 1
+    if box.width() > um(MACRO_SIDE) and box.height() > um(MACRO_SIDE):
+        drawn = {layout.get_info(index).layer for index in layout.layer_indexes() if not cell.bbox(index).empty()}
+        macros.setdefault(cell.cell_index(), (cell.name, drawn, []))[2].append(instance.bbox())
+
+for name, drawn, boxes in macros.values():
+    blocked = [layer for layer, number in METAL_LAYERS.items() if number in drawn]
+    print(f"macro {name}: {len(boxes)} placed, outline blocks {' '.join(blocked) or 'no metal'}")
+
+row_origin = row_offsets.most_common(1)[0][0] if row_offsets else 0
+print(f"rows at {row_origin * dbu:.3f} um from the die's bottom edge, {sum(row_offsets.values())} cells")
+
+
+# DENSITY
+# Global density against the die, and the lowest and highest of the 800 um
+# windows stepped by 400 um that the kit's density rules use.
+def density(number):
+    datatypes = (0, 20, FILL) if number == ACTIV else (0, FILL)
+    indexes = layer_indexes(number, datatypes)
+    block = um(400.0)
+    columns = max(1, math.ceil(die.width() / block))
+    rows = max(1, math.ceil(die.height() / block))
+    areas = {}
+    for column in range(columns):
+        for row in range(rows):
+            box = db.Box(die.left + column * block, die.bottom + row * block,
+                         min(die.right, die.left + (column + 1) * block), min(die.top, die.bottom + (row + 1) * block))
+            region = shapes_near(indexes, box) & db.Region(box)
+            areas[column, row] = (region.area(), box.area())
+    total = sum(area for area, _ in areas.values()) / die.area()
+    windows = []
+    for column in range(max(1, columns - 1)):
+        for row in range(max(1, rows - 1)):
+            parts = [areas[c, r] for c in (column, column + 1) for r in (row, row + 1) if (c, r) in areas]
+            windows.append(sum(a for a, _ in parts) / sum(b for _, b in parts))
+    return total, min(windows), max(windows)
+
+
+numbers = {"Activ": ACTIV, "GatPoly": GATPOLY}
+numbers.update(METAL_LAYERS)
+# The measurement reads every shape of the die twice, which takes about
+# ten times as long as the fill on the top, so it is asked for.
+if args.measure:
+    before = {name: density(numbers[name]) for name in args.layers}
+    print(f"measured before fill at {time.time() - started:.0f} s")
+
+
+# FILL
+# Every pattern keeps one grid over the whole die, so fill on either side of
+# a tile border is as far apart as inside a tile. A later pattern stays a
+# spacing away from the tile's border, where it cannot see the neighbour's
+# earlier fill.
+def fill_cell(pattern):
+    cell = layout.create_cell(f"{top.name}_FILL_{pattern.name.upper()}")
+    for number, width, height in pattern.shapes:
+        cell.shapes(layout.layer(number, FILL)).insert(db.Box(0, 0, um(width), um(height)))
+    return cell
+
+
+def tiles(pitch_x, pitch_y):
+    size_x = um(max(1, round(args.tile / pitch_x)) * pitch_x)
+    size_y = um(max(1, round(args.tile / pitch_y)) * pitch_y)
+    for x in range(die.left, die.right, size_x):
+        for y in range(die.bottom, die.top, size_y):
+            yield db.Box(x, y, min(x + size_x, die.right), min(y + size_y, die.top))
+
+
+# Fill keeps its spacing from the die's edge too, because the level above
+# may draw up to the edge of this one.
+def fill(patterns, keep, blocked_near):
+    cells = [fill_cell(pattern) for pattern in patterns]
+    inside = die.enlarged(-keep, -keep)
+    for tile in tiles(*patterns[0].pitch):
+        free = db.Region(tile & inside) - blocked_near(tile)
+        for index, (pattern, cell) in enumerate(zip(patterns, cells)):
+            if free.is_empty():
+                break
+            if index > 0:
+                free &= db.Region(tile.enlarged(-keep, -keep))
+            origin = db.Point(die.left, die.bottom)
+            if pattern.row_offset is not None:
+                origin.y += row_origin + um(pattern.row_offset)
+            # Polygons that took no fill come back apart from the rest.
+            left = db.Region()
+            untouched = db.Region()
+            top.fill_region(free, cell.cell_index(), cell.bbox(), db.Vector(um(pattern.pitch[0]), 0),
+                            db.Vector(0, um(pattern.pitch[1])), origin, left, db.Vector(keep, keep), untouched)
+            free = left + untouched
+    return cells
+
+
+# ACTIV AND GATPOLY
+front_end_names = [name for name in ("Activ", "GatPoly") if name in args.layers]
+if front_end_names:
+    keep = um(FRONT_END_SPACE)
+    nofill = layer_indexes(ACTIV, [NOFILL]) + layer_indexes(GATPOLY, [NOFILL])
+    pwell_block = layer_indexes(PWELL_BLOCK[0], [PWELL_BLOCK[1]])
+    children = list(top.each_child_cell())
+
+    def front_end_blocked(tile):
+        search = tile.enlarged(um(PWELL_BLOCK_SPACE) + keep, um(PWELL_BLOCK_SPACE) + keep)
+        blocked = shapes_near([device_outlines], search).sized(keep)
+        blocked += shapes_near(front_end, search, children).sized(keep)
+        blocked += shapes_near(pwell_block, search).sized(um(PWELL_BLOCK_SPACE))
+        blocked += shapes_near(nofill, search)
+        return blocked
+
+    fill([FRONT_END_PATTERNS[name] for name in front_end_names], keep, front_end_blocked)
+    print(f"{' and '.join(front_end_names)} filled at {time.time() - started:.0f} s")
+
+# METALS
+for name in [name for name in args.layers if name in METAL_LAYERS]:
+    number = METAL_LAYERS[name]
+    keep = um(TOP_METAL_SPACE if name.startswith("TopMetal") else METAL_SPACE)
+    trans = um(TRANS_SPACE["TopMetal" if name.startswith("TopMetal") else "Metal"])
+    drawn = layer_indexes(number, skip=[FILL])
+    existing = layer_indexes(number, [FILL])
+    blocking = [cell for cell, (_, layers, _) in macros.items() if number in layers]
+    outlines = layout.insert_layer(db.LayerInfo())
+    for cell in blocking:
+        for box in macros[cell][2]:
+            top.shapes(outlines).insert(box)
+    excluded = layer_indexes(TRANS[0], [TRANS[1]])
+    no_fill = layer_indexes(NO_METAL_FILL[0], [NO_METAL_FILL[1]])
+
+    def metal_blocked(tile):
+        search = tile.enlarged(trans + keep, trans + keep)
+        blocked = shapes_near(drawn + existing + [outlines], search, blocking).sized(keep)
+        blocked += shapes_near(excluded, search).sized(trans)
+        blocked += shapes_near(no_fill, search)
+        return blocked
+
+    fill(metal_patterns(name, number), keep, metal_blocked)
+    layout.delete_layer(outlines)
+    print(f"{name} filled at {time.time() - started:.0f} s")
+
+# RESULT
+layout.delete_layer(device_outlines)
+placed = collections.Counter()
+for instance in top.each_inst():
+    if instance.cell.name.startswith(f"{top.name}_FILL_"):
+        placed[instance.cell.name] += instance.cell_inst.size()
+for name, count in sorted(placed.items()):
+    print(f"{name:<30} {count:8d}")
+
+if args.measure:
+    print(f"{'layer':<10} {'before':>8} {'after':>8} {'window min':>11} {'window max':>11}")
+    for name in args.layers:
+        after = density(numbers[name])
+        print(f"{name:<10} {100 * before[name][0]:7.1f}% {100 * after[0]:7.1f}% {100 * after[1]:10.1f}% {100 * after[2]:10.1f}%")
+
+layout.write(args.out)
+print(f"{args.out}: written in {time.time() - started:.0f} s")
