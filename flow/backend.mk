@@ -1,18 +1,31 @@
 # CLOCK TREE
-CTS_IN := $(OPEN) flow/corners.tcl constraints/$(LEVEL)/shift.sdc flow/cts.tcl $(BUILD)/place.odb
+# The top builds its own trunk to the partitions, so it has a script of its own.
+CTS_SCRIPT := flow/cts.tcl
+GRT_SCRIPT := flow/grt.tcl
+CTS_IN := $(OPEN) flow/corners.tcl constraints/$(LEVEL)/shift.sdc $(BUILD)/place.odb
 ifeq ($(LEVEL),rxeq_top)
-CTS_IN += build/rxeq_part/views/rxeq_part_fast.lib
+CTS_SCRIPT := flow/cts_rxeq_top.tcl
+GRT_SCRIPT := flow/grt_rxeq_top.tcl
+CTS_IN += build/rxeq_part/views/rxeq_part_typ.lib build/rxeq_part/views/rxeq_part_fast.lib
 endif
 
-$(BUILD)/cts.odb: $(call hashes,$(CTS_IN))
-	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
+$(BUILD)/cts.odb: $(call hashes,$(CTS_IN) $(CTS_SCRIPT))
+	$(OPENROAD) $(CTS_SCRIPT) 2>&1 | tee $(LOGS)/cts.log
 
 # GLOBAL ROUTE AND ANTENNAS
-$(BUILD)/grt.odb: $(call hashes,$(CTS_IN) flow/grt.tcl $(BUILD)/cts.odb)
-	$(OPENROAD) flow/grt.tcl 2>&1 | tee $(LOGS)/grt.log
+$(BUILD)/grt.odb: $(call hashes,$(CTS_IN) $(GRT_SCRIPT) $(BUILD)/cts.odb)
+	$(OPENROAD) $(GRT_SCRIPT) 2>&1 | tee $(LOGS)/grt.log
 
-# DECAP, DETAILED ROUTE AND FILL
-$(BUILD)/final.odb: $(call hashes,$(OPEN) flow/finish.tcl $(BUILD)/grt.odb)
+# DECAP, DETAILED ROUTE AND ANTENNAS
+$(BUILD)/route.odb: $(call hashes,$(OPEN) flow/route.tcl $(BUILD)/grt.odb)
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/route.log
+
+# ECO ON THE ROUTED DATABASE
+$(BUILD)/eco.odb: $(call hashes,$(CTS_IN) flow/eco.tcl $(BUILD)/route.odb)
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
+
+# FILL CELLS AND SHARES
+$(BUILD)/final.odb: $(call hashes,$(OPEN) flow/finish.tcl $(BUILD)/eco.odb)
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/finish.log
 
 $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
@@ -28,25 +41,48 @@ LAYOUT_LEF += build/rxeq_part/views/rxeq_part.lef
 LAYOUT_GDS += build/rxeq_part/final.gds
 endif
 
-$(BUILD)/final.gds: $(call hashes,flow/gds.py $(BUILD)/final.def $(filter build/%,$(LAYOUT_LEF) $(LAYOUT_GDS)))
+$(BUILD)/final_nofill.gds: $(call hashes,flow/gds.py $(BUILD)/final.def $(filter build/%,$(LAYOUT_LEF) $(LAYOUT_GDS)))
 	$(PYTHON_EXE) flow/gds.py --top $(LEVEL) --def $(BUILD)/final.def --out $@ \
 	    --lef $(LAYOUT_LEF) --gds $(LAYOUT_GDS) 2>&1 | tee $(LOGS)/gds.log
+
+# DENSITY FILL
+# The top's TopMetal2 straps run over the partitions, so a partition leaves
+# TopMetal2 to the top's fill.
+FILL_LAYERS_rxeq_part := Activ GatPoly Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+FILL_LAYERS_rxeq_top := Activ GatPoly Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
+
+$(BUILD)/final.gds: $(call hashes,flow/fill.py $(BUILD)/final_nofill.gds)
+	$(PYTHON_EXE) flow/fill.py --gds $(BUILD)/final_nofill.gds --out $@ --layers $(FILL_LAYERS_$(LEVEL)) 2>&1 | tee $(LOGS)/fill.log
 
 # STAGES
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/grt.odb
+droute: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
-.PHONY: cts route final gds
+.PHONY: cts route droute eco final gds
 
-# PARTITION VIEWS FROM THE ROUTED DATABASE
-# The views rule above still writes the placed partition's views, which the
-# top reads until the partition is routed. This writes the same files from
-# final.odb, each corner in a session of its own.
-final-views: build/rxeq_part/final.odb
-	for corner in slow typ fast; do \
-	    CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee build/rxeq_part/logs/final_views_$$corner.log || exit 1; \
-	done
+# PARASITICS
+# One corner a session, as the timing views need. The rules are written out
+# for each corner, so that make finds the hash files of new inputs.
+define extract_rule
+$(BUILD)/final_$(1).spef: $(call hashes,$(COMMON) flow/extract.tcl $(BUILD)/final.odb)
+	CORNER=$(1) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/extract_$(1).log
+endef
+$(foreach corner,slow typ fast,$(eval $(call extract_rule,$(corner))))
 
-.PHONY: final-views
+# ROUTED TIMING
+# Every mode at the slow and fast corners, from extracted parasitics
+define final_timing_rule
+$(REPORTS)/final_timing_$(1)_$(2).txt: $(call hashes,$(COMMON) flow/final_timing.tcl constraints/$(LEVEL)/$(2).sdc constraints/$(LEVEL)/ports.sdc $(BUILD)/final.odb $(BUILD)/final_$(1).spef)
+	CORNER=$(1) MODE=$(2) $(OPENROAD) flow/final_timing.tcl 2>&1 | tee $(LOGS)/final_timing_$(1)_$(2).log
+endef
+FINAL_TIMING :=
+$(foreach corner,slow fast,$(foreach mode,func mbist shift,$(eval $(call final_timing_rule,$(corner),$(mode)))$(eval FINAL_TIMING += $(REPORTS)/final_timing_$(corner)_$(mode).txt)))
+
+final-timing: $(FINAL_TIMING)
+	@cat $^
+
+.PHONY: final-timing

@@ -5,9 +5,10 @@ set reports $out/reports
 file mkdir $reports
 set_thread_count $threads
 
-# Hold is repaired against the fast corner while setup holds at the slow
-# one, so these stages load both. flow/open.tcl reads the slow corner alone.
-set timing_corners {slow fast}
+# Setup holds at the slow corner and hold at the others. The typical
+# corner is loaded too, because the SRAMs' hold requirement there can bind
+# harder than at the fast one. flow/open.tcl reads the slow corner alone.
+set timing_corners {slow typ fast}
 read_db $database
 define_corners {*}$timing_corners
 foreach corner $timing_corners {

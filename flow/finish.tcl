@@ -1,29 +1,8 @@
-set database build/$::env(LEVEL)/grt.odb
+set database build/$::env(LEVEL)/eco.odb
 source flow/open.tcl
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-
-# DECAP
-# Decap goes in before detailed routing, where it stays clean of the kit's
-# M1.b. Only the 8-site cell is used, so gaps narrower than that stay free
-# for antenna diodes and take plain fill later.
-filler_placement -prefix DECAP_ sg13g2_decap_8
-global_connect
-
-# DETAILED ROUTE
-set_thread_count 8
-set route_options [list -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log -verbose 1 -drc_report_iter_step 10]
-detailed_route {*}$route_options
-
-# Each round of diodes reroutes the nets that they touch.
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-    repair_antennas sg13g2_antennanp -iterations 1
-    detailed_route {*}$route_options
-    incr rounds
-}
-tee -file $reports/route_antennas.txt {check_antennas -report_violating_nets}
-set_thread_count $threads
+set rounds [expr {[file exists $reports/route_rounds.txt] ? [string trim [read [open $reports/route_rounds.txt]]] : "?"}]
 
 # FILL
 filler_placement -prefix FILLER_ {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -72,4 +51,13 @@ puts [read [open $reports/final.txt]]
 
 write_db $out/final.odb
 write_def $out/final.def
-write_verilog $out/final.v
+# The netlist leaves out the cells that have no function.
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[regexp {^sg13g2_(fill|decap)} [$master getName]]} {
+            lappend physical [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical $out/final.v

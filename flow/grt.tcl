@@ -27,6 +27,37 @@ foreach inst [$block getInsts] {
         lappend macros [$inst getBBox]
     }
 }
+# SRAM OUTPUTS
+# An SRAM output may drive 64 fF at most. Every output net that leaves the
+# macro's halo gets a buffer just outside the halo, facing the pin, so the
+# long wire and any detour hang on a standard cell.
+set macro_buffers 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL" || [[$iterm getMTerm] getIoType] ne "OUTPUT"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] < 2} continue
+        lassign [$iterm getAvgXY] found x y
+        set step [expr {($halo + 2.0) * $dbu}]
+        if {$y <= [$box yMin] + $edge_margin} {
+            set y [expr {[$box yMin] - $step}]
+        } elseif {$y >= [$box yMax] - $edge_margin} {
+            set y [expr {[$box yMax] + $step}]
+        } elseif {$x <= [$box xMin] + $edge_margin} {
+            set x [expr {[$box xMin] - $step}]
+        } else {
+            set x [expr {[$box xMax] + $step}]
+        }
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -quiet [$net getName]] \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name macro_out_$macro_buffers -net_name macro_out_$macro_buffers
+        incr macro_buffers
+    }
+}
+puts "$macro_buffers SRAM outputs buffered"
+
 set detours 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [llength [$net getBTerms]] > 0} continue
@@ -98,13 +129,17 @@ estimate_parasitics -global_routing
 puts "global route: setup [format %.3f [worst_slack -max]] hold [format %.3f [worst_slack -min]]"
 
 # TIMING REPAIR
+# Hold at sign-off came out up to 0.05 ns worse than at global route on
+# paths into SRAM inputs, so the margin here is 0.1 ns.
+set hold_margin 0.1
 repair_design -slew_margin $repair_slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 0.05 -verbose
+repair_design -slew_margin $repair_slew_margin
+repair_timing -hold -hold_margin $hold_margin -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt

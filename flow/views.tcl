@@ -14,14 +14,8 @@ foreach lib [corner_libs $corner] {
 source $platform_dir/setRC.tcl
 
 # PARASITICS
-# The kit's extraction rules hold one nominal model. The slow and fast
-# views scale it by the 11% that sign-off's own corners take from nominal.
-set rc_scale [dict get {slow 1.11 typ 1.0 fast 0.89} $corner]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-adjust_rc -res_factor $rc_scale -cc_factor $rc_scale -gndc_factor $rc_scale
-write_spef $views/rxeq_part_$corner.spef
-read_spef $views/rxeq_part_$corner.spef
+read_spef build/rxeq_part/final_$corner.spef
+file copy -force build/rxeq_part/final_$corner.spef $views/rxeq_part_$corner.spef
 
 # TIMING MODEL
 # The view is written from the clock alone, with no driving cell, so that
