@@ -150,7 +150,8 @@ reviewed the same way and added here.
        the whole die, stitched to the partitions' TopMetal1 straps.
      - sign-off IR at both levels at the workload's power, the project's
        TopMetal2 spacing script
-     - open: no final layout
+     - partition passes sign-off IR (part_first_route); the top's IR and
+       TopMetal2 spacing on its final layout are open
    * - B2
      - The burst buffer and survivor store side by side at mid-height leave
        57 um of width for about 175 north-south signals.
@@ -158,7 +159,8 @@ reviewed the same way and added here.
      - The two 256x32 macros are stacked in one column against the west edge,
        pins into a shared band, which leaves about 460 um beside them.
      - global route of the partition with no overflow, the layout picture
-     - open: 770 overflowing edges over the ring buffers
+     - passes: no overflow at global route (part_floorplan_corridor), and
+       detailed routing ends with no marker (part_first_route)
    * - B3
      - The locked ``cells`` ceilings (22,000 at the top, 34,000 in a
        partition) are twice the planned sizes of 11,000 and 17,000.
@@ -176,7 +178,8 @@ reviewed the same way and added here.
      - Rows of about 65 um lie above ring buffer 0, and the spare reach is
        measured on the placed design.
      - the floorplan check script at each level
-     - open: 197 um after the clock tree
+     - passes: 140 um in the partition (part_floorplan_corridor) and 141 um
+       in the top's strip (top_clock_tree)
    * - R1
      - Packets carried no slot number, so after a dropped burst the sink
        misnumbers every later slot.

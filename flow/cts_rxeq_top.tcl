@@ -148,7 +148,7 @@ proc add_spare_group {index x y} {
         }
     }
     for {set k 0} {$k * 8 < [llength $inputs]} {incr k} {
-        set tie [odb::dbInst_create $::block $tie_master spare_${index}_low_$k]
+        set tie [odb::dbInst_create $::block $tie_master spare_${index}_tie_$k]
         set net [odb::dbNet_create $::block spare_${index}_low_$k]
         [$tie findITerm $tie_pin] connect $net
         foreach iterm [lrange $inputs [expr {$k * 8}] [expr {$k * 8 + 7}]] {

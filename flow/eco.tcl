@@ -41,22 +41,31 @@ extract_corners
 set routed [summary routed]
 tee -file $reports/eco_before.rpt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 
-# NET SNAPSHOT
-# Nets whose pins change or move lose their wires before the router runs
-# again, so that only they are rerouted.
-proc net_pins {} {
-    set pins [dict create]
-    foreach net [[ord::get_db_block] getNets] {
-        set list {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend list "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]"
-        }
-        dict set pins [$net getName] [lsort $list]
+# A routed database that meets timing and the electrical limits at every
+# corner, with no slow clock pin, goes on unchanged.
+set clean 1
+foreach corner $timing_corners {
+    if {[worst_slack -max -scene $corner] < 0 || [worst_slack -min -scene $corner] < 0} {
+        set clean 0
     }
-    return $pins
 }
-set before [net_pins]
+if {[regexp {\(VIOLATED\)} [read [open $reports/eco_before.rpt]]]} {
+    set clean 0
+}
+foreach pin [get_pins */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > 0.15} {
+        set clean 0
+    }
+}
+if {$clean} {
+    set summary [open $reports/eco.txt w]
+    puts $summary [join $routed \n]
+    puts $summary "no change: timing and electrical limits met as routed"
+    close $summary
+    write_db $out/eco.odb
+    exit
+}
 
 global_route -start_incremental
 
@@ -79,25 +88,42 @@ repair_design -slew_margin $repair_slew_margin
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 detailed_placement
+
+# The legalizer takes decap cells for fill and places over them, so a decap
+# cell that a new or moved cell overlaps is removed.
+set spans [dict create]
+foreach inst [$block getInsts] {
+    if {[string match DECAP_* [$inst getName]] || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set removed 0
+foreach inst [$block getInsts] {
+    if {![string match DECAP_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    if {![dict exists $spans [$box yMin]]} continue
+    foreach span [dict get $spans [$box yMin]] {
+        lassign $span x0 x1
+        if {$x0 < [$box xMax] && $x1 > [$box xMin]} {
+            odb::dbInst_destroy $inst
+            incr removed
+            break
+        }
+    }
+}
+puts "$removed decap cells removed under new cells"
+check_placement -verbose -report_file_name $reports/eco_check_placement.txt
 global_connect
 global_route -end_incremental
 
-# The router cannot read back its own off-grid access to SRAM pins
-# (DRT-1010), so every net on an SRAM pin is routed again as well.
-set after [net_pins]
+# Every signal wire is routed again from the new guides. Rerouting only the
+# changed nets left the router with hundreds of thousands of markers that
+# did not converge, and it cannot read back its own off-grid access to SRAM
+# pins and ports (DRT-1010).
 set rerouted 0
-dict for {name pins} $after {
-    set net [$block findNet $name]
-    set on_macro 0
-    foreach iterm [$net getITerms] {
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-            set on_macro 1
-        }
-    }
-    if {!$on_macro && [dict exists $before $name] && [dict get $before $name] eq $pins} continue
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
     incr rerouted
 }
 puts "$rerouted nets to route again"

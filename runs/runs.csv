@@ -16,3 +16,6 @@ rxeq_part,part_clock_tree,cts,0.036,0.000,0.028,,,629210,8be5177-dirty,slow corn
 rxeq_part,part_global_route,grt,,,,770,,,8be5177-dirty,overflow over u_ring1 and u_ring0; best attempt 599 edges with corridor buffers on 348 nets; detailed routing not started
 rxeq_top,top_clock_tree_trial,cts,-8.598,,-26.672,,,,c82da40-dirty,tree on the placed partition view whose clock pin claims 8.98 ns of insertion; repair stopped at RSZ-0060; without that insertion the trunk reaches u_part1/clk at 5.73 ns
 rxeq_part,part_floorplan_corridor,grt,-0.109,-0.510,0.112,0,,,1984bee,soft blockages on north rows and corridor; 40 um rows under ring buffer 1; spare reach 140 um; placed WNS -0.267
+rxeq_part,part_first_route,route,-0.797,-3.683,-0.045,0,0,,688fd60-dirty,first detailed route (0 router markers, 0 antennas); whole signoff run: routing drc lvs ir equiv pass; SRAM outputs 140 fF over 64; hold misses into SRAM inputs at typical and fast
+rxeq_top,top_clock_tree,cts,0.956,0.000,0.137,,,,58fa724,H-tree trunk 1.71 to 1.73 ns to the partition pins; flat insertion 3.593 ns and skew 0.522 ns at the slow corner on placed partition views
+rxeq_top,top_global_route_trial,grt,0.061,0.000,0.100,0,,,58fa724,clocks on Metal4 and Metal5; adjustments 0.3 0.3 0.15 0.15; supply band closed to signals; 671 diodes at partition pins; placed partition views
