@@ -273,7 +273,7 @@ set tap_of [dict create]
 
 proc clock_buffer {name input x y} {
     set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $::trunk_cell] $name]
-    set net [odb::dbNet_create $::block $name]
+    set net [odb::dbNet_create $::block ${name}_out]
     $net setSigType CLOCK
     [$inst findITerm A] connect $input
     [$inst findITerm X] connect $net
@@ -463,7 +463,7 @@ foreach net [lmap entry $clock_nets {lindex $entry 1}] {
         set x [mean [lmap load $group {lindex $load 0}]]
         set y [mean [lmap load $group {lindex $load 1}]]
         insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins [lmap load $group {lindex $load 2}]] \
-            -location [list $x $y] -buffer_name [$net getName]_split -net_name [$net getName]_split
+            -location [list $x $y] -buffer_name [$net getName]_split -net_name [$net getName]_split_out
     }
 }
 estimate_parasitics -placement
@@ -560,7 +560,7 @@ proc pad_group {name load target measure x y} {
     while {$deficit > $step / 2} {
         set location [list [expr {$x - ($count + 1) * $::pad_spacing}] $y]
         insert_buffer -buffer_cell $::pad_cell -load_pins $load -location $location \
-            -buffer_name ${name}_$count -net_name ${name}_$count
+            -buffer_name ${name}_$count -net_name ${name}_${count}_out
         set net [[sta::sta_to_db_pin $load] getNet]
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
