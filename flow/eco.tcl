@@ -41,15 +41,17 @@ extract_corners
 set routed [summary routed]
 tee -file $reports/eco_before.rpt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 
-# A routed database that meets timing and the electrical limits at every
-# corner, with no slow clock pin, goes on unchanged.
+# A routed database that meets timing, slew and capacitance at every
+# corner, with no slow clock pin, goes on unchanged. A fanout miss alone
+# does not justify rerouting the whole level.
 set clean 1
 foreach corner $timing_corners {
     if {[worst_slack -max -scene $corner] < 0 || [worst_slack -min -scene $corner] < 0} {
         set clean 0
     }
 }
-if {[regexp {\(VIOLATED\)} [read [open $reports/eco_before.rpt]]]} {
+tee -variable electrical {report_check_types -max_slew -max_capacitance -violators}
+if {[regexp {\(VIOLATED\)} $electrical]} {
     set clean 0
 }
 foreach pin [get_pins */CLK] {
