@@ -569,7 +569,7 @@ proc pad_group {name load target measure x y} {
         }
         # insert_buffer appends a number to the names it is given
         $pad rename ${name}_$count
-        $net rename ${name}_$count
+        $net rename ${name}_${count}_out
         lappend ::pads $pad
         incr count
         estimate_parasitics -placement
@@ -615,6 +615,9 @@ foreach inst [$block getInsts] {
     }
 }
 detailed_placement
+
+# Supplies first, since global_connect skips a cell that is dont_touch
+global_connect
 foreach inst [concat $trunk_insts $pads] {
     $inst setPlacementStatus FIRM
     $inst setDoNotTouch 1
