@@ -195,7 +195,8 @@ reviewed the same way and added here.
      - medium
      - ``mbist`` sets no case on the select and ``A_BIST_EN`` flops.
      - sign-off timing in ``mbist`` mode
-     - constraints done; sign-off timing open
+     - the top's ``mbist`` timing passes (top_final); the partition's misses
+       only on the filter's multiplier, as in ``func`` (part_final)
    * - R3
      - BIST starting while a soft-bit packet is on its way corrupts the packet
        or hangs it.

@@ -9,57 +9,80 @@ Channel estimates, timing and power are readable over AXI4-Lite. It is built
 in IHP SG13G2 at 115 MHz as a top level (`rxeq_top`) holding four copies of
 one hardened partition (`rxeq_part`) and 18 SRAMs.
 
-![Top level after placement: four partitions under the north supply band, the top's strip with its two SRAMs along the south edge](runs/rxeq_top_place.png)
+![Top level after routing: four partitions under the north supply band, the strip with its logic and two SRAMs along the south edge](runs/rxeq_top_final.png)
 
-The picture is drawn by `flow/picture.py` from the placed top (run
-top_final in runs/runs.csv); the partitions appear as their abstracts.
+![Partition after routing: the two ring buffers at the north, burst buffer and survivor store stacked at the west, logic in the south half](runs/rxeq_part_final.png)
+
+The pictures are drawn by `flow/picture.py` from the routed top (top_final,
+commit 65e8b3d; partitions shown as their abstracts) and the routed
+partition (part_final, commit 718c068), both named in runs/runs.csv.
 
 ## Targets and results
 
-Figures come from the runs named; runs/runs.csv gives the commit of each
-flow run, and the bench and mutant figures are from the signoff run on the last testbench commit.
 Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.26 ns setup
-uncertainty, with estimated wires, so it is an estimate until the routed
-layout is extracted.
+uncertainty, from extracted parasitics of the routed layouts. The
+partition's figures are from its whole sign-off run (build/signoff/rxeq_part,
+part_final); the top's from its own (top_final), which times the partitions
+through their views.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns) | partition -0.267 ns placed, +0.062 ns after the clock tree, -0.109 ns after repair at global route; top +1.138 ns placed | part_floorplan_corridor, top_final |
+| core clock | 115 MHz (8.695 ns) | partition -0.575 ns (14 endpoints of the filter's multiplier); top +1.006 ns | part_final, top_final |
+| hold | no miss at any corner | partition +0.057 ns; top +0.028 ns (fast) | part_final, top_final |
 | burst latency after window close | at most 3,000 cycles | 312 cycles (8 lanes), 201 (16 lanes) | bench `+test=workload`, `make bench-lanes16` |
-| soft bits against the reference model | every bit | equal in every bench run | `signoff --only bench` (15 of 15 items) |
-| partition cells | 17,000 planned, 34,000 locked ceiling | 36,525 (8 lanes) | part_abc_min_delay |
+| soft bits against the reference model | every bit | equal in every bench run | `signoff --only bench` (16 of 16 items) |
+| mutants | 85% of 30, 70% of 20 in control | top draw 93% (28 of 30) and 75% (15 of 20) in CI; the partition's own draw 80% (24 of 30) | CI, part_final |
+| line and branch coverage | 90% each | 99.1% lines, 98.1% branches | CI (runs/coverage.rst) |
+| partition cells | 17,000 planned, 34,000 locked ceiling | 36,521 (8 lanes) | part_final |
 | top cells | 11,000 planned, 22,000 locked ceiling | 9,386 | top_final |
-| partition utilization | 54% | 52.9% placed, about 57% after the clock tree | part_floorplan_corridor |
-| partition global route | no overflow | 0 overflowing edges | part_floorplan_corridor |
-| spare-cell reach | at most 150 um | 140 um (partition) | part_floorplan_corridor |
-| partition clock tree | insertion within 5.1 ns flat, skew 0.7 ns | 1.83 ns mean insertion (part_clock_tree), 0.41 ns spread of register arrivals (part_floorplan_corridor), slow corner | part_clock_tree, part_floorplan_corridor |
+| partition utilization | 54% | 52.9% placed, 57.9% routed (tree, repair, SRAM output buffers, spares) | part_final |
+| routing | no overflow, no DRC | 0 overflow and 0 router markers at both levels; sign-off finds minimum-area misses in the partition after the ECO's reroute | part_final, top_final |
+| clock tree | insertion within 5.1 ns flat, skew 0.7 ns | 3.58 ns and 0.67 ns at the slow corner, partition registers included | top_final |
+| decap | at least half the filler area | 77.9% (partition), 89.2% (top) | part_final, top_final |
+| spare cells | 1.5% of cell area, reach 150 um | partition 1.92%, 144.6 um; top 3.98%, 151.5 um in the strip | part_final, top_final |
 | outline | about 2:1 | 4,365.6 x 2,116.3 um (2.06:1) | top_final |
 | channels between partitions | under 40 um | 30 um | top_final |
-| scan chains | at most 600 flops | 432 (partition), 231 (top) | part_repair_slew75, top_final |
+| scan chains | at most 600 flops | 432 (partition), 231 (top); every partition chain shifts at gate level | part_final, top_final |
+| TopMetal2 wide-line spacing (TM2.bR) | 5 um | closest pair 20 um, no violation | top_final |
 | merge bounded wait | proved | proved by k-induction; a broken copy fails | `formal/run.sh` |
-| mutants | 85% of 30, 70% of 20 in control | 83% and 65% | CI mutants (runs/mutants.rst) |
 
 ## Status
 
 Closed:
 - Specification, interface notes and design review (doc/).
 - Full-size RTL of every unit, the reference model with its decode check,
-  the generated cases, and the self-checking testbench. All 11 bench runs
-  pass at 8 lanes, and the workload also passes at 16 lanes.
-- Constraints for func, shift and mbist at both levels, and the flow through
-  placement at both levels on the planned floorplan. `signoff run --early`
-  passes its checks at both levels.
+  the generated cases, and the self-checking testbench. All 12 bench runs
+  pass at 8 lanes, and the workload also passes at 16 lanes. Mutants (top
+  draw) and coverage are over their bars and run in CI.
+- The flow from synthesis to GDS at both levels: scan, the partition's tree
+  and the top's H-tree trunk, global and detailed routing, ECO, decap, fill
+  cells, density fill, merged GDS, extraction at three corners and timing
+  views written one corner a session.
+- A whole `signoff run` of each level, recorded in runs/ and signoff/pending.
+- The project's own checks outside sign-off, each seen to fail on its bad
+  inputs and run by `make signoff`.
 
-Open:
-- Mutants: 25 of 30 and 13 of 20 caught, under the bars (signoff/pending).
-- The partition misses the period by 0.11 ns after repair at global route (slow corner).
-- The partition is about twice its planned 17,000 cells even at 8 lanes.
-- The partition has its clock tree and a clean global route; detailed
-  routing, decap, fill, GDS, views and its whole sign-off run are not done.
-- The top's clock tree needs the plan's hand-built trunk: a trial with the
-  stock builder put the partition pins 5.7 ns down the tree
-  (top_clock_tree_trial). Routing, GDS and the top's sign-off run are not
-  done. The design is not signed off.
+Open (signoff/pending lists each with its figure):
+- The design is not signed off. The top's whole run (top_final) passes
+  slack, electrical and clocks, but could not read its final netlist,
+  because the clock-tree stage named each delay pad and its net alike, and
+  its grid check found 150 supply pins of trunk buffers and pads on no net.
+  Both are fixed in the clock-tree stage (commit 6f7fd9d) and the top has
+  not been rebuilt since.
+- The partition misses setup by 0.575 ns on the filter's multiplier, six
+  SRAM BIST address pins exceed their slew limit, and the ECO's full reroute
+  lost the router's minimum-area patches, so its routing and DRC checks fail
+  (part_final). A second ECO round and the cause of the lost patches are
+  the next work.
+- The partition's own mutant draw catches 24 of 30 (80%, bar 85%).
+- The partition is about twice its planned 17,000 cells at 8 lanes, and its
+  utilization after routing is 57.9% against the plan's 54%.
+- The own checks ran on the final layouts in part only: floorplan shares,
+  TopMetal2 spacing and the partition's gate-level shift. Flat timing, the
+  top's gate-level simulations and the strict antenna deck wait for the
+  top's netlist fix.
+- RTL freeze is not declared, because the partition's setup miss may need
+  an RTL change in the filter.
 
 ## Using the repository
 
@@ -67,9 +90,15 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-It runs the lock comparison, the design, testbench and mutant checks of
-`signoff`, the arbiter proof, the model's decode check, the partition's flow through global placement with the
-floorplan check, and `signoff run --early` on both levels.
+It runs the lock comparison, the design, testbench, mutant and coverage
+checks of `signoff`, the arbiter proof, the model's decode check, the
+partition's flow through global placement with the floorplan check, the bad
+inputs of the flow's and the layout scripts' checks, and `signoff run --early`
+on both levels.
+
+Outside CI, `make signoff` builds both levels from the committed sources to
+GDS, runs `signoff run` whole on each (into build/signoff/), then the
+project's own checks and their bad inputs. Its failures are the next work.
 
 Tools the project needs, all used where they are installed:
 
@@ -78,10 +107,11 @@ Tools the project needs, all used where they are installed:
 | `signoff` | the project's sign-off (`signoff help`); only SIGNOFF PASS is signed off |
 | Yosys with `read_slang` | synthesis |
 | OpenROAD and OpenSTA | floorplan, placement, clock tree, routing, timing |
-| Verilator | testbench, through `signoff` and `make bench` |
+| Verilator | testbench, through `signoff` and `make bench-lanes16` |
+| Icarus Verilog | gate-level scan, reset and BIST simulation |
 | SymbiYosys with Z3 | the merge arbiter proof |
 | Python 3 with NumPy | the reference model and the test-case generator |
-| KLayout | GDS merge, DRC and the layout picture |
+| KLayout | GDS merge, density fill, TopMetal2 and antenna checks, the layout picture |
 
 The IHP SG13G2 PDK and the platform files of the installed OpenROAD flow
 scripts (LEF, Liberty, layer maps) are read where they lie; nothing of them is
