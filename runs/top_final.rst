@@ -39,7 +39,11 @@ Sign-off
 --------
 
 Slack (60 of 60 items), electrical, clocks, antenna, placement, corners,
-constraints, exceptions, SDC and coverage pass. The final netlist could not
+constraints, exceptions, SDC and coverage pass. The run was stopped with the
+session while the DRC decks on the merged, filled GDS were still running
+after 45 minutes, so bench, mutants, gate-level simulation, routing, DRC,
+LVS, macros, levels and record of the top have no verdict from this run
+(the top's bench, mutants and coverage pass in CI on the same RTL). The final netlist could not
 be read, because the clock-tree stage named each delay pad and its output
 net alike (``aclk_pad_0``), which no netlist reader accepts::
 
@@ -57,4 +61,6 @@ The project's own checks on the final databases: channels 30 um, aspect
 2.063, decap 89.2% and chains (8, at most 231 flops, 1,686 of 1,686 stitched)
 pass; spare reach fails at 151.5 um in the strip and 182.1 um at the die's
 northeast corner, over the partitions. TopMetal2 spacing on the final GDS
-finds its closest wide pair 20 um apart, no TM2.bR violation.
+finds its closest wide pair 20 um apart, no TM2.bR violation. The strict
+antenna deck on the top's GDS was still running after 45 minutes and has
+no result.

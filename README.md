@@ -58,7 +58,9 @@ Closed:
   and the top's H-tree trunk, global and detailed routing, ECO, decap, fill
   cells, density fill, merged GDS, extraction at three corners and timing
   views written one corner a session.
-- A whole `signoff run` of each level, recorded in runs/ and signoff/pending.
+- A whole `signoff run` of the partition (verdict FAIL: mutants at its own
+  draw; open: slack, electrical, routing, DRC), recorded in runs/ and
+  signoff/pending. The top's whole run is recorded as far as it got.
 - The project's own checks outside sign-off, each seen to fail on its bad
   inputs and run by `make signoff`.
 
@@ -68,7 +70,9 @@ Open (signoff/pending lists each with its figure):
   because the clock-tree stage named each delay pad and its net alike, and
   its grid check found 150 supply pins of trunk buffers and pads on no net.
   Both are fixed in the clock-tree stage (commit 6f7fd9d) and the top has
-  not been rebuilt since.
+  not been rebuilt since. The top's DRC, LVS, routing, gate-level and
+  mutant checks had not finished when the run was stopped, so they have no
+  verdict yet.
 - The partition misses setup by 0.575 ns on the filter's multiplier, six
   SRAM BIST address pins exceed their slew limit, and the ECO's full reroute
   lost the router's minimum-area patches, so its routing and DRC checks fail
@@ -77,10 +81,11 @@ Open (signoff/pending lists each with its figure):
 - The partition's own mutant draw catches 24 of 30 (80%, bar 85%).
 - The partition is about twice its planned 17,000 cells at 8 lanes, and its
   utilization after routing is 57.9% against the plan's 54%.
-- The own checks ran on the final layouts in part only: floorplan shares,
-  TopMetal2 spacing and the partition's gate-level shift. Flat timing, the
-  top's gate-level simulations and the strict antenna deck wait for the
-  top's netlist fix.
+- The own checks ran on the final layouts in part only: floorplan shares
+  (partition utilization and the top's spare reach fail), TopMetal2 spacing
+  (passes) and the partition's gate-level shift (passes). Flat timing and
+  the top's gate-level simulations wait for the top's netlist fix, and the
+  strict antenna deck on the top's GDS did not finish.
 - RTL freeze is not declared, because the partition's setup miss may need
   an RTL change in the filter.
 
