@@ -21,11 +21,22 @@ $(BUILD)/route.odb: $(call hashes,$(OPEN) flow/route.tcl $(BUILD)/grt.odb)
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/route.log
 
 # ECO ON THE ROUTED DATABASE
-$(BUILD)/eco.odb: $(call hashes,$(CTS_IN) flow/eco.tcl $(BUILD)/route.odb)
-	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
+# Two rounds, each on parasitics extracted from its input in sessions of
+# their own, one corner each.
+define stage_extract_rule
+$(BUILD)/$(1)_$(2).spef: $(call hashes,$(COMMON) flow/extract.tcl $(BUILD)/$(1).odb)
+	CORNER=$(2) STAGE=$(1) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/extract_$(1)_$(2).log
+endef
+$(foreach stage,route eco,$(foreach corner,slow typ fast,$(eval $(call stage_extract_rule,$(stage),$(corner)))))
+
+$(BUILD)/eco.odb: $(call hashes,$(CTS_IN) flow/eco.tcl $(BUILD)/route.odb $(patsubst %,$(BUILD)/route_%.spef,slow typ fast))
+	ECO_INPUT=route ECO_OUTPUT=eco $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
+
+$(BUILD)/eco2.odb: $(call hashes,$(CTS_IN) flow/eco.tcl $(BUILD)/eco.odb $(patsubst %,$(BUILD)/eco_%.spef,slow typ fast))
+	ECO_INPUT=eco ECO_OUTPUT=eco2 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco2.log
 
 # FILL CELLS AND SHARES
-$(BUILD)/final.odb: $(call hashes,$(OPEN) flow/finish.tcl $(BUILD)/eco.odb)
+$(BUILD)/final.odb: $(call hashes,$(OPEN) flow/finish.tcl $(BUILD)/eco2.odb)
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/finish.log
 
 $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
@@ -58,7 +69,7 @@ $(BUILD)/final.gds: $(call hashes,flow/fill.py $(BUILD)/final_nofill.gds)
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/grt.odb
 droute: $(BUILD)/route.odb
-eco: $(BUILD)/eco.odb
+eco: $(BUILD)/eco2.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -69,7 +80,7 @@ gds: $(BUILD)/final.gds
 # for each corner, so that make finds the hash files of new inputs.
 define extract_rule
 $(BUILD)/final_$(1).spef: $(call hashes,$(COMMON) flow/extract.tcl $(BUILD)/final.odb)
-	CORNER=$(1) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/extract_$(1).log
+	CORNER=$(1) STAGE=final $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/extract_$(1).log
 endef
 $(foreach corner,slow typ fast,$(eval $(call extract_rule,$(corner))))
 

@@ -27,11 +27,13 @@ foreach blockage [$block getBlockages] {
     }
 }
 set partition_floor {}
+set partition_boxes {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
         lappend hard_blocks [box_um [$inst getBBox]]
         if {[$master getName] ni $sram_masters} {
+            lappend partition_boxes [box_um [$inst getBBox]]
             set floor [um [[$inst getBBox] yMin]]
             if {$partition_floor eq "" || $floor < $partition_floor} {
                 set partition_floor $floor
@@ -70,21 +72,22 @@ set spare_pitch 180.0
 set spare_reach 150.0
 set spare_share 0.015
 set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
-set group_width 0.0
+set spare_width 0.0
 foreach {cell count} $spare_group {
     set master [[ord::get_db] findMaster $cell]
-    set group_width [expr {$group_width + $count * [um [$master getWidth]]}]
+    set spare_width [expr {$spare_width + $count * [um [$master getWidth]]}]
 }
-set group_width [expr {$group_width / 2.0 + 8.0}]
 
-# Nearest spot to (x, y) where a group fits in two rows clear of the
-# given blocked areas.
-proc free_spot {x y blocks} {
+# Nearest spot to (x, y) where a group fits in the given number of rows
+# clear of the given blocked areas.
+proc free_spot {x y blocks {lines 2}} {
+    set group_width [expr {$::spare_width / $lines + 8.0}]
     set best {}
     foreach row $::rows {
         lassign $row rx0 ry0 rx1 ry1
-        set ry1 [expr {$ry0 + 2 * ($ry1 - $ry0)}]
-        if {$rx1 - $rx0 < $::group_width} continue
+        set height [expr {$ry1 - $ry0}]
+        set ry1 [expr {$ry0 + $lines * $height}]
+        if {$rx1 - $rx0 < $group_width} continue
         set spans [list [list $rx0 $rx1]]
         foreach blocked $blocks {
             lassign $blocked bx0 by0 bx1 by1
@@ -107,16 +110,21 @@ proc free_spot {x y blocks} {
         }
         foreach span $spans {
             lassign $span sx0 sx1
-            if {$sx1 - $sx0 < $::group_width} continue
-            set start [expr {min(max($x - $::group_width / 2.0, $sx0), $sx1 - $::group_width)}]
+            if {$sx1 - $sx0 < $group_width} continue
+            set start [expr {min(max($x - $group_width / 2.0, $sx0), $sx1 - $group_width)}]
             set start [expr {$rx0 + ceil(($start - $rx0) / $::site_width - 1e-6) * $::site_width}]
-            if {$start + $::group_width > $sx1 + 1e-6} continue
-            set px [expr {$start + $::group_width / 2.0}]
-            set height [expr {($ry1 - $ry0) / 2}]
-            if {![row_holds [expr {$ry0 + $height}] [expr {$px - $::group_width / 2}] [expr {$px + $::group_width / 2}]]} continue
+            if {$start + $group_width > $sx1 + 1e-6} continue
+            set px [expr {$start + $group_width / 2.0}]
+            set holds 1
+            for {set k 1} {$k < $lines} {incr k} {
+                if {![row_holds [expr {$ry0 + $k * $height}] [expr {$px - $group_width / 2}] [expr {$px + $group_width / 2}]]} {
+                    set holds 0
+                }
+            }
+            if {!$holds} continue
             set distance [expr {hypot($px - $x, $ry0 - $y)}]
             if {$best eq "" || $distance < [lindex $best 0]} {
-                set best [list $distance $px $ry0 [expr {($ry1 - $ry0) / 2}]]
+                set best [list $distance $px $ry0 $height]
             }
         }
     }
@@ -126,8 +134,8 @@ proc free_spot {x y blocks} {
     return [lrange $best 1 3]
 }
 
-proc add_spare_group {index x y} {
-    lassign [free_spot $x $y $::hard_blocks] px py height
+proc add_spare_group {index x y {lines 2}} {
+    lassign [free_spot $x $y $::hard_blocks $lines] px py height
     set tie_master [[ord::get_db] findMaster [lindex $::tie_low 0]]
     set tie_pin [lindex $::tie_low 1]
     set cells {}
@@ -157,20 +165,25 @@ proc add_spare_group {index x y} {
         lappend cells $tie
     }
 
-    # Two rows, side by side from the spot
-    set start [expr {round(($px - $::group_width / 2.0) / $::site_width) * $::site_width}]
-    set row_x [list $start $start]
-    set half 0
+    # Rows side by side from the spot, each cell on the shortest row
+    set group_width [expr {$::spare_width / $lines + 8.0}]
+    set start [expr {round(($px - $group_width / 2.0) / $::site_width) * $::site_width}]
+    set row_x [lrepeat $lines $start]
     foreach inst $cells {
-        set x [lindex $row_x $half]
-        set y [expr {$py + $half * $height}]
+        set line 0
+        for {set k 1} {$k < $lines} {incr k} {
+            if {[lindex $row_x $k] < [lindex $row_x $line]} {
+                set line $k
+            }
+        }
+        set x [lindex $row_x $line]
+        set y [expr {$py + $line * $height}]
         $inst setOrient [dict get $::row_orient [expr {round($y * 1000)}]]
         $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
         $inst setPlacementStatus PLACED
-        lset row_x $half [expr {$x + [um [[$inst getMaster] getWidth]]}]
-        set half [expr {1 - $half}]
+        lset row_x $line [expr {$x + [um [[$inst getMaster] getWidth]]}]
     }
-    return [list $px [expr {$py + $height}]]
+    return [list $px [expr {$py + $lines * $height / 2.0}]]
 }
 
 lassign [box_um [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
@@ -188,12 +201,36 @@ for {set i 0} {$i < $columns} {incr i} {
     }
 }
 
-# Reach, sampled every 20 um. A group is added at the worst point until
-# every point is within reach.
+# MARGINS AND CHANNELS
+# A point beside a partition, in a channel or at the core's edge, lies
+# further from the groups inside the partitions than their own rows do. Each
+# such gap takes a column of groups three rows high, since two-row groups
+# are wider than the 30 um gaps.
+if {$partition_floor ne ""} {
+    set edges [list $core_x0]
+    foreach box [lsort -real -index 0 $partition_boxes] {
+        lappend edges [lindex $box 0] [lindex $box 2]
+    }
+    lappend edges $core_x1
+    set lines [expr {int(ceil(($core_y1 - $partition_floor) / 240.0))}]
+    set step_y [expr {($core_y1 - $partition_floor) / $lines}]
+    foreach {x0 x1} $edges {
+        set x [expr {($x0 + $x1) / 2.0}]
+        for {set j 0} {$j < $lines} {incr j} {
+            lappend groups [add_spare_group [llength $groups] $x [expr {$partition_floor + ($j + 0.5) * $step_y}] 3]
+        }
+    }
+}
+
+# Reach over the strip, sampled every 20 um from its edges. A group is
+# added at the worst point until every point is within reach, with 20 um
+# left for the distance from a group's spot to the middle of its cells.
 proc worst_reach {groups {skip {}}} {
     set worst {0 0 0}
-    for {set x [expr {$::core_x0 + 10}]} {$x < $::core_x1} {set x [expr {$x + 20}]} {
-        for {set y [expr {$::core_y0 + 10}]} {$y < $::reach_y1} {set y [expr {$y + 20}]} {
+    for {set x $::core_x0} {$x < $::core_x1 + 20} {set x [expr {$x + 20}]} {
+        set x [expr {min($x, $::core_x1)}]
+        for {set y $::core_y0} {$y < $::reach_y1 + 20} {set y [expr {$y + 20}]} {
+            set y [expr {min($y, $::reach_y1)}]
             if {[dict exists $skip "$x $y"]} continue
             set near 1e12
             foreach {gx gy} $groups {
@@ -213,10 +250,10 @@ proc worst_reach {groups {skip {}}} {
 # Points that no free row reaches are set aside and reported below.
 set unreachable [dict create]
 set worst [worst_reach [concat {*}$groups]]
-while {[lindex $worst 0] > $spare_reach - 10.0} {
+while {[lindex $worst 0] > $spare_reach - 20.0} {
     lassign $worst distance x y
     lassign [free_spot $x $y $hard_blocks] px py
-    if {hypot($px - $x, $py - $y) > $spare_reach - 10.0} {
+    if {hypot($px - $x, $py - $y) > $spare_reach - 20.0} {
         dict set unreachable "$x $y" 1
     } else {
         lappend groups [add_spare_group [llength $groups] $x $y]

@@ -1,4 +1,8 @@
-set database build/$::env(LEVEL)/route.odb
+# Two rounds: the first from the routed database, the second from the first
+# round's result, each on parasitics extracted from its input.
+set input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+set database build/$::env(LEVEL)/$input.odb
 source flow/corners.tcl
 set ::clock_tree_built 1
 read_mode $flow_mode
@@ -6,23 +10,11 @@ set_routing_layers -signal $min_route_layer-$max_signal_layer -clock $min_route_
 set block [ord::get_db_block]
 
 # PARASITICS
-# Extracted once at nominal and scaled for each corner, as the final views
-# and sign-off are.
-define_process_corner -ext_model_index 0 X
-proc extract_corners {} {
-    global platform_dir out timing_corners
-    extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-    set scale 1.0
-    foreach corner $timing_corners {
-        set target [dict get {slow 1.11 typ 1.0 fast 0.89} $corner]
-        set factor [expr {$target / $scale}]
-        adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
-        set scale $target
-        write_spef $out/eco_$corner.spef
-    }
-    foreach corner $timing_corners {
-        read_spef -corner $corner $out/eco_$corner.spef
-    }
+# Extracted from the routed database in sessions of their own. Extraction
+# rewrites every wire of the database it runs in, which drops the router's
+# minimum-area patches, so this session writes its database unextracted.
+foreach corner $timing_corners {
+    read_spef -corner $corner $out/${input}_$corner.spef
 }
 
 proc summary {label} {
@@ -37,9 +29,8 @@ proc summary {label} {
     return $lines
 }
 
-extract_corners
 set routed [summary routed]
-tee -file $reports/eco_before.rpt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+tee -file $reports/${output}_before.rpt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 
 # A routed database that meets timing, slew and capacitance at every
 # corner, with no slow clock pin, goes on unchanged. A fanout miss alone
@@ -61,13 +52,32 @@ foreach pin [get_pins */CLK] {
     }
 }
 if {$clean} {
-    set summary [open $reports/eco.txt w]
+    set summary [open $reports/$output.txt w]
     puts $summary [join $routed \n]
     puts $summary "no change: timing and electrical limits met as routed"
     close $summary
-    write_db $out/eco.odb
+    write_db $out/$output.odb
     exit
 }
+
+# CONNECTIONS BEFORE REPAIR
+# A net is routed again when one of its pins is new, gone, moved or on a
+# resized cell. The rest keep their wires.
+proc net_signatures {} {
+    set signatures [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+                [$inst getLocation] [$inst getOrient]]
+        }
+        dict set signatures [$net getName] [lsort $pins]
+    }
+    return $signatures
+}
+set before [net_signatures]
 
 global_route -start_incremental
 
@@ -85,9 +95,91 @@ foreach pin [get_pins */CLK] {
     incr eco_clocks
 }
 
-# REPAIR
-repair_design -slew_margin $repair_slew_margin
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose
+# SIZING ON EXTRACTED PARASITICS
+# repair_design and repair_timing estimate every net that they touch from
+# the global route, which read the long nets here up to 0.8 ns faster than
+# extraction. They stopped with the worst path still failing, and buffers
+# they added for slew broke the SRAM pins' limit once routed. A change of
+# cell keeps the extracted parasitics, so setup and slew are mended by
+# upsizing against those alone. A round that makes the worst slack worse is
+# taken back. Our extraction reads up to 0.03 ns more optimistic than
+# sign-off's at the slow corner, hence the margin.
+set setup_margin 0.05
+proc larger_cell {cell} {
+    if {![regexp {^(.*)_(\d+)$} $cell -> base size]} {
+        return ""
+    }
+    set best ""
+    foreach candidate [get_lib_cells -quiet */${base}_*] {
+        set name [get_name $candidate]
+        if {[regexp "^${base}_(\\d+)\$" $name -> candidate_size] && $candidate_size > $size
+            && ($best eq "" || $candidate_size < $best_size)} {
+            set best $name
+            set best_size $candidate_size
+        }
+    }
+    return $best
+}
+proc upsize {pin changes} {
+    upvar $changes round
+    set inst [get_cells -of_objects $pin]
+    set name [get_full_name $inst]
+    if {[dict exists $round $name] || [string match DECAP_* $name] || [string match spare_* $name]} {
+        return 0
+    }
+    set cell [get_name [get_property $inst liberty_cell]]
+    set larger [larger_cell $cell]
+    if {$larger eq "" || [string match *dly* $cell]} {
+        return 0
+    }
+    replace_cell $inst $larger
+    dict set round $name $cell
+    return 1
+}
+set upsized 0
+set best [worst_slack -max -scene slow]
+foreach threshold {0.2 0.2 0.12 0.12 0.08 0.08 0.05 0.05} {
+    if {$best >= $setup_margin} break
+    set round [dict create]
+    foreach path [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 -slack_max $setup_margin] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+            if {[get_property $pin slew_max] < $threshold} continue
+            upsize $pin round
+        }
+    }
+    set slack [worst_slack -max -scene slow]
+    if {$slack < $best} {
+        dict for {name cell} $round {
+            replace_cell [get_cells $name] $cell
+        }
+        puts "[dict size $round] cells at slew $threshold ns taken back, slow setup [format %.3f $slack]"
+        continue
+    }
+    set best $slack
+    incr upsized [dict size $round]
+    puts "[dict size $round] cells upsized at slew $threshold ns, slow setup [format %.3f $best]"
+}
+
+# Drivers of pins over their slew limit
+for {set attempt 0} {$attempt < 3} {incr attempt} {
+    tee -quiet -variable violators {report_check_types -max_slew -violators}
+    set round [dict create]
+    foreach line [split $violators \n] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} continue
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            upsize $driver round
+        }
+    }
+    incr upsized [dict size $round]
+    puts "[dict size $round] drivers of slew misses upsized"
+}
+puts "$upsized cells upsized on extracted parasitics, slow setup [format %.3f [worst_slack -max -scene slow]]"
+
+# HOLD
 repair_timing -hold -hold_margin 0.05 -verbose
 detailed_placement
 
@@ -114,25 +206,25 @@ foreach inst [$block getInsts] {
     }
 }
 puts "$removed decap cells removed under new cells"
-check_placement -verbose -report_file_name $reports/eco_check_placement.txt
+check_placement -verbose -report_file_name $reports/${output}_check_placement.txt
 global_connect
-global_route -end_incremental
 
-# Every signal wire is routed again from the new guides. Rerouting only the
-# changed nets left the router with hundreds of thousands of markers that
-# did not converge, and it cannot read back its own off-grid access to SRAM
-# pins and ports (DRT-1010).
+# CHANGED NETS
+set after [net_signatures]
 set rerouted 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set name [$net getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
     odb::dbWire_destroy [$net getWire]
     incr rerouted
 }
+global_route -end_incremental
 puts "$rerouted nets to route again"
 
 # DETAILED ROUTE
 set_thread_count 8
-set route_options [list -output_drc $reports/eco_drc.rpt -verbose 1]
+set route_options [list -output_drc $reports/${output}_drc.rpt -verbose 1]
 detailed_route {*}$route_options
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
@@ -140,13 +232,11 @@ while {[check_antennas] && $rounds < 3} {
     detailed_route {*}$route_options
     incr rounds
 }
-tee -file $reports/eco_antennas.txt {check_antennas -report_violating_nets}
+tee -file $reports/${output}_antennas.txt {check_antennas -report_violating_nets}
 set_thread_count $threads
 
-extract_corners
-set repaired [summary eco]
-set summary [open $reports/eco.txt w]
-puts $summary [join [concat $routed $repaired] \n]
-puts $summary "$eco_clocks clock pins buffered, $rerouted nets routed again, $rounds rounds of antenna repair"
+set summary [open $reports/$output.txt w]
+puts $summary [join $routed \n]
+puts $summary "$eco_clocks clock pins buffered, $upsized cells upsized, $rerouted nets routed again, $rounds rounds of antenna repair"
 close $summary
-write_db $out/eco.odb
+write_db $out/$output.odb

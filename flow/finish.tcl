@@ -1,4 +1,4 @@
-set database build/$::env(LEVEL)/eco.odb
+set database build/$::env(LEVEL)/eco2.odb
 source flow/open.tcl
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
