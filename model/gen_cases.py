@@ -72,6 +72,17 @@ CASES = {
         "amplitudes": [4096, 4096, 4096, 4096, 0, 4096, 4096, 4096],
         "unit_samples": {4: 246},
     },
+    # Carriers 0 and 1 arrive faint and at the noise floor, so that path
+    # metrics often tie or differ by one and the rounding of the negated
+    # branch metrics decides the traced path.
+    "faint": {
+        "seed": 707,
+        "frames": [True],
+        "bursts": [[0, 0, None, None, None, None, None, None]],
+        "snr": 0.0,
+        "config": {"CARRIER_EN": 0x03, "SOFT_SHIFT": 2},
+        "amplitudes": [256] * 8,
+    },
 }
 
 

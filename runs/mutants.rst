@@ -2,24 +2,29 @@ Mutants of the RTL against the testbench
 ========================================
 
 ``signoff run signoff/rxeq_top.toml --only lock,design,bench,mutants`` in CI
-draws 30 mutants over all modules and 20 more in control logic. The bench
-passes all 16 items with no mutant on.
+draws 30 mutants over all modules and 20 more in control logic. The
+partition's own configuration (``signoff/rxeq_part.toml``) draws its 30 and
+20 over the partition's modules alone, and the bench tests them through the
+four partitions inside the top. The bench passes every item of both
+configurations with no mutant on.
 
-================================ ========== ========== ========
-testbench                        all (30)   control    bars
-================================ ========== ========== ========
-first bench                      24 (80%)   12 (60%)   85%, 70%
-sharper checks, shift4 clipping  24 (80%)   13 (65%)   85%, 70%
-further checks of the last bench 25 (83%)   13 (65%)   85%, 70%
-stream timing run, release edges 28 (93%)   15 (75%)   85%, 70%
-================================ ========== ========== ========
+================================ ========== ========== ========== ========== ========
+testbench                        top, all   top,       partition, partition, bars
+                                 (30)       control    all (30)   control
+================================ ========== ========== ========== ========== ========
+first bench                      24 (80%)   12 (60%)   not run    not run    85%, 70%
+sharper checks, shift4 clipping  24 (80%)   13 (65%)   not run    not run    85%, 70%
+further checks of the last bench 25 (83%)   13 (65%)   not run    not run    85%, 70%
+stream timing run, release edges 28 (93%)   15 (75%)   24 (80%)   15 (75%)   85%, 70%
+last symbol, BIST reset, faint   28 (93%)   15 (75%)   25 (83%)   17 (85%)   85%, 70%
+================================ ========== ========== ========== ========== ========
 
 The second row adds packet order per carrier, a stolen-burst check with only
 sequence 2 enabled, the first ``s_smp_tready`` after reset, and a case
 (shift4) whose carrier 7 saturates the filter. The third row catches the
 ``TS_SEL`` of a parked burst (``rxeq_seq`` line 394).
 
-The last row adds the run ``paced`` and two checks:
+The fourth row adds the run ``paced`` and two checks:
 
 - The run feeds case paced with carrier 3 running 29 sample periods ahead of
   the others, a pause of 6,000 cycles once carrier 0's filtered sample 275
@@ -50,7 +55,7 @@ before the window is primed
 starts of the other carrier                                   half
 =================================== ========================= ==================================================
 
-Survivors of the last row, each checked by hand against the RTL:
+Survivors of the top draw in the fourth row, each checked by hand against the RTL:
 
 - ``rxeq_rrc`` line 296, bit 2 of the negative saturation compare stuck at
   1: a 17-bit value lies below -32768 exactly when bits 16 and 15 are 1 and
@@ -73,6 +78,110 @@ Survivors of the last row, each checked by hand against the RTL:
 - ``rxeq_mlse`` line 184: ``trace_write_step`` is loaded with the same value
   in every cycle of the ACS state.
 
-Both bars are met, so the open item for the mutants in signoff/pending no
-longer fails and has to go. The run ``paced`` takes 1.5 s, and all 12 runs
-take 14.6 s together.
+Both bars of the top draw are met, so the top's open item for the mutants in
+signoff/pending no longer fails and has to go. The run ``paced`` takes 1.5 s,
+and all 12 runs take 14.6 s together.
+
+Partition draw
+--------------
+
+``signoff run signoff/rxeq_part.toml --only mutants`` on the fourth row's
+bench left six survivors over all modules and five in control logic. For the
+fifth row we strengthened three runs and kept the count at 12:
+
+- ``paced`` gains a third phase. Only carriers 2 and 3 of case paced are
+  fed, carrier 2 running 17 sample periods behind carrier 3. When carrier
+  3's window closes, carrier 2's early second half has combined 109 of its
+  110 symbols and waits for its last sample (483), so it gives way with one
+  symbol left. Both second halves must still match the model and meet the
+  latency limit.
+- ``mbist_traffic`` starts a second BIST once the first has finished and
+  asserts ``rst_n`` 3,000 cycles into it, while the controllers test the
+  first ring buffer. ``mbist_en`` falls during the reset. ``STATUS``,
+  ``MBIST_MAP``, ``mbist_done`` and ``mbist_fail`` must then read 0, and case
+  short must give its packets and estimates. Before, ``rst_n`` came only
+  after a finished BIST, when every controller was idle.
+- ``shift4`` goes on to a new case, faint, after a reset. Its carriers 0 and
+  1 arrive at a level of 256 and 0 dB SNR with ``SOFT_SHIFT`` 2, so path
+  metrics often tie or lie one apart and the rounding of the negated branch
+  metrics decides the traced path. The model's case generator writes it with
+  the other cases.
+
+The new kills and the failures that show them:
+
+=================================== ============= ==================================================
+mutant                              run           failure
+=================================== ============= ==================================================
+``rxeq_mfc`` line 101, ``z_valid``  paced         44 of 44 words wrong in the second halves of
+set by an abort                                   carriers 3 and 2. The abort writes a 110th word and
+                                                  raises done, which the scheduler takes as the end
+                                                  of carrier 3's filter, so its pass reads
+                                                  burst-buffer words not yet written
+``rxeq_mbist`` line 128, ``state``  mbist_traffic 20 and 18 of 44 words wrong in the first halves of
+not reset                                         carriers 0 and 5 of case short. The partition's
+                                                  controllers test on after the release and hold
+                                                  the ring buffers, so the first samples are never
+                                                  written
+``rxeq_mlse`` line 321, ``exact``   shift4        4 and 13 of 44 words wrong in carrier 1's packets
+loaded outside the branch load                    of case faint. One exact flag keeps a stale value
+                                                  for the whole pass
+=================================== ============= ==================================================
+
+::
+
+  BENCH FAIL [paced/last symbol] cycle 288249: packet carrier 3 slot 0 half 1 sequence 1: 44 of 44 words differ
+  BENCH FAIL [short after BIST/short] cycle 86142: packet carrier 0 slot 0 half 0 sequence 1: 20 of 44 words differ
+  BENCH FAIL [faint/faint] cycle 213766: packet carrier 1 slot 0 half 1 sequence 1: 13 of 44 words differ
+
+Each change was first tried on a copy of the RTL with the mutation made by
+hand. There the wrapper assertions fire before any packet is checked (two
+clients in one cycle at ``u_part1.u_burst``, and a request lost to BIST at
+``u_est``, because that copy changed the top's controller as well). The
+drawn mutants run without assertions and fail on the packets as above.
+
+Survivors of the fifth row, each checked against the RTL. All 12 runs pass
+with each of them:
+
+- ``rxeq_mlse`` line 258, bit 29 of a soft-bit word stuck at 1: the packer
+  reads only bits 11:0 of the survivor store, and the traceback reads only
+  decision words written earlier in the same pass, so bits 31:12 of a
+  soft-bit word are never read. Decision words are written from
+  ``acs_decision`` and are not affected.
+- ``rxeq_sram_512x64`` line 55, ``A_WEN`` of ``u_ring1`` stuck at 1: a read
+  then becomes a write-through with the readers' bit mask, which is tied to
+  zero, so the word keeps its value and is returned as read. In idle cycles
+  ``A_MEN`` is low.
+- ``rxeq_mfc`` line 87, ``op_phase`` not reset: it is read only while
+  ``op_active`` is high, and ``op_active``, which is reset, rises only when
+  ``op_phase`` is loaded with 0.
+- ``rxeq_seq`` line 161, ``start_equal`` not reset: it is loaded from the
+  burst starts in every cycle and read only when both carriers wait for an
+  early second half, thousands of cycles after any reset.
+- ``rxeq_sb_pack`` line 76, ``pkt_reading`` high for the whole packet: the
+  next pass waits until the packer has formed the packet's last word instead
+  of until its last survivor read. This differs only while those last words
+  wait for ``m_sb_tready``, and then only in when later packets leave.
+  Contents, order and drops follow the same rules. The specification bounds
+  no such time, so no check that follows it can tell the two apart.
+- ``rxeq_seq`` line 138 (control), no early second halves: the
+  specification lets a second half start before its window closes but does
+  not require it, and the latency budget counts both second halves after
+  the close. Every run still meets the 3,000-cycle limit without it.
+- ``rxeq_mfc`` line 237 (control), ``result_valid`` set by an abort: after a
+  give-way the pulse falls in the cycle in which no job runs. The filter has
+  already cleared ``busy``, and the correlator and the fit read
+  ``result_valid`` only in their own states. Under the BIST hold all three
+  stay idle until ``rst_n``.
+- ``rxeq_lsfit`` line 406 (control), ``noise_power`` loaded in every cycle:
+  the noise sum stays fixed from the end of a fit to the first square of the
+  next, and ``noise_power`` is read only by the estimate write, which follows
+  its fit before any other fit can start.
+
+The top draw keeps 28 of 30 and 15 of 20, with the seven survivors of the
+fourth row, and coverage stays at 99.1% of lines and 98.5% of branches. In
+the partition draw the control bar is met with 17 of 20. Over all modules it
+misses its bar by one mutant (25 of 30): four survivors cannot change an
+output, and the fifth changes only timing that the specification leaves
+open. The open item in signoff/pending stays with the new figure. The run
+``paced`` now takes 1.7 s (294,359 cycles), ``shift4`` 1.3 s and
+``mbist_traffic`` 0.6 s, and all 12 runs take 15.0 s together.

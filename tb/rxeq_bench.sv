@@ -1337,12 +1337,14 @@ module rxeq_bench;
 
   // TEST: WORKLOAD, STOLEN, SHIFT4
 
-  task automatic check_latency(bit figure);
+  task automatic check_latency(bit figure, logic [7:0] mask = 8'hFF);
     longint worst = -1;
     int worst_burst = -1;
 
     for (int burst = 0; burst < burst_count; burst++) begin
       longint latency_cycles;
+      if (!mask[burst_carrier[burst]])
+        continue;
       if (burst_second[burst] < 0 || !packet_got[burst_second[burst]] || accept_cycle[burst_beat[burst]] < 0) begin
         fail($sformatf("burst %0d (carrier %0d slot ordinal %0d) has no latency", burst, burst_carrier[burst], burst_ordinal[burst]));
         continue;
@@ -1373,6 +1375,14 @@ module rxeq_bench;
     run_case(name, 1, 1);
     if (latency)
       check_latency(1);
+  endtask
+
+  // Case faint follows. Its carriers lie at the noise floor, so that traced paths turn on metrics that tie or differ by one.
+  task automatic test_shift4();
+    test_plain("shift4", 0);
+    phase = "faint";
+    reset_both();
+    run_case("faint", 0, 1);
   endtask
 
   // TEST: STREAM TIMING
@@ -1422,6 +1432,29 @@ module rxeq_bench;
     check_estimates();
     expect_read(ADDR_DROP_COUNT, 0, "DROP_COUNT with carrier 3 on one antenna");
     $display("NOTE case workload, carriers 2 and 3: %0d packets matched, %0d wrong, %0d unexpected", packets_matched,
+             packets_wrong, packets_unexpected);
+
+    // Only carriers 2 and 3 of case paced are fed, carrier 2 running 17 sample periods behind. When carrier 3's window
+    // closes, carrier 2's early half has combined 109 of its 110 symbols and waits for its last sample (483), so it gives
+    // way with one symbol left and starts again after carrier 3's second half.
+    phase = "paced/last symbol";
+    lag_mask = 8'h04;
+    lag_periods = 17;
+    stream_mask = 16'hFFFF;
+    reset_both();
+    load_case("paced");
+    drive_point();
+    write_case_config();
+    clear_packets();
+    keep_carriers(8'h0C);
+    check_packets = 1;
+    start_feed(8'h0C);
+    wait_feed_done();
+    wait_packets(20000);
+    repeat (200) @(negedge clk);
+    check_estimates();
+    check_latency(0, 8'h0C);
+    $display("NOTE case paced, carriers 2 and 3: %0d packets matched, %0d wrong, %0d unexpected", packets_matched,
              packets_wrong, packets_unexpected);
   endtask
 
@@ -1930,11 +1963,27 @@ module rxeq_bench;
       fail("a beat was accepted after BIST");
     feed_on = 0;
 
-    phase = "rst_n after BIST";
+    // A second BIST is cut by rst_n while the controllers test the first SRAM, and mbist_en falls during the reset. The
+    // controllers are cleared by rst_n, so the signal chain must then work as after any reset.
+    phase = "rst_n during BIST";
     @(negedge clk);
-    pulse_rst_n();
+    mbist_en = 1'b1;
+    repeat (3000) @(negedge clk);
+    if (mbist_done)
+      fail("mbist_done high 3000 cycles into the second BIST");
+    fork
+      pulse_rst_n();
+      begin
+        repeat (RST_N_CYCLES / 2) @(negedge clk);
+        mbist_en = 1'b0;
+      end
+    join
     drive_point();
     wait_core_ready();
+    expect_read(ADDR_STATUS, 0, "STATUS after rst_n cut BIST");
+    expect_read(ADDR_MBIST_MAP, 0, "MBIST_MAP after rst_n cut BIST");
+    if (mbist_done || mbist_fail)
+      fail($sformatf("mbist_done %b and mbist_fail %b after rst_n cut BIST", mbist_done, mbist_fail));
     repeat (CLEAR_CYCLES + 8) @(posedge clk);
     check_estimates_clear("after BIST and rst_n");
     phase = "short after BIST";
@@ -2327,8 +2376,8 @@ module rxeq_bench;
     case (test_name)
       "workload": watchdog_limit = 450000;
       "stolen": watchdog_limit = 450000;
-      "shift4": watchdog_limit = 240000;
-      "paced": watchdog_limit = 320000;
+      "shift4": watchdog_limit = 300000;
+      "paced": watchdog_limit = 400000;
       "areset_alone": watchdog_limit = 240000;
       "rst_alone": watchdog_limit = 150000;
       "xfer_resets": watchdog_limit = 60000;
@@ -2344,7 +2393,7 @@ module rxeq_bench;
     case (test_name)
       "workload": test_plain("workload", 1);
       "stolen": test_stolen();
-      "shift4": test_plain("shift4", 0);
+      "shift4": test_shift4();
       "paced": test_paced();
       "areset_alone": test_areset_alone();
       "rst_alone": test_rst_alone();
