@@ -201,17 +201,15 @@ for {set i 0} {$i < $columns} {incr i} {
     }
 }
 
-# MARGINS AND CHANNELS
-# A point beside a partition, in a channel or at the core's edge, lies
-# further from the groups inside the partitions than their own rows do. Each
-# such gap takes a column of groups three rows high, since two-row groups
-# are wider than the 30 um gaps.
+# MARGINS
+# The core's corners beside the outer partitions lie further from the
+# groups inside the partitions than their own rows do. The west and east
+# margins each take a column of groups three rows high, since two-row
+# groups are wider than the 30 um margins. The channels between partitions
+# are left to the repair buffers of the partition pins.
 if {$partition_floor ne ""} {
-    set edges [list $core_x0]
-    foreach box [lsort -real -index 0 $partition_boxes] {
-        lappend edges [lindex $box 0] [lindex $box 2]
-    }
-    lappend edges $core_x1
+    set sorted [lsort -real -index 0 $partition_boxes]
+    set edges [list $core_x0 [lindex $sorted 0 0] [lindex $sorted end 2] $core_x1]
     set lines [expr {int(ceil(($core_y1 - $partition_floor) / 240.0))}]
     set step_y [expr {($core_y1 - $partition_floor) / $lines}]
     foreach {x0 x1} $edges {
@@ -222,9 +220,10 @@ if {$partition_floor ne ""} {
     }
 }
 
-# Reach over the strip, sampled every 20 um from its edges. A group is
-# added at the worst point until every point is within reach, with 20 um
-# left for the distance from a group's spot to the middle of its cells.
+# Reach over the strip, sampled every 20 um from its edges, SRAMs
+# included. A group is added at the worst point until every point is within
+# reach, with 5 um left for the legalizer. The middle of a strip SRAM's
+# south edge lies about 143 um from the nearest rows beyond its halo.
 proc worst_reach {groups {skip {}}} {
     set worst {0 0 0}
     for {set x $::core_x0} {$x < $::core_x1 + 20} {set x [expr {$x + 20}]} {
@@ -250,10 +249,10 @@ proc worst_reach {groups {skip {}}} {
 # Points that no free row reaches are set aside and reported below.
 set unreachable [dict create]
 set worst [worst_reach [concat {*}$groups]]
-while {[lindex $worst 0] > $spare_reach - 20.0} {
+while {[lindex $worst 0] > $spare_reach - 5.0} {
     lassign $worst distance x y
-    lassign [free_spot $x $y $hard_blocks] px py
-    if {hypot($px - $x, $py - $y) > $spare_reach - 20.0} {
+    lassign [free_spot $x $y $hard_blocks] px py height
+    if {hypot($px - $x, $py + $height - $y) > $spare_reach - 5.0} {
         dict set unreachable "$x $y" 1
     } else {
         lappend groups [add_spare_group [llength $groups] $x $y]
