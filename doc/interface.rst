@@ -74,8 +74,9 @@ twice. ``m_sb_tvalid`` and the payload hold until accepted.
 
 ``m_sb_tready`` may stall for any time. A stall longer than about a slot
 makes partitions drop bursts (specification, Scheduling); each dropped burst
-adds one to its partition's count in ``DROP_COUNT``. Stalls shorter than one
-slot minus the processing time lose nothing.
+adds one to its partition's count in ``DROP_COUNT``. A stall loses nothing
+if it ends early enough for every waiting half to start before its overrun
+point (specification, Scheduling).
 
 Test ports
 ~~~~~~~~~~

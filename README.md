@@ -15,31 +15,31 @@ one hardened partition (`rxeq_part`) and 18 SRAMs.
 
 The pictures are drawn by `flow/picture.py` from the routed top (top_final,
 commit 65e8b3d; partitions shown as their abstracts) and the routed
-partition (part_final, commit 718c068), both named in runs/runs.csv.
+partition (part_eco, commit 3713bbb), both named in runs/runs.csv.
 
 ## Targets and results
 
 Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.26 ns setup
 uncertainty, from extracted parasitics of the routed layouts. The
 partition's figures are from its whole sign-off run (build/signoff/rxeq_part,
-part_final); the top's from its own (top_final), which times the partitions
-through their views.
+part_eco, recorded in runs/signoff.csv); the top's from its own (top_final),
+which times the partitions through their views.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns) | partition -0.575 ns (14 endpoints of the filter's multiplier); top +1.006 ns | part_final, top_final |
-| hold | no miss at any corner | partition +0.057 ns; top +0.028 ns (fast) | part_final, top_final |
+| core clock | 115 MHz (8.695 ns) | partition +0.098 ns; top +1.006 ns | part_eco, top_final |
+| hold | no miss at any corner | partition +0.051 ns; top +0.028 ns (fast) | part_eco, top_final |
 | burst latency after window close | at most 3,000 cycles | 312 cycles (8 lanes), 201 (16 lanes) | bench `+test=workload`, `make bench-lanes16` |
 | soft bits against the reference model | every bit | equal in every bench run | `signoff --only bench` (16 of 16 items) |
-| mutants | 85% of 30, 70% of 20 in control | top draw 93% (28 of 30) and 75% (15 of 20) in CI; the partition's own draw 80% (24 of 30) | CI, part_final |
+| mutants | 85% of 30, 70% of 20 in control | top draw 93% (28 of 30) and 75% (15 of 20) in CI; the partition's own draw 83% (25 of 30) and 85% (17 of 20) | CI, part_eco |
 | line and branch coverage | 90% each | 99.1% lines, 98.1% branches | CI (runs/coverage.rst) |
 | partition cells | 17,000 planned, 34,000 locked ceiling | 36,521 (8 lanes) | part_final |
 | top cells | 11,000 planned, 22,000 locked ceiling | 9,386 | top_final |
-| partition utilization | 54% | 52.9% placed, 57.9% routed (tree, repair, SRAM output buffers, spares) | part_final |
-| routing | no overflow, no DRC | 0 overflow and 0 router markers at both levels; sign-off finds minimum-area misses in the partition after the ECO's reroute | part_final, top_final |
+| partition utilization | 54% | 52.9% placed, 57.9% routed (tree, repair, SRAM output buffers, spares) | part_eco |
+| routing | no overflow, no DRC | 0 overflow and 0 router markers at both levels; the partition passes sign-off's routing and DRC checks | part_eco, top_final |
 | clock tree | insertion within 5.1 ns flat, skew 0.7 ns | 3.58 ns and 0.67 ns at the slow corner, partition registers included | top_final |
-| decap | at least half the filler area | 77.9% (partition), 89.2% (top) | part_final, top_final |
-| spare cells | 1.5% of cell area, reach 150 um | partition 1.92%, 144.6 um; top 3.98%, 151.5 um in the strip | part_final, top_final |
+| decap | at least half the filler area | 77.8% (partition), 89.2% (top) | part_eco, top_final |
+| spare cells | 1.5% of cell area, reach 150 um | partition 1.92%, 144.6 um; top 3.98%, 151.5 um in the strip | part_eco, top_final |
 | outline | about 2:1 | 4,365.6 x 2,116.3 um (2.06:1) | top_final |
 | channels between partitions | under 40 um | 30 um | top_final |
 | scan chains | at most 600 flops | 432 (partition), 231 (top); every partition chain shifts at gate level | part_final, top_final |
@@ -58,9 +58,10 @@ Closed:
   and the top's H-tree trunk, global and detailed routing, ECO, decap, fill
   cells, density fill, merged GDS, extraction at three corners and timing
   views written one corner a session.
-- A whole `signoff run` of the partition (verdict FAIL: mutants at its own
-  draw; open: slack, electrical, routing, DRC), recorded in runs/ and
-  signoff/pending. The top's whole run is recorded as far as it got.
+- A whole `signoff run` of the partition (part_eco), recorded in runs/ and
+  runs/signoff.csv: SIGNOFF OPEN, with 27 checks passing and only the
+  mutant draw open. Setup is met by 0.098 ns and hold by 0.051 ns, with no
+  slew miss, no router violation and no DRC marker (runs/part_eco.rst).
 - The project's own checks outside sign-off, each seen to fail on its bad
   inputs and run by `make signoff`.
 
@@ -73,12 +74,11 @@ Open (signoff/pending lists each with its figure):
   not been rebuilt since. The top's DRC, LVS, routing, gate-level and
   mutant checks had not finished when the run was stopped, so they have no
   verdict yet.
-- The partition misses setup by 0.575 ns on the filter's multiplier, six
-  SRAM BIST address pins exceed their slew limit, and the ECO's full reroute
-  lost the router's minimum-area patches, so its routing and DRC checks fail
-  (part_final). A second ECO round and the cause of the lost patches are
-  the next work.
-- The partition's own mutant draw catches 24 of 30 (80%, bar 85%).
+- The partition's own mutant draw catches 25 of 30 (83%, bar 85%). Four
+  survivors change no output and one changes only the order in which
+  packets leave after a stall, which the specification leaves open
+  (runs/mutants.rst), so no test that follows the specification is known
+  to catch them.
 - The partition is about twice its planned 17,000 cells at 8 lanes, and its
   utilization after routing is 57.9% against the plan's 54%.
 - The own checks ran on the final layouts in part only: floorplan shares
@@ -86,8 +86,11 @@ Open (signoff/pending lists each with its figure):
   (passes) and the partition's gate-level shift (passes). Flat timing and
   the top's gate-level simulations wait for the top's netlist fix, and the
   strict antenna deck on the top's GDS did not finish.
-- RTL freeze is not declared, because the partition's setup miss may need
-  an RTL change in the filter.
+
+RTL freeze is declared at commit e77790f. The RTL has not changed since
+commit 9bff5ed, and the partition meets timing without an RTL change. From
+here an RTL change needs a reason from a report, a review or a failing
+test, written in its commit and in runs/.
 
 ## Using the repository
 
