@@ -201,19 +201,26 @@ for {set i 0} {$i < $columns} {incr i} {
     }
 }
 
-# MARGINS
-# The core's corners beside the outer partitions lie further from the
-# groups inside the partitions than their own rows do. The west and east
-# margins each take a column of groups three rows high, since two-row
-# groups are wider than the 30 um margins. The channels between partitions
-# are left to the repair buffers of the partition pins.
+# MARGINS AND CHANNELS
+# Points beside a partition lie further from the groups inside it than its
+# own rows do. The west and east margins each take a column of groups three
+# rows high, since two-row groups are wider than the 30 um gaps, and each
+# channel between partitions three. Three groups were the fewest that kept
+# every point of the channels within 150 um of a group, with the partition's
+# groups counted, and they leave the channels' rows to the repair buffers
+# of the partition pins.
 if {$partition_floor ne ""} {
     set sorted [lsort -real -index 0 $partition_boxes]
-    set edges [list $core_x0 [lindex $sorted 0 0] [lindex $sorted end 2] $core_x1]
-    set lines [expr {int(ceil(($core_y1 - $partition_floor) / 240.0))}]
-    set step_y [expr {($core_y1 - $partition_floor) / $lines}]
+    set edges [list $core_x0]
+    foreach box $sorted {
+        lappend edges [lindex $box 0] [lindex $box 2]
+    }
+    lappend edges $core_x1
+    set outer [expr {int(ceil(($core_y1 - $partition_floor) / 240.0))}]
     foreach {x0 x1} $edges {
         set x [expr {($x0 + $x1) / 2.0}]
+        set lines [expr {$x0 == $core_x0 || $x1 == $core_x1 ? $outer : 3}]
+        set step_y [expr {($core_y1 - $partition_floor) / $lines}]
         for {set j 0} {$j < $lines} {incr j} {
             lappend groups [add_spare_group [llength $groups] $x [expr {$partition_floor + ($j + 0.5) * $step_y}] 3]
         }
