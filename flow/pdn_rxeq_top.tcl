@@ -158,11 +158,84 @@ foreach net {VDD VSS} {
         foreach box $shapes {
             lassign $box a0 b0 a1 b1
             if {$a0 >= $x0 && $a1 <= $x1} {
-                stitch $net $a0 $b0 $a1 $b1 $stitch_pitch
+                stitch $net $a0 [expr {max($b0, [$core yMin])}] $a1 $b1 $stitch_pitch
             }
         }
     }
 }
+
+# OFF-GRID STRAPS
+# A strip strap that pdngen moves into a channel or margin lies off the
+# grid, so no grid strap covers it, and it reached neither the supply band
+# nor a TopMetal2 strap. The west margin dropped 1.2% there. Each such strap
+# gets a TopMetal2 line along its middle, stitched to it and carried into
+# the supply band like the grid straps. The lines are 2.5 um wide, so that
+# two of them may run 2 um apart (TM2.b) where a margin holds both nets.
+# Straps narrower than the partitions' are left alone.
+set line_width [dbu 2.5]
+set off_grid {}
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "TopMetal1" || [$sbox getDY] <= [$sbox getDX]} continue
+            if {[$sbox getDX] < [dbu $part_strap_width]} continue
+            set covered 0
+            foreach strap [concat [dict get $straps VDD] [dict get $straps VSS]] {
+                if {[lindex $strap 0] <= [$sbox xMin] && [lindex $strap 1] >= [$sbox xMax]} {
+                    set covered 1
+                }
+            }
+            if {!$covered} {
+                set middle [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+                lappend off_grid [list $net [expr {$middle - $line_width / 2}] [$sbox yMin] \
+                    [expr {$middle + $line_width / 2}] [$sbox yMax] [$sbox xMin] [$sbox xMax]]
+            }
+        }
+    }
+}
+
+# A line beside a wide grid strap keeps 5 um from it (TM2.bR). One that
+# cannot is left out. It lies in a channel beside that strap, which dropped
+# less than a tenth as much as the west margin.
+set wide [concat [dict get $straps VDD] [dict get $straps VSS]]
+set kept {}
+foreach item $off_grid {
+    lassign $item net x0 y0 x1 y1
+    set clear 1
+    foreach strap $wide {
+        lassign $strap s0 s1
+        if {$x1 > $s0 - [dbu 5.0] && $x0 < $s1 + [dbu 5.0]} {
+            set clear 0
+        }
+    }
+    if {$clear} {
+        lappend kept $item
+    } else {
+        puts "off-grid $net strap at [um $x0] um left without TopMetal2, within 5 um of a grid strap"
+    }
+}
+set off_grid $kept
+foreach item $off_grid {
+    lassign $item net x0 y0 x1 y1
+    foreach other $off_grid {
+        lassign $other - a0 - a1
+        if {$a0 != $x0 && $x1 > $a0 - [dbu 2.0] && $x0 < $a1 + [dbu 2.0]} {
+            error "off-grid lines at [um $x0] and [um $a0] um lie within 2 um of each other"
+        }
+    }
+}
+foreach item $off_grid {
+    lassign $item net x0 y0 x1 y1 strap_x0 strap_x1
+    set y0 [expr {max($y0, [$core yMin])}]
+    set end [expr {$net eq "VDD" ? $vdd_top : $drop_top}]
+    shape $net TopMetal2 $x0 $y0 $x1 $end
+    stitch $net $x0 $y0 $x1 [expr {min($y1, $core_top)}] $stitch_pitch
+    if {$net eq "VSS"} {
+        shape VSS TopMetal1 $strap_x0 $core_top $strap_x1 $vss_top
+        stitch VSS $x0 $core_top $x1 $drop_top
+    }
+}
+puts "[llength $off_grid] off-grid TopMetal1 straps covered by TopMetal2"
 
 # NORTH BAND
 # VSS drops to TopMetal1 before the TopMetal2 VDD bar and runs under it to
