@@ -22,3 +22,4 @@ rxeq_top,top_global_route_trial,grt,0.061,0.000,0.100,0,,,58fa724,clocks on Meta
 rxeq_part,part_final,final,-0.575,-3.745,0.065,0,46858,642835,718c068,whole signoff run: routing and drc open on minimum area after the ECO's full reroute (Metal2 8115; M2.d 39589); slack open on u_mfc; 6 SRAM BIST address pins over slew; hold met; lvs ir equiv gatesim pass; decap 77.9%
 rxeq_top,top_final,final,1.006,0.000,0.028,0,,250719,65e8b3d,routed on the partition's final views; 0 markers 0 antenna nets; flat insertion 3.581 ns skew 0.671 ns; whole signoff: slack electrical clocks pass; netlist unreadable (pad and net names) so rtl structure crossings equiv power ir did not run; grid 150 supply pins
 rxeq_part,part_eco,final,0.098,0.000,0.051,0,0,641819,3713bbb,same route.odb as part_final; ECO on SPEF from separate sessions (patches kept); 59 cells upsized on extracted parasitics in two rounds; whole signoff OPEN on mutants only (25 of 30); slack electrical routing drc pass
+rxeq_top,top_rebuilt,final,0.446,0.000,0.020,0,203,258485,e77790f,rebuilt on part_eco views with pad names fixed; ECO clean; whole signoff FAIL on ir (VSS 1.19% in the west margin) and drc (TM2 slivers 174; M2 M3 density); rtl equiv structure crossings lvs routing gatesim mutants power pass; flat timing and clock pass

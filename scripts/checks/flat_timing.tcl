@@ -16,8 +16,9 @@ set insertion_limit 5.1
 # level's netlist would pass on figures that mean nothing.
 set part_netlist $part_out/layout/final.v
 set top_netlist $top_out/layout/final.v
-set part_spef $part_out/parasitics/$corner.spef
-set top_spef $top_out/parasitics/$corner.spef
+# Sign-off names its parasitics by the corner's full name.
+set part_spef $part_out/parasitics/[dict get $corners $corner].spef
+set top_spef $top_out/parasitics/[dict get $corners $corner].spef
 set sdc $constraints/$mode.sdc
 foreach file [list $part_netlist $top_netlist $part_spef $top_spef $sdc] {
     if {![file readable $file]} {

@@ -3,7 +3,7 @@
 # 3,000 times, must put clock pins over their slew limit.
 mkdir -p $WORK/rxeq_top/parasitics
 ln -s $(realpath $CHECK_TOP_OUT/layout) $WORK/rxeq_top/layout
-python3 - $CHECK_TOP_OUT/layout/final.v $CHECK_TOP_OUT/parasitics/slow.spef $WORK/rxeq_top/parasitics/slow.spef <<'PY'
+python3 - $CHECK_TOP_OUT/layout/final.v $CHECK_TOP_OUT/parasitics/slow_1p08V_125C.spef $WORK/rxeq_top/parasitics/slow_1p08V_125C.spef <<'PY'
 import re, sys
 netlist = open(sys.argv[1]).read()
 start = re.search(r'\brxeq_part\s+u_part3\s*\(', netlist).end()

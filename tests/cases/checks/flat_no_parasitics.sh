@@ -1,4 +1,4 @@
-# Expected: cannot run: .*parasitics/slow.spef is missing
+# Expected: cannot run: .*parasitics/slow_1p08V_125C.spef is missing
 # A partition output without its parasitics must stop the session.
 mkdir -p $WORK/rxeq_part/layout
 ln -s $(realpath $CHECK_PART_OUT/layout/final.v) $WORK/rxeq_part/layout/final.v
