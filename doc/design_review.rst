@@ -150,8 +150,10 @@ reviewed the same way and added here.
        the whole die, stitched to the partitions' TopMetal1 straps.
      - sign-off IR at both levels at the workload's power, the project's
        TopMetal2 spacing script
-     - partition passes sign-off IR (part_first_route); the top's IR and
-       TopMetal2 spacing on its final layout are open
+     - partition passes sign-off IR at 0.064% (part_eco), TopMetal2
+       spacing passes on the top's final GDS; the top fails IR at 1.19% in
+       its west margin, whose off-grid straps reached no supply band
+       (top_rebuilt), fixed in the grid stage and not yet signed off
    * - B2
      - The burst buffer and survivor store side by side at mid-height leave
        57 um of width for about 175 north-south signals.
@@ -160,7 +162,8 @@ reviewed the same way and added here.
        pins into a shared band, which leaves about 460 um beside them.
      - global route of the partition with no overflow, the layout picture
      - passes: no overflow at global route (part_floorplan_corridor), and
-       detailed routing ends with no marker (part_first_route)
+       the routed partition passes sign-off's routing and DRC checks
+       (part_eco)
    * - B3
      - The locked ``cells`` ceilings (22,000 at the top, 34,000 in a
        partition) are twice the planned sizes of 11,000 and 17,000.
@@ -178,8 +181,9 @@ reviewed the same way and added here.
      - Rows of about 65 um lie above ring buffer 0, and the spare reach is
        measured on the placed design.
      - the floorplan check script at each level
-     - passes: 140 um in the partition (part_floorplan_corridor) and 141 um
-       in the top's strip (top_clock_tree)
+     - the partition passes at 144.6 um (part_eco) and the top's strip at
+       147.9 um; the top's channels reach 155.8 um (top_rebuilt), and the
+       tree stage now places three groups in each channel
    * - R1
      - Packets carried no slot number, so after a dropped burst the sink
        misnumbers every later slot.
@@ -195,8 +199,7 @@ reviewed the same way and added here.
      - medium
      - ``mbist`` sets no case on the select and ``A_BIST_EN`` flops.
      - sign-off timing in ``mbist`` mode
-     - the top's ``mbist`` timing passes (top_final); the partition's misses
-       only on the filter's multiplier, as in ``func`` (part_final)
+     - passes: ``mbist`` timing at both levels (part_eco, top_final)
    * - R3
      - BIST starting while a soft-bit packet is on its way corrupts the packet
        or hangs it.
