@@ -150,10 +150,10 @@ reviewed the same way and added here.
        the whole die, stitched to the partitions' TopMetal1 straps.
      - sign-off IR at both levels at the workload's power, the project's
        TopMetal2 spacing script
-     - partition passes sign-off IR at 0.064% (part_eco), TopMetal2
-       spacing passes on the top's final GDS; the top fails IR at 1.19% in
-       its west margin, whose off-grid straps reached no supply band
-       (top_rebuilt), fixed in the grid stage and not yet signed off
+     - passes: sign-off IR at 0.064% in the partition (part_eco) and 0.70%
+       at the top (top_grid), after the margins' off-grid straps got
+       TopMetal2 lines into the supply band (1.19% before, top_rebuilt);
+       TopMetal2 spacing passes on the top's final GDS
    * - B2
      - The burst buffer and survivor store side by side at mid-height leave
        57 um of width for about 175 north-south signals.
@@ -181,9 +181,9 @@ reviewed the same way and added here.
      - Rows of about 65 um lie above ring buffer 0, and the spare reach is
        measured on the placed design.
      - the floorplan check script at each level
-     - the partition passes at 144.6 um (part_eco) and the top's strip at
-       147.9 um; the top's channels reach 155.8 um (top_rebuilt), and the
-       tree stage now places three groups in each channel
+     - passes: 144.6 um in the partition (part_eco), 147.9 um in the top's
+       strip and 148.3 um beside the partitions, with three groups in each
+       channel (top_grid)
    * - R1
      - Packets carried no slot number, so after a dropped burst the sink
        misnumbers every later slot.

@@ -23,3 +23,4 @@ rxeq_part,part_final,final,-0.575,-3.745,0.065,0,46858,642835,718c068,whole sign
 rxeq_top,top_final,final,1.006,0.000,0.028,0,,250719,65e8b3d,routed on the partition's final views; 0 markers 0 antenna nets; flat insertion 3.581 ns skew 0.671 ns; whole signoff: slack electrical clocks pass; netlist unreadable (pad and net names) so rtl structure crossings equiv power ir did not run; grid 150 supply pins
 rxeq_part,part_eco,final,0.098,0.000,0.051,0,0,641819,3713bbb,same route.odb as part_final; ECO on SPEF from separate sessions (patches kept); 59 cells upsized on extracted parasitics in two rounds; whole signoff OPEN on mutants only (25 of 30); slack electrical routing drc pass
 rxeq_top,top_rebuilt,final,0.446,0.000,0.020,0,203,258485,e77790f,rebuilt on part_eco views with pad names fixed; ECO clean; whole signoff FAIL on ir (VSS 1.19% in the west margin) and drc (TM2 slivers 174; M2 M3 density); rtl equiv structure crossings lvs routing gatesim mutants power pass; flat timing and clock pass
+rxeq_top,top_grid,final,0.116,0.000,0.020,0,29,260072,38efda2,TopMetal2 lines over the off-grid margin straps and stitches inside the core; three spare groups a channel; whole signoff OPEN on drc (M2 M3 density only) and levels; ir passes at 0.70%; spare reach 148.3 um; flat timing and clock pass

@@ -13,16 +13,16 @@ rxeq_part,synth_cells,36521
 rxeq_part,timed_endpoints,24333
 rxeq_part,wire_length_um,2.56696e+06
 rxeq_top,bench_burst_latency_cycles,312
-rxeq_top,cell_area_um2,258485
+rxeq_top,cell_area_um2,260072
 rxeq_top,core_area_um2,8.9126e+06
 rxeq_top,die_area_um2,9.23901e+06
 rxeq_top,excepted_endpoints,1494
 rxeq_top,exceptions,11
-rxeq_top,hold_slack_ns,0.019542
+rxeq_top,hold_slack_ns,0.020495
 rxeq_top,max_delays_ns,8.695
 rxeq_top,period_ns,8.695
-rxeq_top,power_mw,119.134
-rxeq_top,setup_slack_ns,0.446049
+rxeq_top,power_mw,119.14
+rxeq_top,setup_slack_ns,0.116425
 rxeq_top,synth_cells,9380
 rxeq_top,timed_endpoints,14099
-rxeq_top,wire_length_um,1.57616e+06
+rxeq_top,wire_length_um,1.57713e+06

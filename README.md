@@ -13,8 +13,8 @@ one hardened partition (`rxeq_part`) and 18 SRAMs.
 
 ![Partition after routing: the two ring buffers at the north, burst buffer and survivor store stacked at the west, logic in the south half](runs/rxeq_part_final.png)
 
-The pictures are drawn by `flow/picture.py` from the routed top (top_final,
-commit 65e8b3d; partitions shown as their abstracts) and the routed
+The pictures are drawn by `flow/picture.py` from the routed top (top_grid,
+commit 38efda2; partitions shown as their abstracts) and the routed
 partition (part_eco, commit 3713bbb), both named in runs/runs.csv.
 
 ## Targets and results
@@ -22,30 +22,30 @@ partition (part_eco, commit 3713bbb), both named in runs/runs.csv.
 Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.26 ns setup
 uncertainty, from extracted parasitics of the routed layouts. The figures
 are from the whole sign-off runs of the partition (part_eco, commit 3713bbb
-for its layout) and of the top built on it (top_rebuilt, commit e77790f),
-both recorded in runs/signoff.csv, and from the project's own checks on
-those layouts (runs/top_rebuilt.rst).
+for its layout) and of the top built on it (top_grid, commit 38efda2 for
+its flow and 5460201 for its spares), both recorded in runs/signoff.csv,
+and from the project's own checks on those layouts (runs/top_grid.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns) | partition +0.098 ns; top +0.446 ns; flat across both levels +0.098 ns | part_eco, top_rebuilt |
-| hold | no miss at any corner | partition +0.051 ns; top +0.020 ns; flat +0.054 ns | part_eco, top_rebuilt |
+| core clock | 115 MHz (8.695 ns) | partition +0.098 ns; top +0.116 ns; flat across both levels +0.098 ns | part_eco, top_grid |
+| hold | no miss at any corner | partition +0.051 ns; top +0.020 ns; flat +0.054 ns | part_eco, top_grid |
 | burst latency after window close | at most 3,000 cycles | 312 cycles (8 lanes), 201 (16 lanes) | bench `+test=workload`, `make bench-lanes16` |
 | soft bits against the reference model | every bit | equal in every bench run | `signoff --only bench` (16 of 16 items) |
-| mutants | 85% of 30, 70% of 20 in control | top draw 93% (28 of 30) and 75% (15 of 20); the partition's own draw 83% (25 of 30) and 85% (17 of 20) | top_rebuilt, part_eco |
-| line and branch coverage | 90% each | 99.1% lines, 98.5% branches | top_rebuilt (runs/coverage.rst) |
+| mutants | 85% of 30, 70% of 20 in control | top draw 93% (28 of 30) and 75% (15 of 20); the partition's own draw 83% (25 of 30) and 85% (17 of 20) | top_grid, part_eco |
+| line and branch coverage | 90% each | 99.1% lines, 98.5% branches | top_grid (runs/coverage.rst) |
 | partition cells | 17,000 planned, 34,000 locked ceiling | 36,521 (8 lanes) | part_eco |
-| top cells | 11,000 planned, 22,000 locked ceiling | 9,380 | top_rebuilt |
+| top cells | 11,000 planned, 22,000 locked ceiling | 9,380 | top_grid |
 | partition utilization | 54% | 52.9% placed, 57.9% routed (tree, repair, SRAM output buffers, spares) | part_eco |
-| routing | no overflow, no DRC | 0 overflow and 0 router violations at both levels; DRC clean in the partition; at the top, Metal2 and Metal3 density and TopMetal2 slivers fail | part_eco, top_rebuilt |
-| IR drop | 0.8% | partition 0.064%; top 1.19% in the west margin | part_eco, top_rebuilt |
-| clock tree | insertion within 5.1 ns flat, skew 0.7 ns | 3.48 ns and 0.655 ns at the slow corner over 15,413 registers of both levels | top_rebuilt |
-| decap | at least half the filler area | 77.8% (partition), 89.2% (top) | part_eco, top_rebuilt |
-| spare cells | 1.5% of cell area, reach 150 um | partition 1.92%, 144.6 um; top 6.4%, 147.9 um in the strip and 155.8 um in the channels | part_eco, top_rebuilt |
-| outline | about 2:1 | 4,365.6 x 2,116.3 um (2.06:1) | top_rebuilt |
-| channels between partitions | under 40 um | 30 um | top_rebuilt |
-| scan chains | at most 600 flops | 432 (partition), 231 (top); every chain shifts at gate level | part_eco, top_rebuilt |
-| TopMetal2 wide-line spacing (TM2.bR) | 5 um | closest pair 20 um, no violation | top_rebuilt |
+| routing | no overflow, no DRC | 0 overflow and 0 router violations at both levels; DRC clean in the partition; at the top only Metal2 and Metal3 density fail | part_eco, top_grid |
+| IR drop | 0.8% | partition 0.064%; top 0.70% (VSS) | part_eco, top_grid |
+| clock tree | insertion within 5.1 ns flat, skew 0.7 ns | 3.48 ns and 0.659 ns at the slow corner over 15,413 registers of both levels | top_grid |
+| decap | at least half the filler area | 77.8% (partition), 89.2% (top) | part_eco, top_grid |
+| spare cells | 1.5% of cell area, reach 150 um | partition 1.92%, 144.6 um; top 7.0%, 147.9 um in the strip and 148.3 um beside the partitions | part_eco, top_grid |
+| outline | about 2:1 | 4,365.6 x 2,116.3 um (2.06:1) | top_grid |
+| channels between partitions | under 40 um | 30 um | top_grid |
+| scan chains | at most 600 flops | 432 (partition), 231 (top); every chain shifts at gate level | part_eco, top_grid |
+| TopMetal2 wide-line spacing (TM2.bR) | 5 um | closest wide pair 6.09 um, no violation | top_grid |
 | antennas, stricter deck | ratio 220 | 0 markers on the top's GDS | top_rebuilt |
 | merge bounded wait | proved | proved by k-induction; a broken copy fails | `formal/run.sh` |
 
@@ -64,33 +64,27 @@ Closed:
   corner a session.
 - The partition's whole `signoff run` (part_eco): SIGNOFF OPEN, with 27
   checks passing and only its mutant draw open (runs/part_eco.rst).
-- The top's whole `signoff run` on that partition (top_rebuilt): 27 checks
-  pass, among them rtl, equiv, structure, crossings, lvs, routing,
-  gate-level simulation, mutants, power, slack and clocks
-  (runs/top_rebuilt.rst).
+- The top's whole `signoff run` on that partition (top_grid): SIGNOFF OPEN,
+  with 28 checks passing, among them rtl, equiv, structure, crossings, lvs,
+  routing, IR, gate-level simulation, mutants, power, slack and clocks, and
+  only DRC on density and the levels check open (runs/top_grid.rst).
 - The project's own checks on both final layouts, each seen to fail on its
   bad inputs and run by `make signoff`: flat timing and the flat clock tree
   in every mode, gate-level shift, reset and BIST simulations, TopMetal2
   spacing and the stricter antenna deck pass.
 
 Open (signoff/pending lists each with its figure):
-- The design is not signed off. The top fails IR in its west margin (1.19%
-  against 0.8%), where straps that the grid generator moved off its grid
-  reached no supply band, and DRC on TopMetal2 slivers at the south end of
-  the grid straps. Both are fixed in the grid stage (commit 38efda2), which
-  the top has not yet been rebuilt and signed off with.
-- Metal2 and Metal3 stay under the kit's global density of 35% after fill
-  (29.1% and 30.6% at the top). The partitions' dense logic leaves too little
-  room for fill at the rules' spacing (runs/gds_fill.rst), so this needs a
-  change in placement density or routing, not in fill.
+- The design is not signed off: both levels are OPEN. Metal2 and Metal3
+  stay under the kit's global density of 35% after fill (29.1% and 30.6% at
+  the top, and 17 and 10 windows of 800 um under 25%). The partitions'
+  dense logic leaves too little room for fill at the rules' spacing
+  (runs/gds_fill.rst), so this needs a change in placement density or
+  routing, not in fill.
 - The partition's own mutant draw catches 25 of 30 (83%, bar 85%). Four
   survivors change no output and one changes only the order in which
   packets leave after a stall, which the specification leaves open
   (runs/mutants.rst), so no test that follows the specification is known
   to catch them. The top's levels check stays open on it.
-- The top's spare reach is 155.8 um in the channels between partitions,
-  which held no groups. The tree stage places three a channel from commit
-  5460201, not yet built.
 - The partition is about twice its planned 17,000 cells at 8 lanes, and its
   utilization after routing is 57.9% against the plan's 54%.
 - The specification leaves open whether a second half must start before its
