@@ -127,12 +127,27 @@ kit's ``$recrem`` checks, so the kit's flops sat in reset, and building the
 top's shift bench took 18.5 minutes on two threads against 11 s in Icarus.
 The checks therefore run in Icarus only.
 
+Final netlists
+--------------
+
+``make gatesim`` on the final netlists of part_eco and top_grid (trees,
+repair and spare cells, no fill or decap):
+
+================================ ======== ============================================
+run                              result   figure
+================================ ======== ============================================
+shift, partition                 pass     8 chains, 3,449 flops, 0 wrong, 0 unknown (80 s)
+shift, top with 4 partitions     pass     40 chains, 15,482 flops, 0 wrong, 0 unknown (569 s)
+four-state reset                 pass     no control output unknown after reset (24 s)
+BIST                             pass     18 SRAMs, ``mbist_done`` after 15,375 cycles,
+                                          ``MBIST_MAP`` 0
+BIST, stuck cell in part 2       fails    as it must, at ``MBIST_MAP`` bit 10 only
+================================ ======== ============================================
+
 Not checked
 -----------
 
-- No routed or filled netlist has been simulated, so the runs must be
-  repeated on both ``final.v`` files.
-- The top netlist had no clock tree, so the loss of bits behind unequal
-  tree depths was not exercised on it.
+- The runs use the kit's cell models, with scan flops given a fixed 0.1 ns
+  clock-to-output delay, and not the layout's delays (no SDF).
 - The stuck cells are written back into the SRAM model's array on every
   falling clock edge, because Icarus cannot force a word of an array.

@@ -252,7 +252,7 @@ All nine passed on the stand-ins (232 s):
      - ``FAIL setup/func/slow: WNS -13.011 ns``
    * - ``flat_no_parasitics``
      - partition output without its SPEF
-     - ``cannot run: .../parasitics/slow.spef is missing``
+     - ``cannot run: .../parasitics/slow_1p08V_125C.spef is missing``
    * - ``clock_skew``
      - eight ``sg13g2_dlygate4sd3_1`` in front of ``u_part3/clk``
      - ``FAIL skew/clk/func/slow`` (``u_part3`` registers 7.44 to 8.27 ns,
@@ -287,13 +287,30 @@ pass there whatever the bad input does. The figures in the last column show
 that each bad input moved its own figure. The flat cases must be run again
 once the sign-off outputs exist.
 
-Not run yet
------------
+On the final layouts
+--------------------
 
-- Flat timing and the flat clock tree on the sign-off outputs of both
-  levels (``build/signoff/rxeq_part`` and ``build/signoff/rxeq_top``), which
-  do not exist yet, and with corner-specific SPEF.
-- The shares on the top's ``final.odb``, and so the top's spare share and
-  reach, since its spare groups are placed with its tree.
-- The ``shares_channel`` case on a real top database. It ran on the placed
-  top.
+Sign-off names its parasitics by the corner's full name
+(``slow_1p08V_125C.spef``), not the short one that the flat timing script
+and two of its cases expected, so the first flat run on the final layouts
+stopped on a missing file. With the full names, on the sign-off outputs of
+part_eco and top_grid:
+
+================================== ======== ===============================================
+check                              result   figure
+================================== ======== ===============================================
+flat timing, func, shift, mbist    pass     setup +0.098 ns (slow), hold +0.054 ns (fast)
+flat clock tree                    pass     insertion 3.481 ns, skew 0.659 ns over 15,413
+                                            registers, 36 SRAM clock pins 3.037 to 3.355 ns
+clock-pin slew                     pass     0 of 21,530 pins over Liberty's limit
+partition shares                   fail     utilization 57.9% against 54% within 2 points
+partition decap, spares, chains    pass     77.8%, 1.92% and 144.6 um, 432 flops
+top shares                         pass     channels 30 um, aspect 2.063, decap 89.2%, spares
+                                            7.0% reaching 147.9 um (strip) and 148.3 um
+                                            (beside the partitions), 8 chains of at most 231
+================================== ======== ===============================================
+
+All nine cases above were run again on these outputs and failed with their
+expected messages (``make checks-cases``), the flat ones now against a top
+that passes: ``flat_period`` at -4.597 ns, ``clock_skew`` at 5.229 ns and
+``clock_slew`` with 4 pins over, worst at ``clk_pad3_0/A``.

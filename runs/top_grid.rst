@@ -58,7 +58,7 @@ flat clock tree                      pass     insertion 3.481 ns, skew 0.659 ns 
 gate-level shift, reset, BIST        pass     every chain, no unknown control output, 18 SRAMs
 BIST with a forced SRAM fault        fails    as it must, at MBIST_MAP bit 10 only
 TopMetal2 spacing (TM2.bR)           pass     closest wide pair 6.09 um apart
-strict antenna deck                  ANTENNA_RESULT
+strict antenna deck                  pass     0 markers (ratio up to 220 tolerated)
 density after fill                   fail     Metal2 29.1%, Metal3 30.6% (35% minimum)
 shares                               fail     partition utilization 57.9%; spare reach 148.3 um
                                               passes at both levels

@@ -46,7 +46,7 @@ and from the project's own checks on those layouts (runs/top_grid.rst).
 | channels between partitions | under 40 um | 30 um | top_grid |
 | scan chains | at most 600 flops | 432 (partition), 231 (top); every chain shifts at gate level | part_eco, top_grid |
 | TopMetal2 wide-line spacing (TM2.bR) | 5 um | closest wide pair 6.09 um, no violation | top_grid |
-| antennas, stricter deck | ratio 220 | 0 markers on the top's GDS | top_rebuilt |
+| antennas, stricter deck | ratio 220 | 0 markers on the top's GDS | top_grid |
 | merge bounded wait | proved | proved by k-induction; a broken copy fails | `formal/run.sh` |
 
 ## Status
