@@ -1077,6 +1077,12 @@ net on one layer:
 - VSS straps step down to TopMetal1 just south of the VDD bar, pass under it
   and join the VSS bar.
 
+Where a partition blocks a strip strap, the grid generator moves it into
+the margin or channel beside it, off the pattern. Such a strap gets a
+2.5 um TopMetal2 line along its middle, stitched to it and carried into the
+supply band, because fed from its south end alone it dropped 1.2% in the
+west margin.
+
 Every TopMetal2 line over 5 um wide keeps 5 um from any TopMetal2 line that
 runs beside it for over 50 um (the kit's rule TM2.bR), in straps and bars
 alike. The straps are 10 um wide with VDD and VSS alternating every 30 um, so

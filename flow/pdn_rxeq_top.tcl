@@ -169,9 +169,10 @@ foreach net {VDD VSS} {
 # grid, so no grid strap covers it, and it reached neither the supply band
 # nor a TopMetal2 strap. The west margin dropped 1.2% there. Each such strap
 # gets a TopMetal2 line along its middle, stitched to it and carried into
-# the supply band like the grid straps. The lines are 2.5 um wide, so that
-# two of them may run 2 um apart (TM2.b) where a margin holds both nets.
-# Straps narrower than the partitions' are left alone.
+# the supply band like the grid straps. The lines are 2.5 um wide, under
+# the 5 um above which TM2.bR asks for 5 um of space, so the two lines of a
+# margin that holds both nets need only TM2.b's 2 um between them. Straps
+# narrower than the partitions' are left alone.
 set line_width [dbu 2.5]
 set off_grid {}
 foreach net {VDD VSS} {
