@@ -26,6 +26,7 @@ ROW_HEIGHT = 3.78
 
 Pattern = collections.namedtuple("Pattern", "name shapes pitch row_offset")
 
+PIECE_LAYERS = ("Metal2", "Metal3", "Metal4")
 METAL_LAYERS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67, "TopMetal1": 126, "TopMetal2": 134}
 METAL_SPACE = 0.45
 TOP_METAL_SPACE = 3.1
@@ -35,8 +36,9 @@ TRANS_SPACE = {"Metal": 1.0, "TopMetal": 4.9}
 def metal_patterns(name, number):
     if name.startswith("TopMetal"):
         return [Pattern(name, [(number, 5.0, 10.0)], (8.2, 13.2), None)]
-    patterns = [Pattern(name, [(number, 3.5, 3.5)], (5.0, 5.0), None),
-                Pattern(name + "_small", [(number, 1.0, 1.0)], (1.45, 1.45), None)]
+    patterns = [Pattern(name, [(number, 3.5, 3.5)], (5.0, 5.0), None)]
+    if name not in PIECE_LAYERS:
+        patterns.append(Pattern(name + "_small", [(number, 1.0, 1.0)], (1.45, 1.45), None))
     # Metal1 is short of the kit's global density in the rows, where filler
     # cells leave a strip between the supply rails (0.22 um into the row on
     # either side). A bar sized to that strip on the row grid fills it.
@@ -183,7 +185,7 @@ def tiles(pitch_x, pitch_y):
 
 # Fill keeps its spacing from the die's edge too, because the level above
 # may draw up to the edge of this one.
-def fill(patterns, keep, blocked_near):
+def fill(patterns, keep, blocked_near, pieces_layer=None):
     cells = [fill_cell(pattern) for pattern in patterns]
     inside = die.enlarged(-keep, -keep)
     for tile in tiles(*patterns[0].pitch):
@@ -202,7 +204,42 @@ def fill(patterns, keep, blocked_near):
             top.fill_region(free, cell.cell_index(), cell.bbox(), db.Vector(um(pattern.pitch[0]), 0),
                             db.Vector(0, um(pattern.pitch[1])), origin, left, db.Vector(keep, keep), untouched)
             free = left + untouched
+        if pieces_layer is not None and not free.is_empty():
+            free &= db.Region(tile.enlarged(-keep, -keep))
+            pieces = fill_pieces(free, tile, keep)
+            top.shapes(pieces_layer).insert(pieces)
+            piece_counts[layout.get_info(pieces_layer).layer] += pieces.count()
     return cells
+
+
+# Between routed wires the free area is mostly too narrow or too broken up
+# for squares on a grid. What is left after the patterns is filled as it
+# lies: cut on a 5 um grid to keep under the kit's largest fill, then
+# opened so that no part is narrower than the smallest.
+PIECE_WIDTH = 1.02
+PIECE_GRID = 5.0
+piece_counts = collections.Counter()
+
+
+def fill_pieces(free, tile, keep):
+    half = um(PIECE_WIDTH / 2)
+    grid = um(PIECE_GRID)
+    cuts = db.Region()
+    start_x = die.left + (tile.left - die.left) // grid * grid
+    for x in range(start_x, tile.right, grid):
+        cuts.insert(db.Box(x, tile.bottom, x + keep, tile.top))
+    start_y = die.bottom + (tile.bottom - die.bottom) // grid * grid
+    for y in range(start_y, tile.top, grid):
+        cuts.insert(db.Box(tile.left, y, tile.right, y + keep))
+    pieces = free - cuts
+    pieces = (pieces.sized(-half).sized(half) & pieces).merged()
+
+    # Squares that meet only at a corner leave a neck, and an opened piece
+    # can keep a notch. Such pieces are dropped.
+    narrow = pieces.width_check(um(PIECE_WIDTH), False, db.Metrics.Euclidian)
+    close = pieces.space_check(keep, False, db.Metrics.Euclidian)
+    bad = narrow.polygons(1) + close.polygons(1)
+    return pieces.not_interacting(bad)
 
 
 # ACTIV AND GATPOLY
@@ -246,7 +283,8 @@ for name in [name for name in args.layers if name in METAL_LAYERS]:
         blocked += shapes_near(no_fill, search)
         return blocked
 
-    fill(metal_patterns(name, number), keep, metal_blocked)
+    pieces_layer = layout.layer(number, FILL) if name in PIECE_LAYERS else None
+    fill(metal_patterns(name, number), keep, metal_blocked, pieces_layer)
     layout.delete_layer(outlines)
     print(f"{name} filled at {time.time() - started:.0f} s")
 
@@ -258,6 +296,9 @@ for instance in top.each_inst():
         placed[instance.cell.name] += instance.cell_inst.size()
 for name, count in sorted(placed.items()):
     print(f"{name:<30} {count:8d}")
+for name, number in METAL_LAYERS.items():
+    if piece_counts[number]:
+        print(f"{name + ' pieces':<30} {piece_counts[number]:8d}")
 
 if args.measure:
     print(f"{'layer':<10} {'before':>8} {'after':>8} {'window min':>11} {'window max':>11}")

@@ -259,11 +259,67 @@ kit deck with a changed line    fail     3 of 4 edits applied to the kit's anten
 
 All eight behaved as expected.
 
+Fill between wires
+------------------
+
+The whole sign-off run of top_grid failed the kit's density rules on
+Metal2 and Metal3 (29.1% and 30.6% global, 17 and 10 windows under 25%).
+A density map of the filled partition in 200 um blocks showed the cause.
+The dense logic south of the SRAMs stayed at 20 to 22% on Metal2, while
+the SRAMs hold 37 to 41% of their own. The free area between the routed
+wires is mostly narrower than 1.84 um, the room that a 1.0 um square needs
+with 0.42 um kept on both sides, and the square patterns on a fixed grid
+lose most of the rest.
+
+The fill of Metal2 to Metal4 now fills what the 3.5 um squares leave as it
+lies. Each tile's free area is cut on a 5 um grid with 0.45 um gaps, so no
+piece is wider than 4.55 um (MFil.a2, 5 um). The pieces are then opened
+with a 1.02 um square, which removes every part narrower than the kit's
+1.0 um (MFil.a1). Where two opened squares meet only at a corner, the
+piece keeps a neck that a Euclidean width check finds, so pieces with a
+width or notch error are dropped (about 1% of them). The 1.0 um squares
+on the 1.45 um grid are kept for Metal1 and Metal5, which already met the
+limits, and Metal5 with pieces would have reached 54.6%, near the 60%
+ceiling.
+
+========== =========== ========== ========== ==========
+layer      partition   partition  top        top
+           before      after      before     after
+========== =========== ========== ========== ==========
+Metal2     28.1        41.2       29.1       43.0
+Metal3     29.9        41.7       30.6       42.2
+Metal4     34.0        46.0       35.5       47.8
+Metal5     40.4        40.3       40.1       40.1
+========== =========== ========== ========== ==========
+
+The figures are the kit's density deck (``make fill-check``) on
+build/rxeq_part/final.gds and build/rxeq_top/final.gds of part_eco and
+top_grid, with the partition's final GDS filled again and merged into the
+top again. Nothing else changed. The top has no density marker now::
+
+    Metal2     Density % = 43.00%  [Min = 35.00%,  Max = 60.00%]
+    Metal3     Density % = 42.21%  [Min = 35.00%,  Max = 60.00%]
+    Metal4     Density % = 47.83%  [Min = 35.00%,  Max = 60.00%]
+    0 density markers []
+    FILL CHECK PASS
+
+The partition alone still shows TM2.c, because the top fills TopMetal2
+over the partitions. On the filled partition we measured the fill layers
+of Metal2 to Metal5 once with KLayout's Euclidean width, space and
+separation checks. No fill is narrower than 1.0 um, none lies closer than
+0.42 um to other fill or to drawn metal of its layer, and none is wider
+than 5 um. This measurement is not part of ``make signoff``. The top's own
+fill in the strip and channels was not measured this way, because the run
+ran out of memory beside a sign-off run. The piece fill takes about 20 s more per level. The kit's density
+deck on the top now takes 11 minutes instead of 4, because the pieces are
+single polygons and not cell arrays.
+
 Open and not checked
 --------------------
 
-- Metal2 to Metal4 of the routed partition miss the kit's density limits
-  after fill (above). This needs a change in routing or placement.
+- The piece fill lies 0.45 um from signal wires along much of their
+  length. The parasitics come from the routed database without fill, so
+  the added coupling to floating fill is not in the timing figures.
 - The kit's main deck ran on windows, not on the whole filled die.
 - Fill is not in the database, so the router's checks and the parasitics
   leave it out.
