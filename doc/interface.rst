@@ -78,6 +78,16 @@ adds one to its partition's count in ``DROP_COUNT``. A stall loses nothing
 if it ends early enough for every waiting half to start before its overrun
 point (specification, Scheduling).
 
+The packer frees a partition's survivor store for the next pass once it has
+read a packet's last soft bits, whether or not the last words have been
+accepted. At most six words of a packet wait after that point, two each in
+the packer, the partition's output stage and the merge. If a stall begins
+with no more than six words of a packet unaccepted and lasts until 3,000
+cycles after the window close of the burst of that partition's next packet,
+and no other partition has a packet waiting, the next packet's first word is
+presented within 16 ``clk`` cycles after the stalled packet's ``m_sb_tlast``
+is accepted.
+
 Test ports
 ~~~~~~~~~~
 

@@ -356,8 +356,8 @@ partition pulses ``sb_drop`` once. A midamble event for a carrier whose
 previous burst has not finished drops that burst in the same way, once a
 running half has finished. A burst whose second half is running loses no
 packet and is not counted. A long stall of ``m_sb_tready`` is the usual
-cause, since a half's survivor words must be read out before the next pass
-on that carrier's half can start.
+cause, since a half's survivor words must be read from the survivor store
+before the next pass on that carrier's half can start.
 
 Latency
 ~~~~~~~

@@ -17,6 +17,7 @@ sharper checks, shift4 clipping  24 (80%)   13 (65%)   not run    not run    85%
 further checks of the last bench 25 (83%)   13 (65%)   not run    not run    85%, 70%
 stream timing run, release edges 28 (93%)   15 (75%)   24 (80%)   15 (75%)   85%, 70%
 last symbol, BIST reset, faint   28 (93%)   15 (75%)   25 (83%)   17 (85%)   85%, 70%
+stall on the last words          28 (93%)   15 (75%)   26 (87%)   17 (85%)   85%, 70%
 ================================ ========== ========== ========== ========== ========
 
 The second row adds packet order per carrier, a stolen-burst check with only
@@ -139,8 +140,8 @@ clients in one cycle at ``u_part1.u_burst``, and a request lost to BIST at
 ``u_est``, because that copy changed the top's controller as well). The
 drawn mutants run without assertions and fail on the packets as above.
 
-Survivors of the fifth row, each checked against the RTL. All 12 runs pass
-with each of them:
+Survivors of the partition draw, each checked against the RTL. All 12 runs
+pass with each of them:
 
 - ``rxeq_mlse`` line 258, bit 29 of a soft-bit word stuck at 1: the packer
   reads only bits 11:0 of the survivor store, and the traceback reads only
@@ -157,12 +158,6 @@ with each of them:
 - ``rxeq_seq`` line 161, ``start_equal`` not reset: it is loaded from the
   burst starts in every cycle and read only when both carriers wait for an
   early second half, thousands of cycles after any reset.
-- ``rxeq_sb_pack`` line 76, ``pkt_reading`` high for the whole packet: the
-  next pass waits until the packer has formed the packet's last word instead
-  of until its last survivor read. This differs only while those last words
-  wait for ``m_sb_tready``, and then only in when later packets leave.
-  Contents, order and drops follow the same rules. The specification bounds
-  no such time, so no check that follows it can tell the two apart.
 - ``rxeq_seq`` line 138 (control), no early second halves: the
   specification lets a second half start before its window closes but does
   not require it, and the latency budget counts both second halves after
@@ -180,8 +175,66 @@ with each of them:
 The top draw keeps 28 of 30 and 15 of 20, with the seven survivors of the
 fourth row, and coverage stays at 99.1% of lines and 98.5% of branches. In
 the partition draw the control bar is met with 17 of 20. Over all modules it
-misses its bar by one mutant (25 of 30): four survivors cannot change an
-output, and the fifth changes only timing that the specification leaves
-open. The open item in signoff/pending stays with the new figure. The run
-``paced`` now takes 1.7 s (294,359 cycles), ``shift4`` 1.3 s and
-``mbist_traffic`` 0.6 s, and all 12 runs take 15.0 s together.
+missed its bar by one mutant (25 of 30): four survivors cannot change an
+output, and the fifth (``rxeq_sb_pack`` line 76) changed only timing that the
+specification then left open. The open item in signoff/pending stayed with
+that figure. The run ``paced`` now takes 1.7 s (294,359 cycles), ``shift4``
+1.3 s and ``mbist_traffic`` 0.6 s, and all 12 runs take 15.0 s together.
+
+Stall on the last words
+-----------------------
+
+The fifth row's last survivor, ``rxeq_sb_pack`` line 76, holds
+``pkt_reading`` high for the whole packet, so the next pass waits until the
+packer has formed the last word instead of until its last survivor read. The
+two differ only while those last words wait for ``m_sb_tready``. The
+Kaikoura-RXEQ interface (Soft-bit stream) now settles this as the design is
+built: the survivor store is free once the packer has read the last soft
+bits, and the merge, the partition's output stage and the packer hold the
+last six words (two each). After a stall that begins with at most six words
+unaccepted and lasts until 3,000 cycles after the window close of the
+partition's next packet, that packet must be presented within 16 cycles of
+the stalled ``tlast`` when no other partition sends.
+
+The run ``stall`` gains a last phase for this rule, and the count stays at 12.
+After a reset only carrier 0 of case short is fed. Once 38 words of its first
+half are accepted, ``m_sb_tready`` falls and stays low until 3,000 cycles
+after the window close (6,025 cycles in all). The second half must then be
+presented within 16 cycles of the first half's ``tlast``, both halves must
+match the model, and ``DROP_COUNT`` must read 0.
+
+The design presents the second half 9 cycles after the ``tlast`` (cycle T).
+The packer emits word 43 in T-2, ``pkt_start`` follows in T and ``busy`` in
+T+1. Three survivor reads from T+1 return by T+5, the first word is emitted
+in T+6, and the partition's output register, the merge grant and the port
+register add one cycle each. The mutant waits for the whole pass of the
+second half (ACS and traceback, 466 cycles with 8 lanes) and presents it
+after 467 cycles:
+
+::
+
+  BENCH FAIL [last words] cycle 687648: packet carrier 0 slot 0 half 1 sequence 1 presented 467 cycles after the m_sb_tlast of stalled packet carrier 0 slot 0 half 0 sequence 1, over the limit of 16
+
+The line came first from a copy of the RTL with ``pkt_reading`` set to
+``busy`` by hand, on which the other 11 runs pass, and again from the drawn
+mutant. We also moved the start of the stall on both. With 3 or 4 words left
+the packer has finished and both give 2 cycles, with 5 or 6 the design gives
+9 and the mutant 467, and with 7 or 8 the last survivor reads wait as well
+and both give 466 or 467.
+
+=================================== ============= ==================================================
+draw                                before        after
+=================================== ============= ==================================================
+partition, all modules              25 of 30      26 of 30 (87%), line 76 caught by ``stall``
+partition, control                  17 of 20      17 of 20 (85%)
+top, all modules                    28 of 30      28 of 30 (93%)
+top, control                        15 of 20      15 of 20 (75%)
+=================================== ============= ==================================================
+
+The survivors are the seven listed under the partition draw and, at the top,
+the seven of the fourth row. Both draws meet both bars. The partition's
+mutant check now fails only on its pending row (``nothing fails under the
+pending row rxeq_part:mutants: remove the row``), so that open item in
+signoff/pending has to go. The run ``stall`` grows from 662,879 to 687,507
+cycles within its watchdog of 800,000 and takes 3.9 s, and all 12 runs take
+15.3 s together. Coverage was not run again.

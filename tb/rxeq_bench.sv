@@ -22,6 +22,8 @@ module rxeq_bench;
   localparam int BEAT_SPACING = 20;
   localparam int PACKET_WORDS = 44;
   localparam int LATENCY_LIMIT = 3000;     // clk cycles from the window close to the burst's last word
+  localparam int HELD_WORDS = 6;           // words held after the last survivor read
+  localparam int NEXT_PACKET_CYCLES = 16;  // clk cycles from the stalled tlast to the next packet of the partition
   localparam int AXI_TIMEOUT = 2000;       // aclk cycles
 
   // bench allowances for latencies with no fixed figure
@@ -2144,6 +2146,82 @@ module rxeq_bench;
                        est_expected[set * 8 + 6]));
     end
     $display("NOTE case stall: %0d packets matched, %0d wrong, %0d unexpected", packets_matched, packets_wrong, packets_unexpected);
+    stall_last_words();
+  endtask
+
+  // Only carrier 0 of case short is fed, and no other partition sends. The stall holds the last six words of its first
+  // half and lasts until the latency limit has passed since the window close. The second half's pass has run by then,
+  // and its packet must follow the first half's tlast within NEXT_PACKET_CYCLES.
+  task automatic stall_last_words();
+    int first = -1;
+    int second = -1;
+    int close_beat = 0;
+    int waited = 0;
+    longint held_from;
+    longint tlast_cycle;
+    longint gap;
+
+    phase = "last words";
+    sink_mode = SINK_READY;
+    reset_both();
+    load_case("short");
+    for (int burst = 0; burst < burst_count; burst++)
+      if (burst_carrier[burst] == 0) begin
+        first = burst_first[burst];
+        second = burst_second[burst];
+        close_beat = burst_beat[burst];
+      end
+    if (first < 0 || second < 0)
+      fatal("case short has no burst of carrier 0 with both halves");
+    drive_point();
+    write_case_config();
+    clear_packets();
+    keep_carriers(8'h01);
+    check_packets = 1;
+    start_feed(8'h01);
+
+    while (!(packet_length == PACKET_WORDS - HELD_WORDS && packet_user == expected_user(first))) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 100000)
+        fatal($sformatf("packet %s never reached word %0d", user_text(expected_user(first)), PACKET_WORDS - HELD_WORDS));
+    end
+
+    // Driven here as well as through sink_mode, because the sink driver may already have run on this edge.
+    sink_mode = SINK_HOLD;
+    m_sb_tready = 1'b0;
+    held_from = cycle;
+    while (accept_cycle[close_beat] < 0 || cycle < accept_cycle[close_beat] + LATENCY_LIMIT)
+      @(negedge clk);
+    sink_mode = SINK_READY;
+    $display("NOTE m_sb_tready held low from cycle %0d to %0d with %0d words of packet %s left, window closed at cycle %0d",
+             held_from, cycle, HELD_WORDS, user_text(expected_user(first)), accept_cycle[close_beat]);
+
+    waited = 0;
+    while (!packet_got[first] && waited < 1000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!packet_got[first])
+      fatal($sformatf("packet %s did not end within 1000 cycles after the stall", user_text(expected_user(first))));
+    tlast_cycle = packet_end[first];
+    while (!m_sb_tvalid && cycle - tlast_cycle < 4000)
+      @(negedge clk);
+    gap = cycle - tlast_cycle;
+    $display("NOTE next packet presented %0d cycles after the stalled packet's m_sb_tlast", gap);
+    if (!m_sb_tvalid)
+      fail($sformatf("packet %s not presented within %0d cycles after the m_sb_tlast of stalled packet %s",
+                     user_text(expected_user(second)), gap, user_text(expected_user(first))));
+    else if (gap > NEXT_PACKET_CYCLES)
+      fail($sformatf("packet %s presented %0d cycles after the m_sb_tlast of stalled packet %s, over the limit of %0d",
+                     user_text(expected_user(second)), gap, user_text(expected_user(first)), NEXT_PACKET_CYCLES));
+
+    wait_feed_done();
+    wait_packets(20000);
+    repeat (200) @(negedge clk);
+    expect_read(ADDR_DROP_COUNT, 0, "DROP_COUNT after a stall on the last words");
+    $display("NOTE case short, carrier 0: %0d packets matched, %0d wrong, %0d unexpected", packets_matched, packets_wrong,
+             packets_unexpected);
   endtask
 
   // TEST: ESTIMATE READS AGAINST PARTITION WRITES
