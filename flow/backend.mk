@@ -58,12 +58,16 @@ $(BUILD)/final_nofill.gds: $(call hashes,flow/gds.py $(BUILD)/final.def $(filter
 
 # DENSITY FILL
 # The top's TopMetal2 straps run over the partitions, so a partition leaves
-# TopMetal2 to the top's fill.
+# TopMetal2 to the top's fill. The top routes in the strips that the
+# partition's abstract leaves free, so the partition's metal fill keeps to
+# the abstract's obstructions.
 FILL_LAYERS_rxeq_part := Activ GatPoly Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
 FILL_LAYERS_rxeq_top := Activ GatPoly Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
+FILL_ABSTRACT_rxeq_part := build/rxeq_part/views/rxeq_part.lef
 
-$(BUILD)/final.gds: $(call hashes,flow/fill.py $(BUILD)/final_nofill.gds)
-	$(PYTHON_EXE) flow/fill.py --gds $(BUILD)/final_nofill.gds --out $@ --layers $(FILL_LAYERS_$(LEVEL)) 2>&1 | tee $(LOGS)/fill.log
+$(BUILD)/final.gds: $(call hashes,flow/fill.py $(BUILD)/final_nofill.gds $(FILL_ABSTRACT_$(LEVEL)))
+	$(PYTHON_EXE) flow/fill.py --gds $(BUILD)/final_nofill.gds --out $@ --layers $(FILL_LAYERS_$(LEVEL)) \
+	    $(addprefix --abstract ,$(FILL_ABSTRACT_$(LEVEL))) 2>&1 | tee $(LOGS)/fill.log
 
 # STAGES
 cts: $(BUILD)/cts.odb

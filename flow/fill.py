@@ -13,6 +13,7 @@ parser.add_argument("--out", required=True)
 parser.add_argument("--layers", nargs="+", default=LAYERS, choices=LAYERS)
 parser.add_argument("--tile", type=float, default=200.0)
 parser.add_argument("--measure", action="store_true", help="measure each layer's density before and after fill")
+parser.add_argument("--abstract", help="the level's abstract LEF; metal fill stays under its obstructions")
 args = parser.parse_args()
 
 # RULES
@@ -129,6 +130,38 @@ row_origin = row_offsets.most_common(1)[0][0] if row_offsets else 0
 print(f"rows at {row_origin * dbu:.3f} um from the die's bottom edge, {sum(row_offsets.values())} cells")
 
 
+# ABSTRACT
+# The level above routes wherever the abstract leaves room, which includes
+# strips inside this die's edge and the pins. Metal fill therefore stays
+# under the abstract's obstructions and clear of the pins by more than the
+# spacing, because a wire of the level above ends on each pin.
+PIN_CLEARANCE = 1.0
+obstructions = collections.defaultdict(db.Region)
+pins = collections.defaultdict(db.Region)
+if args.abstract:
+    section = None
+    layer = None
+    for line in open(args.abstract):
+        words = line.replace(";", " ").split()
+        if not words:
+            continue
+        if words[0] == "PIN":
+            section = pins
+        elif words[0] == "OBS":
+            section = obstructions
+        elif words[0] == "END" and len(words) > 1 and section is pins:
+            section = None
+        elif words[0] == "LAYER" and section is not None:
+            layer = words[1]
+        elif words[0] == "RECT" and section is not None:
+            x1, y1, x2, y2 = (um(float(word)) for word in words[1:5])
+            section[layer].insert(db.Box(x1, y1, x2, y2).moved(die.left, die.bottom))
+    if not obstructions:
+        raise SystemExit(f"{args.abstract}: no obstruction found")
+    for name in sorted(set(obstructions) | set(pins)):
+        print(f"abstract {name}: {obstructions[name].count()} obstructions, {pins[name].count()} pin shapes")
+
+
 # DENSITY
 # Global density against the die, and the lowest and highest of the 800 um
 # windows stepped by 400 um that the kit's density rules use.
@@ -185,11 +218,13 @@ def tiles(pitch_x, pitch_y):
 
 # Fill keeps its spacing from the die's edge too, because the level above
 # may draw up to the edge of this one.
-def fill(patterns, keep, blocked_near, pieces_layer=None):
+def fill(patterns, keep, blocked_near, pieces_layer=None, allowed=None):
     cells = [fill_cell(pattern) for pattern in patterns]
-    inside = die.enlarged(-keep, -keep)
+    inside = db.Region(die.enlarged(-keep, -keep))
+    if allowed is not None:
+        inside &= allowed.sized(-keep)
     for tile in tiles(*patterns[0].pitch):
-        free = db.Region(tile & inside) - blocked_near(tile)
+        free = (inside & db.Region(tile)) - blocked_near(tile)
         for index, (pattern, cell) in enumerate(zip(patterns, cells)):
             if free.is_empty():
                 break
@@ -281,10 +316,12 @@ for name in [name for name in args.layers if name in METAL_LAYERS]:
         blocked = shapes_near(drawn + existing + [outlines], search, blocking).sized(keep)
         blocked += shapes_near(excluded, search).sized(trans)
         blocked += shapes_near(no_fill, search)
+        blocked += pins[name].sized(keep + um(PIN_CLEARANCE))
         return blocked
 
+    allowed = obstructions[name] if args.abstract else None
     pieces_layer = layout.layer(number, FILL) if name in PIECE_LAYERS else None
-    fill(metal_patterns(name, number), keep, metal_blocked, pieces_layer)
+    fill(metal_patterns(name, number), keep, metal_blocked, pieces_layer, allowed)
     layout.delete_layer(outlines)
     print(f"{name} filled at {time.time() - started:.0f} s")
 
