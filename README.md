@@ -21,10 +21,12 @@ partition (part_eco, commit 3713bbb), both named in runs/runs.csv.
 
 Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.26 ns setup
 uncertainty, from extracted parasitics of the routed layouts. The figures
-are from the whole sign-off runs of the partition (part_eco, commit 3713bbb
-for its layout) and of the top built on it (top_grid, commit 38efda2 for
-its flow and 5460201 for its spares), both recorded in runs/signoff.csv,
-and from the project's own checks on those layouts (runs/top_grid.rst).
+are from the whole sign-off runs of the partition (part_fill) and of the
+top built on it (top_fill), both recorded in runs/signoff.csv, and from the
+project's own checks on those layouts (runs/top_grid.rst, runs/top_fill.rst).
+These runs keep the databases of part_eco (commit 3713bbb) and top_grid
+(commit 38efda2 for its flow and 5460201 for its spares) and refill their
+GDS files (commit 898067e).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -32,12 +34,13 @@ and from the project's own checks on those layouts (runs/top_grid.rst).
 | hold | no miss at any corner | partition +0.051 ns; top +0.020 ns; flat +0.054 ns | part_eco, top_grid |
 | burst latency after window close | at most 3,000 cycles | 312 cycles (8 lanes), 201 (16 lanes) | bench `+test=workload`, `make bench-lanes16` |
 | soft bits against the reference model | every bit | equal in every bench run | `signoff --only bench` (16 of 16 items) |
-| mutants | 85% of 30, 70% of 20 in control | top draw 93% (28 of 30) and 75% (15 of 20); the partition's own draw 83% (25 of 30) and 85% (17 of 20) | top_grid, part_eco |
+| mutants | 85% of 30, 70% of 20 in control | top draw 93% (28 of 30) and 75% (15 of 20); the partition's own draw 87% (26 of 30) and 85% (17 of 20) | top_fill, part_fill |
 | line and branch coverage | 90% each | 99.1% lines, 98.5% branches | top_grid (runs/coverage.rst) |
 | partition cells | 17,000 planned, 34,000 locked ceiling | 36,521 (8 lanes) | part_eco |
 | top cells | 11,000 planned, 22,000 locked ceiling | 9,380 | top_grid |
 | partition utilization | 54% | 52.9% placed, 57.9% routed (tree, repair, SRAM output buffers, spares) | part_eco |
-| routing | no overflow, no DRC | 0 overflow and 0 router violations at both levels; DRC clean in the partition; at the top only Metal2 and Metal3 density fail | part_eco, top_grid |
+| routing | no overflow, no DRC | 0 overflow and 0 router violations at both levels; DRC clean at both levels | part_fill, top_fill |
+| metal density after fill | 35% to 60% (Metal1 to Metal5) | top: Metal2 42.5%, Metal3 41.8%, Metal4 47.3%, Metal5 39.5%; no window marker | top_fill |
 | IR drop | 0.8% | partition 0.064%; top 0.70% (VSS) | part_eco, top_grid |
 | clock tree | insertion within 5.1 ns flat, skew 0.7 ns | 3.48 ns and 0.659 ns at the slow corner over 15,413 registers of both levels | top_grid |
 | decap | at least half the filler area | 77.8% (partition), 89.2% (top) | part_eco, top_grid |
@@ -62,34 +65,32 @@ Closed:
   that upsizes on extracted parasitics, decap, fill cells, density fill,
   merged GDS, extraction at three corners and timing views written one
   corner a session.
-- The partition's whole `signoff run` (part_eco): SIGNOFF OPEN, with 27
-  checks passing and only its mutant draw open (runs/part_eco.rst).
-- The top's whole `signoff run` on that partition (top_grid): SIGNOFF OPEN,
-  with 28 checks passing, among them rtl, equiv, structure, crossings, lvs,
-  routing, IR, gate-level simulation, mutants, power, slack and clocks, and
-  only DRC on density and the levels check open (runs/top_grid.rst).
+- The partition's whole `signoff run` (part_fill): SIGNOFF PASS, with 28
+  checks passing (runs/top_fill.rst).
+- The top's whole `signoff run` on that partition (top_fill): SIGNOFF PASS,
+  with 30 checks passing, among them drc with the kit's density rules, lvs,
+  rtl, equiv, IR, gate-level simulation, mutants, slack and levels
+  (runs/top_fill.rst). Both levels are signed off.
 - The project's own checks on both final layouts, each seen to fail on its
   bad inputs and run by `make signoff`: flat timing and the flat clock tree
   in every mode, gate-level shift, reset and BIST simulations, TopMetal2
-  spacing and the stricter antenna deck pass.
+  spacing and the stricter antenna deck pass. The antenna deck ran on
+  top_grid's GDS. It reads only drawn layers, which the refill of top_fill
+  did not change, and it was not run again. The kit's density rules pass
+  inside the top's sign-off drc.
 
-Open (signoff/pending lists each with its figure):
-- The design is not signed off: both levels are OPEN. Metal2 and Metal3
-  stay under the kit's global density of 35% after fill (29.1% and 30.6% at
-  the top, and 17 and 10 windows of 800 um under 25%). The partitions'
-  dense logic leaves too little room for fill at the rules' spacing
-  (runs/gds_fill.rst), so this needs a change in placement density or
-  routing, not in fill.
-- The partition's own mutant draw catches 25 of 30 (83%, bar 85%). Four
-  survivors change no output and one changes only the order in which
-  packets leave after a stall, which the specification leaves open
-  (runs/mutants.rst), so no test that follows the specification is known
-  to catch them. The top's levels check stays open on it.
+Open (the first item stands in signoff/pending with its figure):
 - The partition is about twice its planned 17,000 cells at 8 lanes, and its
   utilization after routing is 57.9% against the plan's 54%.
+- The parasitics come from the routed databases, which hold no fill. The
+  fill between wires lies 0.45 um from them along much of their length, so
+  its coupling is not in the timing figures. The partition's setup margin
+  is 0.098 ns, and 10% more capacitance in its SPEF turns it to -0.186 ns
+  (runs/top_fill.rst).
 - The specification leaves open whether a second half must start before its
-  window closes and whether a pass may start while a stalled packet's last
-  words wait (runs/mutants.rst).
+  window closes (runs/mutants.rst). Whether a pass may start while a
+  stalled packet's last words wait is now specified (Kaikoura-RXEQ
+  interface, Soft-bit stream).
 
 RTL freeze is declared at commit e77790f. The RTL has not changed since
 commit 9bff5ed, and the partition meets timing without an RTL change. From
