@@ -241,6 +241,7 @@ def fill(patterns, keep, blocked_near, pieces_layer=None, allowed=None):
             free = left + untouched
         if pieces_layer is not None and not free.is_empty():
             free &= db.Region(tile.enlarged(-keep, -keep))
+            free -= blocked_near(tile).sized(um(PIECE_SPACE) - keep)
             pieces = fill_pieces(free, tile, keep)
             top.shapes(pieces_layer).insert(pieces)
             piece_counts[layout.get_info(pieces_layer).layer] += pieces.count()
@@ -250,9 +251,12 @@ def fill(patterns, keep, blocked_near, pieces_layer=None, allowed=None):
 # Between routed wires the free area is mostly too narrow or too broken up
 # for squares on a grid. What is left after the patterns is filled as it
 # lies: cut on a 5 um grid to keep under the kit's largest fill, then
-# opened so that no part is narrower than the smallest.
+# opened so that no part is narrower than the smallest. The pieces keep
+# 0.65 um from drawn metal, further than the kit asks, because they run
+# beside signal wires for long stretches and the parasitics leave fill out.
 PIECE_WIDTH = 1.02
 PIECE_GRID = 5.0
+PIECE_SPACE = 0.65
 piece_counts = collections.Counter()
 
 
