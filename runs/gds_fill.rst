@@ -282,42 +282,53 @@ on the 1.45 um grid are kept for Metal1 and Metal5, which already met the
 limits, and Metal5 with pieces would have reached 54.6%, near the 60%
 ceiling.
 
-========== =========== ========== ========== ==========
-layer      partition   partition  top        top
-           before      after      before     after
-========== =========== ========== ========== ==========
-Metal2     28.1        41.2       29.1       43.0
-Metal3     29.9        41.7       30.6       42.2
-Metal4     34.0        46.0       35.5       47.8
-Metal5     40.4        40.3       40.1       40.1
-========== =========== ========== ========== ==========
+The first version kept the pieces 0.45 um from drawn metal, like the
+squares. In a 200 um window of dense logic, 12.9% of the Metal2 wire edges
+and 12.1% of the Metal3 edges then faced fill within 0.9 um, against 2.7%
+and 2.5% with the old fill. The parasitics leave fill out, and the
+partition's setup margin is small (runs/top_fill.rst), so the pieces now
+keep 0.65 um from drawn metal. That halves the facing edge (8.0% and 6.1%)
+and still meets the limits with a margin of over 2 points.
 
-The figures are the kit's density deck (``make fill-check``) on
-build/rxeq_part/final.gds and build/rxeq_top/final.gds of part_eco and
-top_grid, with the partition's final GDS filled again and merged into the
-top again. Nothing else changed. The top has no density marker now::
+========== ========== ============ ============ ========== ============ ============
+layer      partition  partition,   partition,   top        top,         top,
+           before     pieces at    pieces at    before     pieces at    pieces at
+                      0.45 um      0.65 um                 0.45 um      0.65 um
+========== ========== ============ ============ ========== ============ ============
+Metal2     28.1       40.6         35.7         29.1       42.5         37.3
+Metal3     29.9       41.1         36.8         30.6       41.8         37.2
+Metal4     34.0       45.4         42.0         35.5       47.3         43.4
+Metal5     40.4       39.6         39.6         40.1       39.5         39.5
+========== ========== ============ ============ ========== ============ ============
 
-    Metal2     Density % = 43.00%  [Min = 35.00%,  Max = 60.00%]
-    Metal3     Density % = 42.21%  [Min = 35.00%,  Max = 60.00%]
-    Metal4     Density % = 47.83%  [Min = 35.00%,  Max = 60.00%]
+The figures are the kit's density deck, from ``make fill-check`` and from
+the top's sign-off runs, on the GDS files of part_eco and top_grid filled
+again. Both pieces columns have the partition's fill kept under its
+abstract's obstructions (runs/top_fill.rst). The top has no density marker
+with the final fill::
+
+    Metal2     Density % = 37.26%  [Min = 35.00%,  Max = 60.00%]
+    Metal3     Density % = 37.17%  [Min = 35.00%,  Max = 60.00%]
+    Metal4     Density % = 43.39%  [Min = 35.00%,  Max = 60.00%]
     0 density markers []
     FILL CHECK PASS
 
 The partition alone still shows TM2.c, because the top fills TopMetal2
 over the partitions. On the filled partition we measured the fill layers
-of Metal2 to Metal5 once with KLayout's Euclidean width, space and
-separation checks. No fill is narrower than 1.0 um, none lies closer than
-0.42 um to other fill or to drawn metal of its layer, and none is wider
-than 5 um. This measurement is not part of ``make signoff``. The top's own
-fill in the strip and channels was not measured this way, because the run
-ran out of memory beside a sign-off run. The piece fill takes about 20 s more per level. The kit's density
-deck on the top now takes 11 minutes instead of 4, because the pieces are
-single polygons and not cell arrays.
+of Metal2 to Metal5 with KLayout's Euclidean width, space and separation
+checks, for each of the two versions. No fill is narrower than 1.0 um, none
+lies closer than 0.42 um to other fill or to drawn metal of its layer, and
+none is wider than 5 um. This measurement is not part of ``make signoff``.
+The top's own fill in the strip and channels was not measured this way,
+because the run ran out of memory beside a sign-off run. The piece fill
+takes about 40 s more per level. The kit's density deck on the top now
+takes 11 minutes instead of 4, because the pieces are single polygons and
+not cell arrays.
 
 Open and not checked
 --------------------
 
-- The piece fill lies 0.45 um from signal wires along much of their
+- The piece fill lies 0.65 um from signal wires along much of their
   length. The parasitics come from the routed database without fill, so
   the added coupling to floating fill is not in the timing figures.
 - The kit's main deck ran on windows, not on the whole filled die.

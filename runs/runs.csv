@@ -26,3 +26,5 @@ rxeq_top,top_rebuilt,final,0.446,0.000,0.020,0,203,258485,e77790f,rebuilt on par
 rxeq_top,top_grid,final,0.116,0.000,0.020,0,29,260072,38efda2,TopMetal2 lines over the off-grid margin straps and stitches inside the core; three spare groups a channel; whole signoff OPEN on drc (M2 M3 density only) and levels; ir passes at 0.70%; spare reach 148.3 um; flat timing and clock pass
 rxeq_part,part_fill,final,0.098,0.000,0.051,0,0,641819,898067e,database of part_eco; GDS refilled with pieces between wires under the abstract's obstructions (Metal2 40.6% Metal3 41.1%); stall phase in the bench; mutants 26 of 30 and 17 of 20; whole signoff PASS
 rxeq_top,top_fill,final,0.116,0.000,0.020,0,0,260072,898067e,database of top_grid on part_fill; merged GDS refilled (Metal2 42.5% Metal3 41.8% Metal4 47.3%); whole signoff PASS with density; partition fill clear of the top's wires in the edge strips
+rxeq_part,part_fill2,final,0.098,0.000,0.051,0,0,641819,8d4d0bb,database of part_eco; fill pieces kept 0.65 um from drawn metal (Metal2 35.7% Metal3 36.8% in the partition); whole signoff PASS
+rxeq_top,top_fill2,final,0.116,0.000,0.020,0,0,260072,8d4d0bb,database of top_grid on part_fill2; Metal2 37.3% Metal3 37.2% Metal4 43.4%; whole signoff PASS with density; sign-off of record

@@ -67,7 +67,7 @@ the last words).
 Sign-off
 --------
 
-The partition's whole run (build/signoff/rxeq_part, recorded in
+The partition's first whole run (part_fill, recorded in
 runs/signoff.csv) gives::
 
     PASS  mutants      2 of 2 items passed, 1008 s
@@ -79,7 +79,7 @@ Setup is +0.098 ns and hold +0.051 ns, as in part_eco, because the database
 and parasitics are the same. The mutant draw catches 26 of 30 and 17 of
 20, and coverage and the bench pass with the new stall phase.
 
-The top's whole run on part_fill (build/signoff/rxeq_top, recorded in
+The top's whole run on part_fill (top_fill, recorded in
 runs/signoff.csv) gives::
 
     PASS  drc          3 of 3 items passed, 1870 s
@@ -94,16 +94,39 @@ spacing of the top's wires to the partitions' fill is held only by the
 band check above, which we ran by hand and which is not part of
 ``make signoff``.
 
+Pieces kept further from the wires
+----------------------------------
+
+The first pieces kept the kit's spacing (0.45 um with our margin) from
+every wire. In a 200 um window of dense logic, 12.9% of the Metal2 wire
+edges and 12.1% of the Metal3 edges then faced fill within 0.9 um, against
+2.7% and 2.5% with the old fill. With the setup margin above, the pieces
+now keep 0.65 um from drawn metal, and the facing edge falls to 8.0% and
+6.1%. The top's Metal2 and Metal3 stay at 37.3% and 37.2%
+(runs/gds_fill.rst). Both levels were run whole again on these GDS files
+(part_fill2, top_fill2), with the databases unchanged:
+
+::
+
+    PASS  drc          3 of 3 items passed, 1782 s
+    SIGNOFF PASS rxeq_part: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS rxeq_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The first line is the top's drc, with the density rules on the whole
+merged layout (Metal2 37.26%, Metal3 37.17%, Metal4 43.39%). Setup, hold,
+IR and every other figure are those of part_fill and top_fill. These two
+runs are the sign-off of record, in build/signoff/rxeq_part and
+build/signoff/rxeq_top and in runs/signoff.csv.
+
 Open and not checked
 --------------------
 
-- The parasitics come from the routed databases without fill. In a 200 um
-  window of dense logic, 12% of the Metal2 wire edges and 9% of the Metal3
-  edges now face fill within 0.65 um (1.2% and 1.1% with the old fill). As
-  a measure of the margin, the partition's setup at the slow corner in
-  ``func`` goes from +0.118 to -0.186 ns when every capacitance of its SPEF
-  is raised by 10%, and to -0.490 ns at 20%. How much the floating fill
-  adds was not extracted.
+- The parasitics come from the routed databases without fill, which now
+  lies within 0.9 um of 8.0% of the Metal2 and 6.1% of the Metal3 wire
+  edge in dense logic. As a measure of the margin, the partition's setup at
+  the slow corner in ``func`` goes from +0.118 to -0.186 ns (OpenSTA on
+  final.odb) when every capacitance of its SPEF is raised by 10%, and to
+  -0.490 ns at 20%. How much the floating fill adds was not extracted.
 - The stricter antenna deck was not run again. It reads drawn layers
   only, which the refill did not change, so its top_grid result stands.
 - ``make signoff`` from a clean checkout was not run after these changes.

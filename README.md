@@ -21,12 +21,12 @@ partition (part_eco, commit 3713bbb), both named in runs/runs.csv.
 
 Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.26 ns setup
 uncertainty, from extracted parasitics of the routed layouts. The figures
-are from the whole sign-off runs of the partition (part_fill) and of the
-top built on it (top_fill), both recorded in runs/signoff.csv, and from the
+are from the whole sign-off runs of the partition (part_fill2) and of the
+top built on it (top_fill2), both recorded in runs/signoff.csv, and from the
 project's own checks on those layouts (runs/top_grid.rst, runs/top_fill.rst).
 These runs keep the databases of part_eco (commit 3713bbb) and top_grid
 (commit 38efda2 for its flow and 5460201 for its spares) and refill their
-GDS files (commit 898067e).
+GDS files (commit 8d4d0bb).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -34,13 +34,13 @@ GDS files (commit 898067e).
 | hold | no miss at any corner | partition +0.051 ns; top +0.020 ns; flat +0.054 ns | part_eco, top_grid |
 | burst latency after window close | at most 3,000 cycles | 312 cycles (8 lanes), 201 (16 lanes) | bench `+test=workload`, `make bench-lanes16` |
 | soft bits against the reference model | every bit | equal in every bench run | `signoff --only bench` (16 of 16 items) |
-| mutants | 85% of 30, 70% of 20 in control | top draw 93% (28 of 30) and 75% (15 of 20); the partition's own draw 87% (26 of 30) and 85% (17 of 20) | top_fill, part_fill |
+| mutants | 85% of 30, 70% of 20 in control | top draw 93% (28 of 30) and 75% (15 of 20); the partition's own draw 87% (26 of 30) and 85% (17 of 20) | top_fill2, part_fill2 |
 | line and branch coverage | 90% each | 99.1% lines, 98.5% branches | top_grid (runs/coverage.rst) |
 | partition cells | 17,000 planned, 34,000 locked ceiling | 36,521 (8 lanes) | part_eco |
 | top cells | 11,000 planned, 22,000 locked ceiling | 9,380 | top_grid |
 | partition utilization | 54% | 52.9% placed, 57.9% routed (tree, repair, SRAM output buffers, spares) | part_eco |
-| routing | no overflow, no DRC | 0 overflow and 0 router violations at both levels; DRC clean at both levels | part_fill, top_fill |
-| metal density after fill | 35% to 60% (Metal1 to Metal5) | top: Metal2 42.5%, Metal3 41.8%, Metal4 47.3%, Metal5 39.5%; no window marker | top_fill |
+| routing | no overflow, no DRC | 0 overflow and 0 router violations at both levels; DRC clean at both levels | part_fill2, top_fill2 |
+| metal density after fill | 35% to 60% (Metal1 to Metal5) | top: Metal2 37.3%, Metal3 37.2%, Metal4 43.4%, Metal5 39.5%; no window marker | top_fill2 |
 | IR drop | 0.8% | partition 0.064%; top 0.70% (VSS) | part_eco, top_grid |
 | clock tree | insertion within 5.1 ns flat, skew 0.7 ns | 3.48 ns and 0.659 ns at the slow corner over 15,413 registers of both levels | top_grid |
 | decap | at least half the filler area | 77.8% (partition), 89.2% (top) | part_eco, top_grid |
@@ -65,9 +65,9 @@ Closed:
   that upsizes on extracted parasitics, decap, fill cells, density fill,
   merged GDS, extraction at three corners and timing views written one
   corner a session.
-- The partition's whole `signoff run` (part_fill): SIGNOFF PASS, with 28
+- The partition's whole `signoff run` (part_fill2): SIGNOFF PASS, with 28
   checks passing (runs/top_fill.rst).
-- The top's whole `signoff run` on that partition (top_fill): SIGNOFF PASS,
+- The top's whole `signoff run` on that partition (top_fill2): SIGNOFF PASS,
   with 30 checks passing, among them drc with the kit's density rules, lvs,
   rtl, equiv, IR, gate-level simulation, mutants, slack and levels
   (runs/top_fill.rst). Both levels are signed off.
@@ -75,7 +75,7 @@ Closed:
   bad inputs and run by `make signoff`: flat timing and the flat clock tree
   in every mode, gate-level shift, reset and BIST simulations, TopMetal2
   spacing and the stricter antenna deck pass. The antenna deck ran on
-  top_grid's GDS. It reads only drawn layers, which the refill of top_fill
+  top_grid's GDS. It reads only drawn layers, which the refill of top_fill2
   did not change, and it was not run again. The kit's density rules pass
   inside the top's sign-off drc.
 
@@ -83,7 +83,7 @@ Open (the first item stands in signoff/pending with its figure):
 - The partition is about twice its planned 17,000 cells at 8 lanes, and its
   utilization after routing is 57.9% against the plan's 54%.
 - The parasitics come from the routed databases, which hold no fill. The
-  fill between wires lies 0.45 um from them along much of their length, so
+  fill between wires lies 0.65 um from them along much of their length, so
   its coupling is not in the timing figures. The partition's setup margin
   is 0.098 ns, and 10% more capacitance in its SPEF turns it to -0.186 ns
   (runs/top_fill.rst).
