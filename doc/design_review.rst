@@ -138,7 +138,9 @@ reviewed the same way and added here.
      - Before each half the sequencer checks the capture position against the
        half's oldest sample. An overrun burst is dropped with no further
        packet and counted, and the tolerated stall is specified.
-     - ``+test=stall``, with a stall longer than one slot
+     - ``+test=stall``, with a stall longer than one slot, and a last phase
+       that holds a packet's last six words until the next packet's pass has
+       run, which must then follow the ``tlast`` within 16 cycles
      - passes
    * - B1
      - North-south straps of both rails on TopMetal2 alone cannot join their

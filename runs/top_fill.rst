@@ -118,6 +118,15 @@ IR and every other figure are those of part_fill and top_fill. These two
 runs are the sign-off of record, in build/signoff/rxeq_part and
 build/signoff/rxeq_top and in runs/signoff.csv.
 
+The stricter antenna deck (``make check-antenna-strict``, 4 threads, 57
+minutes) ran on this top GDS as well::
+
+    0 markers, 0 standing (ratio up to 220), 0 failing
+    ANTENNA STRICT PASS
+
+The TopMetal2 spacing check gives the same closest wide pair as before,
+6.09 um, with no violation.
+
 Open and not checked
 --------------------
 
@@ -127,8 +136,6 @@ Open and not checked
   the slow corner in ``func`` goes from +0.118 to -0.186 ns (OpenSTA on
   final.odb) when every capacitance of its SPEF is raised by 10%, and to
   -0.490 ns at 20%. How much the floating fill adds was not extracted.
-- The stricter antenna deck was not run again. It reads drawn layers
-  only, which the refill did not change, so its top_grid result stands.
 - ``make signoff`` from a clean checkout was not run after these changes.
   The GDS files were made by hand with the same commands as the make rules,
   and the rules' input hashes were brought up to date.

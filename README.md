@@ -74,10 +74,8 @@ Closed:
 - The project's own checks on both final layouts, each seen to fail on its
   bad inputs and run by `make signoff`: flat timing and the flat clock tree
   in every mode, gate-level shift, reset and BIST simulations, TopMetal2
-  spacing and the stricter antenna deck pass. The antenna deck ran on
-  top_grid's GDS. It reads only drawn layers, which the refill of top_fill2
-  did not change, and it was not run again. The kit's density rules pass
-  inside the top's sign-off drc.
+  spacing and the stricter antenna deck (0 markers on the final top GDS)
+  pass. The kit's density rules pass inside the top's sign-off drc.
 
 Open (the first item stands in signoff/pending with its figure):
 - The partition is about twice its planned 17,000 cells at 8 lanes, and its
