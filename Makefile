@@ -44,7 +44,7 @@ $(HASH)/rtl.list: FORCE
 	@echo $(RTL) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-COMMON := flow/settings.tcl flow/$(LEVEL).mk
+COMMON := flow/settings.tcl flow/$(LEVEL).mk flow/rc.tcl flow/rc_values.tcl
 OPEN := $(COMMON) flow/open.tcl constraints/$(LEVEL)/mbist.sdc constraints/$(LEVEL)/ports.sdc
 ifeq ($(LEVEL),rxeq_top)
 PARTITION := build/rxeq_part/views/rxeq_part.lef build/rxeq_part/views/rxeq_part_slow.lib
@@ -104,6 +104,11 @@ $(REPORTS)/place_timing_%.txt: $$(call hashes,$(OPEN) constraints/$(LEVEL)/%.sdc
 $(REPORTS)/targets.txt: $(call hashes,$(COMMON) scripts/check_targets.tcl $(BUILD)/place.odb)
 	$(OPENROAD) scripts/check_targets.tcl 2>&1 | tee $(LOGS)/targets.log
 
+# ROUTED TARGETS
+# The same checks on the routed database, where the utilization target holds.
+$(REPORTS)/final_targets.txt: $(call hashes,$(COMMON) scripts/check_targets.tcl $(BUILD)/final.odb)
+	DATABASE=$(BUILD)/final.odb REPORT=$@ $(OPENROAD) scripts/check_targets.tcl 2>&1 | tee $(LOGS)/final_targets.log
+
 # PARTITION VIEWS
 # Written from the routed partition, each corner in a session of its own.
 VIEWS := build/rxeq_part/views
@@ -133,6 +138,7 @@ modes: $(SETUP)
 place: $(BUILD)/place.odb $(SETUP) $(TIMING) $(REPORTS)/targets.txt
 timing: $(TIMING)
 targets: $(REPORTS)/targets.txt
+final-targets: $(REPORTS)/final_targets.txt
 views: $(patsubst %,$(VIEWS)/rxeq_part_%.lib,slow typ fast)
 
 # CI
@@ -167,9 +173,9 @@ SIGNOFF_OUT := build/signoff
 
 signoff:
 	@status=0; \
-	$(MAKE) LEVEL=rxeq_part gds views final-timing || status=1; \
+	$(MAKE) LEVEL=rxeq_part gds views final-timing final-targets || status=1; \
 	signoff run signoff/rxeq_part.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/rxeq_part || status=1; \
-	$(MAKE) LEVEL=rxeq_top gds final-timing || status=1; \
+	$(MAKE) LEVEL=rxeq_top gds final-timing final-targets || status=1; \
 	signoff run signoff/rxeq_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/rxeq_top || status=1; \
 	$(MAKE) -k checks gatesim fill-check check-tm2 check-antenna-strict || status=1; \
 	$(MAKE) -k checks-cases gatesim-cases gds-cases || status=1; \
@@ -201,7 +207,7 @@ test-cases:
 clean:
 	rm -rf $(BUILD)
 
-.PHONY: ci signoff bench-lanes16 FORCE synth floorplan scan pdn gplace modes place timing targets views ci-flow test-cases clean
+.PHONY: ci signoff bench-lanes16 FORCE synth floorplan scan pdn gplace modes place timing targets final-targets views ci-flow test-cases clean
 include flow/backend.mk
 include scripts/checks.mk
 include scripts/gatesim.mk

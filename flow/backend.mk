@@ -9,7 +9,7 @@ GRT_SCRIPT := flow/grt_rxeq_top.tcl
 CTS_IN += build/rxeq_part/views/rxeq_part_typ.lib build/rxeq_part/views/rxeq_part_fast.lib
 endif
 
-$(BUILD)/cts.odb: $(call hashes,$(CTS_IN) $(CTS_SCRIPT))
+$(BUILD)/cts.odb: $(call hashes,$(CTS_IN) $(CTS_SCRIPT) flow/ties.tcl)
 	$(OPENROAD) $(CTS_SCRIPT) 2>&1 | tee $(LOGS)/cts.log
 
 # GLOBAL ROUTE AND ANTENNAS

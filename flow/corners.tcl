@@ -19,7 +19,7 @@ foreach corner $timing_corners {
         read_liberty -corner $corner build/rxeq_part/views/rxeq_part_$corner.lib
     }
 }
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 
 proc read_mode {mode} {
     global level

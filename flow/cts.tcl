@@ -253,6 +253,9 @@ unset_case_analysis [get_ports {scan_en test_mode mbist_en}]
 buffer_ports -inputs -outputs
 repair_tie_fanout -max_fanout 8 [join $tie_low /]
 repair_tie_fanout -max_fanout 8 [join $tie_high /]
+source flow/ties.tcl
+share_ties [lindex $tie_low 0] 8 40.0
+share_ties [lindex $tie_high 0] 8 40.0
 estimate_parasitics -placement
 repair_design -slew_margin $repair_slew_margin
 detailed_placement

@@ -30,7 +30,7 @@ if {![info exists database]} {
     read_verilog $out/synth.v
     link_design $level
 }
-source $platform_dir/setRC.tcl
+source flow/rc.tcl
 
 # A constraint that matches nothing stops the run here rather than
 # leaving a path untimed, because OpenSTA only warns about it.

@@ -34,10 +34,13 @@ set utilization 0.54
 set halo 20.0
 set narrow_gap 60.0
 set core_margin {7.68 7.56}
-# Scan flops replace plain ones after the core is sized, and repair_design
-# adds buffers after that, so both are counted into the area up front.
+# Scan flops replace plain ones after the core is sized, and the repairs,
+# the tree, spares and ties add cells after that, so both are counted into
+# the area up front. The allowance is the growth that part_eco measured from
+# the floorplan's cell area to the routed cells (runs/part_growth.rst), less
+# the tie cells that are now shared.
 set scan_twins {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 sg13g2_dfrbp_1 sg13g2_sdfrbp_1}
-set repair_allowance 0.12
+set repair_allowance 0.24
 set pin_layer_vertical Metal4
 set pin_layer_horizontal Metal3
 

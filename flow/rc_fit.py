@@ -1,0 +1,141 @@
+import argparse
+import re
+from collections import Counter
+
+import numpy as np
+
+LAYERS = ['Metal2', 'Metal3', 'Metal4', 'Metal5']
+VIAS = ['Via1', 'Via2', 'Via3', 'Via4']
+CORNER_SCALE = {'slow': 1.0, 'typ': 1.0 / 1.11, 'fast': 0.89 / 1.11}
+
+
+def def_lengths(path):
+    text = open(path).read()
+    units = int(re.search(r'UNITS DISTANCE MICRONS (\d+)', text).group(1))
+    section = text[text.index('\nNETS '):]
+    section = section[:section.index('END NETS')]
+    nets = {}
+    for statement in section.split(';'):
+        statement = statement.strip()
+        if not statement.startswith('-'):
+            continue
+        name = statement.split()[1].replace('\\', '')
+        lengths = Counter()
+        vias = 0
+        for part in re.split(r'\b(?:ROUTED|NEW|FIXED|COVER)\b', statement)[1:]:
+            layer = None
+            points = []
+            for x, y, word in re.findall(r'\(\s*([-\d*]+)\s+([-\d*]+)(?:\s+[-\d]+)?\s*\)|(\S+)', part):
+                if word:
+                    if layer is None:
+                        layer = word
+                    elif word.startswith('+') or word in ('RECT', 'VIRTUAL', 'MASK', 'TAPER', 'TAPERRULE', 'STYLE', 'SHAPE'):
+                        break
+                    elif not word.replace('.', '').isdigit():
+                        vias += 1
+                    continue
+                px = points[-1][0] if x == '*' else int(x)
+                py = points[-1][1] if y == '*' else int(y)
+                points.append((px, py))
+            for a, b in zip(points, points[1:]):
+                lengths[layer] += (abs(a[0] - b[0]) + abs(a[1] - b[1])) / units
+        nets[name] = (lengths, vias)
+    return nets
+
+
+def spef_totals(path):
+    names = {}
+    totals = {}
+    cap_unit = res_unit = 1.0
+    section = None
+    for line in open(path):
+        if line.startswith('*C_UNIT'):
+            value, unit = line.split()[1:3]
+            cap_unit = float(value) * {'PF': 1.0, 'FF': 1e-3}[unit.upper()]
+        elif line.startswith('*R_UNIT'):
+            value, unit = line.split()[1:3]
+            res_unit = float(value) * {'OHM': 1e-3, 'KOHM': 1.0}[unit.upper()]
+        elif line.startswith('*NAME_MAP'):
+            section = 'map'
+        elif line.startswith('*D_NET'):
+            fields = line.split()
+            net = names.get(fields[1], fields[1]).replace('\\', '')
+            totals[net] = [float(fields[2]) * cap_unit, 0.0]
+            section = 'net'
+        elif line.startswith('*RES'):
+            section = 'res'
+        elif line.startswith(('*CAP', '*CONN', '*END')):
+            section = 'net'
+        elif section == 'map' and line.startswith('*'):
+            fields = line.split()
+            if len(fields) == 2:
+                names[fields[0]] = fields[1]
+        elif section == 'res':
+            fields = line.split()
+            if len(fields) >= 4:
+                totals[net][1] += float(fields[3]) * res_unit
+    return totals
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('--def', dest='def_file', required=True)
+    parser.add_argument('--spef', required=True, help='slow-corner SPEF of the same database')
+    parser.add_argument('--out', required=True)
+    parser.add_argument('--min-length', type=float, default=20.0)
+    args = parser.parse_args()
+
+    lengths = def_lengths(args.def_file)
+    totals = spef_totals(args.spef)
+    rows = []
+    for net, (length, vias) in lengths.items():
+        if net not in totals or net.startswith(('VDD', 'VSS')):
+            continue
+        total = sum(length.values())
+        if total < args.min_length:
+            continue
+        rows.append((net, [length[layer] for layer in LAYERS], vias, *totals[net]))
+    if len(rows) < 1000:
+        raise SystemExit(f'only {len(rows)} nets matched between {args.def_file} and {args.spef}')
+
+    wire = np.array([row[1] for row in rows])
+    vias = np.array([row[2] for row in rows], dtype=float)
+    cap = np.array([row[3] for row in rows])
+    res = np.array([row[4] for row in rows])
+    clock = np.array(['clk' in row[0] for row in rows])
+
+    # Capacitance per layer and a constant per net; resistance per layer and per via
+    cap_fit, *_ = np.linalg.lstsq(np.hstack([wire, np.ones((len(rows), 1))]), cap, rcond=None)
+    res_fit, *_ = np.linalg.lstsq(np.hstack([wire, vias[:, None]]), res, rcond=None)
+    cap_model = np.hstack([wire, np.ones((len(rows), 1))]) @ cap_fit
+    res_model = np.hstack([wire, vias[:, None]]) @ res_fit
+    r2_cap = 1 - ((cap_model - cap) ** 2).sum() / ((cap - cap.mean()) ** 2).sum()
+    r2_res = 1 - ((res_model - res) ** 2).sum() / ((res - res.mean()) ** 2).sum()
+    if min(r2_cap, r2_res) < 0.9 or (cap_fit[:4] <= 0).any() or (res_fit <= 0).any():
+        raise SystemExit(f'poor fit: r2 {r2_cap:.3f} {r2_res:.3f}, C {cap_fit}, R {res_fit}')
+
+    total_length = wire.sum(axis=1)
+    lines = [
+        f'# Generated by flow/rc_fit.py from {len(rows)} nets of at least {args.min_length:g} um',
+        f'# in {args.def_file} and {args.spef}.',
+        f'# Fit r2: capacitance {r2_cap:.3f}, resistance {r2_res:.3f}.',
+        '',
+    ]
+    for corner, scale in CORNER_SCALE.items():
+        lines.append(f'# {corner.upper()}')
+        lines.append(f'set rc_values({corner}) {{')
+        for index, layer in enumerate(LAYERS):
+            lines.append(f'    {layer} {{{res_fit[index] * scale:.5e} {cap_fit[index] * scale:.5e}}}')
+        lines.append(f'    Metal1 {{{res_fit[0] * scale:.5e} {cap_fit[0] * scale:.5e}}}')
+        for via in VIAS:
+            lines.append(f'    {via} {res_fit[4] * scale:.5e}')
+        for kind, mask in (('signal', ~clock), ('clock', clock)):
+            lines.append(f'    {kind} {{{res[mask].sum() / total_length[mask].sum() * scale:.5e} '
+                         f'{cap[mask].sum() / total_length[mask].sum() * scale:.5e}}}')
+        lines.append('}')
+    open(args.out, 'w').write('\n'.join(lines) + '\n')
+    print('\n'.join(lines))
+
+
+if __name__ == '__main__':
+    main()
