@@ -170,13 +170,14 @@ ci:
 # CI. Every part runs even when an earlier one fails, so that one pass shows
 # every failure, and the target fails if any part did.
 SIGNOFF_OUT := build/signoff
+SIGNOFF_RECORD ?= --record
 
 signoff:
 	@status=0; \
 	$(MAKE) LEVEL=rxeq_part gds views final-timing final-targets || status=1; \
-	signoff run signoff/rxeq_part.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/rxeq_part || status=1; \
+	signoff run signoff/rxeq_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/rxeq_part || status=1; \
 	$(MAKE) LEVEL=rxeq_top gds final-timing final-targets || status=1; \
-	signoff run signoff/rxeq_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/rxeq_top || status=1; \
+	signoff run signoff/rxeq_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/rxeq_top || status=1; \
 	$(MAKE) -k checks gatesim fill-check check-tm2 check-antenna-strict || status=1; \
 	$(MAKE) -k checks-cases gatesim-cases gds-cases || status=1; \
 	exit $$status
