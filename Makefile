@@ -178,7 +178,7 @@ signoff:
 	signoff run signoff/rxeq_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/rxeq_part || status=1; \
 	$(MAKE) LEVEL=rxeq_top gds final-timing final-targets || status=1; \
 	signoff run signoff/rxeq_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/rxeq_top || status=1; \
-	$(MAKE) -k checks gatesim fill-check check-tm2 check-antenna-strict || status=1; \
+	$(MAKE) -k checks gatesim fill-check check-tm2 check-edge check-antenna-strict || status=1; \
 	$(MAKE) -k checks-cases gatesim-cases gds-cases || status=1; \
 	exit $$status
 
@@ -213,3 +213,4 @@ include flow/backend.mk
 include scripts/checks.mk
 include scripts/gatesim.mk
 include scripts/gds.mk
+include scripts/handoff.mk

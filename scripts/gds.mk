@@ -27,6 +27,14 @@ check-tm2:
 	$(PYTHON_EXE) scripts/checks/tm2_spacing.py --top $(TOPCELL) $(GDS) > $(GDS_WORK)/$(TOPCELL)/tm2_spacing.log 2>&1; \
 	    status=$$?; cat $(GDS_WORK)/$(TOPCELL)/tm2_spacing.log; exit $$status
 
+# The top's deck takes each partition as a black box, so it sees neither
+# the partition's fill nor its metal beside the top's own shapes along the
+# outline. This check measures that band.
+check-edge:
+	@mkdir -p $(GDS_WORK)/$(TOPCELL)
+	$(PYTHON_EXE) scripts/checks/edge_band.py --top $(TOPCELL) $(GDS) > $(GDS_WORK)/$(TOPCELL)/edge_band.log 2>&1; \
+	    status=$$?; cat $(GDS_WORK)/$(TOPCELL)/edge_band.log; exit $$status
+
 # Over half an hour on the top.
 check-antenna-strict:
 	scripts/checks/antenna_strict.sh $(GDS) $(TOPCELL) $(GDS_WORK)/$(TOPCELL)/antenna > $(GDS_WORK)/$(TOPCELL)/antenna_strict.log 2>&1; \
@@ -60,6 +68,7 @@ gds-cases:
 	$(call gds_case,$(PYTHON_EXE) scripts/checks/tm2_spacing.py $(CASE_WORK)/tm2_at_rule.gds,tm2_at_rule_pass,pass,TM2 SPACING PASS)
 	$(call gds_case,$(PYTHON_EXE) scripts/checks/tm2_spacing.py $(CASE_WORK)/tm2_short_run.gds,tm2_short_run_pass,pass,TM2 SPACING PASS)
 	$(call gds_case,$(PYTHON_EXE) scripts/checks/tm2_spacing.py $(CASE_WORK)/missing.gds,tm2_missing_fail,fail,TM2 SPACING FAIL)
+	@$(MAKE) --no-print-directory check-edge-cases
 	@$(PYTHON_EXE) tests/cases/antenna_long_line.py --out $(CASE_WORK)/antenna_long.gds --length 2000
 	@$(PYTHON_EXE) tests/cases/antenna_long_line.py --out $(CASE_WORK)/antenna_tolerated.gds --length 1048.5
 	$(call gds_case,THREADS=1 scripts/checks/antenna_strict.sh $(CASE_WORK)/antenna_long.gds antenna_case $(CASE_WORK)/antenna_long,antenna_long_fail,fail,Ant.b_Metal2 ratio 400)
@@ -68,4 +77,27 @@ gds-cases:
 	@sed 's/area(d) > 0.16 ? 1 : 0/area(d) > 0.25 ? 1 : 0/' $(DRC_DECKS)/antenna.drc > $(CASE_WORK)/kit/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
 	$(call gds_case,PDK_ROOT=$(abspath $(CASE_WORK)/kit) scripts/checks/antenna_strict.sh $(CASE_WORK)/antenna_long.gds antenna_case $(CASE_WORK)/antenna_edited,antenna_deck_edited_fail,fail,edits applied)
 
-.PHONY: fill-check check-tm2 check-antenna-strict gds-cases
+EDGE_CASE := $(PYTHON_EXE) tests/cases/edge_band_fill.py
+EDGE_CHECK := $(PYTHON_EXE) scripts/checks/edge_band.py
+
+check-edge-cases:
+	@mkdir -p $(CASE_WORK)
+	@$(EDGE_CASE) --out $(CASE_WORK)/edge_close.gds --space 0.3
+	@$(EDGE_CASE) --out $(CASE_WORK)/edge_overlap.gds --space -1.0
+	@$(EDGE_CASE) --out $(CASE_WORK)/edge_at_rule.gds --space 0.42
+	@$(EDGE_CASE) --out $(CASE_WORK)/edge_top_fill.gds --space 1.0 --fill-space 0.3
+	@$(EDGE_CASE) --out $(CASE_WORK)/edge_tm1_close.gds --layer TopMetal1 --space 2.5
+	@$(EDGE_CASE) --out $(CASE_WORK)/edge_tm1_at_rule.gds --layer TopMetal1 --space 3.0
+	@$(EDGE_CASE) --out $(CASE_WORK)/edge_no_partition.gds --partition other_block
+	@$(EDGE_CASE) --out $(CASE_WORK)/edge_far_wire.gds --wire-x 300.0
+	$(call gds_case,$(EDGE_CHECK) $(CASE_WORK)/edge_close.gds,edge_close_fail,fail,partition fill.*M2Fil.c 0.42 um: 1 closer)
+	$(call gds_case,$(EDGE_CHECK) $(CASE_WORK)/edge_overlap.gds,edge_overlap_fail,fail,partition fill.*M2Fil.c 0.42 um: 0 closer. 1 overlapping)
+	$(call gds_case,$(EDGE_CHECK) $(CASE_WORK)/edge_at_rule.gds,edge_at_rule_pass,pass,EDGE BAND PASS)
+	$(call gds_case,$(EDGE_CHECK) $(CASE_WORK)/edge_top_fill.gds,edge_top_fill_fail,fail,partition metal.*M2Fil.c 0.42 um: 1 closer)
+	$(call gds_case,$(EDGE_CHECK) $(CASE_WORK)/edge_tm1_close.gds,edge_tm1_close_fail,fail,partition fill.*TM1Fil.c 3 um: 1 closer)
+	$(call gds_case,$(EDGE_CHECK) $(CASE_WORK)/edge_tm1_at_rule.gds,edge_tm1_at_rule_pass,pass,EDGE BAND PASS)
+	$(call gds_case,$(EDGE_CHECK) $(CASE_WORK)/edge_no_partition.gds,edge_no_partition_fail,fail,no cell rxeq_part)
+	$(call gds_case,$(EDGE_CHECK) $(CASE_WORK)/edge_far_wire.gds,edge_far_wire_fail,fail,no metal of edge_case in the band)
+	$(call gds_case,$(EDGE_CHECK) $(CASE_WORK)/missing.gds,edge_missing_fail,fail,edge_band: cannot read)
+
+.PHONY: fill-check check-tm2 check-edge check-antenna-strict gds-cases check-edge-cases
