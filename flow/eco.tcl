@@ -102,9 +102,12 @@ foreach pin [get_pins */CLK] {
 # they added for slew broke the SRAM pins' limit once routed. A change of
 # cell keeps the extracted parasitics, so setup and slew are mended by
 # upsizing against those alone. A round that makes the worst slack worse is
-# taken back. Our extraction reads up to 0.03 ns more optimistic than
-# sign-off's at the slow corner, hence the margin.
-set setup_margin 0.05
+# taken back. The margin covers our extraction, which reads up to 0.03 ns
+# more optimistic than sign-off's at the slow corner, and the metal fill,
+# which no extraction sees. With the fill kept clear of the nets of the
+# slowest paths, grounded fill took up to 0.06 ns from them
+# (runs/fill_timing.rst).
+set setup_margin 0.15
 proc larger_cell {cell} {
     if {![regexp {^(.*)_(\d+)$} $cell -> base size]} {
         return ""
