@@ -178,6 +178,8 @@ signoff:
 	signoff run signoff/rxeq_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/rxeq_part || status=1; \
 	$(MAKE) LEVEL=rxeq_top gds final-timing final-targets || status=1; \
 	signoff run signoff/rxeq_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/rxeq_top || status=1; \
+	$(MAKE) LEVEL=rxeq_part fill-timing || status=1; \
+	$(MAKE) LEVEL=rxeq_top fill-timing || status=1; \
 	$(MAKE) -k checks gatesim fill-check check-tm2 check-edge check-antenna-strict || status=1; \
 	$(MAKE) -k checks-cases gatesim-cases gds-cases || status=1; \
 	exit $$status
@@ -214,3 +216,4 @@ include scripts/checks.mk
 include scripts/gatesim.mk
 include scripts/gds.mk
 include scripts/handoff.mk
+include scripts/filltiming.mk

@@ -65,9 +65,15 @@ FILL_LAYERS_rxeq_part := Activ GatPoly Metal1 Metal2 Metal3 Metal4 Metal5 TopMet
 FILL_LAYERS_rxeq_top := Activ GatPoly Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2
 FILL_ABSTRACT_rxeq_part := build/rxeq_part/views/rxeq_part.lef
 
-$(BUILD)/final.gds: $(call hashes,flow/fill.py $(BUILD)/final_nofill.gds $(FILL_ABSTRACT_$(LEVEL)))
+# Fill keeps clear of the nets of the slowest paths, read from the routed
+# database with its extracted parasitics.
+$(BUILD)/critical_nets.txt: $(call hashes,$(COMMON) flow/critical_nets.tcl constraints/$(LEVEL)/mbist.sdc constraints/$(LEVEL)/ports.sdc $(BUILD)/final.odb $(BUILD)/final_slow.spef)
+	$(OPENROAD) flow/critical_nets.tcl 2>&1 | tee $(LOGS)/critical_nets.log
+
+$(BUILD)/final.gds: $(call hashes,flow/fill.py $(BUILD)/final_nofill.gds $(FILL_ABSTRACT_$(LEVEL)) $(BUILD)/critical_nets.txt $(BUILD)/final.def)
 	$(PYTHON_EXE) flow/fill.py --gds $(BUILD)/final_nofill.gds --out $@ --layers $(FILL_LAYERS_$(LEVEL)) \
-	    $(addprefix --abstract ,$(FILL_ABSTRACT_$(LEVEL))) 2>&1 | tee $(LOGS)/fill.log
+	    $(addprefix --abstract ,$(FILL_ABSTRACT_$(LEVEL))) --keepout-nets $(BUILD)/critical_nets.txt --def $(BUILD)/final.def \
+	    2>&1 | tee $(LOGS)/fill.log
 
 # STAGES
 cts: $(BUILD)/cts.odb

@@ -1,6 +1,7 @@
 import argparse
 import collections
 import math
+import re
 import time
 
 import klayout.db as db
@@ -14,6 +15,8 @@ parser.add_argument("--layers", nargs="+", default=LAYERS, choices=LAYERS)
 parser.add_argument("--tile", type=float, default=200.0)
 parser.add_argument("--measure", action="store_true", help="measure each layer's density before and after fill")
 parser.add_argument("--abstract", help="the level's abstract LEF; metal fill stays under its obstructions")
+parser.add_argument("--keepout-nets", help="nets whose wires metal fill keeps clear of, one a line")
+parser.add_argument("--def", dest="def_file", help="the routed DEF that holds the keep-out nets' wires")
 args = parser.parse_args()
 
 # RULES
@@ -160,6 +163,52 @@ if args.abstract:
         raise SystemExit(f"{args.abstract}: no obstruction found")
     for name in sorted(set(obstructions) | set(pins)):
         print(f"abstract {name}: {obstructions[name].count()} obstructions, {pins[name].count()} pin shapes")
+
+
+# KEEP-OUT BESIDE THE SLOWEST NETS
+# No extraction sees the fill, and grounded fill beside and over the wires
+# of the slowest paths took up to 0.33 ns from them. Fill keeps 1.5 um from
+# those wires on their own layer and 0.5 um on the layers above and below.
+KEEPOUT_SAME = 1.5
+KEEPOUT_ADJACENT = 0.5
+WIRE_HALF_WIDTH = {"Metal1": 0.08, "TopMetal1": 0.9}
+keepout_wires = collections.defaultdict(db.Region)
+if args.keepout_nets:
+    if not args.def_file:
+        raise SystemExit("--keepout-nets needs --def")
+    wanted = {line.strip().replace("\\", "") for line in open(args.keepout_nets) if line.strip()}
+    text = open(args.def_file).read()
+    def_units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    section = text[text.index("\nNETS "):text.index("\nEND NETS")]
+    found = 0
+    for statement in section.split(";"):
+        words = statement.split()
+        if len(words) < 2 or words[0] != "-" or words[1].replace("\\", "") not in wanted:
+            continue
+        found += 1
+        for part in re.split(r"\b(?:ROUTED|NEW|FIXED|COVER)\b", statement)[1:]:
+            layer = part.split()[0]
+            if layer not in METAL_LAYERS or "RECT" in part:
+                continue
+            half = um(WIRE_HALF_WIDTH.get(layer, 0.1))
+            last = None
+            for x, y in re.findall(r"\(\s*([-\d*]+)\s+([-\d*]+)(?:\s+[-\d]+)?\s*\)", part):
+                point = (last[0] if x == "*" else um(int(x) / def_units), last[1] if y == "*" else um(int(y) / def_units))
+                if last is not None:
+                    keepout_wires[layer].insert(db.Box(min(point[0], last[0]) - half, min(point[1], last[1]) - half,
+                                                       max(point[0], last[0]) + half, max(point[1], last[1]) + half))
+                last = point
+    if found < len(wanted):
+        raise SystemExit(f"{args.def_file}: {len(wanted) - found} of {len(wanted)} keep-out nets not found")
+    print(f"keep-out beside {found} nets")
+layer_order = list(METAL_LAYERS)
+keepout = {}
+for index, name in enumerate(layer_order):
+    zone = keepout_wires[name].sized(um(KEEPOUT_SAME))
+    for other in layer_order[max(0, index - 1):index + 2]:
+        if other != name:
+            zone += keepout_wires[other].sized(um(KEEPOUT_ADJACENT))
+    keepout[name] = zone.merged()
 
 
 # DENSITY
@@ -321,6 +370,7 @@ for name in [name for name in args.layers if name in METAL_LAYERS]:
         blocked += shapes_near(excluded, search).sized(trans)
         blocked += shapes_near(no_fill, search)
         blocked += pins[name].sized(keep + um(PIN_CLEARANCE))
+        blocked += keepout[name] & db.Region(search)
         return blocked
 
     allowed = obstructions[name] if args.abstract else None
