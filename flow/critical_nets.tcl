@@ -15,6 +15,9 @@ set ::clock_tree_built 1
 read_sdc constraints/$level/mbist.sdc
 
 # NETS OF THE SLOWEST PATHS
+# Metal fill keeps clear of the nets of paths with less setup slack than
+# this at the slow corner, since no extraction sees the fill's coupling.
+set fill_keepout_slack 0.4
 set nets [dict create]
 set endpoints 0
 foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $fill_keepout_slack] {

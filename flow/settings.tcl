@@ -111,8 +111,3 @@ set density_margin 0.15
 # full limit it leaves flops driving nets a millimetre long at 1.3 ns.
 set repair_slew_margin 75
 set placement_options {-timing_driven -routability_driven}
-
-# DENSITY FILL
-# Metal fill keeps clear of the nets of paths with less setup slack than
-# this at the slow corner, since no extraction sees the fill's coupling.
-set fill_keepout_slack 0.4
