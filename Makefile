@@ -174,10 +174,25 @@ SIGNOFF_RECORD ?= --record
 
 signoff:
 	@status=0; \
+	$(MAKE) signoff-part || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) signoff-checks || status=1; \
+	exit $$status
+
+signoff-part:
+	@status=0; \
 	$(MAKE) LEVEL=rxeq_part gds views final-timing final-targets || status=1; \
 	signoff run signoff/rxeq_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/rxeq_part || status=1; \
+	exit $$status
+
+signoff-top:
+	@status=0; \
 	$(MAKE) LEVEL=rxeq_top gds final-timing final-targets || status=1; \
 	signoff run signoff/rxeq_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/rxeq_top || status=1; \
+	exit $$status
+
+signoff-checks:
+	@status=0; \
 	$(MAKE) LEVEL=rxeq_part fill-timing || status=1; \
 	$(MAKE) LEVEL=rxeq_top fill-timing || status=1; \
 	$(MAKE) -k checks gatesim fill-check check-tm2 check-edge check-antenna-strict || status=1; \
@@ -210,7 +225,7 @@ test-cases:
 clean:
 	rm -rf $(BUILD)
 
-.PHONY: ci signoff bench-lanes16 FORCE synth floorplan scan pdn gplace modes place timing targets final-targets views ci-flow test-cases clean
+.PHONY: ci signoff signoff-part signoff-top signoff-checks bench-lanes16 FORCE synth floorplan scan pdn gplace modes place timing targets final-targets views ci-flow test-cases clean
 include flow/backend.mk
 include scripts/checks.mk
 include scripts/gatesim.mk

@@ -78,6 +78,10 @@ proc net_signatures {} {
     return $signatures
 }
 set before [net_signatures]
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
 
 global_route -start_incremental
 
@@ -184,7 +188,50 @@ puts "$upsized cells upsized on extracted parasitics, slow setup [format %.3f [w
 
 # HOLD
 repair_timing -hold -hold_margin 0.05 -verbose
-detailed_placement
+
+# ROOM FOR CHANGED CELLS
+# In the top's strip the rows are full of decap cells, and the legalizer
+# could not place upsized cells among them. When it fails, decap cells
+# within 10 um of a new or resized cell, in its row and the rows beside it,
+# are removed and the legalizer runs again.
+proc clear_decaps {} {
+    global block masters_before
+    set clearance [expr {round(10.0 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set decaps_by_row [dict create]
+    foreach inst [$block getInsts] {
+        if {[string match DECAP_* [$inst getName]]} {
+            dict lappend decaps_by_row [[$inst getBBox] yMin] $inst
+        }
+    }
+    set cleared 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string match DECAP_* $name] || [[$inst getMaster] isBlock]} continue
+        if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} continue
+        set box [$inst getBBox]
+        foreach row [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
+            if {![dict exists $decaps_by_row $row]} continue
+            set kept {}
+            foreach decap [dict get $decaps_by_row $row] {
+                set decap_box [$decap getBBox]
+                if {[$decap_box xMin] < [$box xMax] + $clearance && [$decap_box xMax] > [$box xMin] - $clearance} {
+                    odb::dbInst_destroy $decap
+                    incr cleared
+                } else {
+                    lappend kept $decap
+                }
+            }
+            dict set decaps_by_row $row $kept
+        }
+    }
+    puts "$cleared decap cells cleared beside new or resized cells"
+}
+if {[catch {detailed_placement} message]} {
+    puts "legalization failed: $message"
+    clear_decaps
+    detailed_placement
+}
 
 # The legalizer takes decap cells for fill and places over them, so a decap
 # cell that a new or moved cell overlaps is removed.

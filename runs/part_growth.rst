@@ -90,3 +90,30 @@ With the platform values the worst estimated path was a multiplier path in
 worked on the wrong paths. With the fitted values the worst estimated path
 is the BIST fail register (-0.91 ns estimated, -0.60 ns extracted), and the
 estimate errs on the pessimistic side.
+
+Result
+------
+
+The partition of the sign-off of record (part_clean) was built with the
+fitted values, the shared ties and the 24% allowance. Its core is
+1,031.04 x 1,855.98 um (1,913,590 um2) and its die 1,050 x 1,871.1 um.
+
+================= ========== ========= ==================================================
+stage             cells um2  util      added since the stage before
+================= ========== ========= ==================================================
+floorplan         509,761    47.5%     synthesized cells with scan twins
+global placement  549,785    49.6%     4,671 timing-driven placement buffers, 40,552 um2
+placement repair  561,012    50.2%     repair_design: 796 buffers, 8,802 um2
+clock tree stage  622,143    53.4%     clock tree 28,305; ties 1,009 cells 7,323;
+                                       spares 10,669; hold 5,519; fanout 4,625
+global route      641,381    54.4%     upsizing of logic 12,204; wire buffers 3,050; hold 967
+final             641,537    54.4%     antenna diodes and ECO sizing
+================= ========== ========= ==================================================
+
+The heavier wire estimate put about 10,000 um2 more into the placement
+buffers, and the shared ties took about 18,000 um2 out, so the routed cells
+came to the same 641,500 um2 as before over a core 6.4% larger. The routed
+utilization is 54.4% (``make final-targets``). Before the ECO the routed
+partition met setup by +0.108 ns at the slow corner from extracted
+parasitics, where part_eco had stood at -0.781 ns, so the estimate now
+leads the repairs to the paths that extraction finds slow.
