@@ -204,11 +204,15 @@ proc clear_decaps {} {
             dict lappend decaps_by_row [[$inst getBBox] yMin] $inst
         }
     }
-    set cleared 0
+    set changed {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[string match DECAP_* $name] || [[$inst getMaster] isBlock]} continue
         if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} continue
+        lappend changed $inst
+    }
+    set cleared 0
+    foreach inst $changed {
         set box [$inst getBBox]
         foreach row [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
             if {![dict exists $decaps_by_row $row]} continue
