@@ -15,10 +15,18 @@ Findings are grouped by the kind of failure:
 - B, budgets,
 - R, a second pass over the revised plan.
 
-A row's status names the result of the test or run that covers it, as of
-the runs recorded in the run table; open means not yet run or not yet met.
-Bench runs are named by their plusarg. A later change to the architecture is
-reviewed the same way and added here.
+Each row names what covers it on the final build:
+
+- bench runs by their plusargs (``test=workload``), which the sign-off
+  command runs on the RTL in its ``bench`` check and on the synthesized and
+  final netlists in its ``gatesim`` check,
+- sign-off checks by their name in the sign-off report (``slack``, ``ir``),
+- the project's own checks by their make target,
+- earlier runs by their name in the run table.
+
+The status column gives the result in the sign-off of record, which is
+part_fill2 for the partition and top_fill2 for the top. A later change to
+the architecture is reviewed the same way and added here.
 
 .. list-table::
    :header-rows: 1
@@ -39,8 +47,9 @@ reviewed the same way and added here.
      - high
      - The window closes when the partition receives filtered sample 499. The
        bench counts from the accepted input beat that completes it.
-     - ``+test=workload``, which prints ``FIGURE burst_latency_cycles``, held
-       to 3,000 by the locked goal
+     - ``test=workload``, which prints ``FIGURE burst_latency_cycles``, held
+       to 3,000 by the sign-off check ``goals``. ``test=paced`` holds every
+       burst of its cases to the limit.
      - passes: 312 cycles at 8 lanes
    * - O2
      - The survivor word is filled by 16 states x 2 bits, so nothing stored
@@ -51,8 +60,9 @@ reviewed the same way and added here.
        autocorrelation terms and the neighbouring decisions, as the Ungerboeck
        metric change of the best path that differs in that bit. Soft bits are
        written back into the survivor words and read out in time order.
-     - ``+test=workload`` compares every soft bit of both halves with the
-       reference model, and ``+test=stolen`` does the same for stolen bursts
+     - ``test=workload`` compares every soft bit of both halves with the
+       reference model's packets, ``test=stolen`` does the same for stolen
+       bursts and ``test=shift4`` for a case whose path metrics often tie
      - passes
    * - O3, B5
      - The latency table overlapped the combiner's writes with ACS reads on
@@ -61,11 +71,13 @@ reviewed the same way and added here.
      - medium
      - The two carriers of a partition are served one after the other. The
        restated table gives about 1,470 cycles with 16 lanes and 1,690 with 8.
-     - ``+test=workload`` at ``ACS_LANES`` = 16 and in a second bench build at
-       8. The wrappers' assertions (at most one client per cycle, no request
-       while BIST holds the port) fire in every run. The merge's bounded-wait
-       assertion fires in every run, and the round-robin arbiter has a formal
-       proof.
+     - ``test=workload`` at 8 lanes, as built, and at 16 lanes in the top
+       configuration's extra bench, which runs inside the sign-off checks
+       ``coverage`` and ``mutants`` and in ``make bench-lanes16``. The
+       wrappers' assertions (at most one client per cycle, no request while
+       BIST holds the port) and the merge's bounded-wait assertion are
+       checked in every bench run on the RTL. The round-robin arbiter has
+       a formal proof (``formal/run.sh``, in ``make ci``).
      - passes: 312 cycles at 8 lanes, 201 at 16
    * - O4
      - A stolen burst carries normal training sequence 2. Correlating only the
@@ -75,7 +87,8 @@ reviewed the same way and added here.
      - Both normal training sequences are correlated and the stronger peak is
        taken. The sequence found is reported in the timing word and in
        ``m_sb_tuser``.
-     - ``+test=stolen``, with stolen bursts on several carriers
+     - ``test=stolen``, with stolen bursts on several carriers and a slot
+       correlated with sequence 2 alone
      - passes
    * - O5, L2
      - Configuration was held in the ``aclk`` register file and again in each
@@ -86,8 +99,8 @@ reviewed the same way and added here.
      - Configuration is held once, in the ``clk`` domain (``rxeq_cfg``,
        mirrored over ``cfg_*``). ``rst_n`` alone resets every copy,
        ``aresetn`` alone keeps them, and reads go through the transfer.
-     - ``+test=rst_alone`` and ``+test=areset_alone`` (configure, reset one
-       domain, read back, run traffic), ``+test=axi_map``
+     - ``test=rst_alone`` and ``test=areset_alone`` (configure, reset one
+       domain, read back, run traffic), ``test=axi_map``
      - passes
    * - L1
      - Asynchronous assertion of one domain's reset cleared the timed
@@ -100,10 +113,10 @@ reviewed the same way and added here.
        other's reset through a two-stage synchronizer. A half-done transfer
        is dropped whole, and an outstanding core access is answered SLVERR.
        Each reset has a minimum length.
-     - ``+test=xfer_resets`` (each reset alone in every cycle of a transfer
-       in both directions, with an access in the first cycle after release),
-       ``+test=reset_random`` (both resets at their minimum length, alone and
-       together, from a random state)
+     - ``test=xfer_resets,seed=1`` (each reset alone in every cycle of a
+       transfer in both directions, with an access in the first cycle after
+       release), ``test=reset_random,seed=3`` (both resets at their minimum
+       length, alone and together, from a random state)
      - passes
    * - L3
      - The ``mbist`` mode's case analysis on the port stopped at the
@@ -115,10 +128,12 @@ reviewed the same way and added here.
        cycle before ``A_BIST_EN`` rises to a cycle after it falls. ``func``
        holds the select at 0 by case analysis, and ``mbist`` leaves the
        select and ``A_BIST_EN`` flops free (R2).
-     - sign-off timing in ``mbist`` mode, the wrappers' idle-cycle assertion
-       at all 18 SRAMs in every run, ``+test=mbist_traffic`` (traffic running
-       while ``mbist_en`` changes)
-     - bench part passes; sign-off timing in mbist open
+     - sign-off check ``slack`` in mode ``mbist`` at both levels, the
+       wrappers' idle-cycle assertions at all 18 SRAMs in every bench run
+       on the RTL,
+       ``test=mbist_traffic`` (traffic running while ``mbist_en`` changes)
+     - passes: ``mbist`` setup slack 0.098 ns in the partition and 0.116 ns
+       at the top, slow corner
    * - L4
      - With 8 lanes a trellis step takes two cycles. Updating metrics in place
        lets second-cycle states read first-cycle results of the same step, at
@@ -126,8 +141,8 @@ reviewed the same way and added here.
      - medium
      - The first cycle's metrics and decisions wait in a staging bank, and
        all 16 commit at the end of the step.
-     - ``+test=workload`` in the bench build at ``ACS_LANES`` = 8, compared
-       with the reference model
+     - every bench run at 8 lanes compared with the reference model, and
+       ``test=workload`` at 16 lanes in the extra bench
      - passes at 8 and 16 lanes
    * - L5
      - A long stall on ``m_sb_tready`` holds the survivor store and burst
@@ -138,7 +153,7 @@ reviewed the same way and added here.
      - Before each half the sequencer checks the capture position against the
        half's oldest sample. An overrun burst is dropped with no further
        packet and counted, and the tolerated stall is specified.
-     - ``+test=stall``, with a stall longer than one slot, and a last phase
+     - ``test=stall``, with a stall longer than one slot, and a last phase
        that holds a packet's last six words until the next packet's pass has
        run, which must then follow the ``tlast`` within 16 cycles
      - passes
@@ -150,22 +165,20 @@ reviewed the same way and added here.
      - A supply band along the north edge holds a TopMetal2 VDD bar and a
        TopMetal1 VSS bar. TopMetal2 straps of both nets run north-south over
        the whole die, stitched to the partitions' TopMetal1 straps.
-     - sign-off IR at both levels at the workload's power, the project's
-       TopMetal2 spacing script
-     - passes: sign-off IR at 0.064% in the partition (part_eco) and 0.70%
-       at the top (top_grid), after the margins' off-grid straps got
-       TopMetal2 lines into the supply band (1.19% before, top_rebuilt);
-       TopMetal2 spacing passes on the top's final GDS
+     - sign-off check ``ir`` at both levels at the workload's power,
+       ``make check-tm2`` on the top's final GDS
+     - passes: 0.064% in the partition (VDD) and 0.70% at the top (VSS)
+       against 0.8%, closest wide TopMetal2 pair 6.09 um apart
    * - B2
      - The burst buffer and survivor store side by side at mid-height leave
        57 um of width for about 175 north-south signals.
      - high
      - The two 256x32 macros are stacked in one column against the west edge,
        pins into a shared band, which leaves about 460 um beside them.
-     - global route of the partition with no overflow, the layout picture
-     - passes: no overflow at global route (part_floorplan_corridor), and
-       the routed partition passes sign-off's routing and DRC checks
-       (part_eco)
+     - sign-off checks ``routing`` and ``drc`` of the partition, global
+       route overflow in the run table, the partition's layout picture in
+       runs/
+     - passes: 0 overflow, 0 routing violations, 0 DRC markers
    * - B3
      - The locked ``cells`` ceilings (22,000 at the top, 34,000 in a
        partition) are twice the planned sizes of 11,000 and 17,000.
@@ -173,19 +186,20 @@ reviewed the same way and added here.
      - No change. The lock is a ceiling, because synthesis settings alone move
        the count by half. The planned sizes stand in the specification, and
        ``ACS_LANES`` is set to come nearest 17,000 per partition.
-     - cell counts of the first synthesis, recorded in the run table and the
-       README against 11,000 and 17,000
-     - recorded: 36,525 and 9,386 cells
+     - no test, since nothing fails. The sign-off check ``size`` holds the
+       synthesized count to the ceiling, and the first synthesis is in the
+       run table (part_abc_min_delay, top_final) and the README.
+     - recorded: 36,525 and 9,386 cells at first synthesis, 36,398 and 9,292
+       in ``size``
    * - B4
      - Ring buffer 0 flush with the partition's north edge leaves core points
        about 211 um from any row, over the 150 um spare-cell reach.
      - medium
      - Rows of about 65 um lie above ring buffer 0, and the spare reach is
        measured on the placed design.
-     - the floorplan check script at each level
-     - passes: 144.6 um in the partition (part_eco), 147.9 um in the top's
-       strip and 148.3 um beside the partitions, with three groups in each
-       channel (top_grid)
+     - ``make check-shares`` (spare share and reach at each level)
+     - passes: 144.6 um in the partition, 147.9 um in the top's strip and
+       148.3 um beside the partitions
    * - R1
      - Packets carried no slot number, so after a dropped burst the sink
        misnumbers every later slot.
@@ -193,15 +207,17 @@ reviewed the same way and added here.
      - ``m_sb_tuser`` carries the slot and the training sequence. Each
        partition pulses ``sb_drop`` per dropped burst, counted in
        ``DROP_COUNT``.
-     - ``+test=stall``
+     - ``test=stall`` (dropped bursts and ``DROP_COUNT``). Every bench run
+       checks the slot and sequence of each packet.
      - passes
    * - R2
      - The path from the BIST select to ``A_MEN`` was untimed at speed,
        because ``func`` and ``mbist`` both held the select by case analysis.
      - medium
      - ``mbist`` sets no case on the select and ``A_BIST_EN`` flops.
-     - sign-off timing in ``mbist`` mode
-     - passes: ``mbist`` timing at both levels (part_eco, top_final)
+     - sign-off checks ``slack`` and ``sdc`` in mode ``mbist`` at both
+       levels
+     - passes
    * - R3
      - BIST starting while a soft-bit packet is on its way corrupts the packet
        or hangs it.
@@ -209,12 +225,12 @@ reviewed the same way and added here.
      - A packet already started finishes at 44 words with zero-reliability
        soft bits from the point where BIST takes the SRAMs, and with
        ``m_sb_tlast``. BIST is not delayed.
-     - ``+test=mbist_traffic``
+     - ``test=mbist_traffic``
      - passes
    * - R4
      - Software could read an estimate set that mixes two bursts.
      - medium
      - The timing word carries an update count, written odd before the other
        words and even after them.
-     - ``+test=est_seqlock``
+     - ``test=est_seqlock``
      - passes

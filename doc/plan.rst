@@ -341,11 +341,18 @@ and soft bits, and its packet. After the window close only the second half
 remains: filter and combine, forward pass, traceback, packet.
 When no half waits, a second half may start before its window closes, and
 its filter then reads each sample only after both antennas have captured it.
-If it still waits for samples when the other carrier's half has its window
-closed, it gives way to that half and starts again later.
+While its filter runs and its window is still open, it gives way at a
+midamble event, and when the other carrier's half has its window closed
+while samples of its own are still missing. It then starts again later.
 A burst that starts early in the search range then often finishes before its
 window closes. Its latency is then negative, and the figure is the worst
 over all bursts.
+
+Whether a second half starts before its window closes is free. The choice
+moves its packet in time and may swap it with a packet of the other carrier,
+but it changes no packet's contents, the order of one carrier's packets, the
+estimates or the drop count. The latency budget counts both second halves
+after the close and does not rely on an early start.
 
 Before each half it checks the capture position. Counting slot-start markers
 of antenna 0 since the burst's slot began, a half is overrun if two or more
@@ -377,7 +384,8 @@ closes, so only the second halves of its two carriers remain after the close.
 They run one after the other because the burst buffer and the survivor store
 are single-port. The table counts cycles at 115 MHz from the input beat that
 completes the window to the last accepted word of carrier B's packet, with
-both carriers of the partition closing together, which is the worst case.
+both carriers of the partition closing together. This is the worst case only
+while no first half is left to run at the close.
 
 .. list-table::
    :header-rows: 1
@@ -433,6 +441,67 @@ Carrier A's packet is read out while B is filtered. If it also waits behind
 three other packets, its read-out runs up to about 20 cycles past B's filter
 and delays B's ACS on the survivor store by that much, which the margin
 covers.
+
+Lagged carriers
+~~~~~~~~~~~~~~~
+
+The budget does not hold when the other carrier's midamble event comes
+shortly before a window closes. That carrier's first half then runs first,
+with its correlation and fit, and the closed burst's second half waits
+behind it. A second half that started early gives way at the event too.
+Whether this costs latency depends on how many cycles lie between the event
+and the close, and so on the rate at which samples arrive.
+
+The bench phase ``paced/lag`` runs after the other phases of ``test=paced``
+when the plusarg ``lag`` is given. It feeds carriers 2 and 3 of case
+workload with carrier 3 running 217 sample periods behind, so that its
+slot-1 midamble event falls 15 periods before carrier 2's slot-1 window
+closes. The plusarg ``beat_gap`` sets the cycles from one accepted beat to
+the next in this phase. By default the bench feeds one beat every 20 cycles,
+the fastest that the sample stream accepts, so a sample period of the four
+fed streams lasts 80 cycles. The down-converter sends 36 ksample/s per
+stream, which is 3,194 cycles per sample period at 115 MHz. A gap of 798
+cycles gives 3,192 cycles per period, which stands for the down-converter's
+rate while both carriers are fed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - feed (8 lanes)
+     - cycles per period
+     - worst latency
+     - result
+   * - bench rate (``beat_gap`` 20)
+     - 80
+     - 6,565
+     - limit missed
+   * - down-converter's rate (``beat_gap`` 798)
+     - 3,192
+     - 1,300
+     - limit held
+
+In both runs the worst burst is carrier 2's slot-1 burst. At the bench rate
+carrier 3's first half ends 5,431 cycles after carrier 2's window closes,
+and with 16 lanes the latency is 6,343 cycles. At that rate lags of 173 to
+217 and 315 to 336 periods miss the limit with carrier 3 behind, and 217
+gives the worst latency. With carrier 2 behind, the worst is 4,726 cycles at
+195 periods.
+
+At the down-converter's rate the 15 periods between the event and the close
+last about 48,000 cycles. Carrier 3's first half then ends about 14,800
+cycles before the close, and carrier 2's burst finishes within the budget
+above. Over lags of 170 to 242 periods at this rate no burst took more
+than 1,302 cycles (at 183 periods), and from 218 periods on every burst
+finished before its window closed. Lags of 315 to 336 periods, and carrier
+2 running 195 periods behind, also stay within 1,302 cycles. In this case the limit therefore holds at
+the down-converter's rate and is missed only at the bench's faster rate,
+which the sample stream accepts. The miss stays listed as known.
+
+``make bench-lag`` builds the bench once and runs ``paced/lag`` at both
+rates. It prints each run's verdict and worst latency, and it fails while
+the bench-rate run misses the limit. The sign-off runs of ``test=paced`` do
+not include the phase.
 
 Why the first half runs early
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -979,11 +1048,15 @@ The first synthesis of the full RTL changed the numbers above:
   The corrected planned size of the partition is 36,500 cells, which is
   above the locked ceiling of 34,000 but within the 1.5 times that the
   synthesized netlist may hold.
-- At 54% utilization the partition core is about 1,002 x 1,796 um. Its width
+- Utilization counts cells and macros over the core after routing. The
+  tree, ties, spares and the repairs add about 24% to the synthesized cell
+  area (runs/part_growth.rst), so the core is sized for the synthesized
+  cells with that allowance and the macros at 54%. This gives a partition
+  core of 1,031.04 x 1,855.98 um and a die of 1,050 x 1,871.1 um. Its width
   follows the top's 2:1 outline, which leaves an east corridor of about
-  197 um beside the ring buffers.
-- The top has 9,386 cells against 11,000 planned. The die is 4,365.6 x
-  2,116.3 um (2.06 to 1), with 30 um channels.
+  226 um beside the ring buffers.
+- The top has about 9,400 cells against 11,000 planned. With 30 um
+  channels the die is about 4,365.6 x 2,194 um (1.99 to 1).
 
 Clock tree
 ----------

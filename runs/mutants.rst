@@ -238,3 +238,44 @@ pending row rxeq_part:mutants: remove the row``), so that open item in
 signoff/pending has to go. The run ``stall`` grows from 662,879 to 687,507
 cycles within its watchdog of 800,000 and takes 3.9 s, and all 12 runs take
 15.3 s together. Coverage was not run again.
+
+Early second halves
+-------------------
+
+The partition draw's control survivor ``rxeq_seq`` line 138 clears
+``early``, so that no second half starts before its window closes. The
+specification left open whether it may. The Kaikoura-RXEQ specification
+(Scheduling) now says that the choice is free, and we list the mutant as
+equivalent under the specification. The sign-off command still counts it as
+a survivor, because it is not proved equivalent, and it is not: packets
+leave at other times.
+
+We decided for a free order rather than a rule with a bound for these
+reasons:
+
+- The requirement bounds latency only from the window close, at 3,000
+  cycles, and the latency budget counts both second halves after the close
+  (1,686 cycles with 8 lanes). Nothing in it rests on the early start.
+- The early start is not always sooner. In the last phase of ``paced``,
+  where carrier 2's early half gives way with one symbol left, the design
+  takes 1,671 cycles and the mutant 1,293.
+- A bound tight enough to catch the mutant would fix the sequencer's
+  present timing for the user, who is promised only the limit.
+
+With the mutant on (``+signoff_mutant=96`` on the partition draw's bench)
+all 12 runs pass. Every packet, estimate and ``DROP_COUNT`` matches, and
+only the latencies move:
+
+=================================== ========== ==========
+worst latency (cycles)              design     mutant
+=================================== ========== ==========
+``workload``                        312        1,376
+``paced``, first phase              1,294      1,387
+``paced``, last symbol              1,671      1,293
+=================================== ========== ==========
+
+The workload's figure of 312 cycles therefore rests on the early start and
+is not a promise of the specification. ``signoff run signoff/rxeq_part.toml
+--only mutants`` gives the same counts as before, 26 of 30 over all modules
+and 17 of 20 in control logic, with the same seven survivors. The top's
+draw does not contain the mutant. The bench is unchanged.

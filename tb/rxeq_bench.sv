@@ -369,6 +369,7 @@ module rxeq_bench;
   logic [7:0] lag_mask = 8'h00;        // carriers fed lag_periods sample periods behind the others
   int lag_periods = 0;
   int pause_beat = -1;                 // case beat after which the feed stops for pause_cycles
+  int beat_gap = 0;                    // least cycles from one accepted beat to the next, 0 for the stream's own pace
   int pause_cycles = 0;
   longint pause_end = 0;
   longint accept_cycle [MAX_BEATS];
@@ -649,6 +650,8 @@ module rxeq_bench;
         feed_index = feed_presented + 1;
         if (feed_order[feed_presented] == pause_beat)
           pause_end = cycle + pause_cycles;
+        else if (beat_gap > 0)
+          pause_end = cycle + longint'(beat_gap);
       end
     end
     if (!rst_n) begin
@@ -1339,7 +1342,7 @@ module rxeq_bench;
 
   // TEST: WORKLOAD, STOLEN, SHIFT4
 
-  task automatic check_latency(bit figure, logic [7:0] mask = 8'hFF);
+  task automatic check_latency(bit figure, logic [7:0] mask = 8'hFF, string condition = "");
     longint worst = -1;
     int worst_burst = -1;
 
@@ -1356,8 +1359,9 @@ module rxeq_bench;
                burst, burst_carrier[burst], burst_ordinal[burst], accept_cycle[burst_beat[burst]], packet_end[burst_first[burst]],
                packet_end[burst_second[burst]], latency_cycles);
       if (latency_cycles > LATENCY_LIMIT)
-        fail($sformatf("burst %0d (carrier %0d slot ordinal %0d) took %0d cycles after its window closed, over the limit of %0d",
-                       burst, burst_carrier[burst], burst_ordinal[burst], latency_cycles, LATENCY_LIMIT));
+        fail($sformatf("burst %0d (carrier %0d slot ordinal %0d) took %0d cycles after its window closed, over the limit of %0d%s",
+                       burst, burst_carrier[burst], burst_ordinal[burst], latency_cycles, LATENCY_LIMIT,
+                       condition == "" ? "" : {", ", condition}));
       if (latency_cycles > worst) begin
         worst = latency_cycles;
         worst_burst = burst;
@@ -1458,6 +1462,41 @@ module rxeq_bench;
     check_latency(0, 8'h0C);
     $display("NOTE case paced, carriers 2 and 3: %0d packets matched, %0d wrong, %0d unexpected", packets_matched,
              packets_wrong, packets_unexpected);
+  endtask
+
+  // Only carriers 2 and 3 of case workload are fed, carrier 3 running 217 sample periods behind. Its slot-1 midamble
+  // event then falls 15 periods before carrier 2's window closes, while carrier 2's second half is still filtered
+  // early, so carrier 2 gives way and waits for carrier 3's whole first half. At the stream's own pace lags of 173 to
+  // 217 periods miss the latency limit with 8 lanes, 217 by the most. With one beat every 798 cycles a sample period of
+  // the four streams lasts 3,192 cycles, just under the down-converter's 3,194, and the same lag stays within the limit.
+  task automatic test_paced_lag(int gap);
+    phase = "paced/lag";
+    lag_mask = 8'h08;
+    lag_periods = 217;
+    pause_beat = -1;
+    stream_mask = 16'hFFFF;
+    reset_both();
+    load_case("workload");
+    drive_point();
+    write_case_config();
+    clear_packets();
+    keep_carriers(8'h0C);
+    check_packets = 1;
+
+    // A paced feed needs the watchdog moved out by one gap per beat.
+    if (gap > BEAT_SPACING) begin
+      beat_gap = gap;
+      watchdog_limit += longint'(beat_count) * gap;
+    end
+    start_feed(8'h0C);
+    wait_feed_done();
+    beat_gap = 0;
+    wait_packets(20000);
+    repeat (200) @(negedge clk);
+    check_estimates();
+    check_latency(0, 8'h0C, $sformatf("carrier 3 lagging %0d sample periods, one beat every %0d cycles", lag_periods, gap));
+    $display("NOTE case workload, carriers 2 and 3, one beat every %0d cycles: %0d packets matched, %0d wrong, %0d unexpected",
+             gap, packets_matched, packets_wrong, packets_unexpected);
   endtask
 
   // TEST: STOLEN BURSTS
@@ -2441,6 +2480,8 @@ module rxeq_bench;
 
   initial begin
     int seed = 1;
+    bit lag_run;
+    int lag_gap = BEAT_SPACING;
 
     shadow_defaults();
     if (!$value$plusargs("test=%s", test_name))
@@ -2451,11 +2492,20 @@ module rxeq_bench;
       random_state = 1;
     $display("NOTE test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
 
+    // LAG PHASE OPTIONS
+    lag_run = $test$plusargs("lag");
+    if ($value$plusargs("beat_gap=%d", lag_gap) && !lag_run)
+      fatal("+beat_gap applies to the paced/lag phase alone, which needs +lag");
+    if (lag_run && test_name != "paced")
+      fatal($sformatf("+lag belongs to test paced, not %s", test_name));
+    if (lag_gap < BEAT_SPACING)
+      fatal($sformatf("+beat_gap=%0d is below the stream's spacing of %0d cycles", lag_gap, BEAT_SPACING));
+
     case (test_name)
       "workload": watchdog_limit = 450000;
       "stolen": watchdog_limit = 450000;
       "shift4": watchdog_limit = 300000;
-      "paced": watchdog_limit = 400000;
+      "paced": watchdog_limit = lag_run ? 480000 : 400000;
       "areset_alone": watchdog_limit = 240000;
       "rst_alone": watchdog_limit = 150000;
       "xfer_resets": watchdog_limit = 60000;
@@ -2472,7 +2522,11 @@ module rxeq_bench;
       "workload": test_plain("workload", 1);
       "stolen": test_stolen();
       "shift4": test_shift4();
-      "paced": test_paced();
+      "paced": begin
+        test_paced();
+        if (lag_run)
+          test_paced_lag(lag_gap);
+      end
       "areset_alone": test_areset_alone();
       "rst_alone": test_rst_alone();
       "xfer_resets": test_xfer_resets();
