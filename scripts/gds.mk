@@ -35,9 +35,11 @@ check-edge:
 	$(PYTHON_EXE) scripts/checks/edge_band.py --top $(TOPCELL) $(GDS) > $(GDS_WORK)/$(TOPCELL)/edge_band.log 2>&1; \
 	    status=$$?; cat $(GDS_WORK)/$(TOPCELL)/edge_band.log; exit $$status
 
-# Over half an hour on the top.
+# About an hour on the top at four threads.
+ANTENNA_THREADS ?= 8
+
 check-antenna-strict:
-	scripts/checks/antenna_strict.sh $(GDS) $(TOPCELL) $(GDS_WORK)/$(TOPCELL)/antenna > $(GDS_WORK)/$(TOPCELL)/antenna_strict.log 2>&1; \
+	THREADS=$(ANTENNA_THREADS) scripts/checks/antenna_strict.sh $(GDS) $(TOPCELL) $(GDS_WORK)/$(TOPCELL)/antenna > $(GDS_WORK)/$(TOPCELL)/antenna_strict.log 2>&1; \
 	    status=$$?; cat $(GDS_WORK)/$(TOPCELL)/antenna_strict.log; exit $$status
 
 # BAD INPUTS
