@@ -194,8 +194,19 @@ repair_timing -hold -hold_margin 0.05 -verbose
 # could not place upsized cells among them. When it fails, decap cells
 # within 10 um of a new or resized cell, in its row and the rows beside it,
 # are removed and the legalizer runs again.
-proc clear_decaps {} {
+proc changed_cells {} {
     global block masters_before
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string match DECAP_* $name] || [[$inst getMaster] isBlock]} continue
+        if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} continue
+        lappend changed $inst
+    }
+    return $changed
+}
+proc clear_decaps {changed} {
+    global block
     set clearance [expr {round(10.0 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
     set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
     set decaps_by_row [dict create]
@@ -203,13 +214,6 @@ proc clear_decaps {} {
         if {[string match DECAP_* [$inst getName]]} {
             dict lappend decaps_by_row [[$inst getBBox] yMin] $inst
         }
-    }
-    set changed {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[string match DECAP_* $name] || [[$inst getMaster] isBlock]} continue
-        if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} continue
-        lappend changed $inst
     }
     set cleared 0
     foreach inst $changed {
@@ -231,9 +235,15 @@ proc clear_decaps {} {
     }
     puts "$cleared decap cells cleared beside new or resized cells"
 }
-if {[catch {detailed_placement} message]} {
+
+# With no cell changed the legalizer is left out, because it moved the
+# top's H-tree buffers, whose wide trunk nets the router could not rebuild.
+set changed [changed_cells]
+if {[llength $changed] == 0} {
+    puts "no cell changed, nothing to legalize"
+} elseif {[catch {detailed_placement} message]} {
     puts "legalization failed: $message"
-    clear_decaps
+    clear_decaps $changed
     detailed_placement
 }
 
