@@ -236,8 +236,19 @@ proc clear_decaps {changed} {
     puts "$cleared decap cells cleared beside new or resized cells"
 }
 
-# With no cell changed the legalizer is left out, because it moved the
-# top's H-tree buffers, whose wide trunk nets the router could not rebuild.
+# The legalizer moved cells on the top's H-tree, whose wide trunk nets the
+# router then could not rebuild (DRT-0206). Every cell on a net with a
+# non-default rule is therefore held in place, and with no cell changed the
+# legalizer is left out.
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus FIRM
+        }
+    }
+}
 set changed [changed_cells]
 if {[llength $changed] == 0} {
     puts "no cell changed, nothing to legalize"
