@@ -250,6 +250,23 @@ foreach net [$block getNets] {
     }
 }
 set changed [changed_cells]
+
+# The second round mends what the first left, such as a hold miss by a few
+# picoseconds. The legalizer shifted cells beside the top's clock trunk to
+# place one hold buffer, and the router then broke the trunk's nets while
+# repairing around them. Cells that are neither new nor resized are held in
+# place in this round, so that only the new ones are placed.
+if {$input eq "eco"} {
+    set moving [dict create]
+    foreach inst $changed {
+        dict set moving [$inst getName] 1
+    }
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![string match DECAP_* [$inst getName]] && ![dict exists $moving [$inst getName]]} {
+            $inst setPlacementStatus FIRM
+        }
+    }
+}
 if {[llength $changed] == 0} {
     puts "no cell changed, nothing to legalize"
 } elseif {[catch {detailed_placement} message]} {
