@@ -187,7 +187,15 @@ for {set attempt 0} {$attempt < 3} {incr attempt} {
 puts "$upsized cells upsized on extracted parasitics, slow setup [format %.3f [worst_slack -max -scene slow]]"
 
 # HOLD
-repair_timing -hold -hold_margin 0.05 -verbose
+# At the top the first round's reroute beside the strip's scan inputs took
+# 0.09 ns from a hold path, and a second round cannot route the top again
+# (see below). The first round there keeps a wider hold margin, and the
+# second mends only a real miss.
+set hold_margin 0.05
+if {$::env(LEVEL) eq "rxeq_top"} {
+    set hold_margin [expr {$input eq "route" ? 0.15 : 0.0}]
+}
+repair_timing -hold -hold_margin $hold_margin -verbose
 
 # ROOM FOR CHANGED CELLS
 # In the top's strip the rows are full of decap cells, and the legalizer
@@ -311,8 +319,21 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
     incr rerouted
 }
-global_route -end_incremental
 puts "$rerouted nets to route again"
+
+# The router redoes every net from its guides. After the first round's
+# incremental global route the guides of the top's H-tree no longer let it
+# rebuild the wide trunk nets (DRT-0206), so a round that changed nothing
+# writes its input unchanged.
+if {[llength $changed] == 0 && $rerouted == 0} {
+    set summary [open $reports/$output.txt w]
+    puts $summary [join $routed \n]
+    puts $summary "no change: nothing to place or route"
+    close $summary
+    write_db $out/$output.odb
+    exit
+}
+global_route -end_incremental
 
 # DETAILED ROUTE
 set_thread_count 8
