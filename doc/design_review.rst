@@ -25,7 +25,7 @@ Each row names what covers it on the final build:
 - earlier runs by their name in the run table.
 
 The status column gives the result in the sign-off of record, which is
-part_fill2 for the partition and top_fill2 for the top. A later change to
+part_clean for the partition and top_clean for the top. A later change to
 the architecture is reviewed the same way and added here.
 
 .. list-table::
@@ -50,7 +50,9 @@ the architecture is reviewed the same way and added here.
      - ``test=workload``, which prints ``FIGURE burst_latency_cycles``, held
        to 3,000 by the sign-off check ``goals``. ``test=paced`` holds every
        burst of its cases to the limit.
-     - passes: 312 cycles at 8 lanes
+     - passes: 312 cycles at 8 lanes. The lagged-carrier case (``make
+       bench-lag``) holds at the down-converter's rate (1,300 cycles) and
+       misses at the bench's fastest feed (6,565 cycles), open
    * - O2
      - The survivor word is filled by 16 states x 2 bits, so nothing stored
        lets ``rxeq_soft`` form a reliability, and a first half traced back
@@ -132,8 +134,9 @@ the architecture is reviewed the same way and added here.
        wrappers' idle-cycle assertions at all 18 SRAMs in every bench run
        on the RTL,
        ``test=mbist_traffic`` (traffic running while ``mbist_en`` changes)
-     - passes: ``mbist`` setup slack 0.098 ns in the partition and 0.116 ns
-       at the top, slow corner
+     - passes at the partition: ``mbist`` setup slack 0.227 ns at the slow
+       corner. At the top setup passes (0.237 ns in our own extraction), and
+       the ``slack`` check fails on one hold path outside this case (open)
    * - L4
      - With 8 lanes a trellis step takes two cycles. Updating metrics in place
        lets second-cycle states read first-cycle results of the same step, at
@@ -167,8 +170,8 @@ the architecture is reviewed the same way and added here.
        the whole die, stitched to the partitions' TopMetal1 straps.
      - sign-off check ``ir`` at both levels at the workload's power,
        ``make check-tm2`` on the top's final GDS
-     - passes: 0.064% in the partition (VDD) and 0.70% at the top (VSS)
-       against 0.8%, closest wide TopMetal2 pair 6.09 um apart
+     - passes: 0.061% in the partition and 0.72% at the top against 0.8%,
+       closest wide TopMetal2 pair 6.09 um apart
    * - B2
      - The burst buffer and survivor store side by side at mid-height leave
        57 um of width for about 175 north-south signals.
@@ -198,8 +201,8 @@ the architecture is reviewed the same way and added here.
      - Rows of about 65 um lie above ring buffer 0, and the spare reach is
        measured on the placed design.
      - ``make check-shares`` (spare share and reach at each level)
-     - passes: 144.6 um in the partition, 147.9 um in the top's strip and
-       148.3 um beside the partitions
+     - partly open: 148.8 um in the partition and 148.3 um beside the
+       partitions pass, 150.1 um in the top's strip misses by 0.1 um
    * - R1
      - Packets carried no slot number, so after a dropped burst the sink
        misnumbers every later slot.

@@ -76,3 +76,33 @@ database and its extraction, and flow/fill.py keeps its fill 1.5 um from
 their wires on the same layer and 0.5 um on the layers above and below.
 The ECO stage's setup margin rose from 0.05 to 0.15 ns to cover the 0.06 ns
 that grounded fill still took with the keep-out in place.
+
+Result on the sign-off of record
+--------------------------------
+
+``make LEVEL=rxeq_part fill-timing`` on part_clean, whose fill keeps clear
+of 217 nets of the 8 endpoints within 0.4 ns (445,341 fill rectangles on
+six layers):
+
+======= ================= ====================== ==================
+level   corner, mode      setup WNS (ns)         hold WNS (ns)
+======= ================= ====================== ==================
+part    slow func, mbist  +0.216 to +0.206       +0.155 to +0.182
+part    slow shift        +15.099 to +14.976     +0.155 to +0.182
+part    fast func, mbist  +2.189 to +2.152       +0.057 to +0.066
+part    fast shift        +17.978 to +17.937     +0.057 to +0.066
+top     slow func, mbist  +0.237 to +0.207       +0.265 to +0.228
+top     fast func, mbist  +2.865 to +2.820       +0.001 to -0.019
+======= ================= ====================== ==================
+
+Signal nets still gain 7.8% capacitance in the partition (median net
+4.8%, 99th percentile 32%), but the nets of the slowest paths no longer
+sit beside fill, so the worst setup slack moves by 0.010 ns. Hold slack
+rises with grounded fill, since the fill slows the capture clock as well.
+The partition's report ends with FILL TIMING PASS. The top's ends with
+FILL TIMING FAIL, on one hold path at the fast corner (``scan_in[0]`` to
+the scan input of ``u_axi_reset.stage1_reg``), which is already the top's
+thinnest in our extraction (+0.001 ns) and misses by 0.024 ns in
+sign-off's (runs/signoff_record.rst). Grounded fill slows that path's
+capture clock more than its data, which starts at a port. The sign-off
+command's figures leave the fill out, and these runs bound them.

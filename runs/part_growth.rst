@@ -117,3 +117,9 @@ utilization is 54.4% (``make final-targets``). Before the ECO the routed
 partition met setup by +0.108 ns at the slow corner from extracted
 parasitics, where part_eco had stood at -0.781 ns, so the estimate now
 leads the repairs to the paths that extraction finds slow.
+
+.. image:: rxeq_part_final.png
+   :alt: Partition after routing: the two ring buffers at the north, burst buffer and survivor store stacked at the west, logic in the south half
+
+The picture is drawn by ``flow/picture.py`` from part_clean's routed
+database.

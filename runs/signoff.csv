@@ -1,28 +1,28 @@
 name,figure,value
 rxeq_part,bench_burst_latency_cycles,312
-rxeq_part,cell_area_um2,641819
-rxeq_part,core_area_um2,1.79866e+06
-rxeq_part,die_area_um2,1.90115e+06
+rxeq_part,cell_area_um2,641537
+rxeq_part,core_area_um2,1.91359e+06
+rxeq_part,die_area_um2,1.96466e+06
 rxeq_part,excepted_endpoints,0
 rxeq_part,exceptions,9
-rxeq_part,hold_slack_ns,0.050555
+rxeq_part,hold_slack_ns,0.059513
 rxeq_part,period_ns,8.695
-rxeq_part,power_mw,24.3245
-rxeq_part,setup_slack_ns,0.097502
+rxeq_part,power_mw,24.309
+rxeq_part,setup_slack_ns,0.226755
 rxeq_part,synth_cells,36521
 rxeq_part,timed_endpoints,24333
-rxeq_part,wire_length_um,2.56696e+06
+rxeq_part,wire_length_um,2.70685e+06
 rxeq_top,bench_burst_latency_cycles,312
-rxeq_top,cell_area_um2,260072
-rxeq_top,core_area_um2,8.9126e+06
-rxeq_top,die_area_um2,9.23901e+06
+rxeq_top,cell_area_um2,263993
+rxeq_top,core_area_um2,9.1757e+06
+rxeq_top,die_area_um2,9.50304e+06
 rxeq_top,excepted_endpoints,1494
 rxeq_top,exceptions,11
-rxeq_top,hold_slack_ns,0.020495
+rxeq_top,hold_slack_ns,-0.024284
 rxeq_top,max_delays_ns,8.695
 rxeq_top,period_ns,8.695
-rxeq_top,power_mw,119.14
-rxeq_top,setup_slack_ns,0.116425
+rxeq_top,power_mw,119.678
+rxeq_top,setup_slack_ns,0.229182
 rxeq_top,synth_cells,9380
 rxeq_top,timed_endpoints,14099
-rxeq_top,wire_length_um,1.57713e+06
+rxeq_top,wire_length_um,1.64872e+06

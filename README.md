@@ -11,89 +11,114 @@ one hardened partition (`rxeq_part`) and 18 SRAMs.
 
 ![Top level after routing: four partitions under the north supply band, the strip with its logic and two SRAMs along the south edge](runs/rxeq_top_final.png)
 
-![Partition after routing: the two ring buffers at the north, burst buffer and survivor store stacked at the west, logic in the south half](runs/rxeq_part_final.png)
+The picture is drawn by `flow/picture.py` from the routed top of the
+sign-off of record (top_clean), with the partitions shown as their
+abstracts.
 
-The pictures are drawn by `flow/picture.py` from the routed top (top_grid,
-commit 38efda2; partitions shown as their abstracts) and the routed
-partition (part_eco, commit 3713bbb), both named in runs/runs.csv.
+## Release 1.0
+
+Release 1.0 is not declared. The partition is signed off by the sign-off of
+record below (SIGNOFF PASS, and `signoff run --release` PASS), but the top
+is not: its whole run of record fails on parasitics and hold (see Open).
+The design and flow of commit ea79400 are the release candidate, and the
+figures below are from its build.
 
 ## Targets and results
 
-Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.26 ns setup
-uncertainty, from extracted parasitics of the routed layouts. The figures
-are from the whole sign-off runs of the partition (part_fill2) and of the
-top built on it (top_fill2), both recorded in runs/signoff.csv, and from the
-project's own checks on those layouts (runs/top_grid.rst, runs/top_fill.rst).
-These runs keep the databases of part_eco (commit 3713bbb) and top_grid
-(commit 38efda2 for its flow and 5460201 for its spares) and refill their
-GDS files (commit 8d4d0bb).
+The figures come from the sign-off of record: `make signoff` from a clean
+checkout with an empty build folder, started at commit f08e98b and carried
+on from the stage that changed after each fix, up to commit ea79400 for the
+top's ECO (runs/signoff_record.rst). Its runs are
+part_clean and top_clean (runs/runs.csv, runs/signoff_record.rst), and its
+sign-off figures are in runs/signoff.csv. Timing is at the slow corner
+(1.08 V, 125 C) with 5% OCV and 0.26 ns setup uncertainty, from extracted
+parasitics of the routed layouts. These parasitics leave out the metal fill,
+whose effect is bounded by the run `make fill-timing` (last rows).
 
-| target | specification | measured | run |
+| target | specification | measured | source |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns) | partition +0.098 ns; top +0.116 ns; flat across both levels +0.098 ns | part_eco, top_grid |
-| hold | no miss at any corner | partition +0.051 ns; top +0.020 ns; flat +0.054 ns | part_eco, top_grid |
-| burst latency after window close | at most 3,000 cycles | 312 cycles (8 lanes), 201 (16 lanes) | bench `+test=workload`, `make bench-lanes16` |
-| soft bits against the reference model | every bit | equal in every bench run | `signoff --only bench` (16 of 16 items) |
-| mutants | 85% of 30, 70% of 20 in control | top draw 93% (28 of 30) and 75% (15 of 20); the partition's own draw 87% (26 of 30) and 85% (17 of 20) | top_fill2, part_fill2 |
-| line and branch coverage | 90% each | 99.1% lines, 98.5% branches | top_grid (runs/coverage.rst) |
-| partition cells | 17,000 planned, 34,000 locked ceiling | 36,521 (8 lanes) | part_eco |
-| top cells | 11,000 planned, 22,000 locked ceiling | 9,380 | top_grid |
-| partition utilization | 54% | 52.9% placed, 57.9% routed (tree, repair, SRAM output buffers, spares) | part_eco |
-| routing | no overflow, no DRC | 0 overflow and 0 router violations at both levels; DRC clean at both levels | part_fill2, top_fill2 |
-| metal density after fill | 35% to 60% (Metal1 to Metal5) | top: Metal2 37.3%, Metal3 37.2%, Metal4 43.4%, Metal5 39.5%; no window marker | top_fill2 |
-| IR drop | 0.8% | partition 0.064%; top 0.70% (VSS) | part_eco, top_grid |
-| clock tree | insertion within 5.1 ns flat, skew 0.7 ns | 3.48 ns and 0.659 ns at the slow corner over 15,413 registers of both levels | top_grid |
-| decap | at least half the filler area | 77.8% (partition), 89.2% (top) | part_eco, top_grid |
-| spare cells | 1.5% of cell area, reach 150 um | partition 1.92%, 144.6 um; top 7.0%, 147.9 um in the strip and 148.3 um beside the partitions | part_eco, top_grid |
-| outline | about 2:1 | 4,365.6 x 2,116.3 um (2.06:1) | top_grid |
-| channels between partitions | under 40 um | 30 um | top_grid |
-| scan chains | at most 600 flops | 432 (partition), 231 (top); every chain shifts at gate level | part_eco, top_grid |
-| TopMetal2 wide-line spacing (TM2.bR) | 5 um | closest wide pair 6.09 um, no violation | top_grid |
-| antennas, stricter deck | ratio 220 | 0 markers on the top's GDS | top_grid |
-| merge bounded wait | proved | proved by k-induction; a broken copy fails | `formal/run.sh` |
+| core clock | 115 MHz (8.695 ns) | partition +0.227 ns; top +0.229 ns | part_clean, top_clean |
+| hold | no miss at any corner | partition +0.060 ns; top -0.024 ns at the fast corner on one endpoint (`scan_in[0]` to the scan input of `u_axi_reset.stage1_reg`), open | part_clean, top_clean |
+| burst latency after window close | at most 3,000 cycles | 312 cycles (workload, 8 lanes); the lagged-carrier case takes 1,300 at the down-converter's rate and 6,565 at the bench's faster rate, open | bench, `make bench-lag` |
+| soft bits against the reference model | every bit | equal in every bench run | `bench` (16 of 16 items) |
+| mutants | 85% of 30, 70% of 20 in control | top draw 93% (28 of 30) and 75% (15 of 20); partition draw 87% (26 of 30) and 85% (17 of 20) | top_clean, part_clean |
+| line and branch coverage | 90% each | 99.1% lines, 98.6% branches (top); 98.9% and 98.1% (partition) | top_clean, part_clean |
+| partition cells | 17,000 planned, 34,000 locked ceiling | 36,521 synthesized (36,398 without buffers and ties, within the check's 51,000) | part_clean |
+| partition utilization | 54% within 2 points, after routing | 54.4% (cells 641,537 um2, macros 399,182 um2, core 1,913,590 um2) | part_clean, `make final-targets` |
+| partition die area | at most 2,120,000 um2 | 1,964,655 um2 (1,050 x 1,871.1 um) | part_clean |
+| top die area | at most 10,200,000 um2 | 9,503,000 um2 (4,365.6 x 2,176.8 um, 2.01:1) | top_clean |
+| channels between partitions | under 40 um | 30 um | top_clean |
+| routing | no overflow, no DRC | partition 0 router violations, DRC clean; top 10 open trunk nets, 18 router markers and 15 minimum-area DRC markers on them, open | part_clean, top_clean |
+| metal density after fill | 35% to 60% (Metal1 to Metal5) | top: Metal2 36.9%, Metal3 36.8%, Metal4 43.3%, Metal5 39.9%; 0 markers | `make fill-check` on top_clean |
+| IR drop | 0.8% | partition 0.061%, top 0.72% | part_clean, top_clean |
+| decap | at least half the filler area | partition 79.6%, top 88.0% | `make check-shares` |
+| spare cells | 1.5% of cell area, reach 150 um | partition 1.98%, 148.8 um; top 6.87%, 148.3 um beside the partitions and 150.1 um in the strip, open | `make check-shares` |
+| clock tree | insertion within 5.1 ns flat, skew 0.7 ns | 3.27 ns and 0.600 ns at the slow corner over 15,413 registers, on the top's partial trunk parasitics | `make checks` |
+| scan chains | at most 600 flops | 432 (partition), 231 (top) | `make final-targets` |
+| TopMetal2 wide-line spacing (TM2.bR) | 5 um | closest wide pair 6.09 um | `make check-tm2` |
+| partition edge band | the kit's fill spacing | 0 pairs under MxFil.c or TM1Fil.c | `make check-edge` |
+| metal fill in the timing | bounded | partition: grounded fill takes setup from +0.216 to +0.206 ns, PASS; top: hold at the fast corner from +0.001 to -0.019 ns, FAIL | `make fill-timing` |
 
 ## Status
 
 Closed:
-- Specification, interface notes and design review (doc/).
+- Specification, interface notes, design review and integration notes
+  (doc/).
 - Full-size RTL of every unit, the reference model with its decode check,
-  the generated cases, and the self-checking testbench. All 12 bench runs
-  pass at 8 lanes, and the workload also passes at 16 lanes. Mutants (top
-  draw) and coverage are over their bars and run in CI.
-- The flow from synthesis to GDS at both levels: scan, the partition's tree
-  and the top's H-tree trunk, global and detailed routing, a two-round ECO
-  that upsizes on extracted parasitics, decap, fill cells, density fill,
-  merged GDS, extraction at three corners and timing views written one
-  corner a session.
-- The partition's whole `signoff run` (part_fill2): SIGNOFF PASS, with 28
-  checks passing (runs/top_fill.rst).
-- The top's whole `signoff run` on that partition (top_fill2): SIGNOFF PASS,
-  with 30 checks passing, among them drc with the kit's density rules, lvs,
-  rtl, equiv, IR, gate-level simulation, mutants, slack and levels
-  (runs/top_fill.rst). Both levels are signed off.
+  the generated cases and the self-checking testbench. The 12 bench runs of
+  sign-off pass at 8 lanes, and the workload also passes at 16 lanes.
+- The flow from synthesis to GDS at both levels, with wire parasitics
+  fitted to extraction (runs/part_growth.rst), a two-round ECO on extracted
+  parasitics, and metal fill that keeps clear of the slowest paths' wires
+  (runs/fill_timing.rst).
+- The sign-off of record from a clean checkout: the partition's whole run (part_clean) gives
+  SIGNOFF PASS with 29 checks passing, and its `--release` run SIGNOFF PASS
+  with 30. The top's whole run (top_clean) fails (see Open).
 - The project's own checks on both final layouts, each seen to fail on its
-  bad inputs and run by `make signoff`: flat timing and the flat clock tree
-  in every mode, gate-level shift, reset and BIST simulations, TopMetal2
-  spacing and the stricter antenna deck (0 markers on the final top GDS)
-  pass. The kit's density rules pass inside the top's sign-off drc.
+  bad inputs and run by `make signoff`: the kit's density rules (0 markers),
+  TopMetal2 spacing, the partition-edge band, the partition's fill bound,
+  the routed utilization and floorplan targets of both levels, the shares
+  of the partition and the gate-level shift simulation pass. The gate-level shift, reset and BIST
+  simulations on both final netlists pass, and the BIST fault case fails as
+  it must. The flat clock tree over both levels passes (skew 0.600 ns
+  against 0.7 ns, insertion 3.27 ns), but on the top's partial trunk
+  parasitics. The stricter antenna deck result is in runs/signoff_record.rst.
+- The hand-off views (`make handoff`) with their read-back (runs/handoff.rst).
 
-Open (the first item stands in signoff/pending with its figure):
-- The partition is about twice its planned 17,000 cells at 8 lanes, and its
-  utilization after routing is 57.9% against the plan's 54%.
-- The parasitics come from the routed databases, which hold no fill. The
-  fill between wires lies 0.65 um from them along much of their length, so
-  its coupling is not in the timing figures. The partition's setup margin
-  is 0.098 ns, and 10% more capacitance in its SPEF turns it to -0.186 ns
-  (runs/top_fill.rst).
-- The specification leaves open whether a second half must start before its
-  window closes (runs/mutants.rst). Whether a pass may start while a
-  stalled packet's last words wait is now specified (Kaikoura-RXEQ
-  interface, Soft-bit stream).
+Open:
+- The top is not signed off. Its whole run (top_clean) fails on
+  `parasitics` and `slack` (signoff/pending). The ECO's detailed route,
+  which redoes every net from its guides, left ten nets of the top's
+  H-tree trunk partly unconnected (`clk_root_out` and others; the same nets
+  were whole in the routed database before the ECO). One hold path at the
+  fast corner misses by 0.024 ns (`scan_in[0]` to the scan input of
+  `u_axi_reset.stage1_reg`). The first ECO round's reroute took about
+  0.09 ns from it, and a second round, which would add its hold buffer,
+  broke the same trunk nets in the router (DRT-0206). The fix is to keep
+  the trunk's routing out of the ECO's reroute. The top's own checks that
+  read its sign-off netlists and parasitics (flat timing and clock tree)
+  were therefore not run on this build.
+- The metal fill's bound at the top: with grounded fill the same hold path
+  goes to -0.019 ns at the fast corner in our own extraction (`make
+  LEVEL=rxeq_top fill-timing`). At the partition the bound passes.
+- The top's spare groups in the strip reach 150.1 um against 150 um at
+  (2238, 8), on the die's south edge (`make check-shares`). The groups were
+  placed for 149.8 um, and legalization in the ECO moved one.
+- The lagged-carrier case: when the other carrier of a partition reaches
+  its midamble event just before a window closes, its first half runs
+  first. At the down-converter's rate the burst still finishes within
+  1,300 cycles, but at the bench's fastest feed it takes 6,565 cycles
+  (Kaikoura-RXEQ specification, Lagged carriers). `make bench-lag` fails
+  on it, and the RTL is unchanged.
+- The partition holds 36,521 cells against 17,000 planned (8 lanes).
+- Own checks that fail on this build and stand in signoff/pending with
+  their figures: flat timing (the trunk's parasitics), the top's spare
+  reach in the strip (150.1 um), the top's fill bound (-0.019 ns) and the
+  lagged-carrier bench.
 
-RTL freeze is declared at commit e77790f. The RTL has not changed since
-commit 9bff5ed, and the partition meets timing without an RTL change. From
-here an RTL change needs a reason from a report, a review or a failing
-test, written in its commit and in runs/.
+RTL freeze is declared at commit e77790f, and the RTL has not changed since
+commit 9bff5ed. From here an RTL change needs a reason from a report, a
+review or a failing test, written in its commit and in runs/.
 
 ## Using the repository
 
@@ -103,13 +128,22 @@ The test command, which `.ci/run` calls, is
 
 It runs the lock comparison, the design, testbench, mutant and coverage
 checks of `signoff`, the arbiter proof, the model's decode check, the
-partition's flow through global placement with the floorplan check, the bad
-inputs of the flow's and the layout scripts' checks, and `signoff run --early`
-on both levels.
+partition's flow through placement with the floorplan check, the bad inputs
+of the flow's and the layout scripts' checks, and `signoff run --early` on
+both levels.
 
-Outside CI, `make signoff` builds both levels from the committed sources to
-GDS, runs `signoff run` whole on each (into build/signoff/), then the
-project's own checks and their bad inputs. Its failures are the next work.
+Outside CI:
+- `make signoff` builds both levels from the committed sources to GDS, runs
+  `signoff run --record` whole on each (into build/signoff/), then the
+  project's own checks and their bad inputs. Its parts are `signoff-part`,
+  `signoff-top` and `signoff-checks`. A stage is redone when the content of
+  one of its inputs changes.
+- `make handoff` writes the hand-off views of the signed-off build to
+  build/handoff with a manifest, and reads them back in fresh sessions
+  (`make handoff-cases` runs its bad inputs).
+- `make bench-lag` runs the lagged-carrier latency case at the bench's feed
+  rate and at the down-converter's rate. It fails while the first misses.
+- `make bench-lanes16` runs the workload with 16 lanes.
 
 Tools the project needs, all used where they are installed:
 
@@ -117,12 +151,12 @@ Tools the project needs, all used where they are installed:
 |---|---|
 | `signoff` | the project's sign-off (`signoff help`); only SIGNOFF PASS is signed off |
 | Yosys with `read_slang` | synthesis |
-| OpenROAD and OpenSTA | floorplan, placement, clock tree, routing, timing |
-| Verilator | testbench, through `signoff` and `make bench-lanes16` |
+| OpenROAD and OpenSTA | floorplan, placement, clock tree, routing, extraction, timing, views |
+| Verilator | testbench, through `signoff`, `make bench-lanes16` and `make bench-lag` |
 | Icarus Verilog | gate-level scan, reset and BIST simulation |
 | SymbiYosys with Z3 | the merge arbiter proof |
-| Python 3 with NumPy | the reference model and the test-case generator |
-| KLayout | GDS merge, density fill, TopMetal2 and antenna checks, the layout picture |
+| Python 3 with NumPy | the reference model, the test-case generator and the wire RC fit |
+| KLayout | GDS merge, density fill, TopMetal2, edge band and antenna checks, the layout picture |
 
 The IHP SG13G2 PDK and the platform files of the installed OpenROAD flow
 scripts (LEF, Liberty, layer maps) are read where they lie; nothing of them is
@@ -137,7 +171,7 @@ copied here. `build/` holds every result and can be a link to a scratch disk.
 | `formal/` | proof of the merge arbiter's bounded wait |
 | `constraints/` | SDC per level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks and the hand-off |
 | `signoff/` | sign-off configuration, locked limits and open items |
-| `doc/` | specification, interface notes, design review |
+| `doc/` | specification, interface notes, design review, integration notes |
 | `runs/` | run table and run records |
