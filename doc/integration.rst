@@ -1,17 +1,27 @@
 Kaikoura-RXEQ integration notes
 ===============================
 
-Kaikoura-RXEQ (``rxeq_top``) is a hard block of 4,365.6 x 2,116.32 um in IHP
-SG13G2. It holds four copies of the partition ``rxeq_part`` in one row under
-a supply band at the north edge, and a strip with the top's own logic and
-two SRAMs along the south edge. These notes give what the chip team needs
-to place the block, feed it, clock it, test it and sign it off.
+Kaikoura-RXEQ (``rxeq_top``) is a hard block of 4,365.6 x 2,176.8 um in IHP
+SG13G2. It holds four copies of the partition ``rxeq_part`` (1,050 x
+1,871.1 um) in one row under a supply band at the north edge, and a strip
+with the top's own logic and two SRAMs along the south edge. These notes
+give what the chip team needs to place the block, feed it, clock it, test
+it and sign it off.
 
-Figures from the layout are taken from the current build, which is the
-partition of run part_eco (GDS refilled as part_fill2) under the top of run
-top_grid (GDS refilled as top_fill2). Each table names the run that gave
-its figures, so that a new build refreshes them table by table. ``make
-handoff`` writes the views of that build to build/handoff with a MANIFEST.
+Figures from the layout are taken from the build of record, which was made
+from a clean checkout: the partition of run part_clean under the top of run
+top_clean. Each table names the run that gave its figures, so that a new
+build refreshes them table by table. ``make handoff`` writes the views of
+that build to build/handoff with a MANIFEST.
+
+The partition passes sign-off, release bars included. The top does not yet.
+Its sign-off fails on ten nets of the ``clk`` trunk (``clk_root_out``, the
+``clk_run_*``, ``clk_half*`` and ``clk_leaf2_1`` outputs), which the ECO's
+routing left open, and on one hold path at the fast corner (``scan_in[0]``
+to ``u_axi_reset.stage1_reg``, -0.024 ns). Until a top passes, the clock
+figures below are low, because the open trunk nets carry no parasitics.
+The outline, pins and taps come from the floorplan scripts and do not
+depend on the trunk.
 
 Outline and pins
 ----------------
@@ -34,45 +44,47 @@ south        ``s_axi_*``, from x = 2,412.5 to 2,563.7 um      106   Metal4
 ============ ================================================ ===== ===========
 
 Exact pin shapes are in the LEF abstract, which the read-back holds equal to
-the routed database (top_grid).
+the routed database (top_clean).
 
 Supply
 ------
 
 All current enters at the ten taps on TopMetal2 at the north edge. Each tap
-is 10 um wide and 10 um deep, from y = 2,106.32 um to the edge. The chip's
+is 10 um wide and 10 um deep, from y = 2,166.8 um to the edge. The chip's
 core ring must reach every tap. Inside, the ``VDD`` taps join a TopMetal2
 bar and the ``VSS`` taps drop to a TopMetal1 bar, and TopMetal2 straps of
 both nets run south over the whole block.
 
 The peak load is a slot with bursts on all eight carriers. The sign-off run
-top_fill2 measured 119.1 mW for it (typical corner, the workload of the
-testbench on the final netlist, each partition at its own run's power). The
-table gives each tap's current at 1.25 times that power (148.9 mW, 124.1 mA
-per net at 1.2 V). The split between taps comes from the same run's static
-IR analysis at the workload's power, scaled by 1.25.
+top_clean measured 119.7 mW for it (typical corner, the workload of the
+testbench on the final netlist, each partition at its own run's 24.3 mW).
+The table gives each tap's current at 1.25 times that power (149.6 mW,
+124.7 mA per net at 1.2 V). The split between taps comes from the same
+run's static IR analysis at the workload's power, as the current in the
+grid segments that leave each tap, scaled by 1.25.
 
 ====== ============== ========== ============
 net    x (um)         width (um) current (mA)
 ====== ============== ========== ============
-VDD    475.36         10         30.3
-VDD    1,315.36       10         25.2
-VDD    2,155.36       10         20.9
-VDD    2,995.36       10         23.1
-VDD    3,835.36       10         24.6
-VSS    505.36         10         29.8
-VSS    1,345.36       10         25.6
-VSS    2,185.36       10         21.2
-VSS    3,025.36       10         23.0
-VSS    3,865.36       10         24.3
+VDD    475.36         10         30.7
+VDD    1,315.36       10         25.5
+VDD    2,155.36       10         20.6
+VDD    2,995.36       10         22.9
+VDD    3,835.36       10         24.8
+VSS    505.36         10         29.1
+VSS    1,345.36       10         24.9
+VSS    2,185.36       10         22.3
+VSS    3,025.36       10         23.5
+VSS    3,865.36       10         24.9
 ====== ============== ========== ============
 
-The block's own static drop at the workload's power is 0.32% on ``VDD`` and
-0.70% on ``VSS`` (top_fill2), 0.064% inside a partition (part_eco). Of the
-24 mV (2%) per rail at 1.25 times peak power, each level of the block takes
-half, so the drop in the chip's ring up to the taps is not the block's to
-judge. Note that the power rests on the kit's typical SRAM models, so the
-currents are estimates.
+The block's own static drop at the workload's power is 0.33% (3.95 mV) on
+``VDD`` and 0.72% (8.64 mV) on ``VSS`` (top_clean), and 0.061% inside a
+partition (part_clean), against the specification's 0.8% at each level. Of
+the 24 mV (2%) per rail at 1.25 times peak power, each level of the block
+takes half, so the drop in the chip's ring up to the taps is not the
+block's to judge. Note that the power rests on the kit's typical SRAM
+models, so the currents are estimates.
 
 Clocks
 ------
@@ -97,32 +109,36 @@ The chip's clock unit balances its own registers against the block's
 insertion. The Liberty abstract states it at each clock pin as
 ``min_clock_tree_path`` and ``max_clock_tree_path``, counted to every
 register of both levels (the partitions' registers through their own
-trees). The flat check of both levels gives the reference figures.
+trees). The flat check of both levels gives the reference figures. It
+times the sign-off run's netlists and parasitics at the slow and fast
+corners only.
 
 ============================= ============= ============= =============
-figure (top_grid)             slow          typical       fast
+figure (top_clean)            slow          typical       fast
 ============================= ============= ============= =============
-``clk`` insertion, abstract   2.77 to 3.46  1.78 to 2.27  1.22 to 1.59
-``aclk`` insertion, abstract  2.93 to 2.95  1.87 to 1.88  1.28 to 1.29
-``clk`` flat, 15,413 regs     2.82 to 3.48
-``clk`` skew, flat            0.659
+``clk`` insertion, abstract   2.61 to 3.28  1.68 to 2.14  1.16 to 1.50
+``aclk`` insertion, abstract  3.06 to 3.40  1.95 to 2.19  1.34 to 1.50
+``clk`` flat, 15,413 regs     2.67 to 3.27                1.16 to 1.57
+``clk`` skew, flat            0.600                       0.409
+``aclk`` flat, 69 regs        3.09 to 3.42
 ============================= ============= ============= =============
 
-All figures are in ns. The limits are the specification's 5.1 ns insertion
-and 0.7 ns skew. The abstract's maximum is 22 ps under the flat one at the
-slow corner, because a partition's view gives its own tree for an ideal
-edge at its clock pin.
+All figures are in ns, for a rising edge at the pin. The limits are the
+specification's 5.1 ns insertion and 0.7 ns skew. The abstract's maximum
+differs from the flat one by 14 ps at the slow corner and 68 ps at the fast
+corner, because a partition's view gives its own tree for an ideal edge at
+its clock pin. Note that the ten open trunk nets of top_clean have no
+parasitics in either figure, so both are low by those nets' wire delay.
 
 Port budgets
 ------------
 
 The port budgets are external delays that count from the mean clock
-arrival at the block's registers (about 3.1 ns after the ``clk`` pin at the
-slow corner), not from the edge at the pin. The SDC sets them through
-``at_mean_arrival`` of the sign-off command's ``sdc.tcl``, which must be
-installed where the chip's timing reads the SDC. Setup uncertainty is
-0.26 ns, hold uncertainty 0.05 ns, and on-chip variation is 5% on cells and
-nets.
+arrival at the block's registers (2.90 ns after the ``clk`` pin and 3.11 ns
+after the ``aclk`` pin at the slow corner, top_clean), not from the edge at
+the pin. The SDC sets them through ``at_mean_arrival`` (see Known limits).
+Setup uncertainty is 0.26 ns, hold uncertainty 0.05 ns, and on-chip
+variation is 5% on cells and nets.
 
 ================================ ========= ========= ========= =========
 ports                            clock     ``func``  ``mbist`` ``shift``
@@ -183,13 +199,13 @@ shift clock.
 ============== ============================== ========== =====================
 level          ``scan_in``, ``scan_out`` bits chains     longest chain (flops)
 ============== ============================== ========== =====================
-top            0 to 7                         8          231 (top_grid)
-partition p    8+8p to 15+8p                  8 each     432 (part_eco)
+top            0 to 7                         8          231 (top_clean)
+partition p    8+8p to 15+8p                  8 each     432 (part_clean)
 ============== ============================== ========== =====================
 
 A load of the longest chain takes 432 shift cycles, 21.6 us at 20 MHz. The
-top holds 1,686 scan flops and each partition 3,449 (top_grid, part_eco).
-The scan outputs are driven by the last flop of each chain.
+top holds 1,686 scan flops (top_clean) and each partition 3,449
+(part_clean). The scan outputs are driven by the last flop of each chain.
 
 Memory BIST
 -----------
@@ -217,14 +233,19 @@ layers, and the core ring reaches the taps from the north on TopMetal2.
 
 The GDS contains the block's density fill on every layer from Activ to
 TopMetal2 and the fill cells of both levels. The chip's own fill must stay
-outside the outline. The merged top passes the kit's density rules, DRC,
-LVS and antenna checks by itself (top_fill2).
+outside the outline. The partition's merged GDS passes the kit's density
+rules, DRC, LVS and antenna checks (part_clean). The top's passes the
+density rules and antenna checks, and its DRC and LVS fail on the open
+trunk nets alone (top_clean). LVS finds the ten opens, and DRC finds
+fifteen Metal4 and Metal5 minimum-area markers on the stubs that they
+leave. The router's own checker also finds ``clk_leaf0_2_out`` touching the
+Metal4 obstruction of ``u_part0`` at one place.
 
 Views
 -----
 
-``make handoff`` builds every view from the signed-off build and reads it
-back in fresh sessions (runs/handoff.rst).
+``make handoff`` builds every view from the build of record and reads it
+back in fresh sessions (Hand-off views of part_clean and top_clean).
 
 =================================== ============================ ====================
 file                                content                      corners or modes
@@ -253,17 +274,38 @@ for a flat analysis.
 Known limits
 ------------
 
+- The top of record fails its sign-off on ten open ``clk`` trunk nets and
+  a 24 ps hold miss at the fast corner (top_clean), so its views are not
+  yet those of a signed-off block.
 - The abstract's arcs are single figures for a sharp edge at each pin. With
-  the SDC's ``sg13g2_buf_4`` drivers, the routed top is up to 51 ps slower
-  than the abstract at the slow corner (``scan_in[37]``, setup), 23 ps at
-  the typical and 20 ps at the fast corner (runs/handoff.rst).
+  the SDC's ``sg13g2_buf_4`` drivers, the routed top is up to 50 ps slower
+  than the abstract at the slow corner (``scan_in[33]``, setup), 22 ps at
+  the typical and 9 ps at the fast corner (top_clean).
 - The abstract holds no on-chip variation inside the block. The chip must
   derate its arcs, and the flat sign-off with 5% OCV stays the reference.
 - ``rst_n``, ``aresetn`` and ``mbist_en`` are bounded by a maximum delay
   that ignores clock latency. The abstract gives them plain setup and hold
-  arcs, which differ from the flat timing by up to 2.9 ns.
-- The parasitics hold no coupling to the density fill. The partition's setup
-  margin is 0.098 ns, and 10% more capacitance in its SPEF turns it to
-  -0.186 ns (part_fill2, runs/top_fill.rst).
-- The partition has 36,521 cells against 17,000 planned, and its
-  utilization after routing is 57.9% against 54% (part_eco).
+  arcs, which differ from the flat timing by up to 3.1 ns.
+- The port budgets in the SDCs count from a register clock pin chosen by
+  ``at_mean_arrival``, which the SDCs take from the sign-off command's
+  ``sdc.tcl`` at /opt/signoff/sdc.tcl. The chip's timing must have that
+  file at that path and must read the SDC after the block's clock tree is
+  propagated, or replace the reference pins with the mean register
+  arrivals given under Port budgets.
+- The parasitics hold no coupling to the density fill, because extraction
+  reads the routed database and the fill lies in the GDS alone. A bound is
+  run with every metal fill shape grounded. In part_clean it moves the
+  worst setup slack at the slow corner from +0.216 to +0.206 ns and the
+  worst hold slack at the fast corner from +0.057 to +0.066 ns (Metal fill
+  in the timing). In top_clean it moves the worst setup slack from +0.237
+  to +0.207 ns and the worst hold slack at the fast corner from +0.001 to
+  -0.019 ns, on the path from ``scan_in[0]`` to the scan input of
+  ``u_axi_reset.stage1_reg``.
+- A burst of one carrier can miss the specification's 3,000-cycle latency
+  when the other carrier of its partition reaches its midamble shortly
+  before the window closes. At the testbench's fastest feed (one beat every
+  20 cycles) the worst case takes 6,565 cycles with 8 lanes. At the
+  down-converter's rate it takes 1,300 cycles, within the limit
+  (Kaikoura-RXEQ specification, Lagged carriers).
+- The partition has 36,521 cells against 17,000 planned (part_clean). Its
+  utilization after routing is 54.4% against the specification's 54%.

@@ -147,6 +147,7 @@ check (make target)             result                                verdict
 ``check-antenna-strict``        @ANT@                                 @ANTV@
 =============================== ===================================== ========
 
-Not run on this build: ``checks-cases`` and ``gds-cases`` (the bad inputs of
-the flat, shares and layout checks; ``gds-cases`` runs in CI), and ``make
-handoff`` (runs/handoff.rst says what it read).
+The bad inputs of the flat, shares, gate-level and layout checks
+(``checks-cases``, ``gatesim-cases``, ``gds-cases``) ran on the same build,
+and each case made its check fail, or pass, as it must. ``make handoff``
+ran on this build as well (runs/handoff.rst).

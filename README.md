@@ -19,7 +19,8 @@ abstracts.
 
 Release 1.0 is not declared. The partition is signed off by the sign-off of
 record below (SIGNOFF PASS, and `signoff run --release` PASS), but the top
-is not: its whole run of record fails on parasitics and hold (see Open).
+is not: its whole run of record fails on routing, drc, lvs, parasitics and
+slack (see Open).
 The design and flow of commit ea79400 are the release candidate, and the
 figures below are from its build.
 
@@ -68,26 +69,27 @@ Closed:
   the generated cases and the self-checking testbench. The 12 bench runs of
   sign-off pass at 8 lanes, and the workload also passes at 16 lanes.
 - The flow from synthesis to GDS at both levels, with wire parasitics
-  fitted to extraction (runs/part_growth.rst), a two-round ECO on extracted
-  parasitics, and metal fill that keeps clear of the slowest paths' wires
-  (runs/fill_timing.rst).
-- The sign-off of record from a clean checkout: the partition's whole run (part_clean) gives
-  SIGNOFF PASS with 29 checks passing, and its `--release` run SIGNOFF PASS
-  with 30. The top's whole run (top_clean) fails (see Open).
+  fitted to extraction (runs/part_growth.rst), an ECO on extracted
+  parasitics (two rounds in the partition, one at the top), and metal fill
+  that keeps clear of the slowest paths' wires (runs/fill_timing.rst).
+- The sign-off of record from a clean checkout: the partition's whole run
+  (part_clean) gives SIGNOFF PASS with 29 checks passing, and its
+  `--release` run SIGNOFF PASS with 30. The top's whole run (top_clean)
+  fails (see Open).
 - The project's own checks on both final layouts, each seen to fail on its
   bad inputs and run by `make signoff`: the kit's density rules (0 markers),
   TopMetal2 spacing, the partition-edge band, the partition's fill bound,
-  the routed utilization and floorplan targets of both levels, the shares
-  of the partition and the gate-level shift simulation pass. The gate-level shift, reset and BIST
-  simulations on both final netlists pass, and the BIST fault case fails as
-  it must. The flat clock tree over both levels passes (skew 0.600 ns
+  the routed utilization and floorplan targets of both levels and the
+  partition's shares pass. The gate-level shift, reset and BIST simulations
+  on both final netlists pass, and the BIST fault case fails as it must. The flat clock tree over both levels passes (skew 0.600 ns
   against 0.7 ns, insertion 3.27 ns), but on the top's partial trunk
   parasitics. The stricter antenna deck result is in runs/signoff_record.rst.
 - The hand-off views (`make handoff`) with their read-back (runs/handoff.rst).
 
 Open:
 - The top is not signed off. Its whole run (top_clean) fails on
-  `parasitics` and `slack` (signoff/pending). The ECO's detailed route,
+  `routing`, `drc`, `lvs`, `parasitics` and `slack`, each listed in
+  signoff/pending. The ECO's detailed route,
   which redoes every net from its guides, left ten nets of the top's
   H-tree trunk partly unconnected (`clk_root_out` and others; the same nets
   were whole in the routed database before the ECO). One hold path at the
@@ -95,15 +97,15 @@ Open:
   `u_axi_reset.stage1_reg`). The first ECO round's reroute took about
   0.09 ns from it, and a second round, which would add its hold buffer,
   broke the same trunk nets in the router (DRT-0206). The fix is to keep
-  the trunk's routing out of the ECO's reroute. The top's own checks that
-  read its sign-off netlists and parasitics (flat timing and clock tree)
-  were therefore not run on this build.
+  the trunk's routing out of the ECO's reroute. The flat timing check
+  fails on the trunk's partial parasitics (setup +0.183 ns and hold
+  +0.027 ns otherwise), and the flat clock tree passes on them.
 - The metal fill's bound at the top: with grounded fill the same hold path
   goes to -0.019 ns at the fast corner in our own extraction (`make
   LEVEL=rxeq_top fill-timing`). At the partition the bound passes.
 - The top's spare groups in the strip reach 150.1 um against 150 um at
-  (2238, 8), on the die's south edge (`make check-shares`). The groups were
-  placed for 149.8 um, and legalization in the ECO moved one.
+  (2238, 8), on the die's south edge (`make check-shares`). The clock-tree
+  stage measured 149.8 um, before the ECO's legalization.
 - The lagged-carrier case: when the other carrier of a partition reaches
   its midamble event just before a window closes, its first half runs
   first. At the down-converter's rate the burst still finishes within
@@ -115,6 +117,13 @@ Open:
   their figures: flat timing (the trunk's parasitics), the top's spare
   reach in the strip (150.1 um), the top's fill bound (-0.019 ns) and the
   lagged-carrier bench.
+- Weaknesses found and not yet answered: the constraints source the
+  sign-off command's own `sdc.tcl` for the mean register arrival, which
+  the chip team needs beside them; the kit's rule table gives 2.0 um and
+  0.6 um for MFil_a1 and MFil_b while its decks check 1.0 um and 0.42 um,
+  and our fill pieces rely on the decks' values; the top's timing abstract
+  has no input-slew dependence and no on-chip variation split; the plan
+  gives `m_sb_tuser` 4 bits where the interface notes and the design have 7.
 
 RTL freeze is declared at commit e77790f, and the RTL has not changed since
 commit 9bff5ed. From here an RTL change needs a reason from a report, a
