@@ -144,10 +144,22 @@ check (make target)             result                                verdict
                                 BIST on both final netlists
 ``gatesim-cases``               the BIST fault case and the shift     PASS
                                 cases fail as they must
-``check-antenna-strict``        @ANT@                                 @ANTV@
+``check-antenna-strict``        still running at the stop, 8 threads  none
 =============================== ===================================== ========
 
 The bad inputs of the flat, shares, gate-level and layout checks
 (``checks-cases``, ``gatesim-cases``, ``gds-cases``) ran on the same build,
 and each case made its check fail, or pass, as it must. ``make handoff``
 ran on this build as well (runs/handoff.rst).
+
+Release runs
+------------
+
+``signoff run --release`` on part_clean gives SIGNOFF PASS with 30 checks
+passing, the 16-lane extra bench left out as a release requires. The same
+run on top_clean was still in its drc step at the stop. Up to then it had
+failed on parasitics, routing, lvs and slack, as the whole run did, and it
+cannot pass while those stand in signoff/pending. The stricter antenna deck
+on the top's GDS was still running at the stop as well, so it has no
+verdict on this build; on the earlier top (top_grid) it found 0 markers.
+

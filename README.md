@@ -83,7 +83,8 @@ Closed:
   partition's shares pass. The gate-level shift, reset and BIST simulations
   on both final netlists pass, and the BIST fault case fails as it must. The flat clock tree over both levels passes (skew 0.600 ns
   against 0.7 ns, insertion 3.27 ns), but on the top's partial trunk
-  parasitics. The stricter antenna deck result is in runs/signoff_record.rst.
+  parasitics. The stricter antenna deck was still running on the top's GDS
+  at the stop (runs/signoff_record.rst).
 - The hand-off views (`make handoff`) with their read-back (runs/handoff.rst).
 
 Open:
