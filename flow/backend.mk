@@ -32,17 +32,8 @@ $(foreach stage,route eco,$(foreach corner,slow typ fast,$(eval $(call stage_ext
 $(BUILD)/eco.odb: $(call hashes,$(CTS_IN) flow/eco.tcl $(BUILD)/route.odb $(patsubst %,$(BUILD)/route_%.spef,slow typ fast))
 	ECO_INPUT=route ECO_OUTPUT=eco $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
 
-# The top takes one round. The router redoes every net from its guides, and
-# after the first round's incremental global route it could not rebuild the
-# H-tree's wide trunk nets from them (DRT-0206), so a second round there
-# broke the trunk whenever it had a cell to place.
-ifeq ($(LEVEL),rxeq_top)
-$(BUILD)/eco2.odb: $(call hashes,$(BUILD)/eco.odb)
-	cp $(BUILD)/eco.odb $@
-else
 $(BUILD)/eco2.odb: $(call hashes,$(CTS_IN) flow/eco.tcl $(BUILD)/eco.odb $(patsubst %,$(BUILD)/eco_%.spef,slow typ fast))
 	ECO_INPUT=eco ECO_OUTPUT=eco2 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco2.log
-endif
 
 # FILL CELLS AND SHARES
 $(BUILD)/final.odb: $(call hashes,$(OPEN) flow/finish.tcl $(BUILD)/eco2.odb)

@@ -183,7 +183,28 @@ proc add_spare_group {index x y {lines 2}} {
         $inst setPlacementStatus PLACED
         lset row_x $line [expr {$x + [um [[$inst getMaster] getWidth]]}]
     }
-    return [list $px [expr {$py + $lines * $height / 2.0}]]
+    # A group stands where the centre of its cells is, as the share check
+    # reads it. The rows' slack lies on one side of the cells, so the
+    # nominal middle of the spot stood up to 4 um from it.
+    # Groups are held in place through legalization, so a later group
+    # keeps clear of the earlier ones.
+    set sx 0.0
+    set sy 0.0
+    set gx0 1e9
+    set gy0 1e9
+    set gx1 -1e9
+    set gy1 -1e9
+    foreach inst $cells {
+        lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+        set sx [expr {$sx + ($x0 + $x1) / 2.0}]
+        set sy [expr {$sy + ($y0 + $y1) / 2.0}]
+        set gx0 [expr {min($gx0, $x0)}]
+        set gy0 [expr {min($gy0, $y0)}]
+        set gx1 [expr {max($gx1, $x1)}]
+        set gy1 [expr {max($gy1, $y1)}]
+    }
+    lappend ::hard_blocks [list $gx0 $gy0 $gx1 $gy1]
+    return [list [expr {$sx / [llength $cells]}] [expr {$sy / [llength $cells]}]]
 }
 
 lassign [box_um [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
@@ -227,15 +248,15 @@ if {$partition_floor ne ""} {
     }
 }
 
-# Reach over the strip, sampled every 20 um from its edges, SRAMs
-# included. A group is added at the worst point until every point is within
+# Reach over the strip, sampled every 10 um from its edges as the share
+# check samples it, SRAMs included. A group is added at the worst point until every point is within
 # reach, with 5 um left for the legalizer. The middle of a strip SRAM's
 # south edge lies about 143 um from the nearest rows beyond its halo.
 proc worst_reach {groups {skip {}}} {
     set worst {0 0 0}
-    for {set x $::core_x0} {$x < $::core_x1 + 20} {set x [expr {$x + 20}]} {
+    for {set x $::core_x0} {$x < $::core_x1 + 10} {set x [expr {$x + 10}]} {
         set x [expr {min($x, $::core_x1)}]
-        for {set y $::core_y0} {$y < $::reach_y1 + 20} {set y [expr {$y + 20}]} {
+        for {set y $::core_y0} {$y < $::reach_y1 + 10} {set y [expr {$y + 10}]} {
             set y [expr {min($y, $::reach_y1)}]
             if {[dict exists $skip "$x $y"]} continue
             set near 1e12
@@ -280,12 +301,15 @@ foreach net [$block getNets] {
         $net setDoNotTouch 1
     }
 }
-detailed_placement
+# The groups are held where they were placed, and the legalizer moves the
+# logic out of their way. Legalized with the rest, the groups moved and the
+# farthest point went from 145.0 um to 149.8 um (top_clean).
 foreach inst [$block getInsts] {
     if {[string match spare_* [$inst getName]]} {
         $inst setPlacementStatus FIRM
     }
 }
+detailed_placement
 
 # PORT BUFFERS AND CONSTANT NETS
 # Case analysis makes the test and BIST enables constants, and repair

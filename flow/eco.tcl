@@ -188,9 +188,8 @@ puts "$upsized cells upsized on extracted parasitics, slow setup [format %.3f [w
 
 # HOLD
 # At the top the first round's reroute beside the strip's scan inputs took
-# 0.09 ns from a hold path, and a second round cannot route the top again
-# (see below). The first round there keeps a wider hold margin, and the
-# second mends only a real miss.
+# 0.09 ns from a hold path (top_clean). The first round there keeps a wider
+# hold margin, and the second mends only a real miss.
 set hold_margin 0.05
 if {$::env(LEVEL) eq "rxeq_top"} {
     set hold_margin [expr {$input eq "route" ? 0.15 : 0.0}]
@@ -321,10 +320,8 @@ foreach net [$block getNets] {
 }
 puts "$rerouted nets to route again"
 
-# The router redoes every net from its guides. After the first round's
-# incremental global route the guides of the top's H-tree no longer let it
-# rebuild the wide trunk nets (DRT-0206), so a round that changed nothing
-# writes its input unchanged.
+# A round that changed nothing writes its input unchanged, with no
+# detailed route.
 if {[llength $changed] == 0 && $rerouted == 0} {
     set summary [open $reports/$output.txt w]
     puts $summary [join $routed \n]
@@ -334,6 +331,114 @@ if {[llength $changed] == 0 && $rerouted == 0} {
     exit
 }
 global_route -end_incremental
+
+# HELD NETS
+# The router rips up and rebuilds the nets beside every marker, and in
+# top_clean it left ten of the top's H-tree trunk nets open after
+# rebuilding them, with no message. A net with a non-default rule whose pins
+# did not change is therefore held through the detailed route: it becomes a
+# special net whose shapes are special wires, which the router keeps clear
+# of and does not route, and its own wire is detached. After the route the
+# special wires go and the wire returns unchanged.
+proc wire_shapes {wire} {
+    set shapes {}
+    set itr [odb::new_dbWirePathItr]
+    set path [odb::new_dbWirePath]
+    set path_shape [odb::new_dbWirePathShape]
+    $itr begin $wire
+    while {[$itr getNextPath $path]} {
+        while {[$itr getNextShape $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            if {[$shape isVia]} {
+                set point [odb::dbWirePathShape_point_get $path_shape]
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    error "held net [[$wire getNet] getName]: a block via is not held"
+                }
+                lappend shapes [list via $via [$point getX] [$point getY]]
+            } else {
+                lappend shapes [list rect [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+    }
+    odb::delete_dbWirePathItr $itr
+    # The router's minimum-area patches are rectangles of the wire that
+    # the path iterator leaves out, and Tcl cannot read their extent. Each
+    # is held as its layer's width along the preferred direction, 0.57 um
+    # either side of the point that it hangs on, which covers the patches
+    # that the router draws on this kit.
+    set decoder [odb::new_dbWireDecoder]
+    $decoder begin $wire
+    set point {}
+    set reach [expr {round(0.57 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+    while {[set op [$decoder next]] != 12} {
+        if {$op == 4 || $op == 5} {
+            set point [$decoder getPoint]
+        } elseif {$op == 8} {
+            if {$point eq {}} {
+                error "held net [[$wire getNet] getName]: a patch with no point"
+            }
+            set layer [$decoder getLayer]
+            set half [expr {[$layer getWidth] / 2}]
+            lassign $point x y
+            if {[$layer getDirection] eq "VERTICAL"} {
+                lappend shapes [list rect $layer [expr {$x - $half}] [expr {$y - $reach}] [expr {$x + $half}] [expr {$y + $reach}]]
+            } else {
+                lappend shapes [list rect $layer [expr {$x - $reach}] [expr {$y - $half}] [expr {$x + $reach}] [expr {$y + $half}]]
+            }
+        }
+    }
+    odb::delete_dbWireDecoder $decoder
+    return $shapes
+}
+proc hold_nets {nets} {
+    set held {}
+    foreach net $nets {
+        set wire [$net getWire]
+        set shapes [wire_shapes $wire]
+        set swire [odb::dbSWire_create $net ROUTED]
+        foreach shape $shapes {
+            if {[lindex $shape 0] eq "via"} {
+                lassign $shape - via x y
+                odb::dbSBox_create $swire $via $x $y NONE
+            } else {
+                lassign $shape - layer x0 y0 x1 y1
+                odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
+            }
+        }
+        # The router still reads a special net's guides, and stops on
+        # those that no longer reach its pins (DRT-0218).
+        $net clearGuides
+        $wire detach
+        $net setSpecial
+        lappend held [list $net $wire [llength $shapes]]
+    }
+    return $held
+}
+proc release_nets {held} {
+    foreach entry $held {
+        lassign $entry net wire count
+        $net destroySWires
+        $net clearSpecial
+        if {[$net getWire] ne "NULL"} {
+            error "held net [$net getName] was routed while held"
+        }
+        $wire attach $net
+        if {[llength [wire_shapes $wire]] != $count} {
+            error "held net [$net getName] came back with a different wire"
+        }
+    }
+}
+# The partition's tree nets came through both of its rounds whole
+# (part_clean), so the partition routes as before.
+set holding {}
+foreach net [$block getNets] {
+    if {$::env(LEVEL) ne "rxeq_top"} break
+    if {[$net isSpecial] || [$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
+    lappend holding $net
+}
+set held [hold_nets $holding]
+puts "[llength $held] nets with a non-default rule held through the detailed route"
 
 # DETAILED ROUTE
 set_thread_count 8
@@ -345,6 +450,7 @@ while {[check_antennas] && $rounds < 3} {
     detailed_route {*}$route_options
     incr rounds
 }
+release_nets $held
 tee -file $reports/${output}_antennas.txt {check_antennas -report_violating_nets}
 set_thread_count $threads
 
