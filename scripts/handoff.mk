@@ -21,18 +21,18 @@ HANDOFF_TOLERANCE ?= 0.060
 HANDOFF_ASYNCHRONOUS := rst_n aresetn mbist_en
 
 # The top's flow extracts only the corners that its timing reads, so the
-# typical parasitics are made here by the flow's own rule when missing.
-ifneq ($(LEVEL),rxeq_top)
-build/rxeq_top/final_typ.spef:
-	$(MAKE) LEVEL=rxeq_top $@
-endif
+# typical parasitics are brought up to date here by the flow's own rule.
+# Made only when missing, they were left from an earlier top.
+HANDOFF_TYP_SPEF := $(if $(filter build/rxeq_top,$(HANDOFF_TOP)),build/rxeq_top/final_typ.spef)
 
 # A session that stops shows its last lines and fails the target.
 define handoff_session
 	$(1) > $(2) 2>&1 || { tail -5 $(2); exit 1; }
 endef
 
-handoff: | $(HANDOFF_TOP)/final_typ.spef
+handoff:
+	$(if $(HANDOFF_TYP_SPEF),$(MAKE) LEVEL=rxeq_top $(HANDOFF_TYP_SPEF))
+	test -f $(HANDOFF_TOP)/final_typ.spef
 	rm -rf $(HANDOFF_OUT)
 	mkdir -p $(HANDOFF_OUT)/logs $(HANDOFF_OUT)/constraints/rxeq_top $(HANDOFF_OUT)/constraints/rxeq_part
 	cp $(HANDOFF_TOP)/final.gds $(HANDOFF_OUT)/rxeq_top.gds
