@@ -25,7 +25,7 @@ Each row names what covers it on the final build:
 - earlier runs by their name in the run table.
 
 The status column gives the result in the sign-off of record, which is
-part_clean for the partition and top_clean for the top. A later change to
+part_clean for the partition and top_held for the top. A later change to
 the architecture is reviewed the same way and added here.
 
 .. list-table::
@@ -134,9 +134,8 @@ the architecture is reviewed the same way and added here.
        wrappers' idle-cycle assertions at all 18 SRAMs in every bench run
        on the RTL,
        ``test=mbist_traffic`` (traffic running while ``mbist_en`` changes)
-     - passes at the partition: ``mbist`` setup slack 0.227 ns at the slow
-       corner. At the top setup passes (0.237 ns in our own extraction), and
-       the ``slack`` check fails on one hold path outside this case (open)
+     - passes: ``mbist`` setup slack at the slow corner 0.227 ns in the
+       partition and 0.107 ns at the top
    * - L4
      - With 8 lanes a trellis step takes two cycles. Updating metrics in place
        lets second-cycle states read first-cycle results of the same step, at
@@ -201,8 +200,8 @@ the architecture is reviewed the same way and added here.
      - Rows of about 65 um lie above ring buffer 0, and the spare reach is
        measured on the placed design.
      - ``make check-shares`` (spare share and reach at each level)
-     - partly open: 148.8 um in the partition and 148.3 um beside the
-       partitions pass, 150.1 um in the top's strip misses by 0.1 um
+     - passes: 148.8 um in the partition, 148.3 um beside the partitions
+       and 145.0 um in the top's strip
    * - R1
      - Packets carried no slot number, so after a dropped burst the sink
        misnumbers every later slot.

@@ -10,18 +10,12 @@ it and sign it off.
 
 Figures from the layout are taken from the build of record, which was made
 from a clean checkout: the partition of run part_clean under the top of run
-top_clean. Each table names the run that gave its figures, so that a new
+top_held. Each table names the run that gave its figures, so that a new
 build refreshes them table by table. ``make handoff`` writes the views of
 that build to build/handoff with a MANIFEST.
 
-The partition passes sign-off, release bars included. The top does not yet.
-Its sign-off fails on ten nets of the ``clk`` trunk (``clk_root_out``, the
-``clk_run_*``, ``clk_half*`` and ``clk_leaf2_1`` outputs), which the ECO's
-routing left open, and on one hold path at the fast corner (``scan_in[0]``
-to ``u_axi_reset.stage1_reg``, -0.024 ns). Until a top passes, the clock
-figures below are low, because the open trunk nets carry no parasitics.
-The outline, pins and taps come from the floorplan scripts and do not
-depend on the trunk.
+Both levels pass sign-off (part_clean and top_held), release bars
+included.
 
 Outline and pins
 ----------------
@@ -44,7 +38,7 @@ south        ``s_axi_*``, from x = 2,412.5 to 2,563.7 um      106   Metal4
 ============ ================================================ ===== ===========
 
 Exact pin shapes are in the LEF abstract, which the read-back holds equal to
-the routed database (top_clean).
+the routed database (top_held).
 
 Supply
 ------
@@ -56,10 +50,10 @@ bar and the ``VSS`` taps drop to a TopMetal1 bar, and TopMetal2 straps of
 both nets run south over the whole block.
 
 The peak load is a slot with bursts on all eight carriers. The sign-off run
-top_clean measured 119.7 mW for it (typical corner, the workload of the
+top_held measured 119.8 mW for it (typical corner, the workload of the
 testbench on the final netlist, each partition at its own run's 24.3 mW).
-The table gives each tap's current at 1.25 times that power (149.6 mW,
-124.7 mA per net at 1.2 V). The split between taps comes from the same
+The table gives each tap's current at 1.25 times that power (149.7 mW,
+124.8 mA per net at 1.2 V). The split between taps comes from the same
 run's static IR analysis at the workload's power, as the current in the
 grid segments that leave each tap, scaled by 1.25.
 
@@ -67,9 +61,9 @@ grid segments that leave each tap, scaled by 1.25.
 net    x (um)         width (um) current (mA)
 ====== ============== ========== ============
 VDD    475.36         10         30.7
-VDD    1,315.36       10         25.5
+VDD    1,315.36       10         25.6
 VDD    2,155.36       10         20.6
-VDD    2,995.36       10         22.9
+VDD    2,995.36       10         23.0
 VDD    3,835.36       10         24.8
 VSS    505.36         10         29.1
 VSS    1,345.36       10         24.9
@@ -78,8 +72,8 @@ VSS    3,025.36       10         23.5
 VSS    3,865.36       10         24.9
 ====== ============== ========== ============
 
-The block's own static drop at the workload's power is 0.33% (3.95 mV) on
-``VDD`` and 0.72% (8.64 mV) on ``VSS`` (top_clean), and 0.061% inside a
+The block's own static drop at the workload's power is 0.33% (3.99 mV) on
+``VDD`` and 0.71% (8.55 mV) on ``VSS`` (top_held), and 0.061% inside a
 partition (part_clean), against the specification's 0.8% at each level. Of
 the 24 mV (2%) per rail at 1.25 times peak power, each level of the block
 takes half, so the drop in the chip's ring up to the taps is not the
@@ -101,9 +95,10 @@ clock     ``func`` and ``mbist``              ``shift``
 
 Every ``aclk`` rising edge must fall on a ``clk`` rising edge, because the
 transfer between the two domains is timed on that common edge at one
-``clk`` period. The block's ``aclk`` tree is balanced to the same register
-arrival as ``clk``, so the two pins take edges of the same phase. In
-``shift`` both pins carry the scan clock in phase.
+``clk`` period. The block's ``aclk`` tree reaches its registers within
+the spread of the ``clk`` tree (3.03 to 3.38 ns against 3.05 to 3.59 ns
+at the slow corner, top_held), so the two pins take edges of the same
+phase. In ``shift`` both pins carry the scan clock in phase.
 
 The chip's clock unit balances its own registers against the block's
 insertion. The Liberty abstract states it at each clock pin as
@@ -114,45 +109,45 @@ times the sign-off run's netlists and parasitics at the slow and fast
 corners only.
 
 ============================= ============= ============= =============
-figure (top_clean)            slow          typical       fast
+figure (top_held)             slow          typical       fast
 ============================= ============= ============= =============
-``clk`` insertion, abstract   2.61 to 3.28  1.68 to 2.14  1.16 to 1.50
-``aclk`` insertion, abstract  3.06 to 3.40  1.95 to 2.19  1.34 to 1.50
-``clk`` flat, 15,413 regs     2.67 to 3.27                1.16 to 1.57
-``clk`` skew, flat            0.600                       0.409
-``aclk`` flat, 69 regs        3.09 to 3.42
+``clk`` insertion, abstract   3.01 to 3.61  1.94 to 2.36  1.33 to 1.65
+``aclk`` insertion, abstract  3.00 to 3.36  1.91 to 2.16  1.31 to 1.48
+``clk`` flat, 15,413 regs     3.05 to 3.59                1.34 to 1.73
+``clk`` skew, flat            0.538                       0.381
+``aclk`` flat, 69 regs        3.03 to 3.38                1.35 to 1.54
 ============================= ============= ============= =============
 
 All figures are in ns, for a rising edge at the pin. The limits are the
 specification's 5.1 ns insertion and 0.7 ns skew. The abstract's maximum
-differs from the flat one by 14 ps at the slow corner and 68 ps at the fast
+differs from the flat one by 24 ps at the slow corner and 78 ps at the fast
 corner, because a partition's view gives its own tree for an ideal edge at
-its clock pin. Note that the ten open trunk nets of top_clean have no
-parasitics in either figure, so both are low by those nets' wire delay.
+its clock pin.
 
 Port budgets
 ------------
 
 The port budgets are external delays that count from the mean clock
-arrival at the block's registers (2.90 ns after the ``clk`` pin and 3.11 ns
-after the ``aclk`` pin at the slow corner, top_clean), not from the edge at
+arrival at the block's registers (3.27 ns after the ``clk`` pin and 3.06 ns
+after the ``aclk`` pin at the slow corner, top_held), not from the edge at
 the pin. The SDC sets them through ``at_mean_arrival`` (see Known limits).
 Setup uncertainty is 0.26 ns, hold uncertainty 0.05 ns, and on-chip
 variation is 5% on cells and nets.
 
-================================ ========= ========= ========= =========
-ports                            clock     ``func``  ``mbist`` ``shift``
-================================ ========= ========= ========= =========
-``s_smp_*``                      ``clk``   3.5 ns    3.5 ns    20 ns
-``m_sb_*``                       ``clk``   4.3 ns    4.3 ns    20 ns
-``s_axi_*``                      ``aclk``  8.0 ns    8.0 ns    20 ns
-``test_mode``, ``scan_*``,       ``clk``   4.35 ns   4.35 ns   20 ns
-``mbist_done``, ``mbist_fail``
-``rst_n``, ``aresetn``,          none      8.695 ns from the pin to the
-``mbist_en``                               first register
-================================ ========= ========= ========= =========
+====================================== ========= ========= ========= =========
+ports                                  clock     ``func``  ``mbist`` ``shift``
+====================================== ========= ========= ========= =========
+``s_smp_*``                            ``clk``   3.5 ns    3.5 ns    20 ns
+``m_sb_*``                             ``clk``   4.3 ns    4.3 ns    20 ns
+``s_axi_*``                            ``aclk``  8.0 ns    8.0 ns    20 ns
+``test_mode``, ``scan_*``              ``clk``   4.35 ns   4.35 ns   20 ns
+``mbist_done``, ``mbist_fail``         ``clk``   4.35 ns   4.35 ns   20 ns
+``rst_n``, ``aresetn``, ``mbist_en``   none      8.695 ns  8.695 ns  8.695 ns
+====================================== ========= ========= ========= =========
 
-The minimum external delay is 0 for every clocked port. Inputs are driven
+The asynchronous inputs take no clock, so their figure is a maximum delay
+from the pin to the first register. The minimum external delay is 0 for
+every clocked port. Inputs are driven
 through ``sg13g2_buf_4`` and outputs load 20 fF.
 
 The modes are set by case analysis on the ports:
@@ -199,12 +194,12 @@ shift clock.
 ============== ============================== ========== =====================
 level          ``scan_in``, ``scan_out`` bits chains     longest chain (flops)
 ============== ============================== ========== =====================
-top            0 to 7                         8          231 (top_clean)
+top            0 to 7                         8          231 (top_held)
 partition p    8+8p to 15+8p                  8 each     432 (part_clean)
 ============== ============================== ========== =====================
 
 A load of the longest chain takes 432 shift cycles, 21.6 us at 20 MHz. The
-top holds 1,686 scan flops (top_clean) and each partition 3,449
+top holds 1,686 scan flops (top_held) and each partition 3,449
 (part_clean). The scan outputs are driven by the last flop of each chain.
 
 Memory BIST
@@ -233,19 +228,14 @@ layers, and the core ring reaches the taps from the north on TopMetal2.
 
 The GDS contains the block's density fill on every layer from Activ to
 TopMetal2 and the fill cells of both levels. The chip's own fill must stay
-outside the outline. The partition's merged GDS passes the kit's density
-rules, DRC, LVS and antenna checks (part_clean). The top's passes the
-density rules and antenna checks, and its DRC and LVS fail on the open
-trunk nets alone (top_clean). LVS finds the ten opens, and DRC finds
-fifteen Metal4 and Metal5 minimum-area markers on the stubs that they
-leave. The router's own checker also finds ``clk_leaf0_2_out`` touching the
-Metal4 obstruction of ``u_part0`` at one place.
+outside the outline. The merged GDS of each level passes the kit's density
+rules, DRC, LVS and antenna checks (part_clean and top_held).
 
 Views
 -----
 
 ``make handoff`` builds every view from the build of record and reads it
-back in fresh sessions (Hand-off views of part_clean and top_clean).
+back in fresh sessions (Hand-off views of part_clean and top_held).
 
 =================================== ============================ ====================
 file                                content                      corners or modes
@@ -256,17 +246,16 @@ file                                content                      corners or mode
 ``rxeq_top_CORNER.lib``             timing abstract, port arcs   slow, typ, fast
                                     against ``clk`` and ``aclk``
                                     and clock insertion
-``rxeq_top.v``, ``rxeq_part.v``     netlists without supply pins
-``rxeq_top.pg.v``,                  netlists with supply pins,
-``rxeq_part.pg.v``                  fill and decap cells
-``rxeq_top_CORNER.spef``,           parasitics of each level     slow, typ, fast
-``rxeq_part_CORNER.spef``
+``LEVEL.v``                         netlists without supply pins
+``LEVEL.pg.v``                      netlists with supply pins,
+                                    fill and decap cells
+``LEVEL_CORNER.spef``               parasitics of each level     slow, typ, fast
 ``constraints/LEVEL/MODE.sdc``      constraints of each level    func, mbist, shift
 ``MANIFEST``                        commit, corner, mode, sha1
 =================================== ============================ ====================
 
-The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast
-(1.32 V, -40 C). The kit's fast SRAM models are characterized at -55 C, so
+LEVEL is ``rxeq_top`` or ``rxeq_part``. The corners are slow (1.08 V,
+125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C). The kit's fast SRAM models are characterized at -55 C, so
 the fast Liberty is marked as an estimate in the MANIFEST. The SPEF of the
 partition goes under each partition instance (``u_part0`` to ``u_part3``)
 for a flat analysis.
@@ -274,18 +263,16 @@ for a flat analysis.
 Known limits
 ------------
 
-- The top of record fails its sign-off on ten open ``clk`` trunk nets and
-  a 24 ps hold miss at the fast corner (top_clean), so its views are not
-  yet those of a signed-off block.
 - The abstract's arcs are single figures for a sharp edge at each pin. With
-  the SDC's ``sg13g2_buf_4`` drivers, the routed top is up to 50 ps slower
-  than the abstract at the slow corner (``scan_in[33]``, setup), 22 ps at
-  the typical and 9 ps at the fast corner (top_clean).
+  the SDC's ``sg13g2_buf_4`` drivers, the routed top's port slack is up to
+  51 ps below the abstract's at the slow corner (``scan_in[34]``, setup),
+  22 ps at the typical corner and 11 ps at the fast corner, where the
+  largest gap is a hold check on ``scan_in[35]`` (top_held).
 - The abstract holds no on-chip variation inside the block. The chip must
   derate its arcs, and the flat sign-off with 5% OCV stays the reference.
 - ``rst_n``, ``aresetn`` and ``mbist_en`` are bounded by a maximum delay
   that ignores clock latency. The abstract gives them plain setup and hold
-  arcs, which differ from the flat timing by up to 3.1 ns.
+  arcs, which differ from the flat timing by up to 3.3 ns.
 - The port budgets in the SDCs count from a register clock pin chosen by
   ``at_mean_arrival``, which the SDCs take from the sign-off command's
   ``sdc.tcl`` at /opt/signoff/sdc.tcl. The chip's timing must have that
@@ -297,10 +284,9 @@ Known limits
   run with every metal fill shape grounded. In part_clean it moves the
   worst setup slack at the slow corner from +0.216 to +0.206 ns and the
   worst hold slack at the fast corner from +0.057 to +0.066 ns (Metal fill
-  in the timing). In top_clean it moves the worst setup slack from +0.237
-  to +0.207 ns and the worst hold slack at the fast corner from +0.001 to
-  -0.019 ns, on the path from ``scan_in[0]`` to the scan input of
-  ``u_axi_reset.stage1_reg``.
+  in the timing). In top_held it moves the worst setup slack at the slow
+  corner from +0.088 to +0.051 ns and the worst hold slack at the fast
+  corner from +0.139 to +0.151 ns.
 - A burst of one carrier can miss the specification's 3,000-cycle latency
   when the other carrier of its partition reaches its midamble shortly
   before the window closes. At the testbench's fastest feed (one beat every

@@ -82,27 +82,34 @@ Result on the sign-off of record
 
 ``make LEVEL=rxeq_part fill-timing`` on part_clean, whose fill keeps clear
 of 217 nets of the 8 endpoints within 0.4 ns (445,341 fill rectangles on
-six layers):
+six layers), and ``make LEVEL=rxeq_top fill-timing`` on top_held, whose
+fill keeps clear of 80 nets of the 4 endpoints within 0.4 ns. The top_clean rows are the
+earlier top of the same record:
 
-======= ================= ====================== ==================
-level   corner, mode      setup WNS (ns)         hold WNS (ns)
-======= ================= ====================== ==================
-part    slow func, mbist  +0.216 to +0.206       +0.155 to +0.182
-part    slow shift        +15.099 to +14.976     +0.155 to +0.182
-part    fast func, mbist  +2.189 to +2.152       +0.057 to +0.066
-part    fast shift        +17.978 to +17.937     +0.057 to +0.066
-top     slow func, mbist  +0.237 to +0.207       +0.265 to +0.228
-top     fast func, mbist  +2.865 to +2.820       +0.001 to -0.019
-======= ================= ====================== ==================
+========= ================= ====================== ==================
+level     corner, mode      setup WNS (ns)         hold WNS (ns)
+========= ================= ====================== ==================
+part      slow func, mbist  +0.216 to +0.206       +0.155 to +0.182
+part      slow shift        +15.099 to +14.976     +0.155 to +0.182
+part      fast func, mbist  +2.189 to +2.152       +0.057 to +0.066
+part      fast shift        +17.978 to +17.937     +0.057 to +0.066
+top       slow func, mbist  +0.088 to +0.051       +0.447 to +0.455
+top       slow shift        +2.715 to +2.455       +0.447 to +0.455
+top       fast func, mbist  +2.874 to +2.845       +0.139 to +0.151
+top_clean slow func, mbist  +0.237 to +0.207       +0.265 to +0.228
+top_clean fast func, mbist  +2.865 to +2.820       +0.001 to -0.019
+========= ================= ====================== ==================
 
 Signal nets still gain 7.8% capacitance in the partition (median net
 4.8%, 99th percentile 32%), but the nets of the slowest paths no longer
 sit beside fill, so the worst setup slack moves by 0.010 ns. Hold slack
-rises with grounded fill, since the fill slows the capture clock as well.
-The partition's report ends with FILL TIMING PASS. The top's ends with
-FILL TIMING FAIL, on one hold path at the fast corner (``scan_in[0]`` to
-the scan input of ``u_axi_reset.stage1_reg``), which is already the top's
-thinnest in our extraction (+0.001 ns) and misses by 0.024 ns in
-sign-off's (runs/signoff_record.rst). Grounded fill slows that path's
-capture clock more than its data, which starts at a port. The sign-off
+mostly rises with grounded fill, since the fill slows the capture clock as
+well. Both reports end with FILL TIMING PASS. At the top grounded fill
+takes 0.037 ns from the worst setup path, which runs along the strip
+through 14 repeaters (``u_rrc.rpair_high[0][22]_reg`` to
+``u_rrc.rpart_high[22]_reg``). In top_clean one hold path at the fast
+corner (``scan_in[0]`` to the scan input of ``u_axi_reset.stage1_reg``)
+went from +0.001 to -0.019 ns. In top_held the top's worst hold slack at
+the fast corner is +0.139 ns in our extraction and +0.151 ns with
+grounded fill. The sign-off
 command's figures leave the fill out, and these runs bound them.

@@ -27,6 +27,7 @@ rxeq_top,top_grid,final,0.116,0.000,0.020,0,29,260072,38efda2,TopMetal2 lines ov
 rxeq_part,part_fill,final,0.098,0.000,0.051,0,0,641819,898067e,database of part_eco; GDS refilled with pieces between wires under the abstract's obstructions (Metal2 40.6% Metal3 41.1%); stall phase in the bench; mutants 26 of 30 and 17 of 20; whole signoff PASS
 rxeq_top,top_fill,final,0.116,0.000,0.020,0,0,260072,898067e,database of top_grid on part_fill; merged GDS refilled (Metal2 42.5% Metal3 41.8% Metal4 47.3%); whole signoff PASS with density; partition fill clear of the top's wires in the edge strips
 rxeq_part,part_fill2,final,0.098,0.000,0.051,0,0,641819,8d4d0bb,database of part_eco; fill pieces kept 0.65 um from drawn metal (Metal2 35.7% Metal3 36.8% in the partition); whole signoff PASS
-rxeq_top,top_fill2,final,0.116,0.000,0.020,0,0,260072,8d4d0bb,database of top_grid on part_fill2; Metal2 37.3% Metal3 37.2% Metal4 43.4%; whole signoff PASS with density; sign-off of record
+rxeq_top,top_fill2,final,0.116,0.000,0.020,0,0,260072,8d4d0bb,database of top_grid on part_fill2; Metal2 37.3% Metal3 37.2% Metal4 43.4%; whole signoff PASS with density; superseded by part_clean and top_held
 rxeq_part,part_clean,final,0.227,0.000,0.060,0,0,641537,181d2e3,clean checkout with empty build; fitted wire RC; shared ties; core for 54% (54.4% routed); fill kept 1.5 um from the nets of 8 endpoints within 0.4 ns; grounded-fill bound setup 0.206; whole signoff PASS (29 checks) and --release PASS (30); sign-off of record
-rxeq_top,top_clean,final,0.229,0.000,-0.024,0,15,263993,ea79400,clean checkout on part_clean; one ECO round (35 upsized; 71 hold buffers at 0.15 ns margin); ECO detailed route left 10 H-tree trunk nets open with 15 min-area markers; whole signoff FAIL on routing drc lvs parasitics slack (hold -0.024 ns fast scan_in[0]); 25 checks pass; sign-off of record
+rxeq_top,top_clean,final,0.229,0.000,-0.024,0,15,263993,ea79400,clean checkout on part_clean; one ECO round (35 upsized; 71 hold buffers at 0.15 ns margin); ECO detailed route left 10 H-tree trunk nets open with 15 min-area markers; whole signoff FAIL on routing drc lvs parasitics slack (hold -0.024 ns fast scan_in[0]); 25 checks pass; superseded by top_held
+rxeq_top,top_held,final,0.107,0.000,0.136,0,0,261604,9aac22b,clean checkout on part_clean; flow at 655b186: ECO holds the 46 H-tree trunk nets with a non-default rule as special nets through its detailed route (all 48 such nets unchanged); first round 26 upsized and 79 hold buffers at 0.15 ns margin; second round no change; 89 spare groups held through legalization (strip reach 145.0 um); whole signoff PASS (25 checks); sign-off of record

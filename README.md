@@ -12,53 +12,60 @@ one hardened partition (`rxeq_part`) and 18 SRAMs.
 ![Top level after routing: four partitions under the north supply band, the strip with its logic and two SRAMs along the south edge](runs/rxeq_top_final.png)
 
 The picture is drawn by `flow/picture.py` from the routed top of the
-sign-off of record (top_clean), with the partitions shown as their
+sign-off of record (top_held), with the partitions shown as their
 abstracts.
 
 ## Release 1.0
 
-Release 1.0 is not declared. The partition is signed off by the sign-off of
-record below (SIGNOFF PASS, and `signoff run --release` PASS), but the top
-is not: its whole run of record fails on routing, drc, lvs, parasitics and
-slack (see Open).
-The design and flow of commit ea79400 are the release candidate, and the
-figures below are from its build.
+Release 1.0 is declared at commit 9aac22b, the commit of the sign-off of
+record below. Both levels give SIGNOFF PASS in their whole runs
+(part_clean and top_held), and `signoff run --release` on the same build
+gives SIGNOFF PASS at both levels (30 checks for the partition, 31 for the
+top). Every own check of `make signoff` passes on that build, and `make
+handoff` built and read back the views from it at commit fefab91, which
+differs from 9aac22b only in the hand-off rule and the sign-off figures'
+record.
+One listed miss remains, so the release is not signed off against it:
+in the lagged-carrier case a burst finishes 6,565 cycles after its window
+closes at the testbench's fastest feed, against the specification's 3,000
+(1,300 cycles at the down-converter's rate), and `make bench-lag` fails on
+it (see Open).
 
 ## Targets and results
 
 The figures come from the sign-off of record: `make signoff` from a clean
 checkout with an empty build folder, started at commit f08e98b and carried
-on from the stage that changed after each fix, up to commit ea79400 for the
-top's ECO (runs/signoff_record.rst). Its runs are
-part_clean and top_clean (runs/runs.csv, runs/signoff_record.rst), and its
-sign-off figures are in runs/signoff.csv. Timing is at the slow corner
+on from the stage that changed after each fix, up to commit 655b186 for
+the top's flow and 9aac22b for its sign-off run (runs/signoff_record.rst).
+Its runs are part_clean and top_held (runs/runs.csv), and its sign-off
+figures are in runs/signoff.csv. Timing is at the slow corner
 (1.08 V, 125 C) with 5% OCV and 0.26 ns setup uncertainty, from extracted
 parasitics of the routed layouts. These parasitics leave out the metal fill,
 whose effect is bounded by the run `make fill-timing` (last rows).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns) | partition +0.227 ns; top +0.229 ns | part_clean, top_clean |
-| hold | no miss at any corner | partition +0.060 ns; top -0.024 ns at the fast corner on one endpoint (`scan_in[0]` to the scan input of `u_axi_reset.stage1_reg`), open | part_clean, top_clean |
+| core clock | 115 MHz (8.695 ns) | partition +0.227 ns; top +0.107 ns | part_clean, top_held |
+| hold | no miss at any corner | partition +0.060 ns; top +0.136 ns | part_clean, top_held |
 | burst latency after window close | at most 3,000 cycles | 312 cycles (workload, 8 lanes); the lagged-carrier case takes 1,300 at the down-converter's rate and 6,565 at the bench's faster rate, open | bench, `make bench-lag` |
 | soft bits against the reference model | every bit | equal in every bench run | `bench` (16 of 16 items) |
-| mutants | 85% of 30, 70% of 20 in control | top draw 93% (28 of 30) and 75% (15 of 20); partition draw 87% (26 of 30) and 85% (17 of 20) | top_clean, part_clean |
-| line and branch coverage | 90% each | 99.1% lines, 98.6% branches (top); 98.9% and 98.1% (partition) | top_clean, part_clean |
+| mutants | 85% of 30, 70% of 20 in control | top draw 93% (28 of 30) and 75% (15 of 20); partition draw 87% (26 of 30) and 85% (17 of 20) | top_held, part_clean |
+| line and branch coverage | 90% each | 99.1% lines, 98.6% branches (top); 98.9% and 98.1% (partition) | top_held, part_clean |
 | partition cells | 17,000 planned, 34,000 locked ceiling | 36,521 synthesized (36,398 without buffers and ties, within the check's 51,000) | part_clean |
 | partition utilization | 54% within 2 points, after routing | 54.4% (cells 641,537 um2, macros 399,182 um2, core 1,913,590 um2) | part_clean, `make final-targets` |
 | partition die area | at most 2,120,000 um2 | 1,964,655 um2 (1,050 x 1,871.1 um) | part_clean |
-| top die area | at most 10,200,000 um2 | 9,503,000 um2 (4,365.6 x 2,176.8 um, 2.01:1) | top_clean |
-| channels between partitions | under 40 um | 30 um | top_clean |
-| routing | no overflow, no DRC | partition 0 router violations, DRC clean; top 10 open trunk nets, 18 router markers and 15 minimum-area DRC markers on them, open | part_clean, top_clean |
-| metal density after fill | 35% to 60% (Metal1 to Metal5) | top: Metal2 36.9%, Metal3 36.8%, Metal4 43.3%, Metal5 39.9%; 0 markers | `make fill-check` on top_clean |
-| IR drop | 0.8% | partition 0.061%, top 0.72% | part_clean, top_clean |
-| decap | at least half the filler area | partition 79.6%, top 88.0% | `make check-shares` |
-| spare cells | 1.5% of cell area, reach 150 um | partition 1.98%, 148.8 um; top 6.87%, 148.3 um beside the partitions and 150.1 um in the strip, open | `make check-shares` |
-| clock tree | insertion within 5.1 ns flat, skew 0.7 ns | 3.27 ns and 0.600 ns at the slow corner over 15,413 registers, on the top's partial trunk parasitics | `make checks` |
+| top die area | at most 10,200,000 um2 | 9,503,000 um2 (4,365.6 x 2,176.8 um, 2.01:1) | top_held |
+| channels between partitions | under 40 um | 30 um | top_held |
+| routing | no overflow, no DRC | 0 router violations and DRC clean at both levels | part_clean, top_held |
+| metal density after fill | 35% to 60% (Metal1 to Metal5) | top: Metal1 41.1%, Metal2 37.0%, Metal3 36.9%, Metal4 43.3%, Metal5 39.9%; 0 markers | `make fill-check` on top_held |
+| IR drop | 0.8% | partition 0.061%, top 0.71% | part_clean, top_held |
+| decap | at least half the filler area | partition 79.6%, top 88.2% | `make check-shares` |
+| spare cells | 1.5% of cell area, reach 150 um | partition 1.98%, 148.8 um; top 6.17%, 148.3 um beside the partitions and 145.0 um in the strip | `make check-shares` |
+| clock tree | insertion within 5.1 ns flat, skew 0.7 ns | 3.59 ns and 0.538 ns at the slow corner over 15,413 registers | `make checks` |
 | scan chains | at most 600 flops | 432 (partition), 231 (top) | `make final-targets` |
 | TopMetal2 wide-line spacing (TM2.bR) | 5 um | closest wide pair 6.09 um | `make check-tm2` |
 | partition edge band | the kit's fill spacing | 0 pairs under MxFil.c or TM1Fil.c | `make check-edge` |
-| metal fill in the timing | bounded | partition: grounded fill takes setup from +0.216 to +0.206 ns, PASS; top: hold at the fast corner from +0.001 to -0.019 ns, FAIL | `make fill-timing` |
+| metal fill in the timing | bounded | partition: grounded fill takes setup from +0.216 to +0.206 ns; top: from +0.088 to +0.051 ns, and hold at the fast corner from +0.139 to +0.151 ns; both PASS | `make fill-timing` |
 
 ## Status
 
@@ -69,62 +76,54 @@ Closed:
   the generated cases and the self-checking testbench. The 12 bench runs of
   sign-off pass at 8 lanes, and the workload also passes at 16 lanes.
 - The flow from synthesis to GDS at both levels, with wire parasitics
-  fitted to extraction (runs/part_growth.rst), an ECO on extracted
-  parasitics (two rounds in the partition, one at the top), and metal fill
-  that keeps clear of the slowest paths' wires (runs/fill_timing.rst).
+  fitted to extraction (runs/part_growth.rst), an ECO of two rounds on
+  extracted parasitics that holds the top's clock trunk out of its
+  detailed route (runs/signoff_record.rst), and metal fill that keeps clear
+  of the slowest paths' wires (runs/fill_timing.rst).
 - The sign-off of record from a clean checkout: the partition's whole run
-  (part_clean) gives SIGNOFF PASS with 29 checks passing, and its
-  `--release` run SIGNOFF PASS with 30. The top's whole run (top_clean)
-  fails (see Open).
+  (part_clean) gives SIGNOFF PASS with 29 checks passing, and the top's
+  (top_held) SIGNOFF PASS with 30.
 - The project's own checks on both final layouts, each seen to fail on its
-  bad inputs and run by `make signoff`: the kit's density rules (0 markers),
-  TopMetal2 spacing, the partition-edge band, the partition's fill bound,
-  the routed utilization and floorplan targets of both levels and the
-  partition's shares pass. The gate-level shift, reset and BIST simulations
-  on both final netlists pass, and the BIST fault case fails as it must. The flat clock tree over both levels passes (skew 0.600 ns
-  against 0.7 ns, insertion 3.27 ns), but on the top's partial trunk
-  parasitics. The stricter antenna deck was still running on the top's GDS
-  at the stop (runs/signoff_record.rst).
-- The hand-off views (`make handoff`) with their read-back (runs/handoff.rst).
+  bad inputs and run by `make signoff`, pass on that build: flat timing and
+  the flat clock tree of both levels, the shares, the routed utilization
+  and floorplan targets, the gate-level shift, reset and BIST simulations
+  on both final netlists (the BIST fault case fails as it must), the
+  kit's density rules, TopMetal2 spacing, the partition-edge band, the
+  stricter antenna deck (30 markers, all with a ratio under 220) and the
+  fill bound at both levels.
+- The hand-off views (`make handoff`) with their read-back, HANDOFF CHECK
+  PASS with the largest port difference 51 ps, and its three bad inputs
+  (runs/handoff.rst).
 
 Open:
-- The top is not signed off. Its whole run (top_clean) fails on
-  `routing`, `drc`, `lvs`, `parasitics` and `slack`, each listed in
-  signoff/pending. The ECO's detailed route,
-  which redoes every net from its guides, left ten nets of the top's
-  H-tree trunk partly unconnected (`clk_root_out` and others; the same nets
-  were whole in the routed database before the ECO). One hold path at the
-  fast corner misses by 0.024 ns (`scan_in[0]` to the scan input of
-  `u_axi_reset.stage1_reg`). The first ECO round's reroute took about
-  0.09 ns from it, and a second round, which would add its hold buffer,
-  broke the same trunk nets in the router (DRT-0206). The fix is to keep
-  the trunk's routing out of the ECO's reroute. The flat timing check
-  fails on the trunk's partial parasitics (setup +0.183 ns and hold
-  +0.027 ns otherwise), and the flat clock tree passes on them.
-- The metal fill's bound at the top: with grounded fill the same hold path
-  goes to -0.019 ns at the fast corner in our own extraction (`make
-  LEVEL=rxeq_top fill-timing`). At the partition the bound passes.
-- The top's spare groups in the strip reach 150.1 um against 150 um at
-  (2238, 8), on the die's south edge (`make check-shares`). The clock-tree
-  stage measured 149.8 um, before the ECO's legalization.
 - The lagged-carrier case: when the other carrier of a partition reaches
   its midamble event just before a window closes, its first half runs
   first. At the down-converter's rate the burst still finishes within
   1,300 cycles, but at the bench's fastest feed it takes 6,565 cycles
-  (Kaikoura-RXEQ specification, Lagged carriers). `make bench-lag` fails
-  on it, and the RTL is unchanged.
+  against 3,000 (Kaikoura-RXEQ specification, Lagged carriers). `make
+  bench-lag` fails on it, it stands in signoff/pending, and the RTL is
+  unchanged.
 - The partition holds 36,521 cells against 17,000 planned (8 lanes).
-- Own checks that fail on this build and stand in signoff/pending with
-  their figures: flat timing (the trunk's parasitics), the top's spare
-  reach in the strip (150.1 um), the top's fill bound (-0.019 ns) and the
-  lagged-carrier bench.
-- Weaknesses found and not yet answered: the constraints source the
-  sign-off command's own `sdc.tcl` for the mean register arrival, which
-  the chip team needs beside them; the kit's rule table gives 2.0 um and
-  0.6 um for MFil_a1 and MFil_b while its decks check 1.0 um and 0.42 um,
-  and our fill pieces rely on the decks' values; the top's timing abstract
-  has no input-slew dependence and no on-chip variation split; the plan
-  gives `m_sb_tuser` 4 bits where the interface notes and the design have 7.
+- The top's setup margin is +0.107 ns (+0.051 ns with grounded fill). Its
+  worst path runs along the strip through 14 repeaters, and the ECO's
+  reroute took about 0.12 ns from it.
+- Sign-off reads the partitions as black boxes at the top, so the spacing
+  between the top's wires and the partitions' fill in the edge strips is
+  held by `make check-edge` alone.
+- Weaknesses found and not yet answered:
+  - The constraints source the sign-off command's own `sdc.tcl` for the
+    mean register arrival, which the chip team needs beside them.
+  - The kit's rule table gives 2.0 um and 0.6 um for MFil_a1 and MFil_b,
+    while its decks check 1.0 um and 0.42 um. Our fill pieces rely on the
+    decks' values.
+  - The top's timing abstract has no input-slew dependence and no on-chip
+    variation split.
+  - The plan gives `m_sb_tuser` 4 bits, where the interface notes and the
+    design have 7.
+  - The ECO holds each minimum-area patch of a held net as the layer's
+    width 0.57 um either side of its point, because Tcl cannot read a
+    patch's extent. Sign-off's routing and DRC checks found nothing beside
+    those patches in top_held.
 
 RTL freeze is declared at commit e77790f, and the RTL has not changed since
 commit 9bff5ed. From here an RTL change needs a reason from a report, a
