@@ -1050,7 +1050,7 @@ The first synthesis of the full RTL changed the numbers above:
   synthesized netlist may hold.
 - Utilization counts cells and macros over the core after routing. The
   tree, ties, spares and the repairs add about 24% to the synthesized cell
-  area (runs/part_growth.rst), so the core is sized for the synthesized
+  area (Partition cell growth and wire parasitics), so the core is sized for the synthesized
   cells with that allowance and the macros at 54%. This gives a partition
   core of 1,031.04 x 1,855.98 um and a die of 1,050 x 1,871.1 um. Its width
   follows the top's 2:1 outline, which leaves an east corridor of about

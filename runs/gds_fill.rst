@@ -286,7 +286,7 @@ The first version kept the pieces 0.45 um from drawn metal, like the
 squares. In a 200 um window of dense logic, 12.9% of the Metal2 wire edges
 and 12.1% of the Metal3 edges then faced fill within 0.9 um, against 2.7%
 and 2.5% with the old fill. The parasitics leave fill out, and the
-partition's setup margin is small (runs/top_fill.rst), so the pieces now
+partition's setup margin is small (Fill between wires and the stall rule: both levels signed off again), so the pieces now
 keep 0.65 um from drawn metal. That halves the facing edge (8.0% and 6.1%)
 and still meets the limits with a margin of over 2 points.
 
@@ -304,7 +304,7 @@ Metal5     40.4       39.6         39.6         40.1       39.5         39.5
 The figures are the kit's density deck, from ``make fill-check`` and from
 the top's sign-off runs, on the GDS files of part_eco and top_grid filled
 again. Both pieces columns have the partition's fill kept under its
-abstract's obstructions (runs/top_fill.rst). The top has no density marker
+abstract's obstructions (Fill between wires and the stall rule: both levels signed off again). The top has no density marker
 with the final fill::
 
     Metal2     Density % = 37.26%  [Min = 35.00%,  Max = 60.00%]

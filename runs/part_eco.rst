@@ -69,7 +69,7 @@ Sign-off of the result
 
 The whole ``signoff run`` of the result (part_eco, recorded in
 runs/signoff.csv) is OPEN: 27 checks pass and only the mutants stay open,
-at 25 of 30 (runs/mutants.rst). The checks that failed in part_final::
+at 25 of 30 (Mutants of the RTL against the testbench). The checks that failed in part_final::
 
     PASS  slack        63 of 63 items passed
     PASS  electrical   28 of 28 items passed
@@ -89,7 +89,7 @@ power, workload        24.34 mW       24.32 mW
 IR drop                0.064%         0.064%
 ====================== ============== ===========
 
-The deck leaves density out, as it did before (runs/gds_fill.rst).
+The deck leaves density out, as it did before (Density fill, TopMetal2 spacing and the strict antenna deck).
 
 Still open
 ----------

@@ -62,7 +62,7 @@ part_clean (commit 181d2e3, run again at 655b186): SIGNOFF PASS with 29
 checks passing, and
 ``signoff run --release`` on the same build SIGNOFF PASS with 30. The core
 is 1,031.04 x 1,855.98 um and the routed utilization 54.4%
-(runs/part_growth.rst).
+(Partition cell growth and wire parasitics).
 
 ========================= =============== ===============
 figure                    part_eco        part_clean
@@ -77,7 +77,7 @@ mutants, all and control  26/30, 17/20    26/30, 17/20
 ========================= =============== ===============
 
 The partition's thin margin of part_eco (setup +0.098 ns) came to
-+0.227 ns, and with grounded fill +0.206 ns (runs/fill_timing.rst).
++0.227 ns, and with grounded fill +0.206 ns (Metal fill in the timing).
 
 Top
 ---
@@ -189,7 +189,7 @@ buffer 0 in every partition (``u_part0/u_ring0.u_macro/A_BIST_ADDR[0]``),
 5 ps above the partition's own +0.060 ns. The bad inputs of the flat, shares, gate-level
 and layout checks (``checks-cases``, ``gatesim-cases``, ``gds-cases``)
 ran on the same build. ``make handoff`` ran on this build as well and gave
-HANDOFF CHECK PASS (runs/handoff.rst).
+HANDOFF CHECK PASS (Hand-off views of part_clean and top_held).
 
 Release runs
 ------------

@@ -15,7 +15,7 @@ the dense logic south of the SRAMs. The square patterns on a fixed grid
 could not use the broken free area between the routed wires. The fill of
 Metal2 to Metal4 now takes the free area as it lies, cut into pieces of at
 most 4.55 um and opened so that no part is narrower than the kit's 1.0 um
-(runs/gds_fill.rst, Fill between wires).
+(Density fill, TopMetal2 spacing and the strict antenna deck, Fill between wires).
 
 The first top DRC with this fill (``signoff run --only drc``, 03:34 to
 04:33) had no density marker, but 38 new markers of MFil.c (fill closer
@@ -61,7 +61,7 @@ interface notes (Soft-bit stream) now specify that the survivor store is
 free once the packer has read the last soft bits, and that the next packet
 follows the stalled ``tlast`` within 16 cycles. The run ``stall`` holds the
 last six words of a packet and checks this. The design presents the next
-packet after 9 cycles and the mutant after 467 (runs/mutants.rst, Stall on
+packet after 9 cycles and the mutant after 467 (Mutants of the RTL against the testbench, Stall on
 the last words).
 
 Sign-off
@@ -103,7 +103,7 @@ edges and 12.1% of the Metal3 edges then faced fill within 0.9 um, against
 2.7% and 2.5% with the old fill. With the setup margin above, the pieces
 now keep 0.65 um from drawn metal, and the facing edge falls to 8.0% and
 6.1%. The top's Metal2 and Metal3 stay at 37.3% and 37.2%
-(runs/gds_fill.rst). Both levels were run whole again on these GDS files
+(Density fill, TopMetal2 spacing and the strict antenna deck). Both levels were run whole again on these GDS files
 (part_fill2, top_fill2), with the databases unchanged:
 
 ::

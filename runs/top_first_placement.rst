@@ -23,15 +23,15 @@ func and mbist read the same::
 
     rxeq_top func: wns -4.454 tns -132.560 hold -0.215
 
-=========== ================================= =============================== ====== ===== ======= =======
-unit        start                             end                             slack  cells buffers failing
-=========== ================================= =============================== ====== ===== ======= =======
-u_rrc       u_rrc.fprod[1]_reg/Q              u_rrc.sum_i[29]_reg/D           -4.454 52    3       70
-u_hist      u_mbist_top.part_mbist_en_reg/Q   u_hist.read_d_reg/D             -1.483 7     3       1
-u_merge     u_core_reset.stage2_reg/Q         u_merge.m_sb_tuser[2]_reg/RESET_B -1.115 1   9       52
-u_est_store u_est_store.est_ready[1]_reg/Q    u_est_store.write_word[10]_reg/D -1.060 6    6       3
-u_cfg       u_core_reset.stage2_reg/Q         u_cfg.cfg_data[0]_reg/RESET_B   -1.014 1     8       2
-=========== ================================= =============================== ====== ===== ======= =======
+=========== ================================= ================================= ====== ===== ======= =======
+unit        start                             end                               slack  cells buffers failing
+=========== ================================= ================================= ====== ===== ======= =======
+u_rrc       u_rrc.fprod[1]_reg/Q              u_rrc.sum_i[29]_reg/D             -4.454 52    3       70
+u_hist      u_mbist_top.part_mbist_en_reg/Q   u_hist.read_d_reg/D               -1.483 7     3       1
+u_merge     u_core_reset.stage2_reg/Q         u_merge.m_sb_tuser[2]_reg/RESET_B -1.115 1     9       52
+u_est_store u_est_store.est_ready[1]_reg/Q    u_est_store.write_word[10]_reg/D  -1.060 6     6       3
+u_cfg       u_core_reset.stage2_reg/Q         u_cfg.cfg_data[0]_reg/RESET_B     -1.014 1     8       2
+=========== ================================= ================================= ====== ===== ======= =======
 
 The filter's accumulation ``sum_i <= sum_i + fprod`` came out as a carry
 chain of 52 cells. The reset paths are one test-mode mux and a chain of

@@ -3,7 +3,7 @@ Top with the margin straps fed and spares in the channels
 
 The top of top_rebuilt failed IR in its west margin, DRC on TopMetal2
 slivers, and the own spare reach check in the channels
-(runs/top_rebuilt.rst). This run rebuilds the top from its grid stage with
+(Top rebuilt on the signed-off partition, and its whole sign-off run). This run rebuilds the top from its grid stage with
 the three fixes, on the same partition (part_eco) and RTL:
 
 - every off-grid TopMetal1 strap in a margin or channel that is as wide as

@@ -53,7 +53,7 @@ start. Both are fixed in the grid stage (commit 38efda2) and checked in the
 next run.
 
 Metal2 and Metal3 stay under the kit's density limits after fill (29.1%
-and 30.6% against 35%), as runs/gds_fill.rst foresaw: the partitions' dense
+and 30.6% against 35%), as the run record Density fill, TopMetal2 spacing and the strict antenna deck foresaw: the partitions' dense
 logic leaves too little room for fill at the rules' spacing.
 
 The project's own checks on this layout

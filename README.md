@@ -36,9 +36,9 @@ it (see Open).
 The figures come from the sign-off of record: `make signoff` from a clean
 checkout with an empty build folder, started at commit f08e98b and carried
 on from the stage that changed after each fix, up to commit 655b186 for
-the top's flow and 9aac22b for its sign-off run (runs/signoff_record.rst).
-Its runs are part_clean and top_held (runs/runs.csv), and its sign-off
-figures are in runs/signoff.csv. Timing is at the slow corner
+the top's flow and 9aac22b for its sign-off run (run record Sign-off of record).
+Its runs are part_clean and top_held in the run table, and its sign-off
+figures are in the sign-off figures table, both under runs/. Timing is at the slow corner
 (1.08 V, 125 C) with 5% OCV and 0.26 ns setup uncertainty, from extracted
 parasitics of the routed layouts. These parasitics leave out the metal fill,
 whose effect is bounded by the run `make fill-timing` (last rows).
@@ -76,10 +76,10 @@ Closed:
   the generated cases and the self-checking testbench. The 12 bench runs of
   sign-off pass at 8 lanes, and the workload also passes at 16 lanes.
 - The flow from synthesis to GDS at both levels, with wire parasitics
-  fitted to extraction (runs/part_growth.rst), an ECO of two rounds on
+  fitted to extraction (run record Partition cell growth and wire parasitics), an ECO of two rounds on
   extracted parasitics that holds the top's clock trunk out of its
-  detailed route (runs/signoff_record.rst), and metal fill that keeps clear
-  of the slowest paths' wires (runs/fill_timing.rst).
+  detailed route (run record Sign-off of record), and metal fill that keeps clear
+  of the slowest paths' wires (run record Metal fill in the timing).
 - The sign-off of record from a clean checkout: the partition's whole run
   (part_clean) gives SIGNOFF PASS with 29 checks passing, and the top's
   (top_held) SIGNOFF PASS with 30.
@@ -93,7 +93,7 @@ Closed:
   fill bound at both levels.
 - The hand-off views (`make handoff`) with their read-back, HANDOFF CHECK
   PASS with the largest port difference 51 ps, and its three bad inputs
-  (runs/handoff.rst).
+  (run record Hand-off views).
 
 Open:
 - The lagged-carrier case: when the other carrier of a partition reaches
