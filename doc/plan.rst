@@ -332,39 +332,55 @@ Scheduling (``rxeq_seq``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The burst buffer and survivor store are single-port, so the partition serves
-its two carriers one after the other, carrier A before B when both wait. A
-burst's work starts at its midamble event if the carrier is enabled
-(``CARRIER_EN``; ``TS_SEL`` and ``SOFT_SHIFT`` are also taken then and used
-for the whole burst). Before the window closes it does the whole first half:
-correlation, fit, estimate write, filter and combine, backward pass, traceback
-and soft bits, and its packet. After the window close only the second half
-remains: filter and combine, forward pass, traceback, packet.
+its two carriers one half-burst at a time. A burst's work starts at its
+midamble event if the carrier is enabled (``CARRIER_EN``; ``TS_SEL`` and
+``SOFT_SHIFT`` are also taken then and used for the whole burst). Before the
+window closes it does the whole first half: correlation, fit, estimate write,
+filter and combine, backward pass, traceback and soft bits, and its packet.
+After the window close only the second half remains: filter and combine,
+forward pass, traceback, packet.
+
+When several halves wait, a second half whose window has closed goes first,
+then a first half, and carrier A before carrier B among halves of the same
+kind.
+
+A closed second half also preempts the other carrier's first half while that
+half correlates, fits or filters. The preempted half waits and starts again
+once the second half has finished its passes. It starts again from its filter
+if its estimate write was done, and otherwise from its correlation. It reads
+the same samples from the ring buffer, so its results and its single estimate
+write do not change. A first half that is writing its estimates, or has
+reached its passes, is never preempted. Its passes may have to wait for the
+packer, and a stall of ``m_sb_tready`` could then hold the restart past the
+next slot start.
+
 When no half waits, a second half may start before its window closes, and
 its filter then reads each sample only after both antennas have captured it.
 While its filter runs and its window is still open, it gives way at a
-midamble event, and when the other carrier's half has its window closed
-while samples of its own are still missing. It then starts again later.
-A burst that starts early in the search range then often finishes before its
-window closes. Its latency is then negative, and the figure is the worst
-over all bursts.
+midamble event, and when the other carrier's half waits while samples of its
+own are still missing. It then starts again later. A burst that starts early
+in the search range then often finishes before its window closes. Its
+latency is then negative, and the figure is the worst over all bursts.
 
-Whether a second half starts before its window closes is free. The choice
-moves its packet in time and may swap it with a packet of the other carrier,
-but it changes no packet's contents, the order of one carrier's packets, the
-estimates or the drop count. The latency budget counts both second halves
-after the close and does not rely on an early start.
+Whether a second half starts before its window closes, and whether a first
+half is preempted, is free. Either choice moves packets in time and may swap
+a packet with one of the other carrier, but it changes no packet's contents,
+the order of one carrier's packets, the estimates or the drop count. The
+latency budget below does not rely on an early start.
 
-Before each half it checks the capture position. Counting slot-start markers
-of antenna 0 since the burst's slot began, a half is overrun if two or more
-have passed, or one has and the carrier's antenna 0 sample counter plus 8 has reached
-the half's oldest sample (sample 2 for the first half, which lies below
-every burst's first sample ``b - 2``, and ``b + 242`` for the second). An overrun burst is dropped: it sends no further packet, and the
-partition pulses ``sb_drop`` once. A midamble event for a carrier whose
-previous burst has not finished drops that burst in the same way, once a
-running half has finished. A burst whose second half is running loses no
-packet and is not counted. A long stall of ``m_sb_tready`` is the usual
-cause, since a half's survivor words must be read from the survivor store
-before the next pass on that carrier's half can start.
+Before each half starts, and again when a preempted first half starts again,
+it checks the capture position. Counting slot-start markers of antenna 0 since
+the burst's slot began, a half is overrun if two or more have passed, or one
+has and the carrier's antenna 0 sample counter plus 8 has reached the half's
+oldest sample (sample 2 for the first half, which lies below every burst's
+first sample ``b - 2``, and ``b + 242`` for the second). An overrun burst is
+dropped: it sends no further packet, and the partition pulses ``sb_drop``
+once. A midamble event for a carrier whose previous burst has not finished
+drops that burst in the same way, once a running half has finished or has
+been preempted. A burst whose second half is running loses no packet and is
+not counted. A long stall of ``m_sb_tready`` is the usual cause, since a
+half's survivor words must be read from the survivor store before the next
+pass can start.
 
 Latency
 ~~~~~~~
@@ -373,21 +389,20 @@ The window closes when the partition receives filtered sample 499 of the
 carrier's last stream. That sample exists once input sample 507 of that
 stream is accepted at ``s_smp_*``. The bench measures ``burst_latency_cycles``
 from that input beat to the accepted last word of the burst's second-half
-packet. The limit is 3,000 cycles.
+packet. The limit is 3,000 cycles, at every feed that the sample stream
+accepts.
 
 
 Latency budget
 --------------
 
-A partition finishes the first half of each burst before the burst's window
-closes, so only the second halves of its two carriers remain after the close.
-They run one after the other because the burst buffer and the survivor store
-are single-port. The table counts cycles at 115 MHz from the input beat that
-completes the window to the last accepted word of carrier B's packet, with
-both carriers of the partition closing together. This is the worst case only
-while no first half is left to run at the close.
+The table counts cycles at 115 MHz from the input beat that completes a
+window to the last accepted word of the burst's second-half packet. The unit
+figures are those of the RTL: the filter takes six multiply-accumulate
+operations a symbol, and the forward and backward passes take one or two
+cycles a step depending on the lane count.
 
-.. list-table::
+.. list-table:: Unit times
    :header-rows: 1
    :widths: 40 10 10 40
 
@@ -395,71 +410,170 @@ while no first half is left to run at the close.
      - 16 lanes
      - 8 lanes
      - made up of
-   * - filter output of the window's last sample
-     - 40
-     - 40
-     - filter, derotator and port registers
-   * - filter and combine A
-     - 232
-     - 232
-     - 110 symbols at 2 cycles, 12 to fill the pipeline
-   * - ACS of A
+   * - correlation
+     - 4,108
+     - 4,108
+     - 32 offsets and both sequences over both antennas
+   * - fit
+     - 538
+     - 538
+     - taps, autocorrelation and powers
+   * - estimate write
+     - 12
+     - 12
+     - 9 words, more while other partitions write
+   * - filter and combine
+     - 675
+     - 675
+     - 110 symbols at 6 operations, 15 to fill
+   * - ACS
      - 124
      - 234
      - 110 steps at 1 or 2 cycles, 14 to fill
-   * - traceback and soft bits of A
+   * - traceback and soft bits
      - 232
      - 232
      - 110 steps at 2 survivor accesses, 12 to fill
-   * - filter and combine B, while A's packet is read out
-     - 232
-     - 232
-     - as for A
-   * - ACS of B
-     - 124
-     - 234
-     - as for A
-   * - traceback and soft bits of B
-     - 232
-     - 232
-     - as for A
-   * - read-out of B
+   * - packet read-out
      - 250
      - 250
      - 132 waiting at the merge, 110 survivor reads, 8 to fill
+
+The worst case is both carriers of a partition closing together, with no
+first half left and neither second half started early. The two second halves
+then run one after the other.
+
+.. list-table:: Both windows close together
+   :header-rows: 1
+   :widths: 50 15 15
+
+   * - step
+     - 16 lanes
+     - 8 lanes
+   * - filter output of the window's last sample
+     - 40
+     - 40
+   * - filter and combine A
+     - 675
+     - 675
+   * - ACS, traceback and soft bits of A
+     - 356
+     - 466
+   * - filter and combine B, while A's packet is read out
+     - 675
+     - 675
+   * - ACS, traceback and soft bits of B
+     - 356
+     - 466
+   * - read-out of B
+     - 250
+     - 250
    * - total
-     - 1,466
-     - 1,686
-     -
+     - 2,352
+     - 2,572
 
-A packet waits behind at most three others at the merge (3 x 44 = 132 cycles),
-because a waiting partition is granted before any other is served twice. The
-read-out then takes B's 110 survivor words to fill 44 packet words. The totals
-of about 1,470 and 1,690 cycles leave 51% and 44% of the 3,000-cycle limit.
+A packet waits behind at most three others at the merge (3 x 44 = 132
+cycles), because a waiting partition is granted before any other is served
+twice. A's packet is read out within B's filter, so B's passes find the
+survivor store free. The totals leave 22% and 14% of the 3,000-cycle limit.
 
-Carrier A's packet is read out while B is filtered. If it also waits behind
-three other packets, its read-out runs up to about 20 cycles past B's filter
-and delays B's ACS on the survivor store by that much, which the margin
-covers.
+A closed second half behind the other carrier's first half waits longest
+when that half has just reached its passes, since these are not preempted.
+
+.. list-table:: Closed second half behind a first half
+   :header-rows: 1
+   :widths: 50 15 15
+
+   * - step
+     - 16 lanes
+     - 8 lanes
+   * - filter output of the window's last sample
+     - 40
+     - 40
+   * - ACS, traceback and soft bits of the first half
+     - 356
+     - 466
+   * - filter and combine, while the first half's packet is read out
+     - 675
+     - 675
+   * - ACS, traceback and soft bits
+     - 356
+     - 466
+   * - read-out
+     - 250
+     - 250
+   * - total
+     - 1,677
+     - 1,897
+
+A first half that is writing its estimates at the close costs less: the
+write, a cycle to start its filter and one to preempt it, then the second
+half alone (about 1,370 cycles with 16 lanes and 1,480 with 8, with 50
+cycles for a write that waits behind other partitions). The first
+half's passes never wait for the packer here, because the packet before it
+is read out within its own filter.
+
+Restart margin
+--------------
+
+A preempted first half must still finish before its own window closes, and
+must start again before its oldest sample is overwritten. Both hold with
+room at the fastest feed, one beat every 20 cycles, which gives 80 cycles a
+sample period while both carriers of the partition are fed.
+
+A first half starts at its midamble event, sample 275, or a few cycles later
+when an early second half gives way. It can be preempted only once, by the
+other carrier's single window close in that slot, and at the latest at the
+end of its filter, after 4,108 + 538 + 12 + 675 = 5,333 cycles. The closed
+second half then takes at most 675 + 466 = 1,141 cycles before the first
+half starts again from its filter. A first half that waits at its event
+behind the other carrier's whole first half is not preempted, because the
+other window then closes over 224 periods after the other event.
+
+.. list-table:: Preempted first half, 8 lanes, fastest feed
+   :header-rows: 1
+   :widths: 50 15 15
+
+   * - point
+     - cycles after the event
+     - sample
+   * - preempted at the end of its filter
+     - 5,333
+     - 341
+   * - starts again from its filter
+     - 6,476
+     - 355
+   * - first-half packet read out
+     - 7,867
+     - 373
+   * - own window closes
+     - 17,920
+     - 499
+   * - next slot start, oldest sample overwritten
+     - 18,800
+     - 510
+
+The restart comes 155 sample periods before the oldest sample is
+overwritten, and the first half finishes 126 periods before its window
+closes. If only this carrier is fed after the other closes, a period lasts
+40 cycles and the window closes 8,960 cycles after the event, still 1,093
+cycles after the first half finishes.
 
 Lagged carriers
 ~~~~~~~~~~~~~~~
 
-The budget does not hold when the other carrier's midamble event comes
-shortly before a window closes. That carrier's first half then runs first,
-with its correlation and fit, and the closed burst's second half waits
-behind it. A second half that started early gives way at the event too.
-Whether this costs latency depends on how many cycles lie between the event
-and the close, and so on the rate at which samples arrive.
+A carrier whose midamble event comes shortly before the other carrier's window
+closes is the case that preemption serves. Without it, the closed second half
+waited behind the whole first half of the lagging carrier, with its
+correlation and fit, and at the bench's fastest feed took 6,565 cycles.
 
-The bench phase ``paced/lag`` runs after the other phases of ``test=paced``
-when the plusarg ``lag`` is given. It feeds carriers 2 and 3 of case
-workload with carrier 3 running 217 sample periods behind, so that its
-slot-1 midamble event falls 15 periods before carrier 2's slot-1 window
-closes. The plusarg ``beat_gap`` sets the cycles from one accepted beat to
-the next in this phase. By default the bench feeds one beat every 20 cycles,
-the fastest that the sample stream accepts, so a sample period of the four
-fed streams lasts 80 cycles. The down-converter sends 36 ksample/s per
+The bench's paced run ends with the phase ``paced/lag``. It feeds carriers 2
+and 3 of case workload with carrier 3 running 217 sample periods behind, so
+that its slot-1 midamble event falls 15 periods before carrier 2's slot-1
+window closes. The plusarg ``beat_gap`` sets the cycles from one accepted beat
+to the next in this phase. By default the bench feeds one beat every 20
+cycles, the fastest that the sample stream accepts, so a sample period of the
+four fed streams lasts 80 cycles. The down-converter sends 36 ksample/s per
 stream, which is 3,194 cycles per sample period at 115 MHz. A gap of 798
 cycles gives 3,192 cycles per period, which stands for the down-converter's
 rate while both carriers are fed.
@@ -474,34 +588,24 @@ rate while both carriers are fed.
      - result
    * - bench rate (``beat_gap`` 20)
      - 80
-     - 6,565
-     - limit missed
+     - 1,297
+     - limit held
    * - down-converter's rate (``beat_gap`` 798)
      - 3,192
      - 1,300
      - limit held
 
-In both runs the worst burst is carrier 2's slot-1 burst. At the bench rate
-carrier 3's first half ends 5,431 cycles after carrier 2's window closes,
-and with 16 lanes the latency is 6,343 cycles. At that rate lags of 173 to
-217 and 315 to 336 periods miss the limit with carrier 3 behind, and 217
-gives the worst latency. With carrier 2 behind, the worst is 4,726 cycles at
-195 periods.
-
-At the down-converter's rate the 15 periods between the event and the close
-last about 48,000 cycles. Carrier 3's first half then ends about 14,800
-cycles before the close, and carrier 2's burst finishes within the budget
-above. Over lags of 170 to 242 periods at this rate no burst took more
-than 1,302 cycles (at 183 periods), and from 218 periods on every burst
-finished before its window closed. Lags of 315 to 336 periods, and carrier
-2 running 195 periods behind, also stay within 1,302 cycles. In this case the limit therefore holds at
-the down-converter's rate and is missed only at the bench's faster rate,
-which the sample stream accepts. The miss stays listed as known.
+At the bench rate carrier 3's first half is preempted in its correlation
+when carrier 2's window closes, and starts again from its correlation once
+carrier 2's second half has finished its passes.
 
 ``make bench-lag`` builds the bench once and runs ``paced/lag`` at both
-rates. It prints each run's verdict and worst latency, and it fails while
-the bench-rate run misses the limit. The sign-off runs of ``test=paced`` do
-not include the phase.
+rates. It prints each run's verdict and worst latency, and fails if either
+run fails. The lag sweep runs both rates with carrier 3 running 170 to 242
+and 315 to 336 periods behind, and with carrier 2 running 195 periods behind.
+Every burst of the sweep must finish within the limit, none may be dropped,
+and every first half must finish before its own window closes. Its table is
+in the run record of the lag sweep.
 
 Why the first half runs early
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -510,37 +614,13 @@ The first half has ample time before the close. Between the midamble event
 (sample 275) and the close (sample 499) every stream delivers 224 more
 samples. At the bench's fastest rate, one beat every 20 cycles shared by 16
 streams, that is about 72,000 cycles, and at the real rate about ten times
-more. The first halves of both carriers take about 1,200 cycles with 16
-lanes and 1,400 with 8, plus their correlations and fits.
+more. A first half takes about 5,700 cycles with 16 lanes and 5,800 with 8
+before its packet.
 
 If the first halves waited for the close, the partition would have four halves
-to run after it instead of two, and the correlation and fit of both carriers
-would move behind the close as well. Each extra half adds its filter, ACS and
-traceback (232 + 124 + 232 = 588 cycles with 16 lanes, 232 + 234 + 232 = 698
-with 8).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 15 15
-
-   * - cycles after the close
-     - 16 lanes
-     - 8 lanes
-   * - second halves (table above)
-     - 1,466
-     - 1,686
-   * - two first halves
-     - 1,176
-     - 1,396
-   * - total before correlation and fit
-     - 2,642
-     - 3,082
-
-With 8 lanes this is over the limit before the correlation is counted. With
-16 lanes it leaves 358 cycles for two correlations and fits and for two more
-packets at the merge. A correlation reads at least the 54 ring words of samples
-222 to 275 and a fit at least 12 more, so the margin would be under 8%, too
-little for figures that are still estimates.
+to run after it instead of two, with the correlation and fit of both
+carriers. Two first halves add 2 x (4,108 + 538 + 12 + 675 + 466) = 11,598
+cycles with 8 lanes to the 2,572 above, far over the limit.
 
 Memories
 --------

@@ -225,7 +225,7 @@ module rxeq_part #(
   logic            est_start;
   logic            est_done;
   logic            mfc_start;
-  logic            mfc_abort;
+  logic            job_abort;
   logic            mfc_done;
   logic            mlse_start;
   logic            mlse_done;
@@ -272,7 +272,7 @@ module rxeq_part #(
     .est_start        (est_start),
     .est_done         (est_done),
     .mfc_start        (mfc_start),
-    .mfc_abort        (mfc_abort),
+    .job_abort        (job_abort),
     .mfc_done         (mfc_done),
     .mlse_start       (mlse_start),
     .mlse_done        (mlse_done),
@@ -316,7 +316,7 @@ module rxeq_part #(
     .clk            (clk),
     .rst_n          (rst_sync_n),
     .start          (corr_start),
-    .abort          (hold),
+    .abort          (hold | job_abort),
     .ts_sel         (job_ts_sel),
     .done           (corr_done),
     .burst_start    (corr_burst_start),
@@ -355,7 +355,7 @@ module rxeq_part #(
     .rst_n          (rst_sync_n),
     .test_mode      (test_mode),
     .start          (fit_start),
-    .abort          (hold),
+    .abort          (hold | job_abort),
     .carrier        (job_carrier),
     .sequence_found (job_sequence),
     .burst_start    (job_burst_start),
@@ -402,7 +402,7 @@ module rxeq_part #(
     .result_im      (result_im),
     .result_rounded (result_rounded),
     .start          (mfc_start),
-    .abort          (hold | mfc_abort),
+    .abort          (hold | job_abort),
     .carrier        (job_carrier),
     .half           (job_half),
     .burst_start    (job_burst_start),
@@ -443,7 +443,7 @@ module rxeq_part #(
     .xm1        (job_xm1),
     .xm2        (job_xm2),
     .soft_shift (job_soft_shift),
-    .abort      (hold),
+    .abort      (hold | job_abort),
     .done       (mlse_done),
     .bb_req     (mlse_bb_req),
     .bb_addr    (mlse_bb_addr),

@@ -42,7 +42,7 @@ module rxeq_seq (
   output logic            est_start,
   input  logic            est_done,
   output logic            mfc_start,
-  output logic            mfc_abort,
+  output logic            job_abort,          // stops the unit in work, which starts again later
   input  logic            mfc_done,
   output logic            mlse_start,
   input  logic            mlse_done,
@@ -102,8 +102,13 @@ module rxeq_seq (
   logic [1:0]        burst_sequence;
   logic [1:0][15:0]  burst_peak;
 
+  logic [1:0]        first_ready;
+  logic [1:0]        second_ready;       // window closed
   logic [1:0]        eligible;
   logic [1:0]        early;
+  logic [1:0]        filtered;           // estimates written, so a restart begins at the filter
+  logic              preempt;
+  logic              yield_early;
   logic              early_pick;
   logic              job_early;
   logic              complete;           // every sample of the early half captured
@@ -121,8 +126,17 @@ module rxeq_seq (
   logic [2:0]        drop_pending;
 
   // JOB SELECTION
-  // Carrier A goes first when both wait. The overrun check compares the
-  // capture position with the oldest sample the half still needs.
+  // A closed second half goes first, then a first half, carrier A before B
+  // when both wait. The overrun check compares the capture position with the
+  // oldest sample the half still needs.
+  //
+  // A closed second half also preempts the other carrier's first half while
+  // that half correlates, fits or filters. The first half waits and later
+  // starts again from its filter, or from its correlation if its estimates
+  // were not yet written, since its samples stay in the ring buffer for the
+  // rest of the slot. A first half that writes its estimates or has reached
+  // its passes is never preempted, because the passes may wait for the
+  // packer, which a sink stall can hold past the next slot start.
   //
   // With nothing waiting, a second half whose window is still open starts
   // early, its filter reading each sample once captured, so that little is
@@ -133,23 +147,32 @@ module rxeq_seq (
   // because a wait for samples can last a whole sample period.
   always_comb begin
     for (int l = 0; l < 2; l++) begin
-      eligible[l] = ~mid_event[l]
-                  & ((burst[l] == WAIT_FIRST) | ((burst[l] == WAIT_SECOND) & closed[l]));
-      early[l]    = ~mid_event[l] & (burst[l] == WAIT_SECOND) & ~closed[l];
+      first_ready[l]  = ~mid_event[l] & (burst[l] == WAIT_FIRST);
+      second_ready[l] = ~mid_event[l] & (burst[l] == WAIT_SECOND) & closed[l];
+      eligible[l]     = first_ready[l] | second_ready[l];
+      early[l]        = ~mid_event[l] & (burst[l] == WAIT_SECOND) & ~closed[l];
     end
     if (early == 2'b11) begin
       early_pick = start_equal ? leader : start_lower;
     end else begin
       early_pick = ~early[0];
     end
-    pick       = (eligible != 2'b00) ? ~eligible[0] : early_pick;
-    pick_half  = burst[pick] == WAIT_SECOND;
-    overrun    = pick_half ? overrun_second[pick] : overrun_first[pick];
-    begin_job  = ~hold & (job == J_IDLE) & ((eligible != 2'b00) | (early != 2'b00));
-    end_job    = ~hold & (job == J_PACKET_WAIT) & pkt_idle;
-    complete   = 10'(level[job_carrier]) >= 10'(burst_start[job_carrier]) + 10'd464;
-    mfc_abort  = (job == J_MFC) & job_early & ~closed[job_carrier]
-               & ((mid_event != 2'b00) | (eligible[~job_carrier] & ~complete));
+    if (second_ready != 2'b00) begin
+      pick = ~second_ready[0];
+    end else if (first_ready != 2'b00) begin
+      pick = ~first_ready[0];
+    end else begin
+      pick = early_pick;
+    end
+    pick_half   = burst[pick] == WAIT_SECOND;
+    overrun     = pick_half ? overrun_second[pick] : overrun_first[pick];
+    begin_job   = ~hold & (job == J_IDLE) & ((eligible != 2'b00) | (early != 2'b00));
+    end_job     = ~hold & (job == J_PACKET_WAIT) & pkt_idle;
+    complete    = 10'(level[job_carrier]) >= 10'(burst_start[job_carrier]) + 10'd464;
+    yield_early = (job == J_MFC) & job_early & ~closed[job_carrier]
+                & ((mid_event != 2'b00) | (eligible[~job_carrier] & ~complete));
+    preempt     = ~job_half & second_ready[~job_carrier] & ((job == J_CORR) | (job == J_FIT) | (job == J_MFC));
+    job_abort   = yield_early | preempt;
   end
 
   assign oldest[0] = 10'(burst_start[0]) + 10'd242;
@@ -210,6 +233,14 @@ module rxeq_seq (
       mfc_start  <= 1'b0;
       mlse_start <= 1'b0;
       pkt_start  <= 1'b0;
+    end else if (job_abort) begin
+      job        <= J_IDLE;
+      corr_start <= 1'b0;
+      fit_start  <= 1'b0;
+      est_start  <= 1'b0;
+      mfc_start  <= 1'b0;
+      mlse_start <= 1'b0;
+      pkt_start  <= 1'b0;
     end else begin
       corr_start <= 1'b0;
       fit_start  <= 1'b0;
@@ -224,9 +255,9 @@ module rxeq_seq (
             job_carrier <= pick;
             job_half    <= pick_half;
             job_early   <= eligible == 2'b00;
-            job         <= pick_half ? J_MFC : J_CORR;
-            corr_start  <= ~pick_half;
-            mfc_start   <= pick_half;
+            job         <= (pick_half | filtered[pick]) ? J_MFC : J_CORR;
+            corr_start  <= ~pick_half & ~filtered[pick];
+            mfc_start   <= pick_half | filtered[pick];
           end
         end
         J_CORR: begin
@@ -248,9 +279,7 @@ module rxeq_seq (
           end
         end
         J_MFC: begin
-          if (mfc_abort) begin
-            job <= J_IDLE;
-          end else if (mfc_done) begin
+          if (mfc_done) begin
             job <= J_MLSE_WAIT;
           end
         end
@@ -290,13 +319,14 @@ module rxeq_seq (
   end
 
   // BURST STATE
-  // A half that is running always completes. A midamble event meanwhile
-  // parks the new burst in next_* and, if the running half is the first,
-  // drops the old burst once that half is done.
+  // A midamble event during a running half parks the new burst in next_*
+  // and, if the running half is the first, drops the old burst once that
+  // half is done or preempted.
   burst_t          burst_next [2];
   logic [1:0][1:0] drop_count;
   logic [1:0][1:0] drops;
   logic [1:0]      ending;
+  logic [1:0]      stopping;
   logic [1:0]      install;
   logic [1:0]      park;
   logic [1:0]      take;
@@ -308,6 +338,7 @@ module rxeq_seq (
       state         = burst[l];
       drop_count[l] = 2'd0;
       ending[l]     = end_job & (job_carrier == 1'(l));
+      stopping[l]   = ~hold & preempt & (job_carrier == 1'(l));
 
       if (begin_job && pick == 1'(l)) begin
         if (overrun) begin
@@ -318,8 +349,17 @@ module rxeq_seq (
         end
       end
 
-      if (mfc_abort && job_carrier == 1'(l)) begin
+      if (yield_early && job_carrier == 1'(l)) begin
         state = WAIT_SECOND;
+      end
+
+      if (stopping[l]) begin
+        if (next_valid[l]) begin
+          drop_count[l] = drop_count[l] + 2'd1;
+          state         = next_enabled[l] ? WAIT_FIRST : NONE;
+        end else begin
+          state = WAIT_FIRST;
+        end
       end
 
       if (ending[l]) begin
@@ -335,7 +375,7 @@ module rxeq_seq (
           state = next_enabled[l] ? WAIT_FIRST : NONE;
         end
       end
-      install[l] = ending[l] & next_valid[l];
+      install[l] = (ending[l] | stopping[l]) & next_valid[l];
 
       running = (state == RUN_FIRST) || (state == RUN_SECOND);
       park[l] = mid_event[l] & running;
@@ -368,25 +408,32 @@ module rxeq_seq (
       next_ts_sel      <= '0;
       next_soft_shift  <= '0;
       drops            <= '0;
+      filtered         <= '0;
     end else if (hold) begin
       burst      <= '{NONE, NONE};
       drop_after <= '0;
       next_valid <= '0;
       drops      <= '0;
+      filtered   <= '0;
     end else begin
       burst <= burst_next;
       drops <= drop_count;
       for (int l = 0; l < 2; l++) begin
-        if (ending[l]) begin
+        if (job == J_EST && est_done && job_carrier == 1'(l)) begin
+          filtered[l] <= 1'b1;
+        end
+        if (ending[l] || stopping[l]) begin
           drop_after[l] <= 1'b0;
         end
         if (install[l]) begin
+          filtered[l]         <= 1'b0;
           next_valid[l]       <= 1'b0;
           burst_slot[l]       <= next_slot[l];
           burst_ts_sel[l]     <= next_ts_sel[l];
           burst_soft_shift[l] <= next_soft_shift[l];
         end
         if (take[l]) begin
+          filtered[l]         <= 1'b0;
           burst_slot[l]       <= slot[l];
           burst_ts_sel[l]     <= ts_sel;
           burst_soft_shift[l] <= soft_shift;
