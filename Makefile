@@ -265,3 +265,14 @@ include scripts/gatesim.mk
 include scripts/gds.mk
 include scripts/handoff.mk
 include scripts/filltiming.mk
+
+# RELEASE OUTLINE
+# The chip's floorplan took release 1.0's top abstract, so every later
+# release keeps its outline, pins and supply taps. The reference is the LEF
+# that make handoff wrote for release 1.0.
+LEF_REFERENCE := tests/fixtures/release-1.0/rxeq_top.lef
+
+handoff-compare:
+	python3 scripts/handoff/lef_compare.py $(LEF_REFERENCE) $(HANDOFF_OUT)/rxeq_top.lef
+
+.PHONY: handoff-compare
