@@ -28,6 +28,16 @@ write_timing_model -library_name rxeq_part_$corner -cell_name rxeq_part $views/r
 # ABSTRACT AND NETLIST
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/rxeq_part.lef
+
+    # ANTENNA FIGURES
+    # The abstract's pins carry no antenna figures, so the top's
+    # check_antennas would see neither the gates nor the drivers behind
+    # them. They are added from this database in a Python session, which
+    # also reads the LEF back and stops the view on any difference.
+    exec [info nameofexecutable] -python -no_init -no_splash -threads 1 -exit flow/antenna_pins.py \
+        --database $database --tech-lef $tech_lef --lef $views/rxeq_part.lef \
+        --table build/rxeq_part/reports/antenna_pins.txt >@ stdout 2>@ stderr
+
     set physical {}
     foreach lib [[ord::get_db] getLibs] {
         foreach master [$lib getMasters] {
