@@ -94,3 +94,10 @@ if {$corner ne "slow"} {
 
 # ABSTRACT
 write_abstract_lef -bloat_occupied_layers $out/rxeq_top.lef
+
+# ANTENNA FIGURES
+# The abstract's pins get the antenna figures of the routed top, as the
+# partition's do, and the LEF is read back before the manifest is made.
+exec [info nameofexecutable] -python -no_init -no_splash -threads 1 -exit flow/antenna_pins.py \
+    --database $top/final.odb --tech-lef $tech_lef --lef $out/rxeq_top.lef \
+    --table $out/logs/antenna_pins.txt >@ stdout 2>@ stderr
