@@ -36,6 +36,14 @@ def largest(entries):
     return max((area for area, layer in entries), default=None)
 
 
+def shown(value):
+    return "none" if value is None else f"{value:.4f}"
+
+
+def layer_name(layer):
+    return "" if layer is None else layer.getName()
+
+
 # WIRE OF A NET
 # The pin's own shape and the via enclosures count as metal of their
 # layers. Overlaps are counted once, as the rule measures drawn area.
@@ -189,10 +197,10 @@ for mterm in masters[0].getMTerms():
         continue
     figures = {}
     for area, layer in mterm.getDiffArea():
-        figures[("ANTENNADIFFAREA", layer.getName())] = area
+        figures[("ANTENNADIFFAREA", layer_name(layer))] = area
     if mterm.hasDefaultAntennaModel():
         for area, layer in mterm.getDefaultAntennaModel().getGateArea():
-            figures[("ANTENNAGATEAREA", layer.getName())] = area
+            figures[("ANTENNAGATEAREA", layer_name(layer))] = area
     found[mterm.getName()] = figures
 
 # The partial areas are not read back by odb's Python API, so they are
@@ -217,9 +225,8 @@ for name in sorted(set(expected) | set(found)):
     for key in sorted(set(expected[name]) | set(found[name])):
         want = expected[name].get(key)
         have = found[name].get(key)
-        if want is None or have is None or abs(want - have) > 0.00051:
-            show = lambda value: "none" if value is None else f"{value:.4f}"
-            faults.append(f"{name}: {key[0]} {key[1]} is {show(have)} in the LEF, {show(want)} in the layout")
+        if want is None or have is None or abs(want - have) > 0.0001:
+            faults.append(f"{name}: {key[0]} {key[1]} is {shown(have)} in the LEF, {shown(want)} in the layout")
 
 if arguments.table:
     with open(arguments.table, "w") as file:
