@@ -47,8 +47,12 @@ We checked the new LEFs as follows:
 
 - The partition's slow view was written again with ``flow/views.tcl``. The
   Liberty, netlist and SPEF came out byte for byte as before.
-- The top's LEF was written by ``flow/handoff_views.tcl`` at the slow
-  corner into a scratch folder.
+- ``make handoff`` ran on the top database and partition views of record
+  with the new partition LEF, into a scratch folder. The top's LEF got its
+  figures (``ANTENNA PINS PASS``), and the read-back gave ``HANDOFF CHECK
+  PASS`` with 277 signal pins equal to the database and the same largest
+  port difference as before (51 ps against 60 ps). Its bad input
+  ``lef_pin_removed`` still fails on the new LEF with its expected message.
 - KLayout's LEF reader reads both LEFs without a warning.
 - The top's routed database holds the partition's master as it was read at
   the floorplan, so a new LEF alone changes nothing there. We read the
@@ -153,7 +157,7 @@ What is left
   LEF left every ratio in its report unchanged. The partial areas are for
   chip integration's tools, and the metal inside a partition is not added
   to the top's wire by our own checks.
-- The top's hand-off LEF was written from the copy of the top database,
-  which differs from the database of record only in the partition's pin
-  figures. It was not run through ``make handoff`` and its read-back.
+- The top's figures were taken from the database of record, whose
+  partition master has none. No top port net reaches a partition pin, so
+  the figures came out the same from the copy with the new master.
 - The strict antenna deck was not run again, since no GDS changed.
