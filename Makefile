@@ -112,7 +112,7 @@ $(REPORTS)/final_targets.txt: $(call hashes,$(COMMON) scripts/check_targets.tcl 
 # PARTITION VIEWS
 # Written from the routed partition, each corner in a session of its own.
 VIEWS := build/rxeq_part/views
-VIEW_IN := $(COMMON) constraints/rxeq_part/view.sdc flow/views.tcl build/rxeq_part/final.odb
+VIEW_IN := $(COMMON) constraints/rxeq_part/view.sdc flow/views.tcl flow/antenna_pins.py build/rxeq_part/final.odb
 
 # The top has them made by the partition's own make.
 ifeq ($(LEVEL),rxeq_top)
@@ -196,7 +196,7 @@ signoff-checks:
 	$(MAKE) LEVEL=rxeq_part fill-timing || status=1; \
 	$(MAKE) LEVEL=rxeq_top fill-timing || status=1; \
 	$(MAKE) -k checks gatesim fill-check check-tm2 check-edge check-antenna-strict || status=1; \
-	$(MAKE) -k checks-cases gatesim-cases gds-cases || status=1; \
+	$(MAKE) -k checks-cases gatesim-cases gds-cases antenna-pin-cases || status=1; \
 	exit $$status
 
 # 16-LANE BENCH
@@ -276,3 +276,11 @@ handoff-compare:
 	python3 scripts/handoff/lef_compare.py $(LEF_REFERENCE) $(HANDOFF_OUT)/rxeq_top.lef
 
 .PHONY: handoff-compare
+
+# ANTENNA FIGURES OF THE PARTITION'S PINS
+# Each case spoils one pin of the written abstract, and the read-back
+# against the routed partition must fail.
+antenna-pin-cases: $(VIEWS)/rxeq_part_slow.lib
+	tests/cases/antenna_pins/run.sh
+
+.PHONY: antenna-pin-cases

@@ -67,10 +67,11 @@ foreach inst [$block getInsts] {
 puts "$macro_buffers SRAM outputs buffered"
 
 # PARTITION PIN DIODES
-# The partition's abstract carries no antenna data, so neither its own gates
-# behind an input nor its drivers behind an output are seen here. Each
-# partition input gets a diode beside its pin, and each gate that a
-# partition drives gets one beside it.
+# Each partition input gets a diode beside its pin, and each gate that a
+# partition drives gets one beside it. The partition's abstract now gives
+# the gate and diffusion areas behind its pins, but the stricter antenna
+# deck of the GDS counts no driver that only a higher metal joins, so the
+# diodes stay.
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
 proc add_diode {net x y} {
