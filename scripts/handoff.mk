@@ -20,6 +20,24 @@ HANDOFF_TOLERANCE ?= 0.060
 # latency. Their figures are printed and not compared.
 HANDOFF_ASYNCHRONOUS := rst_n aresetn mbist_en
 
+# DELIVERED CONSTRAINTS
+# The project's SDCs take their reference registers from the sign-off
+# command's helper, which the chip does not have. Each level, mode and
+# corner gets an SDC of its own with the register arrivals as figures,
+# measured on the layout that is handed off. The runs name that layout
+# in every delivered SDC.
+HANDOFF_LEVELS := rxeq_top rxeq_part
+HANDOFF_RUN_rxeq_top ?= run top_held (flow at commit 655b186)
+HANDOFF_RUN_rxeq_part ?= run part_clean (flow at commit 181d2e3)
+HANDOFF_BUILD_rxeq_top = $(HANDOFF_TOP)
+HANDOFF_BUILD_rxeq_part = $(HANDOFF_PART)
+HANDOFF_SDC_TOLERANCE ?= 0.001
+
+# The read-back runs in a mount namespace of its own with an empty file
+# system over /opt/signoff, so that nothing of the sign-off command can be
+# read. A session that cannot set this up writes no slacks and fails.
+HANDOFF_HIDDEN := unshare --mount --propagation private sh -c 'mount -t tmpfs -o size=1m,mode=0555 none /opt/signoff && exec "$$0" "$$@"'
+
 # The top's flow extracts only the corners that its timing reads, so the
 # typical parasitics are brought up to date here by the flow's own rule.
 # Made only when missing, they were left from an earlier top.
@@ -28,6 +46,18 @@ HANDOFF_TYP_SPEF := $(if $(filter build/rxeq_top,$(HANDOFF_TOP)),build/rxeq_top/
 # A session that stops shows its last lines and fails the target.
 define handoff_session
 	$(1) > $(2) 2>&1 || { tail -5 $(2); exit 1; }
+endef
+
+# Times one level, mode and corner with the project's SDC in a session
+# like sign-off's, then writes the delivered SDC from the arrivals found.
+define handoff_sdc
+	$(call handoff_session,LEVEL=$(1) MODE=$(2) CORNER=$(3) ROLE=measure SDC=constraints/$(1)/$(2).sdc \
+	    SPEF=$(HANDOFF_OUT)/$(1)_$(3).spef ARRIVALS=$(HANDOFF_OUT)/logs/sdc/$(1)_$(2)_$(3).arrivals \
+	    SLACKS=$(HANDOFF_OUT)/logs/sdc/$(1)_$(2)_$(3).slacks $(HANDOFF_ENV) $(OPENROAD) flow/handoff_sdc.tcl,$(HANDOFF_OUT)/logs/sdc/$(1)_$(2)_$(3).log)
+	python3 scripts/handoff/sdc.py --level $(1) --mode $(2) --corner $(3) --arrivals $(HANDOFF_OUT)/logs/sdc/$(1)_$(2)_$(3).arrivals \
+	    --run "$(HANDOFF_RUN_$(1))" --layout $(HANDOFF_BUILD_$(1))/final.odb $(HANDOFF_BUILD_$(1))/final_$(3).spef \
+	    --out $(HANDOFF_OUT)/constraints/$(1)/$(2)_$(3).sdc
+
 endef
 
 handoff:
@@ -42,9 +72,8 @@ handoff:
 	    cp $(HANDOFF_TOP)/final_$$corner.spef $(HANDOFF_OUT)/rxeq_top_$$corner.spef || exit 1; \
 	    cp $(HANDOFF_PART)/final_$$corner.spef $(HANDOFF_OUT)/rxeq_part_$$corner.spef || exit 1; \
 	done
-	for level in rxeq_top rxeq_part; do \
-	    cp $(patsubst %,constraints/$$level/%.sdc,$(HANDOFF_MODES) ports) $(HANDOFF_OUT)/constraints/$$level || exit 1; \
-	done
+	mkdir -p $(HANDOFF_OUT)/logs/sdc
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sdc,$(level),$(mode),$(corner)))))
 	for corner in $(HANDOFF_CORNERS); do \
 	    $(call handoff_session,CORNER=$$corner $(HANDOFF_ENV) $(OPENROAD) flow/handoff_views.tcl,$(HANDOFF_OUT)/logs/views_$$corner.log); \
 	    grep insertion $(HANDOFF_OUT)/logs/views_$$corner.log | sed "s/^/$$corner /"; \
@@ -72,8 +101,25 @@ handoff-check:
 	    CORNER=$$corner MODE=$$mode VIEW=flat $(HANDOFF_ENV) $(OPENROAD) flow/handoff_timing.tcl \
 	        > $(HANDOFF_OUT)/check/flat_$${corner}_$$mode.log 2>&1 || grep -h "^Error" $(HANDOFF_OUT)/check/flat_$${corner}_$$mode.log; \
 	done; done
-	python3 scripts/handoff/verdict.py --out $(HANDOFF_OUT) --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) \
-	    --tolerance $(HANDOFF_TOLERANCE) --asynchronous $(HANDOFF_ASYNCHRONOUS) | tee $(HANDOFF_OUT)/check/verdict.txt
+	$(MAKE) handoff-check-sdc HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_TOP=$(HANDOFF_TOP) HANDOFF_PART=$(HANDOFF_PART); \
+	    sdc=$$?; \
+	    python3 scripts/handoff/verdict.py --out $(HANDOFF_OUT) --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) \
+	    --tolerance $(HANDOFF_TOLERANCE) --asynchronous $(HANDOFF_ASYNCHRONOUS) | tee $(HANDOFF_OUT)/check/verdict.txt && exit $$sdc
+
+# SDC READ-BACK
+# Each delivered SDC is timed on the routed layout with its SPEF where the
+# sign-off command cannot be read, and every port and endpoint slack is
+# held to the project's constraints within HANDOFF_SDC_TOLERANCE (ns).
+handoff-check-sdc:
+	mkdir -p $(HANDOFF_OUT)/check
+	rm -f $(HANDOFF_OUT)/check/sdc_*
+	-$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	    LEVEL=$(level) MODE=$(mode) CORNER=$(corner) ROLE=read-back SDC=$(HANDOFF_OUT)/constraints/$(level)/$(mode)_$(corner).sdc \
+	    SPEF=$(HANDOFF_OUT)/$(level)_$(corner).spef SLACKS=$(HANDOFF_OUT)/check/sdc_$(level)_$(mode)_$(corner).slacks \
+	    $(HANDOFF_ENV) $(HANDOFF_HIDDEN) $(OPENROAD) flow/handoff_sdc.tcl > $(HANDOFF_OUT)/check/sdc_$(level)_$(mode)_$(corner).log 2>&1 \
+	    || grep -h "^Error" $(HANDOFF_OUT)/check/sdc_$(level)_$(mode)_$(corner).log;)))
+	python3 scripts/handoff/sdc_check.py --out $(HANDOFF_OUT) --levels $(HANDOFF_LEVELS) --modes $(HANDOFF_MODES) \
+	    --corners $(HANDOFF_CORNERS) --tolerance $(HANDOFF_SDC_TOLERANCE) | tee $(HANDOFF_OUT)/check/sdc_verdict.txt
 
 # BAD INPUTS
 # Each case spoils one view of a finished hand-off, in a copy of its own,
@@ -85,4 +131,4 @@ handoff-cases:
 	    HANDOFF_OUT=$(HANDOFF_OUT) HANDOFF_TOP=$(HANDOFF_TOP) HANDOFF_PART=$(HANDOFF_PART) scripts/handoff/run_case.sh $$case || failed=1; \
 	done; exit $$failed
 
-.PHONY: handoff handoff-check handoff-cases
+.PHONY: handoff handoff-check handoff-check-sdc handoff-cases

@@ -26,7 +26,7 @@ for path in sorted(out.rglob("*")):
     level = "rxeq_part" if "rxeq_part" in name else "rxeq_top"
     found = re.search(r"_(slow|typ|fast)\.", name)
     corner = found.group(1) if found else "-"
-    found = re.search(r"/(func|mbist|shift)\.sdc$", name)
+    found = re.search(r"/(func|mbist|shift)_\w+\.sdc$", name)
     mode = found.group(1) if found else "-"
     sha1 = hashlib.sha1(path.read_bytes()).hexdigest()
     rows.append((name, level, corner, mode, sha1, estimates.get(name, "-")))

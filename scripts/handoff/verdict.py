@@ -19,7 +19,7 @@ expected = ["rxeq_top.gds", "rxeq_top.lef", "rxeq_top.v", "rxeq_top.pg.v", "rxeq
 for corner in arguments.corners:
     expected += [f"rxeq_top_{corner}.lib", f"rxeq_top_{corner}.spef", f"rxeq_part_{corner}.spef"]
 for level in ("rxeq_top", "rxeq_part"):
-    expected += [f"constraints/{level}/{mode}.sdc" for mode in arguments.modes + ["ports"]]
+    expected += [f"constraints/{level}/{mode}_{corner}.sdc" for mode in arguments.modes for corner in arguments.corners]
 
 listed = {}
 manifest = out / "MANIFEST"
