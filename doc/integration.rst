@@ -128,11 +128,9 @@ Port budgets
 ------------
 
 The port budgets are external delays that count from the mean clock
-arrival at the block's registers (3.27 ns after the ``clk`` pin and 3.06 ns
-after the ``aclk`` pin at the slow corner, top_held), not from the edge at
-the pin. The SDC sets them through ``at_mean_arrival`` (see Known limits).
-Setup uncertainty is 0.26 ns, hold uncertainty 0.05 ns, and on-chip
-variation is 5% on cells and nets.
+arrival at the block's registers, not from the edge at the pin. Setup
+uncertainty is 0.26 ns, hold uncertainty 0.05 ns, and on-chip variation is
+5% on cells and nets.
 
 ====================================== ========= ========= ========= =========
 ports                                  clock     ``func``  ``mbist`` ``shift``
@@ -149,6 +147,30 @@ The asynchronous inputs take no clock, so their figure is a maximum delay
 from the pin to the first register. The minimum external delay is 0 for
 every clocked port. Inputs are driven
 through ``sg13g2_buf_4`` and outputs load 20 fF.
+
+Each delivered SDC stands alone and sources no other file. It holds the
+clock arrival at one register near the mean of each tree as two figures,
+the late arrival that its ``-max`` delays add and the early one that its
+``-min`` delays add, and it sets the clocks propagated. The figures depend
+on the corner, so there is one SDC for each level, mode and corner. They
+were measured by ``make handoff`` on the layout that is handed off
+(top_held and part_clean, with their SPEF), with the same helper and in
+the same kind of session as sign-off: one OpenROAD session for each mode
+and corner, clocks propagated, 5% OCV. Each SDC names that run, the sha1
+of the database and SPEF that were timed and the commit that wrote it.
+The modes give the same figures.
+
+========== ========= ============================== ============= =============
+level      clock     register at the slow corner    slow (ns)     fast (ns)
+========== ========= ============================== ============= =============
+top        ``clk``   ``u_rrc.pre_q[9]_reg``         3.451, 3.123  1.477, 1.336
+top        ``aclk``  ``u_regs.s_axi_rdata[23]_reg`` 3.234, 2.926  1.411, 1.276
+partition  ``clk``   ``u_mfc.high_im[17]_reg``      2.103, 1.902  0.880, 0.796
+========== ========= ============================== ============= =============
+
+Each pair is the late and the early arrival. The fast corner picks a
+register of its own. The figures hold for this layout only, and a new
+layout needs new SDCs from ``make handoff``.
 
 The modes are set by case analysis on the ports:
 
@@ -236,6 +258,12 @@ Views
 
 ``make handoff`` builds every view from the build of record and reads it
 back in fresh sessions (Hand-off views of part_clean and top_held).
+Each delivered SDC is read back in an OpenROAD session that runs in a
+mount namespace with an empty file system over the sign-off command's
+folder, so that nothing of it can be read. The routed layout timed there
+with its SPEF must give the same slack as with the project's constraints
+within 1 ps at every port and every endpoint, in every mode at every
+corner. The largest difference is 0.04 ps.
 
 =================================== ============================ ====================
 file                                content                      corners or modes
@@ -250,7 +278,8 @@ file                                content                      corners or mode
 ``LEVEL.pg.v``                      netlists with supply pins,
                                     fill and decap cells
 ``LEVEL_CORNER.spef``               parasitics of each level     slow, typ, fast
-``constraints/LEVEL/MODE.sdc``      constraints of each level    func, mbist, shift
+``constraints/LEVEL/MODE_CORNER``   constraints of each level    func, mbist, shift
+``.sdc``                                                         at each corner
 ``MANIFEST``                        commit, corner, mode, sha1
 =================================== ============================ ====================
 
@@ -273,12 +302,6 @@ Known limits
 - ``rst_n``, ``aresetn`` and ``mbist_en`` are bounded by a maximum delay
   that ignores clock latency. The abstract gives them plain setup and hold
   arcs, which differ from the flat timing by up to 3.3 ns.
-- The port budgets in the SDCs count from a register clock pin chosen by
-  ``at_mean_arrival``, which the SDCs take from the sign-off command's
-  ``sdc.tcl`` at /opt/signoff/sdc.tcl. The chip's timing must have that
-  file at that path and must read the SDC after the block's clock tree is
-  propagated, or replace the reference pins with the mean register
-  arrivals given under Port budgets.
 - The parasitics hold no coupling to the density fill, because extraction
   reads the routed database and the fill lies in the GDS alone. A bound is
   run with every metal fill shape grounded. In part_clean it moves the
