@@ -302,6 +302,11 @@ Known limits
 - ``rst_n``, ``aresetn`` and ``mbist_en`` are bounded by a maximum delay
   that ignores clock latency. The abstract gives them plain setup and hold
   arcs, which differ from the flat timing by up to 3.3 ns.
+- The register arrivals in the SDCs come from the handed-off SPEF, which
+  the flow extracted. Sign-off extracts its own, and with it the same
+  registers arrive 17 ps (``clk``) and 23 ps (``aclk``) earlier at the slow
+  corner in top_held, so the port slacks of sign-off and of the delivered
+  SDCs differ by up to that much.
 - The parasitics hold no coupling to the density fill, because extraction
   reads the routed database and the fill lies in the GDS alone. A bound is
   run with every metal fill shape grounded. In part_clean it moves the
