@@ -265,23 +265,23 @@ with its SPEF must give the same slack as with the project's constraints
 within 1 ps at every port and every endpoint, in every mode at every
 corner. The largest difference is 0.04 ps.
 
-=================================== ============================ ====================
-file                                content                      corners or modes
-=================================== ============================ ====================
-``rxeq_top.gds``                    merged layout with fill      
-``rxeq_top.lef``                    abstract: outline, pins,
-                                    taps, obstructions
-``rxeq_top_CORNER.lib``             timing abstract, port arcs   slow, typ, fast
-                                    against ``clk`` and ``aclk``
-                                    and clock insertion
-``LEVEL.v``                         netlists without supply pins
-``LEVEL.pg.v``                      netlists with supply pins,
-                                    fill and decap cells
-``LEVEL_CORNER.spef``               parasitics of each level     slow, typ, fast
-``constraints/LEVEL/MODE_CORNER``   constraints of each level    func, mbist, shift
-``.sdc``                                                         at each corner
-``MANIFEST``                        commit, corner, mode, sha1
-=================================== ============================ ====================
+===================================== ============================ ====================
+file                                  content                      corners or modes
+===================================== ============================ ====================
+``rxeq_top.gds``                      merged layout with fill      
+``rxeq_top.lef``                      abstract: outline, pins,
+                                      taps, obstructions
+``rxeq_top_CORNER.lib``               timing abstract, port arcs   slow, typ, fast
+                                      against ``clk`` and ``aclk``
+                                      and clock insertion
+``LEVEL.v``                           netlists without supply pins
+``LEVEL.pg.v``                        netlists with supply pins,
+                                      fill and decap cells
+``LEVEL_CORNER.spef``                 parasitics of each level     slow, typ, fast
+``constraints/LEVEL/MODE_CORNER.sdc`` constraints of each level    func, mbist, shift
+                                                                   at each corner
+``MANIFEST``                          commit, corner, mode, sha1
+===================================== ============================ ====================
 
 LEVEL is ``rxeq_top`` or ``rxeq_part``. The corners are slow (1.08 V,
 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C). The kit's fast SRAM models are characterized at -55 C, so
