@@ -345,14 +345,13 @@ then a first half, and carrier A before carrier B among halves of the same
 kind.
 
 A closed second half also preempts the other carrier's first half while that
-half correlates, fits or filters. The preempted half waits and starts again
-once the second half has finished its passes. It starts again from its filter
-if its estimate write was done, and otherwise from its correlation. It reads
-the same samples from the ring buffer, so its results and its single estimate
-write do not change. A first half that is writing its estimates, or has
-reached its passes, is never preempted. Its passes may have to wait for the
-packer, and a stall of ``m_sb_tready`` could then hold the restart past the
-next slot start.
+half correlates, fits or filters. A correlation is held once the candidate in
+work has been compared, and later goes on from the next candidate. A fit or a
+filter is stopped and later done again from the start of that step. The
+preempted half goes on once the second half has finished its passes. It
+reads the same samples from the ring buffer, so its results do not change,
+and its estimates are written once. A first half that is writing its
+estimates, or has reached its passes, is never preempted.
 
 When no half waits, a second half may start before its window closes, and
 its filter then reads each sample only after both antennas have captured it.
@@ -365,15 +364,23 @@ latency is then negative, and the figure is the worst over all bursts.
 Whether a second half starts before its window closes, and whether a first
 half is preempted, is free. Either choice moves packets in time and may swap
 a packet with one of the other carrier, but it changes no packet's contents,
-the order of one carrier's packets, the estimates or the drop count. The
-latency budget below does not rely on an early start.
+the order of one carrier's packets or the estimates. The drop count changes
+only under a stall of ``m_sb_tready``: the preempting half's passes then wait
+for the packer, and a preempted first half that can go on only late in its
+slot is dropped by the checks below, where it might have finished without
+the preemption. The latency budget below does not rely on an early start.
 
-Before each half starts, and again when a preempted first half starts again,
+Before each half starts, and again when a preempted first half goes on,
 it checks the capture position. Counting slot-start markers of antenna 0 since
 the burst's slot began, a half is overrun if two or more have passed, or one
 has and the carrier's antenna 0 sample counter plus 8 has reached the half's
 oldest sample (sample 2 for the first half, which lies below every burst's
-first sample ``b - 2``, and ``b + 242`` for the second). An overrun burst is
+first sample ``b - 2``, and ``b + 242`` for the second). A first half reads
+its oldest sample last, at the end of its filter, so it is also checked
+whenever its filter starts. It is then overrun if a slot-start marker has
+passed, or if the counter plus 25 has reached 512, which allows 8 samples of
+margin and the 17 sample periods that the filter lasts when one carrier alone
+is fed at the fastest rate. An overrun burst is
 dropped: it sends no further packet, and the partition pulses ``sb_drop``
 once. A midamble event for a carrier whose previous burst has not finished
 drops that burst in the same way, once a running half has finished or has
@@ -479,6 +486,8 @@ survivor store free. The totals leave 22% and 14% of the 3,000-cycle limit.
 
 A closed second half behind the other carrier's first half waits longest
 when that half has just reached its passes, since these are not preempted.
+A correlation in work holds within one candidate, both antennas of one
+sequence at one offset (about 70 cycles).
 
 .. list-table:: Closed second half behind a first half
    :header-rows: 1
@@ -523,12 +532,14 @@ sample period while both carriers of the partition are fed.
 
 A first half starts at its midamble event, sample 275, or a few cycles later
 when an early second half gives way. It can be preempted only once, by the
-other carrier's single window close in that slot, and at the latest at the
-end of its filter, after 4,108 + 538 + 12 + 675 = 5,333 cycles. The closed
-second half then takes at most 675 + 466 = 1,141 cycles before the first
-half starts again from its filter. A first half that waits at its event
-behind the other carrier's whole first half is not preempted, because the
-other window then closes over 224 periods after the other event.
+other carrier's single window close in that slot. A held correlation loses
+no work, a stopped fit loses at most 538 cycles and a stopped filter at most
+675, so the latest finish follows from a preemption at the end of the
+filter, after 4,108 + 538 + 12 + 675 = 5,333 cycles. The closed second half
+then takes at most 675 + 466 = 1,141 cycles before the first half starts
+its filter again. A first half that waits at its event behind the other
+carrier's whole first half is not preempted, because the other window then
+closes over 224 periods after the other event.
 
 .. list-table:: Preempted first half, 8 lanes, fastest feed
    :header-rows: 1
@@ -569,7 +580,7 @@ correlation and fit, and at the bench's fastest feed took 6,565 cycles.
 
 The bench's paced run ends with the phase ``paced/lag``. It feeds carriers 2
 and 3 of case workload with carrier 3 running 217 sample periods behind, so
-that its slot-1 midamble event falls 15 periods before carrier 2's slot-1
+that its slot-1 midamble event falls 7 periods before carrier 2's slot-1
 window closes. The plusarg ``beat_gap`` sets the cycles from one accepted beat
 to the next in this phase. By default the bench feeds one beat every 20
 cycles, the fastest that the sample stream accepts, so a sample period of the
@@ -596,8 +607,8 @@ rate while both carriers are fed.
      - limit held
 
 At the bench rate carrier 3's first half is preempted in its correlation
-when carrier 2's window closes, and starts again from its correlation once
-carrier 2's second half has finished its passes.
+when carrier 2's window closes, and its correlation goes on once carrier 2's
+second half has finished its passes.
 
 ``make bench-lag`` builds the bench once and runs ``paced/lag`` at both
 rates. It prints each run's verdict and worst latency, and fails if either

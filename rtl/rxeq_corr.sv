@@ -5,7 +5,10 @@ module rxeq_corr (
 
   // CONTROL
   input  logic               start,
+  input  logic               pause,           // hold the search at the next candidate
+  input  logic               resume,          // go on from the held candidate
   input  logic               abort,
+  output logic               paused,
   input  logic [1:0]         ts_sel,
   output logic               done,
   output logic [5:0]         burst_start,     // b, 4 to 35
@@ -37,12 +40,18 @@ module rxeq_corr (
     READ,
     SUM_RESULT,
     ENERGY_OPS,
-    FINISH
+    FINISH,
+    PAUSING,
+    PAUSED
   } state_t;
 
   // A_a(t, j) is accumulated as conj(c_k) * y_a(t + 2k) over k = 109 to 120,
   // one antenna at a time, and |A_a|^2 follows from the accumulator. The
   // candidates are visited by offset, then sequence, then antenna.
+  //
+  // A pause takes effect once both antennas of a candidate are done and its
+  // metric has been compared, so the held search keeps nothing in the shared
+  // multiply-accumulate, which the filter may use meanwhile.
   state_t      state;
   logic        enable_1;
   logic        enable_2;
@@ -94,7 +103,8 @@ module rxeq_corr (
 
   assign ring_req      = (state == READ) & (index != 4'd12) & read_slot;
   assign ring_addr     = 9'(offset) + 9'd222 + {4'd0, index, 1'b0};
-  assign energy_result = result_valid & ((state == READ) | (state == FINISH));
+  assign energy_result = result_valid & ((state == READ) | (state == FINISH) | (state == PAUSING));
+  assign paused        = (state == PAUSED) & ~sum_valid & ~metric_valid & ~compare_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -114,13 +124,15 @@ module rxeq_corr (
       done      <= compare_valid & compare_last;
       tag_valid <= {tag_valid[0], ring_req};
       case (state)
-        IDLE: begin
+        IDLE, PAUSED: begin
           if (start) begin
             state          <= READ;
             offset         <= '0;
             sequence_index <= first_sequence;
             antenna        <= 1'b0;
             index          <= '0;
+          end else if (resume && state == PAUSED) begin
+            state <= READ;
           end
         end
         READ: begin
@@ -142,7 +154,13 @@ module rxeq_corr (
           if (op_count == 2'd2) begin
             index   <= '0;
             antenna <= ~antenna;
-            state   <= last_group ? FINISH : READ;
+            if (last_group) begin
+              state <= FINISH;
+            end else if (antenna && pause) begin
+              state <= PAUSING;
+            end else begin
+              state <= READ;
+            end
             if (antenna) begin
               if (!sequence_index && enable_2) begin
                 sequence_index <= 1'b1;
@@ -156,6 +174,11 @@ module rxeq_corr (
         FINISH: begin
           if (result_valid) begin
             state <= IDLE;
+          end
+        end
+        PAUSING: begin
+          if (result_valid) begin
+            state <= PAUSED;
           end
         end
         default: begin

@@ -226,6 +226,9 @@ module rxeq_part #(
   logic            est_done;
   logic            mfc_start;
   logic            job_abort;
+  logic            corr_pause;
+  logic            corr_resume;
+  logic            corr_paused;
   logic            mfc_done;
   logic            mlse_start;
   logic            mlse_done;
@@ -263,6 +266,9 @@ module rxeq_part #(
     .job_paced        (job_paced),
     .job_level        (job_level),
     .corr_start       (corr_start),
+    .corr_pause       (corr_pause),
+    .corr_resume      (corr_resume),
+    .corr_paused      (corr_paused),
     .corr_done        (corr_done),
     .corr_burst_start (corr_burst_start),
     .corr_sequence    (corr_sequence),
@@ -316,7 +322,10 @@ module rxeq_part #(
     .clk            (clk),
     .rst_n          (rst_sync_n),
     .start          (corr_start),
-    .abort          (hold | job_abort),
+    .pause          (corr_pause),
+    .resume         (corr_resume),
+    .abort          (hold),
+    .paused         (corr_paused),
     .ts_sel         (job_ts_sel),
     .done           (corr_done),
     .burst_start    (corr_burst_start),

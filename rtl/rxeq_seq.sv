@@ -33,6 +33,9 @@ module rxeq_seq (
 
   // UNITS
   output logic            corr_start,
+  output logic            corr_pause,
+  output logic            corr_resume,
+  input  logic            corr_paused,
   input  logic            corr_done,
   input  logic [5:0]      corr_burst_start,
   input  logic            corr_sequence,
@@ -106,8 +109,13 @@ module rxeq_seq (
   logic [1:0]        second_ready;       // window closed
   logic [1:0]        eligible;
   logic [1:0]        early;
+  logic [1:0]        correlated;         // a restart begins at the fit
   logic [1:0]        filtered;           // estimates written, so a restart begins at the filter
+  logic [1:0]        suspended;          // correlation held in the correlator
   logic              preempt;
+  logic              fresh_search;
+  logic              filter_overrun;
+  logic [1:0]        overrun_filter;
   logic              yield_early;
   logic              early_pick;
   logic              job_early;
@@ -131,12 +139,15 @@ module rxeq_seq (
   // oldest sample the half still needs.
   //
   // A closed second half also preempts the other carrier's first half while
-  // that half correlates, fits or filters. The first half waits and later
-  // starts again from its filter, or from its correlation if its estimates
-  // were not yet written, since its samples stay in the ring buffer for the
-  // rest of the slot. A first half that writes its estimates or has reached
-  // its passes is never preempted, because the passes may wait for the
-  // packer, which a sink stall can hold past the next slot start.
+  // that half correlates, fits or filters. A correlation is held at its next
+  // candidate and goes on later from there. A fit or a filter is stopped and
+  // done again from its samples, which stay in the ring buffer for the rest
+  // of the slot. A first half that writes its estimates or has reached its
+  // passes is never preempted, because the passes may wait for the packer,
+  // which a sink stall can hold past the next slot start.
+  //
+  // A first half reads its oldest sample last, at the end of its filter, so
+  // the filter start is checked against the next slot as well.
   //
   // With nothing waiting, a second half whose window is still open starts
   // early, its filter reading each sample once captured, so that little is
@@ -165,14 +176,24 @@ module rxeq_seq (
       pick = early_pick;
     end
     pick_half   = burst[pick] == WAIT_SECOND;
-    overrun     = pick_half ? overrun_second[pick] : overrun_first[pick];
+    if (pick_half) begin
+      overrun = overrun_second[pick];
+    end else if (filtered[pick]) begin
+      overrun = overrun_filter[pick];
+    end else begin
+      overrun = overrun_first[pick];
+    end
     begin_job   = ~hold & (job == J_IDLE) & ((eligible != 2'b00) | (early != 2'b00));
     end_job     = ~hold & (job == J_PACKET_WAIT) & pkt_idle;
     complete    = 10'(level[job_carrier]) >= 10'(burst_start[job_carrier]) + 10'd464;
     yield_early = (job == J_MFC) & job_early & ~closed[job_carrier]
                 & ((mid_event != 2'b00) | (eligible[~job_carrier] & ~complete));
-    preempt     = ~job_half & second_ready[~job_carrier] & ((job == J_CORR) | (job == J_FIT) | (job == J_MFC));
+    corr_pause  = (job == J_CORR) & second_ready[~job_carrier];
+    preempt     = ~job_half & second_ready[~job_carrier]
+                & (((job == J_CORR) & corr_paused & ~corr_resume) | (job == J_FIT) | (job == J_MFC));
     job_abort   = yield_early | preempt;
+    fresh_search   = begin_job & ~overrun & ~pick_half & ~filtered[pick] & ~correlated[pick] & ~suspended[pick];
+    filter_overrun = (job == J_EST) & est_done & overrun_filter[job_carrier];
   end
 
   assign oldest[0] = 10'(burst_start[0]) + 10'd242;
@@ -191,6 +212,7 @@ module rxeq_seq (
       for (int l = 0; l < 2; l++) begin
         overrun_first[l]  <= (marks[l] == 2'd2) | ((marks[l] == 2'd1) & (10'(position[l]) + 10'd8 >= 10'd2));
         overrun_second[l] <= (marks[l] == 2'd2) | ((marks[l] == 2'd1) & (10'(position[l]) + 10'd8 >= oldest[l]));
+        overrun_filter[l] <= (marks[l] != 2'd0) | (10'(position[l]) + 10'd25 >= 10'd512);
       end
       start_lower <= burst_start[1] < burst_start[0];
       start_equal <= burst_start[1] == burst_start[0];
@@ -216,6 +238,7 @@ module rxeq_seq (
       job_half     <= 1'b0;
       job_early    <= 1'b0;
       corr_start   <= 1'b0;
+      corr_resume  <= 1'b0;
       fit_start    <= 1'b0;
       est_start    <= 1'b0;
       mfc_start    <= 1'b0;
@@ -226,24 +249,27 @@ module rxeq_seq (
       pkt_sequence <= 1'b0;
       pkt_slot     <= '0;
     end else if (hold) begin
-      job        <= J_IDLE;
-      corr_start <= 1'b0;
+      job         <= J_IDLE;
+      corr_start  <= 1'b0;
+      corr_resume <= 1'b0;
       fit_start  <= 1'b0;
       est_start  <= 1'b0;
       mfc_start  <= 1'b0;
       mlse_start <= 1'b0;
       pkt_start  <= 1'b0;
     end else if (job_abort) begin
-      job        <= J_IDLE;
-      corr_start <= 1'b0;
+      job         <= J_IDLE;
+      corr_start  <= 1'b0;
+      corr_resume <= 1'b0;
       fit_start  <= 1'b0;
       est_start  <= 1'b0;
       mfc_start  <= 1'b0;
       mlse_start <= 1'b0;
       pkt_start  <= 1'b0;
     end else begin
-      corr_start <= 1'b0;
-      fit_start  <= 1'b0;
+      corr_start  <= 1'b0;
+      corr_resume <= 1'b0;
+      fit_start   <= 1'b0;
       est_start  <= 1'b0;
       mfc_start  <= 1'b0;
       mlse_start <= 1'b0;
@@ -255,12 +281,25 @@ module rxeq_seq (
             job_carrier <= pick;
             job_half    <= pick_half;
             job_early   <= eligible == 2'b00;
-            job         <= (pick_half | filtered[pick]) ? J_MFC : J_CORR;
-            corr_start  <= ~pick_half & ~filtered[pick];
-            mfc_start   <= pick_half | filtered[pick];
+            if (pick_half || filtered[pick]) begin
+              job       <= J_MFC;
+              mfc_start <= 1'b1;
+            end else if (correlated[pick]) begin
+              job       <= J_FIT;
+              fit_start <= 1'b1;
+            end else begin
+              job         <= J_CORR;
+              corr_start  <= ~suspended[pick];
+              corr_resume <= suspended[pick];
+            end
           end
         end
         J_CORR: begin
+          // A pause that is no longer wanted, because the closed half was
+          // dropped meanwhile, is released at once.
+          if (corr_paused && !corr_resume) begin
+            corr_resume <= 1'b1;
+          end
           if (corr_done) begin
             job       <= J_FIT;
             fit_start <= 1'b1;
@@ -274,8 +313,8 @@ module rxeq_seq (
         end
         J_EST: begin
           if (est_done) begin
-            job       <= J_MFC;
-            mfc_start <= 1'b1;
+            job       <= overrun_filter[job_carrier] ? J_IDLE : J_MFC;
+            mfc_start <= ~overrun_filter[job_carrier];
           end
         end
         J_MFC: begin
@@ -337,8 +376,8 @@ module rxeq_seq (
       logic   running;
       state         = burst[l];
       drop_count[l] = 2'd0;
-      ending[l]     = end_job & (job_carrier == 1'(l));
-      stopping[l]   = ~hold & preempt & (job_carrier == 1'(l));
+      ending[l]     = (end_job | filter_overrun) & (job_carrier == 1'(l));
+      stopping[l]   = preempt & (job_carrier == 1'(l));
 
       if (begin_job && pick == 1'(l)) begin
         if (overrun) begin
@@ -363,7 +402,7 @@ module rxeq_seq (
       end
 
       if (ending[l]) begin
-        if (state == RUN_FIRST && !drop_after[l]) begin
+        if (state == RUN_FIRST && !drop_after[l] && !filter_overrun) begin
           state = WAIT_SECOND;
         end else begin
           if (state == RUN_FIRST) begin
@@ -408,32 +447,52 @@ module rxeq_seq (
       next_ts_sel      <= '0;
       next_soft_shift  <= '0;
       drops            <= '0;
+      correlated       <= '0;
       filtered         <= '0;
+      suspended        <= '0;
     end else if (hold) begin
       burst      <= '{NONE, NONE};
       drop_after <= '0;
       next_valid <= '0;
       drops      <= '0;
+      correlated <= '0;
       filtered   <= '0;
+      suspended  <= '0;
     end else begin
       burst <= burst_next;
       drops <= drop_count;
       for (int l = 0; l < 2; l++) begin
+        if (job == J_CORR && corr_done && job_carrier == 1'(l)) begin
+          correlated[l] <= 1'b1;
+        end
         if (job == J_EST && est_done && job_carrier == 1'(l)) begin
           filtered[l] <= 1'b1;
+        end
+        if (fresh_search) begin
+          suspended[l] <= 1'b0;
+        end
+        if (preempt && job == J_CORR && job_carrier == 1'(l)) begin
+          suspended[l] <= 1'b1;
+        end
+        if (begin_job && !overrun && pick == 1'(l) && suspended[l] && !pick_half) begin
+          suspended[l] <= 1'b0;
         end
         if (ending[l] || stopping[l]) begin
           drop_after[l] <= 1'b0;
         end
         if (install[l]) begin
+          correlated[l]       <= 1'b0;
           filtered[l]         <= 1'b0;
+          suspended[l]        <= 1'b0;
           next_valid[l]       <= 1'b0;
           burst_slot[l]       <= next_slot[l];
           burst_ts_sel[l]     <= next_ts_sel[l];
           burst_soft_shift[l] <= next_soft_shift[l];
         end
         if (take[l]) begin
+          correlated[l]       <= 1'b0;
           filtered[l]         <= 1'b0;
+          suspended[l]        <= 1'b0;
           burst_slot[l]       <= slot[l];
           burst_ts_sel[l]     <= ts_sel;
           burst_soft_shift[l] <= soft_shift;
