@@ -23,6 +23,15 @@ foreach inst [$block getInsts] {
     }
 }
 set density [expr {min(0.9, $cell_area / $row_area + $density_margin)}]
+
+# At the top the target is raised to 0.45, so that the sample path
+# (u_smp_in, u_rrc and the u_hist wrapper, about 142,000 um2) fits in the
+# 406,000 um2 of strip rows west of u_est. At 0.30 it needed 466,000 um2,
+# and since its output goes to all four partitions, it spread east over
+# u_est, where the strip has the least routing room.
+if {$level eq "rxeq_top"} {
+    set density [expr {max($density, 0.45)}]
+}
 puts [format "cell area %.0f um2 over %.0f um2 of rows, density target %.2f" $cell_area $row_area $density]
 global_placement -density $density {*}$placement_options
 
