@@ -68,3 +68,91 @@ ns after the capturing one's in the report, but both hang on ``clk_tap2``
 and the difference is the 5% derate on 3.3 ns of insertion: 3.492 / 1.05
 = 3.326 ns late against 3.175 / 0.95 = 3.342 ns early. Reconvergence
 pessimism gives 0.299 ns back, so the path pays 0.018 ns of skew.
+
+Fix
+---
+
+flow/gplace.tcl now gives the top a density target of at least 0.45. At
+that target the sample path needs about 315,000 um2 of the 406,000 um2
+west of ``u_est``, the derotation sits at x 1,470 to 1,839 um, and only a
+few output registers reach over ``u_est``. The partition's rule gives 0.49 and is left
+as it was. The floorplan, the pins, the supply taps and the partitions'
+places are untouched, since the top was rebuilt from its power-grid
+database of 1.0 on the 1.0 partition views.
+
+Before the change, global placement alone was tried at other targets on
+the same database. At 0.36 (the rule taken over the strip's rows only) the
+derotation still reached x 2,496 um. At 0.40 it reached the west edge of
+``u_est`` (1,986 um), and at 0.45 and 0.50 it ended at 1,808 and 1,711 um.
+Fixing the 40 output registers at the centre of the partitions' ``smp_*``
+pins (x 1,965 um) did not help at 0.30, and the derotation lay at x 1,940
+to 2,720 um, because the path still did not fit. A fence was not used.
+Global placement keeps a group to its region only when the group is a
+power domain, and it then keeps every other cell out of the region. The
+netlist is flat, so only the registers could be named, and the RRC's own
+logic and part of ``u_smp_in`` (up to x 3,656 um) were pushed out.
+
+Results
+-------
+
+Slow corner, mbist mode up to global route as the flow reads it, func mode
+after routing. The derotation sum is the worst path from ``rpair_high`` to
+``rpart_high``, with the arrival of the launching and capturing clocks and
+the pessimism given back.
+
+=============================================== ========================== ==========================
+figure                                          1.0                        1.1
+=============================================== ========================== ==========================
+placement (placement parasitics, ideal clocks)
+top setup WNS                                   +1.304 (``m_sb_tready``)   +1.091 (``m_sb_tready``)
+derotation sum                                  +2.188, 1 buffer           +3.077, no buffer
+clock tree
+top setup WNS                                   +0.875 (``m_sb_tready``)   +0.469 (``m_sb_tready``)
+derotation sum                                  +2.156, 1 buffer           +3.027, no buffer
+launch, capture, pessimism                      3.802, 3.364, 0.345        3.779, 3.447, 0.311
+global route
+total wirelength                                1,952,870 um               1,590,458 um
+setup WNS before repair                         -2.803                     +0.347
+repeaters added by the stage                    238                        59
+hold buffers added by the stage                 12                         37
+wire repeaters, of them above the strip         1,050, 87                  690, 0
+top setup WNS after repair                      +0.041 (``sb_data[25]``)   +0.357 (``m_sb_tready``)
+derotation sum                                  +0.070, 13 wire repeaters  +2.445, no buffer
+launch, capture, pessimism                      3.740, 3.343, 0.323        3.793, 3.407, 0.309
+detailed route and ECO
+routed, before the ECO                          -0.411                     +0.407
+ECO                                             26 cells upsized, 933 nets no change
+                                                routed again
+final database, flow's extraction
+top setup WNS                                   +0.088 (derotation sum)    +0.419 (``m_sb_tready``)
+derotation sum                                  +0.088, 13 wire repeaters  +2.895, no buffer
+launch, capture, pessimism                      3.492, 3.175, 0.299        3.492, 3.164, 0.285
+hold WNS, fast corner                           +0.139                     +0.053
+=============================================== ========================== ==========================
+
+The figures of the derotation sum at placement, clock tree and global
+route come from our own timing sessions on the stage databases (global
+route run again in the session). The others are the flow's own reports.
+Global route ends with no overflow in both builds.
+
+The top's worst path is now the soft-bit ready port into ``u_merge``
+(``m_sb_tready`` to ``m_sb_tdata[13]``, +0.419 ns). At the clock tree it
+lost 0.41 ns against 1.0 (+0.875 to +0.469 ns). In both builds it runs
+from the port's buffer through a chain of five ``sg13g2_buf_1`` fan-out
+buffers from global placement, which repair leaves alone while the slack
+is positive. Where the 0.41 ns went was not traced. Fast-corner hold came
+down from +0.139 to +0.053 ns on the sample inputs into
+``u_smp_in.beat_data``. The ECO had nothing to repair in either round, so
+neither margin was worked on.
+
+Not checked
+-----------
+
+- The top was built on the 1.0 partition views. The 1.1 partition differs
+  inside ``rxeq_seq`` only, so its views will move its pin timing a little.
+- Metal fill in the timing (``make fill-timing``), the merged GDS, DRC,
+  LVS and antennas of the new layout, and the hand-off views were not run.
+- The static IR drop of the denser west half of the strip was not judged
+  by the flow. The sample path's power now lies in 45% of the strip.
+- Global route still has the least room at ``u_est``. No net was sent
+  round the channels in this build, but nothing in the flow prevents it.
