@@ -78,7 +78,9 @@ west of ``u_est``, the derotation sits at x 1,470 to 1,839 um, and only a
 few output registers reach over ``u_est``. The partition's rule gives 0.49 and is left
 as it was. The floorplan, the pins, the supply taps and the partitions'
 places are untouched, since the top was rebuilt from its power-grid
-database of 1.0 on the 1.0 partition views.
+database of 1.0 on the 1.0 partition views, and the floorplan and scan
+targets (``make targets``, ``make final-targets``) pass with every item
+on the new databases.
 
 Before the change, global placement alone was tried at other targets on
 the same database. At 0.36 (the rule taken over the strip's rows only) the
@@ -128,12 +130,21 @@ top setup WNS                                   +0.088 (derotation sum)    +0.41
 derotation sum                                  +0.088, 13 wire repeaters  +2.895, no buffer
 launch, capture, pessimism                      3.492, 3.175, 0.299        3.492, 3.164, 0.285
 hold WNS, fast corner                           +0.139                     +0.053
+sign-off (slack, clocks and ir only in 1.1)
+setup slack                                     +0.107                     +0.410
+hold slack                                      +0.136                     +0.052
+clock skew, port skew                           0.349, 0.321               0.279, 0.117
+static IR drop                                  0.713% (8.55 mV)           0.643% (7.72 mV)
 =============================================== ========================== ==========================
 
 The figures of the derotation sum at placement, clock tree and global
 route come from our own timing sessions on the stage databases (global
-route run again in the session). The others are the flow's own reports.
-Global route ends with no overflow in both builds.
+route run again in the session). The others are the flow's own reports,
+and for 1.1 ``signoff run signoff/rxeq_top.toml --only slack,clocks,ir``
+on the final database (SIGNOFF PARTIAL, all three PASS). Global route ends
+with no overflow in both builds. The stages from global placement to
+global route took 11.5 minutes and those from detailed route to the final
+timing 19.5 minutes, at the flow's four threads.
 
 The top's worst path is now the soft-bit ready port into ``u_merge``
 (``m_sb_tready`` to ``m_sb_tdata[13]``, +0.419 ns). At the clock tree it
@@ -152,7 +163,8 @@ Not checked
   inside ``rxeq_seq`` only, so its views will move its pin timing a little.
 - Metal fill in the timing (``make fill-timing``), the merged GDS, DRC,
   LVS and antennas of the new layout, and the hand-off views were not run.
-- The static IR drop of the denser west half of the strip was not judged
-  by the flow. The sample path's power now lies in 45% of the strip.
+- Sign-off ran only its slack, clocks and ir checks on this build. The
+  other checks, among them routing, antenna, drc, lvs and the benches,
+  were not run.
 - Global route still has the least room at ``u_est``. No net was sent
   round the channels in this build, but nothing in the flow prevents it.
