@@ -24,7 +24,7 @@ The repeaters sit on one carry net, ``_03838_``, which joins ``_08665_``
 at (2,391, 223) um to ``_08670_`` and ``_08724_`` at (2,036 to 2,087,
 223 to 227) um. All three lie on the strip's top rows, over ``u_est``
 (x 1,975 to 2,391 um). The net had no repeater through placement and the
-clock tree, where the path had +2.16 ns. Global route sent it east to the
+clock tree, where the adder's worst path had +2.16 ns. Global route sent it east to the
 channel between ``u_part2`` and ``u_part3`` (x 3,250 um), up to the top
 row (y 2,113 um), west to the channel between ``u_part1`` and ``u_part2``
 (x 2,170 um) and back down, about 4.5 mm for 355 um, and repair_design in
@@ -33,9 +33,9 @@ the global-route stage then laid the 13 repeaters along that route.
 The router had no room at the middle of the strip. ``u_est`` blocks
 Metal1 to Metal3 and half of Metal4 over 119 of the strip's 238 um, so
 east-west wires over it have only Metal5, which also carries its supply
-straps every 10 um. The route guides of the 1.0 global route cross the
-strip 424 times at x 2,280 um against 305 times at x 1,500 um. The softbit net of
-the flow's worst path at global route (``u_part1/sb_data[25]`` to
+straps every 10 um. In the 1.0 global route, 424 nets have guides across
+the strip at x 2,280 um against 305 at x 1,500 um. The soft-bit net of the
+flow's worst path at global route (``u_part1/sb_data[25]`` to
 ``u_merge``, +0.041 ns) was sent round the same way, with 21 repeaters.
 
 No pin or macro pulls the adder apart. The RRC's input end is held at the
@@ -53,7 +53,8 @@ more than the 406,000 um2 of strip rows west of ``u_est``'s halo. Its
 registers came out as follows (x in um, placed database):
 
 =================================== ================== ==================
-RRC registers                       1.0 (target 0.30)  1.1 (target 0.45)
+RRC registers                       top_held (0.30)    top_rrc_place
+                                                       (0.45)
 =================================== ================== ==================
 ``first_word``, ``pre_*``           7.7 to 1,329       220 to 1,054
 filter (``fop`` to ``sum``)         485 to 1,849       549 to 1,428
@@ -65,9 +66,10 @@ highest register (y)                835 (west margin)  234 (strip)
 
 The clock is not the cause. The launching register's clock arrives 0.317
 ns after the capturing one's in the report, but both hang on ``clk_tap2``
-and the difference is the 5% derate on 3.3 ns of insertion: 3.492 / 1.05
-= 3.326 ns late against 3.175 / 0.95 = 3.342 ns early. Reconvergence
-pessimism gives 0.299 ns back, so the path pays 0.018 ns of skew.
+and the difference is the 5% derate on 3.3 ns of insertion, since 3.492
+/ 1.05 = 3.326 ns late stands against 3.175 / 0.95 = 3.342 ns early.
+Reconvergence pessimism gives 0.299 ns back, so the path pays 0.018 ns of
+skew.
 
 Fix
 ---
@@ -75,8 +77,8 @@ Fix
 flow/gplace.tcl now gives the top a density target of at least 0.45. At
 that target the sample path needs about 315,000 um2 of the 406,000 um2
 west of ``u_est``, the derotation sits at x 1,470 to 1,839 um, and only a
-few output registers reach over ``u_est``. The partition's rule gives 0.49 and is left
-as it was. The floorplan, the pins, the supply taps and the partitions'
+few output registers reach over ``u_est``. The partition's rule gives 0.49
+and is left as it was. The floorplan, the pins, the supply taps and the partitions'
 places are untouched, since the top was rebuilt from its power-grid
 database of 1.0 on the 1.0 partition views, and the floorplan and scan
 targets (``make targets``, ``make final-targets``) pass with every item
@@ -86,8 +88,8 @@ Before the change, global placement alone was tried at other targets on
 the same database. At 0.36 (the rule taken over the strip's rows only) the
 derotation still reached x 2,496 um. At 0.40 it reached the west edge of
 ``u_est`` (1,986 um), and at 0.45 and 0.50 it ended at 1,808 and 1,711 um.
-Fixing the 40 output registers at the centre of the partitions' ``smp_*``
-pins (x 1,965 um) did not help at 0.30, and the derotation lay at x 1,940
+Holding the 40 output registers at the centre of the partitions'
+``smp_*`` pins (x 1,965 um) did not help at 0.30, and the derotation lay at x 1,940
 to 2,720 um, because the path still did not fit. A fence was not used.
 Global placement keeps a group to its region only when the group is a
 power domain, and it then keeps every other cell out of the region. The
@@ -103,7 +105,7 @@ after routing. The derotation sum is the worst path from ``rpair_high`` to
 the pessimism given back.
 
 =============================================== ========================== ==========================
-figure                                          1.0                        1.1
+figure                                          top_held (1.0)             top_rrc_place
 =============================================== ========================== ==========================
 placement (placement parasitics, ideal clocks)
 top setup WNS                                   +1.304 (``m_sb_tready``)   +1.091 (``m_sb_tready``)
@@ -130,7 +132,8 @@ top setup WNS                                   +0.088 (derotation sum)    +0.41
 derotation sum                                  +0.088, 13 wire repeaters  +2.895, no buffer
 launch, capture, pessimism                      3.492, 3.175, 0.299        3.492, 3.164, 0.285
 hold WNS, fast corner                           +0.139                     +0.053
-sign-off (slack, clocks and ir only in 1.1)
+cell area                                       261,604 um2                249,614 um2
+sign-off (top_rrc_place: slack, clocks, ir)
 setup slack                                     +0.107                     +0.410
 hold slack                                      +0.136                     +0.052
 clock skew, port skew                           0.349, 0.321               0.279, 0.117
@@ -140,7 +143,8 @@ static IR drop                                  0.713% (8.55 mV)           0.643
 The figures of the derotation sum at placement, clock tree and global
 route come from our own timing sessions on the stage databases (global
 route run again in the session). The others are the flow's own reports,
-and for 1.1 ``signoff run signoff/rxeq_top.toml --only slack,clocks,ir``
+and for top_rrc_place ``signoff run signoff/rxeq_top.toml --only
+slack,clocks,ir``
 on the final database (SIGNOFF PARTIAL, all three PASS). Global route ends
 with no overflow in both builds. The stages from global placement to
 global route took 11.5 minutes and those from detailed route to the final
