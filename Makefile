@@ -214,38 +214,50 @@ bench-lanes16:
 	@grep FIGURE $(LANES16)/workload.log
 	@grep -v "^- " $(LANES16)/workload.log | tail -1 | grep -qx "BENCH PASS"
 
-# The paced run with its lagged-carrier phase, at the stream's own pace and
-# with one beat every 798 cycles. Four streams are fed, so a sample period
-# then lasts 3,192 cycles, just under the down-converter's 3,194 at 115 MHz.
-# Both runs always go, and the target fails if either one does.
+# LAGGED CARRIERS
+# The paced run ends with its lagged-carrier phase. bench-lag runs it at the
+# stream's fastest pace and with one beat every 798 cycles. Four streams are
+# fed, so a sample period then lasts 3,192 cycles, just under the
+# down-converter's 3,194 at 115 MHz. Both runs always go, and the target
+# fails if either one does.
 LAG := build/bench_lag
 LAG_BEAT_GAP := 798
+LAG_BENCH := $(LAG)/obj/bench
+LAG_JOBS := 4
 
 # The bench's tasks end up in one coroutine, in a source of about 19 MB
 # that GCC takes some eight minutes to compile at -O1 and well under one at
 # -O0. That largest source is compiled first at -O0 and the rest at -O1,
 # which leaves the design's code at full speed. The precompiled header is
 # left out of both steps because GCC rejects one built at another -O level.
-bench-lag:
+$(LAG_BENCH): tb/rxeq_bench.sv tb/models/sg13g2_slgcp_1.v $(TOP_RTL)
 	@mkdir -p $(LAG)
+	rm -rf $(LAG)/obj
 	verilator --cc --exe --main --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
 	    --output-groups 4 --output-split-cfuncs 1000 \
 	    --top-module rxeq_bench --Mdir $(LAG)/obj -o bench tb/models/sg13g2_slgcp_1.v $(SRAM_MODELS) $(TOP_RTL) tb/rxeq_bench.sv > $(LAG)/build.log 2>&1
 	largest=$$(ls -S $(LAG)/obj/Vrxeq_bench___024root__*.cpp | head -1); \
 	make -C $(LAG)/obj -f Vrxeq_bench.mk OPT_FAST=-O0 VK_PCH_I_FAST= $$(basename $$largest .cpp).o >> $(LAG)/build.log 2>&1
-	make -C $(LAG)/obj -f Vrxeq_bench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 VK_PCH_I_FAST= bench >> $(LAG)/build.log 2>&1
+	make -C $(LAG)/obj -f Vrxeq_bench.mk -j $(LAG_JOBS) OPT_FAST=-O1 OPT_GLOBAL=-O1 VK_PCH_I_FAST= bench >> $(LAG)/build.log 2>&1
+
+bench-lag: $(LAG_BENCH)
 	@status=0; \
-	$(LAG)/obj/bench +test=paced +lag +period_ns=8.695 > $(LAG)/bench_rate.log 2>&1 || status=1; \
-	$(LAG)/obj/bench +test=paced +lag +beat_gap=$(LAG_BEAT_GAP) +period_ns=8.695 > $(LAG)/converter_rate.log 2>&1 || status=1; \
+	$(LAG_BENCH) +test=paced +period_ns=8.695 > $(LAG)/bench_rate.log 2>&1 || status=1; \
+	$(LAG_BENCH) +test=paced +beat_gap=$(LAG_BEAT_GAP) +period_ns=8.695 > $(LAG)/converter_rate.log 2>&1 || status=1; \
 	for log in $(LAG)/bench_rate.log $(LAG)/converter_rate.log; do \
 	    echo "$$log:"; \
+	    grep "^NOTE lag result" $$log || echo "no result line for paced/lag"; \
 	    grep "^BENCH" $$log || echo "no verdict"; \
-	    awk '/^NOTE case [a-z0-9_]+: [0-9]+ beats/{lag = $$3 == "workload:"} lag && /^NOTE worst latency/' $$log | grep . \
-	        || echo "no worst latency for paced/lag"; \
+	    grep -q "^NOTE lag result" $$log || status=1; \
 	    grep -v "^- " $$log | tail -1 | grep -qx "BENCH PASS" || status=1; \
 	done; exit $$status
 
-.PHONY: bench-lag
+# Lags of carrier 3 over 170 to 242 and 315 to 336 sample periods, and of
+# carrier 2 by 195, at both rates. The table is written to runs/lag_sweep.rst.
+bench-lag-sweep: $(LAG_BENCH)
+	python3 scripts/lag_sweep.py --bench $(LAG_BENCH) --logs $(LAG)/sweep --jobs $(LAG_JOBS) --gap $(LAG_BEAT_GAP) --table runs/lag_sweep.rst
+
+.PHONY: bench-lag bench-lag-sweep
 
 # Every case under tests/cases must make its check fail, with its message.
 CASES := $(sort $(wildcard tests/cases/*.patch) $(wildcard tests/cases/*.sh))

@@ -30,6 +30,7 @@ module rxeq_bench;
   localparam int SLVERR_GRACE = 8;         // aclk cycles after rst_n release in which SLVERR may still come
   localparam int MBIST_LATENCY = 4;        // clk cycles from mbist_en to the stopped input
   localparam int READY_GRACE = 16;         // clk cycles past the clearing for s_smp_tready to rise
+  localparam int CLOSE_DELAY = 40;         // clk cycles from the beat that completes a window to its close at the partition
 
   localparam int MAX_BEATS = 65536;
   localparam int MAX_PACKETS = 160;
@@ -1342,12 +1343,16 @@ module rxeq_bench;
 
   // TEST: WORKLOAD, STOLEN, SHIFT4
 
+  longint run_worst_latency = -1;      // over every check of the run
+  longint last_worst_latency = -1;     // over the latest check
+
   task automatic check_latency(bit figure, logic [7:0] mask = 8'hFF, string condition = "");
     longint worst = -1;
     int worst_burst = -1;
 
     for (int burst = 0; burst < burst_count; burst++) begin
       longint latency_cycles;
+      longint close_cycle;
       if (!mask[burst_carrier[burst]])
         continue;
       if (burst_second[burst] < 0 || !packet_got[burst_second[burst]] || accept_cycle[burst_beat[burst]] < 0) begin
@@ -1355,6 +1360,16 @@ module rxeq_bench;
         continue;
       end
       latency_cycles = packet_end[burst_second[burst]] - accept_cycle[burst_beat[burst]];
+
+      // The close is taken at the latest that the filter allows, because the first half's packet is seen at the port a
+      // few cycles after it leaves the partition.
+      close_cycle = accept_cycle[burst_beat[burst]] + CLOSE_DELAY;
+      if (burst_first[burst] < 0 || !packet_got[burst_first[burst]])
+        fail($sformatf("burst %0d (carrier %0d slot ordinal %0d) has no first half", burst, burst_carrier[burst], burst_ordinal[burst]));
+      else if (packet_end[burst_first[burst]] >= close_cycle)
+        fail($sformatf("burst %0d (carrier %0d slot ordinal %0d) ended its first half at cycle %0d, after its window closed at %0d%s",
+                       burst, burst_carrier[burst], burst_ordinal[burst], packet_end[burst_first[burst]], close_cycle,
+                       condition == "" ? "" : {", ", condition}));
       $display("NOTE burst %0d carrier %0d slot ordinal %0d: window closes at cycle %0d, first half ends at %0d, second half at %0d, latency %0d",
                burst, burst_carrier[burst], burst_ordinal[burst], accept_cycle[burst_beat[burst]], packet_end[burst_first[burst]],
                packet_end[burst_second[burst]], latency_cycles);
@@ -1366,7 +1381,10 @@ module rxeq_bench;
         worst = latency_cycles;
         worst_burst = burst;
       end
+      if (latency_cycles > run_worst_latency)
+        run_worst_latency = latency_cycles;
     end
+    last_worst_latency = worst;
     if (worst_burst >= 0) begin
       $display("NOTE worst latency %0d cycles: burst %0d, carrier %0d, slot ordinal %0d", worst, worst_burst,
                burst_carrier[worst_burst], burst_ordinal[worst_burst]);
@@ -1464,15 +1482,22 @@ module rxeq_bench;
              packets_wrong, packets_unexpected);
   endtask
 
-  // Only carriers 2 and 3 of case workload are fed, carrier 3 running 217 sample periods behind. Its slot-1 midamble
-  // event then falls 15 periods before carrier 2's window closes, while carrier 2's second half is still filtered
-  // early, so carrier 2 gives way and waits for carrier 3's whole first half. At the stream's own pace lags of 173 to
-  // 217 periods miss the latency limit with 8 lanes, 217 by the most. With one beat every 798 cycles a sample period of
-  // the four streams lasts 3,192 cycles, just under the down-converter's 3,194, and the same lag stays within the limit.
-  task automatic test_paced_lag(int gap);
+  // Only carriers 2 and 3 of case workload are fed, by default carrier 3 running 217 sample periods behind at the
+  // stream's fastest pace. Carrier 3's slot-1 midamble event then falls 15 periods before carrier 2's window closes, so
+  // carrier 3's first half is still running at the close and carrier 2's second half must take the partition from it.
+  // The phase passes only when every burst of both carriers arrives, none is dropped, every first half ends before its
+  // own window closes and every second half meets the latency limit.
+  task automatic test_paced_lag(int carrier, int periods, int gap);
+    logic [31:0] drops;
+    int missing;
+    string condition;
+
     phase = "paced/lag";
-    lag_mask = 8'h08;
-    lag_periods = 217;
+    condition = $sformatf("carrier %0d lagging %0d sample periods, one beat every %0d cycles", carrier, periods, gap);
+    $display("NOTE paced/lag: %s", condition);
+    sink_mode = SINK_BRIEF;
+    lag_mask = 8'(1 << carrier);
+    lag_periods = periods;
     pause_beat = -1;
     stream_mask = 16'hFFFF;
     reset_both();
@@ -1483,18 +1508,24 @@ module rxeq_bench;
     keep_carriers(8'h0C);
     check_packets = 1;
 
-    // A paced feed needs the watchdog moved out by one gap per beat.
-    if (gap > BEAT_SPACING) begin
+    // Four streams are fed, one beat per gap, and the lagging carrier's last periods come alone.
+    watchdog_limit = cycle + longint'(4 * (beat_count / 16 + periods)) * gap + 60000;
+    if (gap > BEAT_SPACING)
       beat_gap = gap;
-      watchdog_limit += longint'(beat_count) * gap;
-    end
     start_feed(8'h0C);
     wait_feed_done();
     beat_gap = 0;
     wait_packets(20000);
+    missing = missing_packets();
     repeat (200) @(negedge clk);
     check_estimates();
-    check_latency(0, 8'h0C, $sformatf("carrier 3 lagging %0d sample periods, one beat every %0d cycles", lag_periods, gap));
+    read_ok(ADDR_DROP_COUNT, drops);
+    if (drops != 0)
+      fail($sformatf("DROP_COUNT reads %h with %s", drops, condition));
+
+    check_latency(0, 8'h0C, condition);
+    $display("NOTE lag result: carrier %0d behind by %0d periods, gap %0d cycles: worst latency %0d cycles, %0d dropped, %0d packets missing",
+             carrier, periods, gap, last_worst_latency, int'(drops[7:0]) + int'(drops[15:8]) + int'(drops[23:16]) + int'(drops[31:24]), missing);
     $display("NOTE case workload, carriers 2 and 3, one beat every %0d cycles: %0d packets matched, %0d wrong, %0d unexpected",
              gap, packets_matched, packets_wrong, packets_unexpected);
   endtask
@@ -2480,8 +2511,11 @@ module rxeq_bench;
 
   initial begin
     int seed = 1;
-    bit lag_run;
+    bit lag_only;
+    int lag_carrier = 3;
+    int lag_count = 217;
     int lag_gap = BEAT_SPACING;
+    bit lag_option;
 
     shadow_defaults();
     if (!$value$plusargs("test=%s", test_name))
@@ -2493,11 +2527,20 @@ module rxeq_bench;
     $display("NOTE test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
 
     // LAG PHASE OPTIONS
-    lag_run = $test$plusargs("lag");
-    if ($value$plusargs("beat_gap=%d", lag_gap) && !lag_run)
-      fatal("+beat_gap applies to the paced/lag phase alone, which needs +lag");
-    if (lag_run && test_name != "paced")
-      fatal($sformatf("+lag belongs to test paced, not %s", test_name));
+    lag_only = $test$plusargs("lag_only");
+    lag_option = lag_only;
+    if ($value$plusargs("lag_carrier=%d", lag_carrier))
+      lag_option = 1;
+    if ($value$plusargs("lag_periods=%d", lag_count))
+      lag_option = 1;
+    if ($value$plusargs("beat_gap=%d", lag_gap))
+      lag_option = 1;
+    if (lag_option && test_name != "paced")
+      fatal($sformatf("+lag_only, +lag_carrier, +lag_periods and +beat_gap belong to test paced, not %s", test_name));
+    if (lag_carrier != 2 && lag_carrier != 3)
+      fatal($sformatf("+lag_carrier=%0d: only carrier 2 or 3 can lag", lag_carrier));
+    if (lag_count < 0)
+      fatal($sformatf("+lag_periods=%0d is negative", lag_count));
     if (lag_gap < BEAT_SPACING)
       fatal($sformatf("+beat_gap=%0d is below the stream's spacing of %0d cycles", lag_gap, BEAT_SPACING));
 
@@ -2505,7 +2548,7 @@ module rxeq_bench;
       "workload": watchdog_limit = 450000;
       "stolen": watchdog_limit = 450000;
       "shift4": watchdog_limit = 300000;
-      "paced": watchdog_limit = lag_run ? 480000 : 400000;
+      "paced": watchdog_limit = 400000;
       "areset_alone": watchdog_limit = 240000;
       "rst_alone": watchdog_limit = 150000;
       "xfer_resets": watchdog_limit = 60000;
@@ -2523,9 +2566,11 @@ module rxeq_bench;
       "stolen": test_stolen();
       "shift4": test_shift4();
       "paced": begin
-        test_paced();
-        if (lag_run)
-          test_paced_lag(lag_gap);
+        if (!lag_only)
+          test_paced();
+        test_paced_lag(lag_carrier, lag_count, lag_gap);
+        if (run_worst_latency >= 0)
+          $display("FIGURE burst_latency_cycles %0d", run_worst_latency);
       end
       "areset_alone": test_areset_alone();
       "rst_alone": test_rst_alone();
