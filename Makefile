@@ -253,9 +253,15 @@ bench-lag: $(LAG_BENCH)
 	done; exit $$status
 
 # Lags of carrier 3 over 170 to 242 and 315 to 336 sample periods, and of
-# carrier 2 by 195, at both rates. The table is written to runs/lag_sweep.rst.
+# carrier 2 by 195, at both rates. A run at the converter's rate takes about
+# 25 s, so LAG_SWEEP_STEP=N runs only every Nth lag there. The table is
+# written to runs/lag_sweep.rst.
+LAG_SWEEP_STEP := 1
+
 bench-lag-sweep: $(LAG_BENCH)
-	python3 scripts/lag_sweep.py --bench $(LAG_BENCH) --logs $(LAG)/sweep --jobs $(LAG_JOBS) --gap $(LAG_BEAT_GAP) --table runs/lag_sweep.rst
+	rm -rf $(LAG)/sweep
+	python3 scripts/lag_sweep.py --bench $(LAG_BENCH) --logs $(LAG)/sweep --jobs $(LAG_JOBS) --gap $(LAG_BEAT_GAP) \
+	    --converter-step $(LAG_SWEEP_STEP) --table runs/lag_sweep.rst
 
 .PHONY: bench-lag bench-lag-sweep
 
