@@ -205,10 +205,11 @@ signoff-checks:
 SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,RM_IHPSG13_1P_256x32_c2_bm_bist.v RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
 TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 LANES16 := build/bench_lanes16
+BENCH_JOBS := 4
 
 bench-lanes16:
 	@mkdir -p $(LANES16)
-	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DRXEQ_ACS_LANES=16 \
+	verilator --binary --timing -j $(BENCH_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DRXEQ_ACS_LANES=16 \
 	    --top-module rxeq_bench --Mdir $(LANES16)/obj -o bench tb/models/sg13g2_slgcp_1.v $(SRAM_MODELS) $(TOP_RTL) tb/rxeq_bench.sv > $(LANES16)/build.log 2>&1
 	$(LANES16)/obj/bench +test=workload +period_ns=8.695 > $(LANES16)/workload.log 2>&1
 	@grep FIGURE $(LANES16)/workload.log
@@ -223,7 +224,6 @@ bench-lanes16:
 LAG := build/bench_lag
 LAG_BEAT_GAP := 798
 LAG_BENCH := $(LAG)/obj/bench
-LAG_JOBS := 4
 
 # The bench's tasks end up in one coroutine, in a source of about 19 MB
 # that GCC takes some eight minutes to compile at -O1 and well under one at
@@ -238,7 +238,7 @@ $(LAG_BENCH): tb/rxeq_bench.sv tb/models/sg13g2_slgcp_1.v $(TOP_RTL)
 	    --top-module rxeq_bench --Mdir $(LAG)/obj -o bench tb/models/sg13g2_slgcp_1.v $(SRAM_MODELS) $(TOP_RTL) tb/rxeq_bench.sv > $(LAG)/build.log 2>&1
 	largest=$$(ls -S $(LAG)/obj/Vrxeq_bench___024root__*.cpp | head -1); \
 	make -C $(LAG)/obj -f Vrxeq_bench.mk OPT_FAST=-O0 VK_PCH_I_FAST= $$(basename $$largest .cpp).o >> $(LAG)/build.log 2>&1
-	make -C $(LAG)/obj -f Vrxeq_bench.mk -j $(LAG_JOBS) OPT_FAST=-O1 OPT_GLOBAL=-O1 VK_PCH_I_FAST= bench >> $(LAG)/build.log 2>&1
+	make -C $(LAG)/obj -f Vrxeq_bench.mk -j $(BENCH_JOBS) OPT_FAST=-O1 OPT_GLOBAL=-O1 VK_PCH_I_FAST= bench >> $(LAG)/build.log 2>&1
 
 bench-lag: $(LAG_BENCH)
 	@status=0; \
@@ -260,7 +260,7 @@ LAG_SWEEP_STEP := 1
 
 bench-lag-sweep: $(LAG_BENCH)
 	rm -rf $(LAG)/sweep
-	python3 scripts/lag_sweep.py --bench $(LAG_BENCH) --logs $(LAG)/sweep --jobs $(LAG_JOBS) --gap $(LAG_BEAT_GAP) \
+	python3 scripts/lag_sweep.py --bench $(LAG_BENCH) --logs $(LAG)/sweep --jobs $(BENCH_JOBS) --gap $(LAG_BEAT_GAP) \
 	    --converter-step $(LAG_SWEEP_STEP) --table runs/lag_sweep.rst
 
 .PHONY: bench-lag bench-lag-sweep

@@ -95,11 +95,13 @@ def git(*words):
 
 def rtl_state():
     commit = git("rev-parse", "--short=7", "HEAD")
-    changed = git("status", "--porcelain", "--", "rtl").splitlines()
+    changed = git("diff", "--name-only", "HEAD", "--", "rtl").splitlines()
+    changed += git("ls-files", "--others", "--exclude-standard", "--", "rtl").splitlines()
     files = []
-    for line in changed:
-        path = line[3:]
-        files.append((path, git("hash-object", path)[:12]))
+    for path in changed:
+        blob = git("hash-object", path)
+        found = git("log", "--all", "--reverse", "--format=%h", f"--find-object={blob}").splitlines()
+        files.append((path, blob[:12], found[0] if found else None))
     return commit, files
 
 
@@ -149,7 +151,8 @@ def write_table(path, results, gap, step):
     lines = ["Lagged-carrier sweep", "====================", ""]
     lines += paragraph("This file is written by scripts/lag_sweep.py (make bench-lag-sweep) and is not edited by hand.")
     if files:
-        listed = ", ".join(f"{name} (blob {blob})" for name, blob in files)
+        listed = ", ".join(f"{name} as in commit {origin}" if origin else f"{name} (blob {blob}, in no commit)"
+                           for name, blob, origin in files)
         lines += paragraph(f"The sweep ran on commit {commit} with these RTL files changed from it: {listed}.")
     else:
         lines += paragraph(f"The sweep ran on the RTL of commit {commit}.")
