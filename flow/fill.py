@@ -23,7 +23,8 @@ args = parser.parse_args()
 # Distances are the kit's fill rules (AFil, GFil, MFil, TM1Fil, TM2Fil) with
 # a small margin. A pattern is a fill shape (width, height) on a grid
 # (x pitch, y pitch). The first pattern of a group fills the free area, and
-# each later one fills what is left, kept one spacing away from the others.
+# each later one fills what is left, kept one fill spacing away from the
+# others.
 FILL = 22
 NOFILL = 23
 ROW_HEIGHT = 3.78
@@ -36,18 +37,28 @@ METAL_SPACE = 0.45
 TOP_METAL_SPACE = 3.1
 TRANS_SPACE = {"Metal": 1.0, "TopMetal": 4.9}
 
+# The kit gives two readings of MFil.a1 (least fill width) and MFil.b (least
+# space between fill shapes): 1.0 and 0.42 um in its layout rules and its
+# decks, 2.0 and 0.6 um in the rule table that its KLayout decks load. Metal
+# fill keeps to the larger of each, so it passes under either reading.
+METAL_FILL_WIDTH = 2.0
+METAL_FILL_SPACE = 0.65
+
 
 def metal_patterns(name, number):
     if name.startswith("TopMetal"):
         return [Pattern(name, [(number, 5.0, 10.0)], (8.2, 13.2), None)]
-    patterns = [Pattern(name, [(number, 3.5, 3.5)], (5.0, 5.0), None)]
-    if name not in PIECE_LAYERS:
-        patterns.append(Pattern(name + "_small", [(number, 1.0, 1.0)], (1.45, 1.45), None))
+    # Metal2 to Metal4 take larger squares, because their pieces cannot use
+    # the narrow channels that smaller squares would leave.
+    if name in PIECE_LAYERS:
+        return [Pattern(name, [(number, 4.3, 4.3)], (4.95, 4.95), None)]
+    patterns = [Pattern(name, [(number, 3.5, 3.5)], (5.0, 5.0), None),
+                Pattern(name + "_small", [(number, 2.0, 2.0)], (2.65, 2.65), None)]
     # Metal1 is short of the kit's global density in the rows, where filler
     # cells leave a strip between the supply rails (0.22 um into the row on
     # either side). A bar sized to that strip on the row grid fills it.
     if name == "Metal1":
-        patterns.insert(1, Pattern(name + "_row", [(number, 4.0, 2.4)], (4.5, ROW_HEIGHT), 0.69))
+        patterns.insert(1, Pattern(name + "_row", [(number, 3.85, 2.4)], (4.5, ROW_HEIGHT), 0.69))
     return patterns
 
 
@@ -266,8 +277,9 @@ def tiles(pitch_x, pitch_y):
 
 
 # Fill keeps its spacing from the die's edge too, because the level above
-# may draw up to the edge of this one.
-def fill(patterns, keep, blocked_near, pieces_layer=None, allowed=None):
+# may draw up to the edge of this one. Keep is the space to drawn shapes and
+# space the space between fill shapes.
+def fill(patterns, keep, space, blocked_near, pieces_layer=None, allowed=None, piece_space=None):
     cells = [fill_cell(pattern) for pattern in patterns]
     inside = db.Region(die.enlarged(-keep, -keep))
     if allowed is not None:
@@ -278,7 +290,7 @@ def fill(patterns, keep, blocked_near, pieces_layer=None, allowed=None):
             if free.is_empty():
                 break
             if index > 0:
-                free &= db.Region(tile.enlarged(-keep, -keep))
+                free &= db.Region(tile.enlarged(-space, -space))
             origin = db.Point(die.left, die.bottom)
             if pattern.row_offset is not None:
                 origin.y += row_origin + um(pattern.row_offset)
@@ -286,12 +298,13 @@ def fill(patterns, keep, blocked_near, pieces_layer=None, allowed=None):
             left = db.Region()
             untouched = db.Region()
             top.fill_region(free, cell.cell_index(), cell.bbox(), db.Vector(um(pattern.pitch[0]), 0),
-                            db.Vector(0, um(pattern.pitch[1])), origin, left, db.Vector(keep, keep), untouched)
+                            db.Vector(0, um(pattern.pitch[1])), origin, left, db.Vector(space, space), untouched)
             free = left + untouched
         if pieces_layer is not None and not free.is_empty():
-            free &= db.Region(tile.enlarged(-keep, -keep))
-            free -= blocked_near(tile).sized(um(PIECE_SPACE) - keep)
-            pieces = fill_pieces(free, tile, keep)
+            free &= db.Region(tile.enlarged(-space, -space))
+            if piece_space > keep:
+                free -= blocked_near(tile).sized(piece_space - keep)
+            pieces = fill_pieces(free, tile, space)
             top.shapes(pieces_layer).insert(pieces)
             piece_counts[layout.get_info(pieces_layer).layer] += pieces.count()
     return cells
@@ -299,33 +312,52 @@ def fill(patterns, keep, blocked_near, pieces_layer=None, allowed=None):
 
 # Between routed wires the free area is mostly too narrow or too broken up
 # for squares on a grid. What is left after the patterns is filled as it
-# lies: cut on a 5 um grid to keep under the kit's largest fill, then
-# opened so that no part is narrower than the smallest. The pieces keep
-# 0.65 um from drawn metal, further than the kit asks, because they run
-# beside signal wires for long stretches and the parasitics leave fill out.
-PIECE_WIDTH = 1.02
-PIECE_GRID = 5.0
-PIECE_SPACE = 0.65
+# lies: opened so that no part is narrower than the smallest fill, then cut
+# on a grid to keep under the largest.
+# Pieces keep 0.65 um from drawn metal on Metal4, further than the kit asks,
+# because they run beside signal wires for long stretches and the parasitics
+# leave fill out. Metal2 and Metal3 fall under the kit's global density with
+# 2 um pieces at that distance, so there they keep the pattern's 0.45 um.
+PIECE_WIDTH = METAL_FILL_WIDTH + 0.02
+PIECE_SIZE = 4.95
+PIECE_SPACE = {"Metal2": 0.45, "Metal3": 0.45, "Metal4": 0.65}
 piece_counts = collections.Counter()
 
 
-def fill_pieces(free, tile, keep):
+def opened(region):
     half = um(PIECE_WIDTH / 2)
-    grid = um(PIECE_GRID)
-    cuts = db.Region()
-    start_x = die.left + (tile.left - die.left) // grid * grid
-    for x in range(start_x, tile.right, grid):
-        cuts.insert(db.Box(x, tile.bottom, x + keep, tile.top))
-    start_y = die.bottom + (tile.bottom - die.bottom) // grid * grid
-    for y in range(start_y, tile.top, grid):
-        cuts.insert(db.Box(tile.left, y, tile.right, y + keep))
-    pieces = free - cuts
-    pieces = (pieces.sized(-half).sized(half) & pieces).merged()
+    return (region.sized(-half).sized(half) & region).merged()
+
+
+# Only a part longer than the largest fill is cut, and across its length
+# first, because a cut along a strip between two wires leaves two halves
+# too narrow to keep.
+def fill_pieces(free, tile, space):
+    pieces = opened(free)
+    pitch = um(PIECE_SIZE) + space
+    longest = um(PIECE_SIZE) + 1
+    for axis in ("y", "x"):
+        if axis == "y":
+            long = pieces.with_bbox_height(longest, None, False)
+        else:
+            long = pieces.with_bbox_width(longest, None, False)
+        if long.is_empty():
+            continue
+        cuts = db.Region()
+        if axis == "y":
+            start = die.bottom + (tile.bottom - die.bottom) // pitch * pitch + um(PIECE_SIZE)
+            for y in range(start, tile.top, pitch):
+                cuts.insert(db.Box(tile.left, y, tile.right, y + space))
+        else:
+            start = die.left + (tile.left - die.left) // pitch * pitch + um(PIECE_SIZE)
+            for x in range(start, tile.right, pitch):
+                cuts.insert(db.Box(x, tile.bottom, x + space, tile.top))
+        pieces = (pieces - long) + opened(long - cuts)
 
     # Squares that meet only at a corner leave a neck, and an opened piece
     # can keep a notch. Such pieces are dropped.
     narrow = pieces.width_check(um(PIECE_WIDTH), False, db.Metrics.Euclidian)
-    close = pieces.space_check(keep, False, db.Metrics.Euclidian)
+    close = pieces.space_check(space, False, db.Metrics.Euclidian)
     bad = narrow.polygons(1) + close.polygons(1)
     return pieces.not_interacting(bad)
 
@@ -346,13 +378,14 @@ if front_end_names:
         blocked += shapes_near(nofill, search)
         return blocked
 
-    fill([FRONT_END_PATTERNS[name] for name in front_end_names], keep, front_end_blocked)
+    fill([FRONT_END_PATTERNS[name] for name in front_end_names], keep, keep, front_end_blocked)
     print(f"{' and '.join(front_end_names)} filled at {time.time() - started:.0f} s")
 
 # METALS
 for name in [name for name in args.layers if name in METAL_LAYERS]:
     number = METAL_LAYERS[name]
     keep = um(TOP_METAL_SPACE if name.startswith("TopMetal") else METAL_SPACE)
+    space = um(TOP_METAL_SPACE if name.startswith("TopMetal") else METAL_FILL_SPACE)
     trans = um(TRANS_SPACE["TopMetal" if name.startswith("TopMetal") else "Metal"])
     drawn = layer_indexes(number, skip=[FILL])
     existing = layer_indexes(number, [FILL])
@@ -365,8 +398,9 @@ for name in [name for name in args.layers if name in METAL_LAYERS]:
     no_fill = layer_indexes(NO_METAL_FILL[0], [NO_METAL_FILL[1]])
 
     def metal_blocked(tile):
-        search = tile.enlarged(trans + keep, trans + keep)
-        blocked = shapes_near(drawn + existing + [outlines], search, blocking).sized(keep)
+        search = tile.enlarged(trans + space, trans + space)
+        blocked = shapes_near(drawn + [outlines], search, blocking).sized(keep)
+        blocked += shapes_near(existing, search, blocking).sized(space)
         blocked += shapes_near(excluded, search).sized(trans)
         blocked += shapes_near(no_fill, search)
         blocked += pins[name].sized(keep + um(PIN_CLEARANCE))
@@ -375,7 +409,8 @@ for name in [name for name in args.layers if name in METAL_LAYERS]:
 
     allowed = obstructions[name] if args.abstract else None
     pieces_layer = layout.layer(number, FILL) if name in PIECE_LAYERS else None
-    fill(metal_patterns(name, number), keep, metal_blocked, pieces_layer, allowed)
+    piece_space = um(PIECE_SPACE[name]) if name in PIECE_LAYERS else None
+    fill(metal_patterns(name, number), keep, space, metal_blocked, pieces_layer, allowed, piece_space)
     layout.delete_layer(outlines)
     print(f"{name} filled at {time.time() - started:.0f} s")
 
