@@ -22,6 +22,13 @@ fill-check:
 	    sys.exit(1 if names else 0)' $(GDS_WORK)/$(TOPCELL)/density.lyrdb \
 	    && echo "FILL CHECK PASS" || { echo "FILL CHECK FAIL"; exit 1; }
 
+# Width, space and size of every metal fill shape, held to the larger of
+# the kit's two readings of MFil.a1 and MFil.b.
+check-fill-pieces:
+	@mkdir -p $(GDS_WORK)/$(TOPCELL)
+	$(PYTHON_EXE) scripts/checks/fill_pieces.py --top $(TOPCELL) $(GDS) > $(GDS_WORK)/$(TOPCELL)/fill_pieces.log 2>&1; \
+	    status=$$?; cat $(GDS_WORK)/$(TOPCELL)/fill_pieces.log; exit $$status
+
 check-tm2:
 	@mkdir -p $(GDS_WORK)/$(TOPCELL)
 	$(PYTHON_EXE) scripts/checks/tm2_spacing.py --top $(TOPCELL) $(GDS) > $(GDS_WORK)/$(TOPCELL)/tm2_spacing.log 2>&1; \
@@ -71,6 +78,10 @@ gds-cases:
 	$(call gds_case,$(PYTHON_EXE) scripts/checks/tm2_spacing.py $(CASE_WORK)/tm2_short_run.gds,tm2_short_run_pass,pass,TM2 SPACING PASS)
 	$(call gds_case,$(PYTHON_EXE) scripts/checks/tm2_spacing.py $(CASE_WORK)/missing.gds,tm2_missing_fail,fail,TM2 SPACING FAIL)
 	@$(MAKE) --no-print-directory check-edge-cases
+	@$(PYTHON_EXE) tests/cases/fill_pieces_case.py --out $(CASE_WORK)/fill_old_pieces.gds --side 1.0 --space 0.45
+	@$(PYTHON_EXE) tests/cases/fill_pieces_case.py --out $(CASE_WORK)/fill_at_rule.gds --side 2.0 --space 0.6
+	$(call gds_case,$(PYTHON_EXE) scripts/checks/fill_pieces.py $(CASE_WORK)/fill_old_pieces.gds,fill_old_pieces_fail,fail,under MFil.b 0.6 um)
+	$(call gds_case,$(PYTHON_EXE) scripts/checks/fill_pieces.py $(CASE_WORK)/fill_at_rule.gds,fill_at_rule_pass,pass,FILL PIECES PASS)
 	@$(PYTHON_EXE) tests/cases/antenna_long_line.py --out $(CASE_WORK)/antenna_long.gds --length 2000
 	@$(PYTHON_EXE) tests/cases/antenna_long_line.py --out $(CASE_WORK)/antenna_tolerated.gds --length 1048.5
 	$(call gds_case,THREADS=1 scripts/checks/antenna_strict.sh $(CASE_WORK)/antenna_long.gds antenna_case $(CASE_WORK)/antenna_long,antenna_long_fail,fail,Ant.b_Metal2 ratio 400)
@@ -102,4 +113,4 @@ check-edge-cases:
 	$(call gds_case,$(EDGE_CHECK) $(CASE_WORK)/edge_far_wire.gds,edge_far_wire_fail,fail,no metal of edge_case in the band)
 	$(call gds_case,$(EDGE_CHECK) $(CASE_WORK)/missing.gds,edge_missing_fail,fail,edge_band: cannot read)
 
-.PHONY: fill-check check-tm2 check-edge check-antenna-strict gds-cases check-edge-cases
+.PHONY: fill-check check-fill-pieces check-tm2 check-edge check-antenna-strict gds-cases check-edge-cases
