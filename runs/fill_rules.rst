@@ -96,8 +96,18 @@ Every layer holds the kit's 35% at the stricter values, so no layer falls
 back to the fill of 1.0. Metal5 has the least margin, because its small
 squares lost about 3.7 points of fill.
 
+The kit's own deck was run on its fill tables alone (``tables=metalnfiller
+topmetal1filler topmetal2filler``, one thread) on both new layouts, with
+the partitions drawn inside the top. It found 0 markers of MxFil.c,
+MxFil.a2, TM1Fil.c, TM1Fil.a1, TM2Fil.c and TM2Fil.a1 (1 min 44 s on the
+partition, 9 min 39 s on the top).
+
 Not checked
 -----------
+
+- ``signoff run --only drc`` of the partition was stopped after 32 minutes
+  at one core, still in the extra rules, so sign-off's DRC has not passed
+  on either new layout.
 
 - The kit's density deck did not finish on the new top. It was stopped in
   the 800 um window rules after 13 minutes at one thread, so MFil.h and
