@@ -195,7 +195,7 @@ signoff-checks:
 	@status=0; \
 	$(MAKE) LEVEL=rxeq_part fill-timing || status=1; \
 	$(MAKE) LEVEL=rxeq_top fill-timing || status=1; \
-	$(MAKE) -k checks gatesim fill-check check-tm2 check-edge check-antenna-strict || status=1; \
+	$(MAKE) -k checks gatesim fill-check check-fill-pieces check-tm2 check-edge check-antenna-strict || status=1; \
 	$(MAKE) -k checks-cases gatesim-cases gds-cases antenna-pin-cases || status=1; \
 	exit $$status
 
