@@ -201,7 +201,8 @@ signoff-checks:
 
 # 16-LANE BENCH
 # The partition is built with 8 lanes. This run holds a 16-lane build of the
-# same RTL to the model's soft bits and the latency limit.
+# same RTL to the model's soft bits and the latency limit, lagged carriers
+# included.
 SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,RM_IHPSG13_1P_256x32_c2_bm_bist.v RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
 TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 LANES16 := build/bench_lanes16
@@ -216,11 +217,11 @@ bench-lanes16:
 	@grep -v "^- " $(LANES16)/workload.log | tail -1 | grep -qx "BENCH PASS"
 
 # LAGGED CARRIERS
-# The paced run ends with its lagged-carrier phase. bench-lag runs it at the
-# stream's fastest pace and with one beat every 798 cycles. Four streams are
-# fed, so a sample period then lasts 3,192 cycles, just under the
-# down-converter's 3,194 at 115 MHz. Both runs always go, and the target
-# fails if either one does.
+# bench-lag runs the workload run's lagged-carrier phase alone (carrier 3
+# behind carrier 2 by 217 periods), at the stream's fastest pace and with one
+# beat every 798 cycles. Four streams are fed, so a sample period then lasts
+# 3,192 cycles, just under the down-converter's 3,194 at 115 MHz. Both runs
+# always go, and the target fails if either one does.
 LAG := build/bench_lag
 LAG_BEAT_GAP := 798
 LAG_BENCH := $(LAG)/obj/bench
@@ -242,8 +243,8 @@ $(LAG_BENCH): tb/rxeq_bench.sv tb/models/sg13g2_slgcp_1.v $(TOP_RTL)
 
 bench-lag: $(LAG_BENCH)
 	@status=0; \
-	$(LAG_BENCH) +test=paced +period_ns=8.695 > $(LAG)/bench_rate.log 2>&1 || status=1; \
-	$(LAG_BENCH) +test=paced +beat_gap=$(LAG_BEAT_GAP) +period_ns=8.695 > $(LAG)/converter_rate.log 2>&1 || status=1; \
+	$(LAG_BENCH) +test=paced +lag_only +period_ns=8.695 > $(LAG)/bench_rate.log 2>&1 || status=1; \
+	$(LAG_BENCH) +test=paced +lag_only +beat_gap=$(LAG_BEAT_GAP) +period_ns=8.695 > $(LAG)/converter_rate.log 2>&1 || status=1; \
 	for log in $(LAG)/bench_rate.log $(LAG)/converter_rate.log; do \
 	    echo "$$log:"; \
 	    grep "^NOTE lag result" $$log || echo "no result line for paced/lag"; \

@@ -48,3 +48,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
+
+# The workload run goes on with a lagged-carrier phase after its main part,
+# so power takes its activity up to the end of the main part alone.
+[power]
+to_ns = "workload_end_ns"

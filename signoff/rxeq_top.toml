@@ -82,3 +82,8 @@ top = "rxeq_bench"
 files = ["tb/rxeq_bench.sv"]
 plusargs = ["+test=workload"]
 defines = ["RXEQ_ACS_LANES=16"]
+
+# The workload run goes on with a lagged-carrier phase after its main part,
+# so power takes its activity up to the end of the main part alone.
+[power]
+to_ns = "workload_end_ns"

@@ -367,8 +367,7 @@ module rxeq_bench;
   logic [15:0] stream_mask = 16'hFFFF; // bit 2c+a feeds carrier c antenna a
   int feed_gap_percent = 0;
   int feed_order [MAX_BEATS];          // case beat presented at each feed position
-  logic [7:0] lag_mask = 8'h00;        // carriers fed lag_periods sample periods behind the others
-  int lag_periods = 0;
+  int carrier_lag [8] = '{default: 0}; // sample periods by which each carrier is fed behind the case
   int pause_beat = -1;                 // case beat after which the feed stops for pause_cycles
   int beat_gap = 0;                    // least cycles from one accepted beat to the next, 0 for the stream's own pace
   int pause_cycles = 0;
@@ -1220,19 +1219,31 @@ module rxeq_bench;
       accept_cycle[beat] = -1;
       feed_order[beat] = beat;
     end
-    if (lag_mask != 0)
+    if (longest_lag() > 0)
       lag_order();
     feed_on = 1;
   endtask
 
+  function automatic void set_lag(logic [7:0] mask, int periods);
+    foreach (carrier_lag[c]) carrier_lag[c] = mask[c] ? periods : 0;
+  endfunction
+
+  function automatic int longest_lag();
+    int longest = 0;
+    foreach (carrier_lag[c])
+      if (carrier_lag[c] > longest)
+        longest = carrier_lag[c];
+    return longest;
+  endfunction
+
   // Cases hold one beat of each stream per sample period, stream 2c+a at offset 2c+a. A lagging carrier's beats move
-  // lag_periods sample periods later, so its last periods are fed alone at the end.
+  // carrier_lag sample periods later, so the last periods of the carriers that lag most are fed alone at the end.
   task automatic lag_order();
     int periods = beat_count / 16;
     int position = 0;
-    for (int period = 0; period < periods + lag_periods; period++)
+    for (int period = 0; period < periods + longest_lag(); period++)
       for (int stream = 0; stream < 16; stream++) begin
-        int source = period - (lag_mask[stream / 2] ? lag_periods : 0);
+        int source = period - carrier_lag[stream / 2];
         if (source >= 0 && source < periods) begin
           if (stim[source * 16 + stream][35:32] != {stream[0], 3'(stream / 2)})
             fatal($sformatf("case %s: beat %0d is not stream %0d, so it cannot be fed with a lag", case_name, source * 16 + stream, stream));
@@ -1346,14 +1357,14 @@ module rxeq_bench;
   longint run_worst_latency = -1;      // over every check of the run
   longint last_worst_latency = -1;     // over the latest check
 
-  task automatic check_latency(bit figure, logic [7:0] mask = 8'hFF, string condition = "");
+  task automatic check_latency(logic [7:0] mask = 8'hFF, string condition = "", int ordinal = -1);
     longint worst = -1;
     int worst_burst = -1;
 
     for (int burst = 0; burst < burst_count; burst++) begin
       longint latency_cycles;
       longint close_cycle;
-      if (!mask[burst_carrier[burst]])
+      if (!mask[burst_carrier[burst]] || ordinal >= 0 && burst_ordinal[burst] != ordinal)
         continue;
       if (burst_second[burst] < 0 || !packet_got[burst_second[burst]] || accept_cycle[burst_beat[burst]] < 0) begin
         fail($sformatf("burst %0d (carrier %0d slot ordinal %0d) has no latency", burst, burst_carrier[burst], burst_ordinal[burst]));
@@ -1385,12 +1396,9 @@ module rxeq_bench;
         run_worst_latency = latency_cycles;
     end
     last_worst_latency = worst;
-    if (worst_burst >= 0) begin
+    if (worst_burst >= 0)
       $display("NOTE worst latency %0d cycles: burst %0d, carrier %0d, slot ordinal %0d", worst, worst_burst,
                burst_carrier[worst_burst], burst_ordinal[worst_burst]);
-      if (figure)
-        $display("FIGURE burst_latency_cycles %0d", worst);
-    end
   endtask
 
   task automatic test_plain(string name, bit latency);
@@ -1398,7 +1406,7 @@ module rxeq_bench;
     reset_both();
     run_case(name, 1, 1);
     if (latency)
-      check_latency(1);
+      check_latency();
   endtask
 
   // Case faint follows. Its carriers lie at the noise floor, so that traced paths turn on metrics that tie or differ by one.
@@ -1426,20 +1434,18 @@ module rxeq_bench;
     pause_at = slot_start_beat[0] + 283 * 16 + 1;
     if (stim[pause_at][35:32] != 4'b1000)
       fatal($sformatf("case paced: beat %0d is not carrier 0 antenna 1", pause_at));
-    lag_mask = 8'hF7;
-    lag_periods = 29;
+    set_lag(8'hF7, 29);
     pause_beat = pause_at;
     pause_cycles = 6000;
     run_case("paced", 1, 1);
-    check_latency(0);
+    check_latency();
 
     // Only carriers 2 and 3 of case workload are fed, carrier 3 on antenna 0 alone, so it has no midamble event and
     // counts two slot starts. Carrier 2 runs 215 sample periods behind, so carrier 3's second slot start falls after
     // carrier 2's first midamble and before its second half starts. The overrun check counts carrier 2's own slot
     // starts, none by then, so no burst is dropped and every packet must arrive.
     phase = "paced/one antenna";
-    lag_mask = 8'h04;
-    lag_periods = 215;
+    set_lag(8'h04, 215);
     pause_beat = -1;
     stream_mask = 16'hFFFF & ~(16'd1 << 7);
     reset_both();
@@ -1462,8 +1468,7 @@ module rxeq_bench;
     // closes, carrier 2's early half has combined 109 of its 110 symbols and waits for its last sample (483), so it gives
     // way with one symbol left and starts again after carrier 3's second half.
     phase = "paced/last symbol";
-    lag_mask = 8'h04;
-    lag_periods = 17;
+    set_lag(8'h04, 17);
     stream_mask = 16'hFFFF;
     reset_both();
     load_case("paced");
@@ -1477,27 +1482,31 @@ module rxeq_bench;
     wait_packets(20000);
     repeat (200) @(negedge clk);
     check_estimates();
-    check_latency(0, 8'h0C);
+    check_latency(8'h0C);
     $display("NOTE case paced, carriers 2 and 3: %0d packets matched, %0d wrong, %0d unexpected", packets_matched,
              packets_wrong, packets_unexpected);
   endtask
 
-  // Only carriers 2 and 3 of case workload are fed, by default carrier 3 running 217 sample periods behind at the
-  // stream's fastest pace. Carrier 3's slot-1 midamble event then falls 15 periods before carrier 2's window closes, so
-  // carrier 3's first half is still running at the close and carrier 2's second half must take the partition from it.
-  // The phase passes only when every burst of both carriers arrives, none is dropped, every first half ends before its
-  // own window closes and every second half meets the latency limit.
-  task automatic test_paced_lag(int carrier, int periods, int gap);
+  // Case workload is fed with the lags in carrier_lag, one beat per gap at most, and the last periods of the carriers
+  // that lag most come alone. The phase passes only when every burst of the fed carriers arrives, none is dropped,
+  // every first half ends before its own window closes and every second half meets the latency limit.
+  task automatic test_lag(string name, logic [7:0] fed, int gap);
     logic [31:0] drops;
     int missing;
+    int streams;
+    string lags = "";
+    string behind = "";
     string condition;
 
-    phase = "paced/lag";
-    condition = $sformatf("carrier %0d lagging %0d sample periods, one beat every %0d cycles", carrier, periods, gap);
-    $display("NOTE paced/lag: %s", condition);
+    phase = name;
+    foreach (carrier_lag[c])
+      if (carrier_lag[c] > 0) begin
+        lags = {lags, lags == "" ? "" : ", ", $sformatf("carrier %0d lagging %0d sample periods", c, carrier_lag[c])};
+        behind = {behind, behind == "" ? "" : ", ", $sformatf("carrier %0d behind by %0d periods", c, carrier_lag[c])};
+      end
+    condition = $sformatf("%s, one beat every %0d cycles", lags, gap);
+    $display("NOTE %s: %s", name, condition);
     sink_mode = SINK_BRIEF;
-    lag_mask = 8'(1 << carrier);
-    lag_periods = periods;
     pause_beat = -1;
     stream_mask = 16'hFFFF;
     reset_both();
@@ -1505,14 +1514,14 @@ module rxeq_bench;
     drive_point();
     write_case_config();
     clear_packets();
-    keep_carriers(8'h0C);
+    keep_carriers(fed);
     check_packets = 1;
 
-    // Four streams are fed, one beat per gap, and the lagging carrier's last periods come alone.
-    watchdog_limit = cycle + longint'(4 * (beat_count / 16 + periods)) * gap + 60000;
+    streams = 2 * $countones(fed);
+    watchdog_limit = cycle + longint'(streams * (beat_count / 16 + longest_lag())) * gap + 60000;
     if (gap > BEAT_SPACING)
       beat_gap = gap;
-    start_feed(8'h0C);
+    start_feed(fed);
     wait_feed_done();
     beat_gap = 0;
     wait_packets(20000);
@@ -1523,11 +1532,31 @@ module rxeq_bench;
     if (drops != 0)
       fail($sformatf("DROP_COUNT reads %h with %s", drops, condition));
 
-    check_latency(0, 8'h0C, condition);
-    $display("NOTE lag result: carrier %0d behind by %0d periods, gap %0d cycles: worst latency %0d cycles, %0d dropped, %0d packets missing",
-             carrier, periods, gap, last_worst_latency, int'(drops[7:0]) + int'(drops[15:8]) + int'(drops[23:16]) + int'(drops[31:24]), missing);
-    $display("NOTE case workload, carriers 2 and 3, one beat every %0d cycles: %0d packets matched, %0d wrong, %0d unexpected",
-             gap, packets_matched, packets_wrong, packets_unexpected);
+    check_latency(fed, condition);
+    $display("NOTE lag result: %s, gap %0d cycles: worst latency %0d cycles, %0d dropped, %0d packets missing",
+             behind, gap, last_worst_latency, int'(drops[7:0]) + int'(drops[15:8]) + int'(drops[23:16]) + int'(drops[31:24]), missing);
+    $display("NOTE case workload, carriers %h, one beat every %0d cycles: %0d packets matched, %0d wrong, %0d unexpected",
+             fed, gap, packets_matched, packets_wrong, packets_unexpected);
+    set_lag(8'h00, 0);
+  endtask
+
+  // One carrier lags and only its partition is fed, so a sample period lasts four beats. By default carrier 3 runs 217
+  // sample periods behind at the stream's fastest pace. Its slot-1 midamble event then falls 7 periods before carrier
+  // 2's window closes, so carrier 2's second half takes the partition from carrier 3's first half in its correlation.
+  task automatic test_pair_lag(string name, int carrier, int periods, int gap);
+    foreach (carrier_lag[c]) carrier_lag[c] = c == carrier ? periods : 0;
+    test_lag(name, 8'(2'b11 << (carrier & 6)), gap);
+  endtask
+
+  // Each partition in turn has one carrier fed behind the other, so that a closed second half preempts the other
+  // carrier's first half in every partition and in both directions. With only one partition fed at the fastest pace, a
+  // lag of 180 periods puts the midamble event 3,520 cycles before the other window closes, in the correlation. A lag of
+  // 170 puts it in the fit and one of 162 in the filter. The workload run already has carrier 3 behind carrier 2.
+  task automatic test_all_lag();
+    int carriers [7] = '{1, 0, 2, 5, 4, 7, 6};
+    int periods [7] = '{180, 162, 170, 162, 180, 170, 162};
+    for (int index = 0; index < 7; index++)
+      test_pair_lag($sformatf("paced/lag carrier %0d", carriers[index]), carriers[index], periods[index], BEAT_SPACING);
   endtask
 
   // TEST: STOLEN BURSTS
@@ -2217,6 +2246,8 @@ module rxeq_bench;
     end
     $display("NOTE case stall: %0d packets matched, %0d wrong, %0d unexpected", packets_matched, packets_wrong, packets_unexpected);
     stall_last_words();
+    stall_preempted(470);
+    stall_preempted(500);
   endtask
 
   // Only carrier 0 of case short is fed, and no other partition sends. The stall holds the last six words of its first
@@ -2292,6 +2323,88 @@ module rxeq_bench;
     expect_read(ADDR_DROP_COUNT, 0, "DROP_COUNT after a stall on the last words");
     $display("NOTE case short, carrier 0: %0d packets matched, %0d wrong, %0d unexpected", packets_matched, packets_wrong,
              packets_unexpected);
+  endtask
+
+  // Carriers 2 and 3 of case workload are fed at the stream's fastest pace, carrier 3 running 185 sample periods
+  // behind. m_sb_tready is held low from carrier 2's slot-0 sample 300 until carrier 3's slot-0 sample release_sample
+  // is accepted, so carrier 2's second half preempts carrier 3's first half and both finish only after the release.
+  // Carrier 3's slot-0 burst must then arrive complete or be dropped once, and every packet that arrives must be the
+  // model's. The latency limit holds for slot 1 alone.
+  task automatic stall_preempted(int release_sample);
+    int hold_beat;
+    int release_beat;
+    int late = -1;
+    int waited = 0;
+    bit late_complete;
+    logic [31:0] drops;
+    string condition;
+    string outcome;
+
+    phase = $sformatf("stall/preempted %0d", release_sample);
+    condition = $sformatf("m_sb_tready low until carrier 3 sample %0d", release_sample);
+    sink_mode = SINK_BRIEF;
+    pause_beat = -1;
+    stream_mask = 16'hFFFF;
+    reset_both();
+    load_case("workload");
+    hold_beat = slot_start_beat[0] + 300 * 16 + 4;
+    release_beat = slot_start_beat[0] + release_sample * 16 + 6;
+    if (stim[hold_beat][35:32] != 4'h2 || stim[release_beat][35:32] != 4'h3)
+      fatal("case workload: the stall beats are not carrier 2 and carrier 3 antenna 0");
+    for (int burst = 0; burst < burst_count; burst++)
+      if (burst_carrier[burst] == 3 && burst_ordinal[burst] == burst_ordinal[0])
+        late = burst;
+    if (late < 0)
+      fatal("case workload has no slot-0 burst of carrier 3");
+    foreach (carrier_lag[c]) carrier_lag[c] = c == 3 ? 185 : 0;
+    drive_point();
+    write_case_config();
+    clear_packets();
+    keep_carriers(8'h0C);
+    check_packets = 1;
+    watchdog_limit = cycle + longint'(4 * (beat_count / 16 + 185)) * BEAT_SPACING + 60000;
+    start_feed(8'h0C);
+
+    while (accept_cycle[hold_beat] < 0)
+      @(negedge clk);
+    sink_mode = SINK_HOLD;
+    $display("NOTE m_sb_tready held low from cycle %0d", cycle);
+    while (accept_cycle[release_beat] < 0)
+      @(negedge clk);
+    sink_mode = SINK_BRIEF;
+    $display("NOTE m_sb_tready released at cycle %0d", cycle);
+
+    // wait for all but the late burst
+    wait_feed_done();
+    while (waited < 20000) begin
+      bit done = 1;
+      for (int index = 0; index < packet_count; index++)
+        if (!packet_got[index] && index != burst_first[late] && index != burst_second[late])
+          done = 0;
+      if (done)
+        break;
+      @(negedge clk);
+      waited++;
+    end
+    repeat (2000) @(negedge clk);
+    set_lag(8'h00, 0);
+
+    for (int burst = 0; burst < burst_count; burst++)
+      if (burst != late && (burst_carrier[burst] == 2 || burst_carrier[burst] == 3) && !burst_complete(burst))
+        fail($sformatf("burst %0d (carrier %0d slot ordinal %0d) did not arrive complete with %s", burst,
+                       burst_carrier[burst], burst_ordinal[burst], condition));
+    late_complete = burst_complete(late);
+    outcome = "complete";
+    if (!late_complete)
+      outcome = "incomplete";
+    drive_point();
+    read_ok(ADDR_DROP_COUNT, drops);
+    $display("NOTE carrier 3 slot-0 burst %s, DROP_COUNT %h", outcome, drops);
+    if (drops != (late_complete ? 32'h0 : 32'h100))
+      fail($sformatf("DROP_COUNT reads %h with carrier 3's slot-0 burst %s, %s", drops, outcome, condition));
+    check_latency(8'h0C, condition, burst_ordinal[burst_count - 1]);
+    $display("NOTE case workload, carriers 2 and 3, %s: %0d packets matched, %0d wrong, %0d unexpected", condition,
+             packets_matched, packets_wrong, packets_unexpected);
   endtask
 
   // TEST: ESTIMATE READS AGAINST PARTITION WRITES
@@ -2537,8 +2650,8 @@ module rxeq_bench;
       lag_option = 1;
     if (lag_option && test_name != "paced")
       fatal($sformatf("+lag_only, +lag_carrier, +lag_periods and +beat_gap belong to test paced, not %s", test_name));
-    if (lag_carrier != 2 && lag_carrier != 3)
-      fatal($sformatf("+lag_carrier=%0d: only carrier 2 or 3 can lag", lag_carrier));
+    if (lag_carrier < 0 || lag_carrier > 7)
+      fatal($sformatf("+lag_carrier=%0d is not a carrier", lag_carrier));
     if (lag_count < 0)
       fatal($sformatf("+lag_periods=%0d is negative", lag_count));
     if (lag_gap < BEAT_SPACING)
@@ -2562,15 +2675,20 @@ module rxeq_bench;
 
     phase = test_name;
     case (test_name)
-      "workload": test_plain("workload", 1);
+      "workload": begin
+        test_plain("workload", 1);
+        $display("FIGURE workload_end_ns %0d", $time);
+        test_pair_lag("workload/lag", 3, 217, BEAT_SPACING);
+      end
       "stolen": test_stolen();
       "shift4": test_shift4();
       "paced": begin
-        if (!lag_only)
+        if (lag_only) begin
+          test_pair_lag("paced/lag", lag_carrier, lag_count, lag_gap);
+        end else begin
           test_paced();
-        test_paced_lag(lag_carrier, lag_count, lag_gap);
-        if (run_worst_latency >= 0)
-          $display("FIGURE burst_latency_cycles %0d", run_worst_latency);
+          test_all_lag();
+        end
       end
       "areset_alone": test_areset_alone();
       "rst_alone": test_rst_alone();
@@ -2582,6 +2700,8 @@ module rxeq_bench;
       "axi_map": test_axi_map();
       default: ;
     endcase
+    if (run_worst_latency >= 0)
+      $display("FIGURE burst_latency_cycles %0d", run_worst_latency);
     $display("NOTE %s finished at cycle %0d", test_name, cycle);
     finish_run();
   end
