@@ -94,7 +94,7 @@ def git(*words):
 
 
 def rtl_state():
-    commit = git("rev-parse", "--short=7", "HEAD")
+    commit = git("log", "-1", "--format=%h", "--abbrev=7", "HEAD", "--", "rtl")
     changed = git("diff", "--name-only", "HEAD", "--", "rtl").splitlines()
     changed += git("ls-files", "--others", "--exclude-standard", "--", "rtl").splitlines()
     files = []
@@ -153,11 +153,12 @@ def write_table(path, results, gap, step):
     if files:
         listed = ", ".join(f"{name} as in commit {origin}" if origin else f"{name} (blob {blob}, in no commit)"
                            for name, blob, origin in files)
-        lines += paragraph(f"The sweep ran on commit {commit} with these RTL files changed from it: {listed}.")
+        lines += paragraph(f"The sweep ran on the RTL of commit {commit} with these files changed from it: {listed}.")
     else:
-        lines += paragraph(f"The sweep ran on the RTL of commit {commit}.")
+        lines += paragraph(f"The sweep ran on the RTL of commit {commit}, the latest that changed rtl/.")
     lines += paragraph(
-        "Each lag is one run of test=paced with its lagged-carrier phase alone. Carriers 2 and 3 of case workload "
+        "Each lag is one run of test=paced +lag_only, the workload run's lagged-carrier phase with the lag chosen "
+        "by plusargs. Carriers 2 and 3 of case workload "
         "are fed, one of them the stated number of sample periods behind the other. At the bench rate one beat is "
         f"accepted every {BENCH_GAP} cycles, and at the converter's rate every {gap} cycles. A run passes when every "
         "burst of both carriers arrives with the model's soft bits, none is dropped, every first half ends before "

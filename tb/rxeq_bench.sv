@@ -2677,6 +2677,8 @@ module rxeq_bench;
     case (test_name)
       "workload": begin
         test_plain("workload", 1);
+
+        // Sign-off's power window ends here, so the lag phase adds no activity to the power figure.
         $display("FIGURE workload_end_ns %0d", $time);
         test_pair_lag("workload/lag", 3, 217, BEAT_SPACING);
       end
