@@ -24,8 +24,8 @@ Each row names what covers it on the final build:
 - the project's own checks by their make target,
 - earlier runs by their name in the run table.
 
-The status column gives the result in the sign-off of record, which is
-part_clean for the partition and top_held for the top. A later change to
+The status column gives the result in the sign-off of record of release
+1.1, which is part_rel11 for the partition and top_rel11 for the top. A later change to
 the architecture is reviewed the same way and added here.
 
 .. list-table::
@@ -50,9 +50,8 @@ the architecture is reviewed the same way and added here.
      - ``test=workload``, which prints ``FIGURE burst_latency_cycles``, held
        to 3,000 by the sign-off check ``goals``. ``test=paced`` holds every
        burst of its cases to the limit.
-     - passes: 312 cycles at 8 lanes. The lagged-carrier case (``make
-       bench-lag``) holds at the down-converter's rate (1,300 cycles) and
-       misses at the bench's fastest feed (6,565 cycles), open
+     - passes: 1,361 cycles at 8 lanes, the lagged-carrier case at the
+       bench's fastest feed included (row S1)
    * - O2
      - The survivor word is filled by 16 states x 2 bits, so nothing stored
        lets ``rxeq_soft`` form a reliability, and a first half traced back
@@ -72,7 +71,8 @@ the architecture is reviewed the same way and added here.
        store, so 62 to 100 cycles needed two accesses in one cycle.
      - medium
      - The two carriers of a partition are served one after the other. The
-       restated table gives about 1,470 cycles with 16 lanes and 1,690 with 8.
+       table restated from the RTL's unit times (row S2) gives 2,352 cycles
+       with 16 lanes and 2,572 with 8.
      - ``test=workload`` at 8 lanes, as built, and at 16 lanes in the top
        configuration's extra bench, which runs inside the sign-off checks
        ``coverage`` and ``mutants`` and in ``make bench-lanes16``. The
@@ -235,4 +235,83 @@ the architecture is reviewed the same way and added here.
      - The timing word carries an update count, written odd before the other
        words and even after them.
      - ``test=est_seqlock``
+     - passes
+
+Release 1.1 changed the burst scheduler so that lagged carriers meet the
+latency limit at every feed. The rule and its worst cases were worked
+through in the same way, by a reviewer who had no part in the rule, with the
+lagged, overrun, reset and BIST-during-traffic cases run on the RTL bench.
+These rows are marked S.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 20 8
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - S1
+     - A carrier whose midamble event comes just before the other carrier's
+       window closes runs its whole first half, correlation and fit
+       included, ahead of the closed second half. At the bench's fastest
+       feed the closed burst finished 6,565 cycles after its window closed.
+     - high
+     - A closed second half goes before first halves and preempts a first
+       half that is correlating, fitting or filtering. A correlation is
+       held at its next candidate, and a fit or a filter is redone.
+     - ``test=workload``, whose lagged-carrier phase runs at the fastest
+       feed and counts in ``bench_burst_latency_cycles``; ``test=paced``,
+       which preempts in every partition; ``make bench-lag`` at both rates;
+       the lag sweep (``make bench-lag-sweep``)
+     - passes: 1,361 cycles in the workload run; the sweep's 192 runs at
+       most 1,370 cycles at the bench rate and 1,302 at the down-converter's
+       rate, none dropped
+   * - S2
+     - The latency budget gave the filter 232 cycles (2 a symbol), while the
+       RTL takes 675 (6 multiply-accumulate operations a symbol). Both
+       carriers closing together takes 2,572 cycles with 8 lanes, not 1,686.
+     - medium
+     - The budget is restated from the RTL's unit times, which a trace of
+       the scheduler confirmed. The worst case stays within the limit,
+       with 14% margin at 8 lanes.
+     - unit times read from a scheduler trace of ``test=paced``; the
+       latency checks of every bench run
+     - passes
+   * - S3
+     - A first half preempted during a long ``m_sb_tready`` stall started
+       its filter again late in its slot. Its filter reads its oldest
+       sample last, after the next slot had overwritten it, and a packet
+       with 7 wrong words went out without a drop.
+     - high
+     - A first half is checked against the next slot whenever its filter
+       starts, with 25 samples of margin, and dropped once if overrun.
+     - ``test=stall``, whose last phase holds ``m_sb_tready`` low around a
+       preemption until carrier 3 reaches sample 470, and in a second
+       variant 500. The scheduler before this fix sent a wrong packet in
+       both.
+     - passes: the burst is dropped once and no packet differs
+   * - S4
+     - With the first rule, which redid a preempted correlation from the
+       start, a first half preempted at the end of its fit finished after
+       its own window closed when that carrier alone was fed at the fastest
+       rate (lags of 166 to 171 periods), against the specification's rule
+       that a first half ends before its window closes.
+     - medium
+     - The correlation is held and resumed instead of redone, so a
+       preempted first half loses at most one filter (675 cycles). The
+       restart margin is restated: 126 periods to its window close at the
+       fastest feed.
+     - the lag sweep, which fails a first half that ends after its own
+       window closes
+     - passes
+   * - S5
+     - The specification placed carrier 3's midamble event 15 periods
+       before carrier 2's window close at a lag of 217. The event counts
+       filtered samples, so it comes 7 periods before.
+     - low
+     - Text corrected.
+     - ``test=paced`` trace
      - passes

@@ -578,45 +578,58 @@ closes is the case that preemption serves. Without it, the closed second half
 waited behind the whole first half of the lagging carrier, with its
 correlation and fit, and at the bench's fastest feed took 6,565 cycles.
 
-The bench's paced run ends with the phase ``paced/lag``. It feeds carriers 2
-and 3 of case workload with carrier 3 running 217 sample periods behind, so
-that its slot-1 midamble event falls 7 periods before carrier 2's slot-1
-window closes. The plusarg ``beat_gap`` sets the cycles from one accepted beat
-to the next in this phase. By default the bench feeds one beat every 20
-cycles, the fastest that the sample stream accepts, so a sample period of the
-four fed streams lasts 80 cycles. The down-converter sends 36 ksample/s per
-stream, which is 3,194 cycles per sample period at 115 MHz. A gap of 798
-cycles gives 3,192 cycles per period, which stands for the down-converter's
-rate while both carriers are fed.
+The bench's workload run ends with a lagged-carrier phase. It feeds carriers
+2 and 3 of case workload with carrier 3 running 217 sample periods behind,
+so that its slot-1 midamble event falls 7 periods before carrier 2's slot-1
+window closes, one beat every 20 cycles. This is the fastest feed that the
+sample stream accepts, and a sample period of the four fed streams lasts 80
+cycles. The run's figure ``burst_latency_cycles`` is the worst over the
+whole run, this phase included. It prints ``workload_end_ns`` where the
+workload's main part ends, which bounds the activity that gives the power
+figure.
+
+The paced run feeds each partition in turn with one carrier lagging the
+other, so that a preemption happens in every partition, in both directions,
+and in a correlation, a fit and a filter. The stall run holds
+``m_sb_tready`` low around a preemption until the preempted first half can
+go on only late in its slot. The burst must then arrive equal to the model
+or be dropped once, and no packet may differ from the model.
+
+``make bench-lag`` runs the phase alone (``+lag_only``) at two rates. The
+plusarg ``beat_gap`` sets the cycles from one accepted beat to the next. The
+down-converter sends 36 ksample/s per stream, which is 3,194 cycles per
+sample period at 115 MHz. A gap of 798 cycles gives 3,192 cycles per period,
+which stands for the down-converter's rate while both carriers are fed.
+``+lag_carrier`` and ``+lag_periods`` choose the lagging carrier and its lag.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - feed (8 lanes)
+   * - feed
      - cycles per period
-     - worst latency
-     - result
+     - worst latency, 8 lanes
+     - worst latency, 16 lanes
    * - bench rate (``beat_gap`` 20)
      - 80
-     - 1,297
-     - limit held
+     - 1,363
+     - 1,252
    * - down-converter's rate (``beat_gap`` 798)
      - 3,192
-     - 1,300
-     - limit held
+     - 1,295
+     - 1,182
 
 At the bench rate carrier 3's first half is preempted in its correlation
 when carrier 2's window closes, and its correlation goes on once carrier 2's
 second half has finished its passes.
 
-``make bench-lag`` builds the bench once and runs ``paced/lag`` at both
-rates. It prints each run's verdict and worst latency, and fails if either
-run fails. The lag sweep runs both rates with carrier 3 running 170 to 242
-and 315 to 336 periods behind, and with carrier 2 running 195 periods behind.
-Every burst of the sweep must finish within the limit, none may be dropped,
-and every first half must finish before its own window closes. Its table is
-in the run record of the lag sweep.
+``make bench-lag`` prints each run's verdict and worst latency, and fails
+if either run fails. The lag sweep (``make bench-lag-sweep``) runs both
+rates with carrier 3 running 170 to 242 and 315 to 336 periods behind, and
+with carrier 2 running 195 periods behind. Every burst of the sweep must
+finish within the limit, none may be dropped, and every first half must
+finish before its own window closes. Its table is in the run record of the
+lag sweep.
 
 Why the first half runs early
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
