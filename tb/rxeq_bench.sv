@@ -2248,6 +2248,7 @@ module rxeq_bench;
     stall_last_words();
     stall_preempted(470);
     stall_preempted(500);
+    stall_carrier_b();
   endtask
 
   // Only carrier 0 of case short is fed, and no other partition sends. The stall holds the last six words of its first
@@ -2405,6 +2406,110 @@ module rxeq_bench;
     check_latency(8'h0C, condition, burst_ordinal[burst_count - 1]);
     $display("NOTE case workload, carriers 2 and 3, %s: %0d packets matched, %0d wrong, %0d unexpected", condition,
              packets_matched, packets_wrong, packets_unexpected);
+  endtask
+
+  // Only the odd carriers of case stall are fed, so carrier B alone runs in each partition. m_sb_tready is held low from
+  // the arrival of the last slot-0 first-half packet until carrier 7's slot-2 input sample 323. The slot-0 second half
+  // has not sent its packet by then, so that packet waits at the sink and holds the survivor store. The slot-1
+  // first half then waits for the packer while running, and the slot-2 midamble event comes during that wait. The
+  // slot-1 burst must be dropped once its first half has sent its packet, one drop per partition, and every other burst
+  // must arrive complete.
+  task automatic stall_carrier_b();
+    int release_beat;
+    bit first_halves;
+    int dropped [4];
+    int waited = 0;
+    logic [31:0] drops;
+    logic [31:0] expected_drops = '0;
+
+    phase = "stall/carrier B first half";
+    sink_mode = SINK_BRIEF;
+    pause_beat = -1;
+    stream_mask = 16'hFFFF;
+    set_lag(8'h00, 0);
+    reset_both();
+    load_case("stall");
+    if (slot_starts < 3)
+      fatal($sformatf("case stall has %0d slot starts, expected at least 3", slot_starts));
+    release_beat = slot_start_beat[2] + 323 * 16 + 15;
+    if (stim[release_beat][35:32] != 4'hF)
+      fatal("case stall: the release beat is not carrier 7 antenna 1");
+
+    // expected outcome
+    foreach (dropped[p]) dropped[p] = 0;
+    for (int burst = 0; burst < burst_count; burst++)
+      if (burst_carrier[burst] % 2 == 1 && burst_ordinal[burst] == burst_ordinal[0] + 1) begin
+        if (burst_first[burst] < 0 || burst_second[burst] < 0)
+          fatal($sformatf("case stall: the slot-1 burst of carrier %0d lacks a half", burst_carrier[burst]));
+        dropped[burst_carrier[burst] / 2]++;
+      end
+    foreach (dropped[p]) begin
+      if (dropped[p] != 1)
+        fatal($sformatf("case stall: partition %0d has %0d slot-1 bursts of carrier B, expected 1", p, dropped[p]));
+      expected_drops[8 * p +: 8] = 8'(dropped[p]);
+    end
+
+    drive_point();
+    write_case_config();
+    clear_packets();
+    keep_carriers(8'hAA);
+    check_packets = 1;
+    watchdog_limit = cycle + longint'(8 * (beat_count / 16)) * BEAT_SPACING + 60000;
+    start_feed(8'hAA);
+
+    do begin
+      @(negedge clk);
+      first_halves = 1;
+      for (int burst = 0; burst < burst_count; burst++)
+        if (burst_carrier[burst] % 2 == 1 && burst_ordinal[burst] == burst_ordinal[0] && !packet_got[burst_first[burst]])
+          first_halves = 0;
+    end while (!first_halves && feed_index < release_beat);
+    if (!first_halves)
+      fatal("the slot-0 first halves of the odd carriers had not all arrived by the release beat");
+    sink_mode = SINK_HOLD;
+    $display("NOTE m_sb_tready held low from cycle %0d", cycle);
+    while (accept_cycle[release_beat] < 0)
+      @(negedge clk);
+    sink_mode = SINK_BRIEF;
+    $display("NOTE m_sb_tready released at cycle %0d", cycle);
+
+    // wait for every packet but the dropped second halves
+    wait_feed_done();
+    while (waited < 20000) begin
+      bit done = 1;
+      for (int burst = 0; burst < burst_count; burst++)
+        if (burst_carrier[burst] % 2 == 1 && !packet_got[burst_first[burst]]
+            || burst_carrier[burst] % 2 == 1 && burst_ordinal[burst] != burst_ordinal[0] + 1 && !packet_got[burst_second[burst]])
+          done = 0;
+      if (done)
+        break;
+      @(negedge clk);
+      waited++;
+    end
+    repeat (2000) @(negedge clk);
+
+    for (int burst = 0; burst < burst_count; burst++) begin
+      if (burst_carrier[burst] % 2 == 0)
+        continue;
+      if (burst_ordinal[burst] == burst_ordinal[0] + 1) begin
+        if (!packet_got[burst_first[burst]])
+          fail($sformatf("first half of the dropped slot-1 burst of carrier %0d did not arrive", burst_carrier[burst]));
+        if (packet_got[burst_second[burst]])
+          fail($sformatf("second half of the slot-1 burst of carrier %0d arrived, expected it dropped", burst_carrier[burst]));
+      end else if (!burst_complete(burst))
+        fail($sformatf("burst of carrier %0d in slot ordinal %0d did not arrive complete", burst_carrier[burst],
+                       burst_ordinal[burst]));
+    end
+    check_estimates();
+    drive_point();
+    read_ok(ADDR_DROP_COUNT, drops);
+    $display("NOTE carrier B first half running at its next midamble event: DROP_COUNT %h, expected %h", drops, expected_drops);
+    for (int partition = 0; partition < 4; partition++)
+      if (drops[8 * partition +: 8] != expected_drops[8 * partition +: 8])
+        fail($sformatf("partition %0d dropped %0d bursts by DROP_COUNT, expected %0d (carrier %0d slot 1)", partition,
+                       drops[8 * partition +: 8], expected_drops[8 * partition +: 8], 2 * partition + 1));
+    $display("NOTE case stall, odd carriers: %0d packets matched, %0d wrong, %0d unexpected", packets_matched, packets_wrong,
+             packets_unexpected);
   endtask
 
   // TEST: ESTIMATE READS AGAINST PARTITION WRITES
