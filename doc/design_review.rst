@@ -315,3 +315,17 @@ These rows are marked S.
      - Text corrected.
      - ``test=paced`` trace
      - passes
+   * - S6
+     - The mutant draw of release 1.1 left one new survivor in the
+       scheduler: the flag that drops a burst whose first half is still
+       running at the carrier's next midamble event, cleared every cycle
+       for carrier B. Such a burst then ended without being counted in
+       ``DROP_COUNT``. No run had carrier B's first half running at that
+       event.
+     - low
+     - A test, not a design change. The stall run's last phase feeds only
+       the odd carriers and holds ``m_sb_tready`` so that each carrier B's
+       slot-1 first half still waits for the packer at its slot-2
+       midamble event, and checks ``DROP_COUNT`` exactly.
+     - ``test=stall``; the mutant fails it in all four partitions
+     - passes; added after the sign-off of record (see its run record)

@@ -593,7 +593,10 @@ other, so that a preemption happens in every partition, in both directions,
 and in a correlation, a fit and a filter. The stall run holds
 ``m_sb_tready`` low around a preemption until the preempted first half can
 go on only late in its slot. The burst must then arrive equal to the model
-or be dropped once, and no packet may differ from the model.
+or be dropped once, and no packet may differ from the model. Its last phase
+feeds only carrier B of each partition and holds the sink until carrier B's
+first half is still waiting for the packer at its next midamble event, so
+that the older burst must be dropped once when that half ends.
 
 ``make bench-lag`` runs the phase alone (``+lag_only``) at two rates. The
 plusarg ``beat_gap`` sets the cycles from one accepted beat to the next. The
