@@ -289,6 +289,44 @@ the fast Liberty is marked as an estimate in the MANIFEST. The SPEF of the
 partition goes under each partition instance (``u_part0`` to ``u_part3``)
 for a flat analysis.
 
+Antenna figures
+---------------
+
+Every signal pin of the top's LEF carries the antenna figures that a
+router needs, taken from the routed top: ``ANTENNAGATEAREA`` (model
+``OXIDE1``) on each input, the sum of the gate areas of the cell inputs
+that the pin's net reaches inside the block, ``ANTENNADIFFAREA`` from the
+driving cell and from any ``sg13g2_antennanp`` diode on the net, and the
+metal and cut areas of the net's wire inside the block, layer by layer
+(``ANTENNAPARTIALMETALAREA``, ``ANTENNAPARTIALCUTAREA``). The figures are
+read back by OpenROAD's LEF reader and held to the layout before the
+MANIFEST is written. Inputs that the block does not read (31 AXI bits)
+carry only their metal areas. The partition's own abstract carries the
+same figures, so the top's antenna checks judge the partition inputs too
+(Antenna figures on the abstracts).
+
+Changes since release 1.0
+-------------------------
+
+Release 1.1 keeps release 1.0's outline, pin shapes and supply taps, which
+``make handoff-compare`` holds to 1.0's LEF, so the chip's floorplan takes
+the new block unchanged. For the chip team the changes are:
+
+- Function. The burst scheduler lets a closed second half preempt the
+  other carrier's first half, so a lagged carrier meets the 3,000-cycle
+  latency at every feed that the sample stream accepts (Kaikoura-RXEQ
+  specification, Scheduling and Lagged carriers). Ports, registers and
+  packets are unchanged.
+- Constraints. The delivered SDCs stand alone, one for each level, mode
+  and corner, with the register arrivals as figures. Nothing needs to be
+  kept at a path on the chip team's machines.
+- LEF. Signal pins carry antenna figures.
+- GDS. Metal fill shapes are at least 2.0 um wide and 0.65 um apart on
+  Metal1 to Metal5, which meets both readings of the kit's MFil.a1 and
+  MFil.b.
+- Timing views, SPEF, netlists and GDS come from the new layout, and
+  every figure in these notes is refreshed from it.
+
 Known limits
 ------------
 
@@ -315,11 +353,5 @@ Known limits
   in the timing). In top_held it moves the worst setup slack at the slow
   corner from +0.088 to +0.051 ns and the worst hold slack at the fast
   corner from +0.139 to +0.151 ns.
-- A burst of one carrier can miss the specification's 3,000-cycle latency
-  when the other carrier of its partition reaches its midamble shortly
-  before the window closes. At the testbench's fastest feed (one beat every
-  20 cycles) the worst case takes 6,565 cycles with 8 lanes. At the
-  down-converter's rate it takes 1,300 cycles, within the limit
-  (Kaikoura-RXEQ specification, Lagged carriers).
 - The partition has 36,521 cells against 17,000 planned (part_clean). Its
   utilization after routing is 54.4% against the specification's 54%.
