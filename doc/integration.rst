@@ -303,7 +303,7 @@ read back by OpenROAD's LEF reader and held to the layout before the
 MANIFEST is written. Inputs that the block does not read (31 AXI bits)
 carry only their metal areas. The partition's own abstract carries the
 same figures, so the top's antenna checks judge the partition inputs too
-(Antenna figures on the abstracts).
+(run record Antenna figures on the abstract pins).
 
 Changes since release 1.0
 -------------------------
