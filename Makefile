@@ -172,11 +172,20 @@ ci:
 SIGNOFF_OUT := build/signoff
 SIGNOFF_RECORD ?= --record
 
+# Both levels are built first. The two sign-off runs then go one after the
+# other, since each records its figures in runs/signoff.csv, and with make
+# -j the own checks run beside them.
 signoff:
 	@status=0; \
-	$(MAKE) signoff-part || status=1; \
-	$(MAKE) signoff-top || status=1; \
-	$(MAKE) signoff-checks || status=1; \
+	$(MAKE) LEVEL=rxeq_part gds views final-timing final-targets || status=1; \
+	$(MAKE) LEVEL=rxeq_top gds final-timing final-targets || status=1; \
+	$(MAKE) -k signoff-runs signoff-checks || status=1; \
+	exit $$status
+
+signoff-runs:
+	@status=0; \
+	signoff run signoff/rxeq_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/rxeq_part || status=1; \
+	signoff run signoff/rxeq_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/rxeq_top || status=1; \
 	exit $$status
 
 signoff-part:
@@ -277,7 +286,7 @@ test-cases:
 clean:
 	rm -rf $(BUILD)
 
-.PHONY: ci signoff signoff-part signoff-top signoff-checks bench-lanes16 FORCE synth floorplan scan pdn gplace modes place timing targets final-targets views ci-flow test-cases clean
+.PHONY: ci signoff signoff-runs signoff-part signoff-top signoff-checks bench-lanes16 FORCE synth floorplan scan pdn gplace modes place timing targets final-targets views ci-flow test-cases clean
 include flow/backend.mk
 include scripts/checks.mk
 include scripts/gatesim.mk

@@ -29,7 +29,18 @@ set strip [snap_near $top_strip $row_height]
 set core_width [snap_up [expr {4 * $part_width + 5 * $channel}] $site_width]
 set core_height [expr {$strip + [snap_up $part_height $row_height]}]
 lassign $core_margin margin_x margin_y
-make_floorplan $core_width $core_height "" [expr {$margin_y + $core_height + $top_supply_band}]
+
+# The die keeps the size of release 1.0, whose abstract the chip's floorplan
+# holds, so a partition that comes out shorter leaves a taller supply band.
+set die_width 4365.6
+set die_height 2176.8
+if {$core_width + 2 * $margin_x > $die_width + 0.001} {
+    error "core of $core_width um does not fit the die width of $die_width um"
+}
+if {$die_height - $margin_y - $core_height < $top_supply_band} {
+    error "supply band under $top_supply_band um in a die of $die_height um"
+}
+make_floorplan $core_width $core_height $die_width $die_height
 lassign [core_box] x0 y0 x1 y1
 puts [format "core %.2f x %.2f um, channels %.2f um" $core_width $core_height $channel]
 
