@@ -172,14 +172,25 @@ ci:
 SIGNOFF_OUT := build/signoff
 SIGNOFF_RECORD ?= --record
 
-# Both levels are built first. The two sign-off runs then go one after the
-# other, since each records its figures in runs/signoff.csv, and with make
-# -j the own checks run beside them.
+# Both levels are built first. The stricter antenna deck, the other own
+# checks and the two sign-off runs then go side by side, as makes of their
+# own, since this Makefile runs its targets one at a time. The sign-off runs
+# go one after the other, because each records its figures in
+# runs/signoff.csv. The checks' output is shown once each has ended.
+STRICT_ANTENNA ?= check-antenna-strict
+
 signoff:
 	@status=0; \
 	$(MAKE) LEVEL=rxeq_part gds views final-timing final-targets || status=1; \
 	$(MAKE) LEVEL=rxeq_top gds final-timing final-targets || status=1; \
-	$(MAKE) -k signoff-runs signoff-checks || status=1; \
+	mkdir -p $(SIGNOFF_OUT); \
+	$(MAKE) check-antenna-strict > $(SIGNOFF_OUT)/antenna_strict.log 2>&1 & antenna=$$!; \
+	$(MAKE) signoff-checks STRICT_ANTENNA= > $(SIGNOFF_OUT)/checks.log 2>&1 & checks=$$!; \
+	$(MAKE) signoff-runs || status=1; \
+	wait $$checks || status=1; \
+	cat $(SIGNOFF_OUT)/checks.log; \
+	wait $$antenna || status=1; \
+	cat $(SIGNOFF_OUT)/antenna_strict.log; \
 	exit $$status
 
 signoff-runs:
@@ -204,7 +215,7 @@ signoff-checks:
 	@status=0; \
 	$(MAKE) LEVEL=rxeq_part fill-timing || status=1; \
 	$(MAKE) LEVEL=rxeq_top fill-timing || status=1; \
-	$(MAKE) -k checks gatesim fill-check check-fill-pieces check-tm2 check-edge check-antenna-strict || status=1; \
+	$(MAKE) -k checks gatesim fill-check check-fill-pieces check-tm2 check-edge $(STRICT_ANTENNA) || status=1; \
 	$(MAKE) -k checks-cases gatesim-cases gds-cases antenna-pin-cases || status=1; \
 	exit $$status
 
