@@ -46,6 +46,7 @@ check-edge:
 ANTENNA_THREADS ?= 8
 
 check-antenna-strict:
+	@mkdir -p $(GDS_WORK)/$(TOPCELL)
 	THREADS=$(ANTENNA_THREADS) scripts/checks/antenna_strict.sh $(GDS) $(TOPCELL) $(GDS_WORK)/$(TOPCELL)/antenna > $(GDS_WORK)/$(TOPCELL)/antenna_strict.log 2>&1; \
 	    status=$$?; cat $(GDS_WORK)/$(TOPCELL)/antenna_strict.log; exit $$status
 
