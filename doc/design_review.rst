@@ -328,4 +328,4 @@ These rows are marked S.
        slot-1 first half still waits for the packer at its slot-2
        midamble event, and checks ``DROP_COUNT`` exactly.
      - ``test=stall``; the mutant fails it in all four partitions
-     - passes; added after the sign-off of record (see its run record)
+     - passes
