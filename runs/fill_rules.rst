@@ -120,3 +120,15 @@ Not checked
   of release 1.0 (top setup +0.051 ns) no longer holds until it is run
   again.
 - ``make check-edge`` was not run on the new top.
+
+In the release build
+--------------------
+
+The sign-off of record of release 1.1 (part_rel11 and top_rel11) ran every
+one of the checks above on the new fill. Sign-off's drc passed at both
+levels. The kit's density deck (``make fill-check``) gave Metal1 to Metal5
+40.4, 39.7, 38.2, 43.7 and 35.6% on the top with 0 markers, so the window
+rules MFil.h and MFil.k hold too. ``make fill-timing`` bounds the fill at
++0.157 ns (partition) and +0.228 ns (top) of setup slack, and ``make
+check-edge`` found no pair under the fill spacings. Metal5 keeps 0.64
+points above the kit's 35%.
