@@ -172,11 +172,12 @@ ci:
 SIGNOFF_OUT := build/signoff
 SIGNOFF_RECORD ?= --record
 
-# Both levels are built first. The stricter antenna deck, the other own
-# checks and the two sign-off runs then go side by side, as makes of their
-# own, since this Makefile runs its targets one at a time. The sign-off runs
-# go one after the other, because each records its figures in
-# runs/signoff.csv. The checks' output is shown once each has ended.
+# Both levels are built first. The stricter antenna deck and the checks on
+# the layout then go beside the two sign-off runs, as makes of their own,
+# since this Makefile runs its targets one at a time. The sign-off runs go
+# one after the other, because each records its figures in
+# runs/signoff.csv. The flat checks read the netlists and parasitics that
+# the sign-off runs write, so they come last.
 STRICT_ANTENNA ?= check-antenna-strict
 
 signoff:
@@ -185,9 +186,10 @@ signoff:
 	$(MAKE) LEVEL=rxeq_top gds final-timing final-targets || status=1; \
 	mkdir -p $(SIGNOFF_OUT); \
 	$(MAKE) check-antenna-strict > $(SIGNOFF_OUT)/antenna_strict.log 2>&1 & antenna=$$!; \
-	$(MAKE) signoff-checks STRICT_ANTENNA= > $(SIGNOFF_OUT)/checks.log 2>&1 & checks=$$!; \
+	$(MAKE) signoff-checks-layout STRICT_ANTENNA= > $(SIGNOFF_OUT)/checks.log 2>&1 & layout=$$!; \
 	$(MAKE) signoff-runs || status=1; \
-	wait $$checks || status=1; \
+	$(MAKE) signoff-checks-flat || status=1; \
+	wait $$layout || status=1; \
 	cat $(SIGNOFF_OUT)/checks.log; \
 	wait $$antenna || status=1; \
 	cat $(SIGNOFF_OUT)/antenna_strict.log; \
@@ -213,10 +215,21 @@ signoff-top:
 
 signoff-checks:
 	@status=0; \
+	$(MAKE) signoff-checks-layout || status=1; \
+	$(MAKE) signoff-checks-flat || status=1; \
+	exit $$status
+
+signoff-checks-layout:
+	@status=0; \
 	$(MAKE) LEVEL=rxeq_part fill-timing || status=1; \
 	$(MAKE) LEVEL=rxeq_top fill-timing || status=1; \
-	$(MAKE) -k checks gatesim fill-check check-fill-pieces check-tm2 check-edge $(STRICT_ANTENNA) || status=1; \
-	$(MAKE) -k checks-cases gatesim-cases gds-cases antenna-pin-cases || status=1; \
+	$(MAKE) -k gatesim fill-check check-fill-pieces check-tm2 check-edge $(STRICT_ANTENNA) || status=1; \
+	$(MAKE) -k gatesim-cases gds-cases antenna-pin-cases || status=1; \
+	exit $$status
+
+signoff-checks-flat:
+	@status=0; \
+	$(MAKE) -k checks checks-cases || status=1; \
 	exit $$status
 
 # 16-LANE BENCH
@@ -297,7 +310,7 @@ test-cases:
 clean:
 	rm -rf $(BUILD)
 
-.PHONY: ci signoff signoff-runs signoff-part signoff-top signoff-checks bench-lanes16 FORCE synth floorplan scan pdn gplace modes place timing targets final-targets views ci-flow test-cases clean
+.PHONY: ci signoff signoff-runs signoff-checks-layout signoff-checks-flat signoff-part signoff-top signoff-checks bench-lanes16 FORCE synth floorplan scan pdn gplace modes place timing targets final-targets views ci-flow test-cases clean
 include flow/backend.mk
 include scripts/checks.mk
 include scripts/gatesim.mk
