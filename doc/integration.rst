@@ -3,19 +3,18 @@ Kaikoura-RXEQ integration notes
 
 Kaikoura-RXEQ (``rxeq_top``) is a hard block of 4,365.6 x 2,176.8 um in IHP
 SG13G2. It holds four copies of the partition ``rxeq_part`` (1,050 x
-1,871.1 um) in one row under a supply band at the north edge, and a strip
+1,859.76 um) in one row under a supply band at the north edge, and a strip
 with the top's own logic and two SRAMs along the south edge. These notes
 give what the chip team needs to place the block, feed it, clock it, test
 it and sign it off.
 
 Figures from the layout are taken from the build of record, which was made
-from a clean checkout: the partition of run part_clean under the top of run
-top_held. Each table names the run that gave its figures, so that a new
+from a clean checkout: the partition of run part_rel11 under the top of run
+top_rel11. Each table names the run that gave its figures, so that a new
 build refreshes them table by table. ``make handoff`` writes the views of
 that build to build/handoff with a MANIFEST.
 
-Both levels pass sign-off (part_clean and top_held), release bars
-included.
+The sign-off runs of part_rel11 and top_rel11 have not ended yet.
 
 Outline and pins
 ----------------
@@ -38,7 +37,7 @@ south        ``s_axi_*``, from x = 2,412.5 to 2,563.7 um      106   Metal4
 ============ ================================================ ===== ===========
 
 Exact pin shapes are in the LEF abstract, which the read-back holds equal to
-the routed database (top_held).
+the routed database (top_rel11).
 
 Supply
 ------
@@ -49,36 +48,33 @@ core ring must reach every tap. Inside, the ``VDD`` taps join a TopMetal2
 bar and the ``VSS`` taps drop to a TopMetal1 bar, and TopMetal2 straps of
 both nets run south over the whole block.
 
-The peak load is a slot with bursts on all eight carriers. The sign-off run
-top_held measured 119.8 mW for it (typical corner, the workload of the
-testbench on the final netlist, each partition at its own run's 24.3 mW).
-The table gives each tap's current at 1.25 times that power (149.7 mW,
-124.8 mA per net at 1.2 V). The split between taps comes from the same
-run's static IR analysis at the workload's power, as the current in the
-grid segments that leave each tap, scaled by 1.25.
+The peak load is a slot with bursts on all eight carriers. Each tap's
+current is taken at 1.25 times the power that the sign-off run measures
+for it (typical corner, the workload of the testbench on the final
+netlist), split between taps as the current in the grid segments that
+leave each tap in the same run's static IR analysis. The sign-off run of
+top_rel11 has not yet given these figures, nor the block's own drop.
 
-====== ============== ========== ============
-net    x (um)         width (um) current (mA)
-====== ============== ========== ============
-VDD    475.36         10         30.7
-VDD    1,315.36       10         25.6
-VDD    2,155.36       10         20.6
-VDD    2,995.36       10         23.0
-VDD    3,835.36       10         24.8
-VSS    505.36         10         29.1
-VSS    1,345.36       10         24.9
-VSS    2,185.36       10         22.3
-VSS    3,025.36       10         23.5
-VSS    3,865.36       10         24.9
-====== ============== ========== ============
+====== ============== ==========
+net    x (um)         width (um)
+====== ============== ==========
+VDD    475.36         10
+VDD    1,315.36       10
+VDD    2,155.36       10
+VDD    2,995.36       10
+VDD    3,835.36       10
+VSS    505.36         10
+VSS    1,345.36       10
+VSS    2,185.36       10
+VSS    3,025.36       10
+VSS    3,865.36       10
+====== ============== ==========
 
-The block's own static drop at the workload's power is 0.33% (3.99 mV) on
-``VDD`` and 0.71% (8.55 mV) on ``VSS`` (top_held), and 0.061% inside a
-partition (part_clean), against the specification's 0.8% at each level. Of
-the 24 mV (2%) per rail at 1.25 times peak power, each level of the block
-takes half, so the drop in the chip's ring up to the taps is not the
-block's to judge. Note that the power rests on the kit's typical SRAM
-models, so the currents are estimates.
+The specification's limit is 0.8% at each level. Of the 24 mV (2%) per
+rail at 1.25 times peak power, each level of the block takes half, so the
+drop in the chip's ring up to the taps is not the block's to judge. Note
+that the power rests on the kit's typical SRAM models, so the currents are
+estimates.
 
 Clocks
 ------
@@ -95,34 +91,28 @@ clock     ``func`` and ``mbist``              ``shift``
 
 Every ``aclk`` rising edge must fall on a ``clk`` rising edge, because the
 transfer between the two domains is timed on that common edge at one
-``clk`` period. The block's ``aclk`` tree reaches its registers within
-the spread of the ``clk`` tree (3.03 to 3.38 ns against 3.05 to 3.59 ns
-at the slow corner, top_held), so the two pins take edges of the same
-phase. In ``shift`` both pins carry the scan clock in phase.
+``clk`` period. The block's ``aclk`` tree reaches its registers at about
+the time the ``clk`` tree reaches its earliest ones (table below), so the
+two pins take edges of the same phase. In ``shift`` both pins carry the
+scan clock in phase.
 
 The chip's clock unit balances its own registers against the block's
 insertion. The Liberty abstract states it at each clock pin as
 ``min_clock_tree_path`` and ``max_clock_tree_path``, counted to every
 register of both levels (the partitions' registers through their own
-trees). The flat check of both levels gives the reference figures. It
-times the sign-off run's netlists and parasitics at the slow and fast
-corners only.
+trees).
 
 ============================= ============= ============= =============
-figure (top_held)             slow          typical       fast
+figure (top_rel11)            slow          typical       fast
 ============================= ============= ============= =============
-``clk`` insertion, abstract   3.01 to 3.61  1.94 to 2.36  1.33 to 1.65
-``aclk`` insertion, abstract  3.00 to 3.36  1.91 to 2.16  1.31 to 1.48
-``clk`` flat, 15,413 regs     3.05 to 3.59                1.34 to 1.73
-``clk`` skew, flat            0.538                       0.381
-``aclk`` flat, 69 regs        3.03 to 3.38                1.35 to 1.54
+``clk`` insertion, abstract   3.06 to 3.89  1.96 to 2.55  1.34 to 1.78
+``aclk`` insertion, abstract  3.04 to 3.18  1.93 to 2.03  1.33 to 1.39
 ============================= ============= ============= =============
 
 All figures are in ns, for a rising edge at the pin. The limits are the
-specification's 5.1 ns insertion and 0.7 ns skew. The abstract's maximum
-differs from the flat one by 24 ps at the slow corner and 78 ps at the fast
-corner, because a partition's view gives its own tree for an ideal edge at
-its clock pin.
+specification's 5.1 ns insertion and 0.7 ns skew. The flat check of both
+levels, which gives the reference figures and the skew, has not been run
+on top_rel11.
 
 Port budgets
 ------------
@@ -154,7 +144,7 @@ the late arrival that its ``-max`` delays add and the early one that its
 ``-min`` delays add, and it sets the clocks propagated. The figures depend
 on the corner, so there is one SDC for each level, mode and corner. They
 were measured by ``make handoff`` on the layout that is handed off
-(top_held and part_clean, with their SPEF), with the same helper and in
+(top_rel11 and part_rel11, with their SPEF), with the same helper and in
 the same kind of session as sign-off: one OpenROAD session for each mode
 and corner, clocks propagated, 5% OCV. Each SDC names that run, the sha1
 of the database and SPEF that were timed and the commit that wrote it.
@@ -163,9 +153,9 @@ The modes give the same figures.
 ========== ========= ============================== ============= =============
 level      clock     register at the slow corner    slow (ns)     fast (ns)
 ========== ========= ============================== ============= =============
-top        ``clk``   ``u_rrc.pre_q[9]_reg``         3.451, 3.123  1.477, 1.336
-top        ``aclk``  ``u_regs.s_axi_rdata[23]_reg`` 3.234, 2.926  1.411, 1.276
-partition  ``clk``   ``u_mfc.high_im[17]_reg``      2.103, 1.902  0.880, 0.796
+top        ``clk``   ``u_rrc.pre_i[12]_reg``        3.649, 3.301  1.554, 1.406
+top        ``aclk``  ``u_regs.xfer_addr[4]_reg``    3.257, 2.947  1.429, 1.293
+partition  ``clk``   ``u_lsfit.state[3]_reg``       2.263, 2.047  0.944, 0.854
 ========== ========= ============================== ============= =============
 
 Each pair is the late and the early arrival. The fast corner picks a
@@ -216,13 +206,13 @@ shift clock.
 ============== ============================== ========== =====================
 level          ``scan_in``, ``scan_out`` bits chains     longest chain (flops)
 ============== ============================== ========== =====================
-top            0 to 7                         8          231 (top_held)
-partition p    8+8p to 15+8p                  8 each     432 (part_clean)
+top            0 to 7                         8          231 (top_rel11)
+partition p    8+8p to 15+8p                  8 each     433 (part_rel11)
 ============== ============================== ========== =====================
 
-A load of the longest chain takes 432 shift cycles, 21.6 us at 20 MHz. The
-top holds 1,686 scan flops (top_held) and each partition 3,449
-(part_clean). The scan outputs are driven by the last flop of each chain.
+A load of the longest chain takes 433 shift cycles, 21.7 us at 20 MHz. The
+top holds 1,686 scan flops (top_rel11) and each partition 3,460
+(part_rel11). The scan outputs are driven by the last flop of each chain.
 
 Memory BIST
 -----------
@@ -250,20 +240,19 @@ layers, and the core ring reaches the taps from the north on TopMetal2.
 
 The GDS contains the block's density fill on every layer from Activ to
 TopMetal2 and the fill cells of both levels. The chip's own fill must stay
-outside the outline. The merged GDS of each level passes the kit's density
-rules, DRC, LVS and antenna checks (part_clean and top_held).
+outside the outline.
 
 Views
 -----
 
 ``make handoff`` builds every view from the build of record and reads it
-back in fresh sessions (Hand-off views of part_clean and top_held).
+back in fresh sessions (Hand-off views of part_rel11 and top_rel11).
 Each delivered SDC is read back in an OpenROAD session that runs in a
 mount namespace with an empty file system over the sign-off command's
 folder, so that nothing of it can be read. The routed layout timed there
 with its SPEF must give the same slack as with the project's constraints
 within 1 ps at every port and every endpoint, in every mode at every
-corner. The largest difference is 0.04 ps.
+corner. The largest difference is 0.01 ps.
 
 ===================================== ============================ ====================
 file                                  content                      corners or modes
@@ -332,26 +321,26 @@ Known limits
 
 - The abstract's arcs are single figures for a sharp edge at each pin. With
   the SDC's ``sg13g2_buf_4`` drivers, the routed top's port slack is up to
-  51 ps below the abstract's at the slow corner (``scan_in[34]``, setup),
-  22 ps at the typical corner and 11 ps at the fast corner, where the
-  largest gap is a hold check on ``scan_in[35]`` (top_held).
+  51 ps below the abstract's at the slow corner (``scan_in[32]``, setup),
+  27 ps at the typical corner and 24 ps at the fast corner, where the
+  largest gap is a hold check on ``scan_in[38]`` (top_rel11).
 - The abstract holds no on-chip variation inside the block. The chip must
   derate its arcs, and the flat sign-off with 5% OCV stays the reference.
 - ``rst_n``, ``aresetn`` and ``mbist_en`` are bounded by a maximum delay
   that ignores clock latency. The abstract gives them plain setup and hold
-  arcs, which differ from the flat timing by up to 3.3 ns.
+  arcs, which differ from the flat timing by up to 3.4 ns.
 - The register arrivals in the SDCs come from the handed-off SPEF, which
-  the flow extracted. Sign-off extracts its own, and with it the same
-  registers arrive 17 ps (``clk``) and 23 ps (``aclk``) earlier at the slow
-  corner in top_held, so the port slacks of sign-off and of the delivered
-  SDCs differ by up to that much.
+  the flow extracted. Sign-off extracts its own, so the port slacks of
+  sign-off and of the delivered SDCs differ by the change in arrival
+  between the two extractions. That change was not measured on
+  top_rel11.
 - The parasitics hold no coupling to the density fill, because extraction
   reads the routed database and the fill lies in the GDS alone. A bound is
-  run with every metal fill shape grounded. In part_clean it moves the
-  worst setup slack at the slow corner from +0.216 to +0.206 ns and the
-  worst hold slack at the fast corner from +0.057 to +0.066 ns (Metal fill
-  in the timing). In top_held it moves the worst setup slack at the slow
-  corner from +0.088 to +0.051 ns and the worst hold slack at the fast
-  corner from +0.139 to +0.151 ns.
-- The partition has 36,521 cells against 17,000 planned (part_clean). Its
-  utilization after routing is 54.4% against the specification's 54%.
+  run with every metal fill shape grounded. In part_rel11 it moves the
+  worst setup slack at the slow corner from +0.206 to +0.157 ns and the
+  worst hold slack at the fast corner from +0.087 to +0.073 ns (Metal fill
+  in the timing). In top_rel11 it moves the worst setup slack at the slow
+  corner from +0.433 to +0.228 ns and the worst hold slack at the fast
+  corner from +0.074 to +0.093 ns.
+- The partition has 34,983 cells against 17,000 planned (part_rel11). Its
+  utilization after routing is 55.3% against the specification's 54%.
