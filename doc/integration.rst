@@ -14,7 +14,8 @@ top_rel11. Each table names the run that gave its figures, so that a new
 build refreshes them table by table. ``make handoff`` writes the views of
 that build to build/handoff with a MANIFEST.
 
-The sign-off runs of part_rel11 and top_rel11 have not ended yet.
+The partition passes sign-off (part_rel11), release bars included. The
+top's sign-off run (top_rel11) has not ended yet.
 
 Outline and pins
 ----------------
@@ -48,33 +49,36 @@ core ring must reach every tap. Inside, the ``VDD`` taps join a TopMetal2
 bar and the ``VSS`` taps drop to a TopMetal1 bar, and TopMetal2 straps of
 both nets run south over the whole block.
 
-The peak load is a slot with bursts on all eight carriers. Each tap's
-current is taken at 1.25 times the power that the sign-off run measures
-for it (typical corner, the workload of the testbench on the final
-netlist), split between taps as the current in the grid segments that
-leave each tap in the same run's static IR analysis. The sign-off run of
-top_rel11 has not yet given these figures, nor the block's own drop.
+The peak load is a slot with bursts on all eight carriers. The sign-off run
+top_rel11 measured 119.9 mW for it (typical corner, the workload of the
+testbench on the final netlist, each partition at its own run's 24.7 mW).
+The table gives each tap's current at 1.25 times that power (149.9 mW,
+124.9 mA per net at 1.2 V). The split between taps comes from the same
+run's static IR analysis at the workload's power, as the current in the
+grid segments that leave each tap, scaled by 1.25.
 
-====== ============== ==========
-net    x (um)         width (um)
-====== ============== ==========
-VDD    475.36         10
-VDD    1,315.36       10
-VDD    2,155.36       10
-VDD    2,995.36       10
-VDD    3,835.36       10
-VSS    505.36         10
-VSS    1,345.36       10
-VSS    2,185.36       10
-VSS    3,025.36       10
-VSS    3,865.36       10
-====== ============== ==========
+====== ============== ========== ============
+net    x (um)         width (um) current (mA)
+====== ============== ========== ============
+VDD    475.36         10         31.1
+VDD    1,315.36       10         25.8
+VDD    2,155.36       10         21.3
+VDD    2,995.36       10         22.6
+VDD    3,835.36       10         24.1
+VSS    505.36         10         29.7
+VSS    1,345.36       10         25.4
+VSS    2,185.36       10         22.5
+VSS    3,025.36       10         23.2
+VSS    3,865.36       10         24.1
+====== ============== ========== ============
 
-The specification's limit is 0.8% at each level. Of the 24 mV (2%) per
-rail at 1.25 times peak power, each level of the block takes half, so the
-drop in the chip's ring up to the taps is not the block's to judge. Note
-that the power rests on the kit's typical SRAM models, so the currents are
-estimates.
+The block's own static drop at the workload's power is 0.30% (3.64 mV) on
+``VDD`` and 0.69% (8.26 mV) on ``VSS`` (top_rel11), and 0.12% inside a
+partition (part_rel11), against the specification's 0.8% at each level. Of
+the 24 mV (2%) per rail at 1.25 times peak power, each level of the block
+takes half, so the drop in the chip's ring up to the taps is not the
+block's to judge. Note that the power rests on the kit's typical SRAM
+models, so the currents are estimates.
 
 Clocks
 ------
@@ -240,7 +244,10 @@ layers, and the core ring reaches the taps from the north on TopMetal2.
 
 The GDS contains the block's density fill on every layer from Activ to
 TopMetal2 and the fill cells of both levels. The chip's own fill must stay
-outside the outline.
+outside the outline. The merged GDS of the block passes the kit's density
+rules, and each level passes its LVS and antenna checks (part_rel11 and
+top_rel11). The partition passes DRC, and the top's DRC has not ended
+yet.
 
 Views
 -----
