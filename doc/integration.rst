@@ -14,8 +14,10 @@ top_rel11. Each table names the run that gave its figures, so that a new
 build refreshes them table by table. ``make handoff`` writes the views of
 that build to build/handoff with a MANIFEST.
 
-The partition passes sign-off (part_rel11), release bars included. The
-top's sign-off run (top_rel11) has not ended yet.
+Both levels pass sign-off (part_rel11 and top_rel11). The partition also
+passes with the release bars. The top's release run was made before the
+figures of top_rel11 were recorded and fails only where it compares them
+with release 1.0's, and it has not been run again since.
 
 Outline and pins
 ----------------
@@ -245,9 +247,8 @@ layers, and the core ring reaches the taps from the north on TopMetal2.
 The GDS contains the block's density fill on every layer from Activ to
 TopMetal2 and the fill cells of both levels. The chip's own fill must stay
 outside the outline. The merged GDS of the block passes the kit's density
-rules, and each level passes its LVS and antenna checks (part_rel11 and
-top_rel11). The partition passes DRC, and the top's DRC has not ended
-yet.
+rules, and each level passes its DRC, LVS and antenna checks (part_rel11
+and top_rel11).
 
 Views
 -----
