@@ -32,5 +32,5 @@ rxeq_part,part_clean,final,0.227,0.000,0.060,0,0,641537,181d2e3,clean checkout w
 rxeq_top,top_clean,final,0.229,0.000,-0.024,0,15,263993,ea79400,clean checkout on part_clean; one ECO round (35 upsized; 71 hold buffers at 0.15 ns margin); ECO detailed route left 10 H-tree trunk nets open with 15 min-area markers; whole signoff FAIL on routing drc lvs parasitics slack (hold -0.024 ns fast scan_in[0]); 25 checks pass; superseded by top_held
 rxeq_top,top_held,final,0.107,0.000,0.136,0,0,261604,9aac22b,clean checkout on part_clean; flow at 655b186: ECO holds the 46 H-tree trunk nets with a non-default rule as special nets through its detailed route (all 48 such nets unchanged); first round 26 upsized and 79 hold buffers at 0.15 ns margin; second round no change; 89 spare groups held through legalization (strip reach 145.0 um); whole signoff PASS (25 checks); sign-off of record
 rxeq_top,top_rrc_place,final,0.419,0.000,0.053,0,,249614,9cfbc5f,trial on part_clean's views: top global placement at a density of at least 0.45 keeps the sample path west of u_est; RRC path +2.895 with no repeater; ECO changed nothing; partial signoff (slack clocks ir) only
-rxeq_part,part_rel11,final,0.167,0.000,0.077,0,0,648681,adf75d4,release 1.1 sign-off of record from a clean checkout (flow at 7b44568 and 882cc02); preempting scheduler; 34983 cells; 55.3% routed; die 1050 x 1859.76; grounded-fill bound setup 0.157; whole signoff PASS (29 checks) and --release PASS (30)
-rxeq_top,top_rel11,final,0.427,0.000,0.072,0,0,250262,adf75d4,release 1.1 sign-off of record from a clean checkout on part_rel11 (flow at 882cc02; die held at 1.0 size from e866fbd); top placement density 0.45; ECO nothing to repair; RRC path +3.311; grounded-fill bound setup 0.228; whole signoff PASS (30 checks)
+rxeq_part,part_rel11,final,0.167,0.000,0.077,0,0,648681,7fd9a76,release 1.1 sign-off of record from a clean checkout (flow at 7b44568 and 882cc02); preempting scheduler; 34983 cells; 55.3% routed; die 1050 x 1859.76; grounded-fill bound setup 0.157; whole signoff PASS (29 checks) and --release PASS (30)
+rxeq_top,top_rel11,final,0.427,0.000,0.072,0,0,250262,7fd9a76,release 1.1 sign-off of record from a clean checkout on part_rel11 (flow at 882cc02; die held at 1.0 size from e866fbd); top placement density 0.45; ECO nothing to repair; RRC path +3.311; grounded-fill bound setup 0.228; whole signoff PASS (30 checks)

@@ -35,12 +35,17 @@ e866fbd     the top's die held at release 1.0's 4,365.6 x 2,176.8 um; the
             top from its floorplan to its GDS (routed timing the same as
             before to the picosecond)
 5a58c38,    ``make signoff`` runs the own checks beside the sign-off runs,
-adf75d4     and the stricter antenna check makes its own work folder
-adf75d4     the last ``make signoff``, with ``--record``: it redid no flow
-            stage and ran both whole sign-off runs and every own check
+adf75d4     and the stricter antenna check makes its own work folder;
+            ``make signoff`` at adf75d4 redid no flow stage and gave
+            SIGNOFF PASS at both levels, but its flat checks ran before the
+            top's sign-off run had written its netlist and parasitics and
+            read those of the stopped run of 3db879f
+7fd9a76     the flat checks run after the sign-off runs; the last ``make
+            signoff``, with ``--record``: it redid no flow stage and ran
+            both whole sign-off runs and every own check
 =========== =============================================================
 
-The last ``make signoff`` at adf75d4 found every stage up to date. Its log
+The last ``make signoff`` at 7fd9a76 found every stage up to date. Its log
 starts with the levels' timing summaries and the partition's views, which
 make only checked, and goes straight to the sign-off runs::
 

@@ -17,7 +17,7 @@ abstracts.
 
 ## Release 1.1
 
-Release 1.1 is declared at commit adf75d4, the commit of the sign-off of
+Release 1.1 is declared at commit 7fd9a76, the commit of the sign-off of
 record below. Both levels give SIGNOFF PASS in their whole runs
 (part_rel11 and top_rel11), and `signoff run --release` on the same build
 gives SIGNOFF PASS at both levels (30 checks for the partition, @TREL@ for the
@@ -55,7 +55,7 @@ What changed since release 1.0 (commit 9aac22b, which still builds it):
 The figures come from the sign-off of record of release 1.1: `make
 signoff` from a clean checkout with an empty build folder, started at
 commit 0edc2f2 and carried on from the stage that changed after each fix,
-with a last `make signoff` at commit adf75d4 that redid no flow stage (run
+with a last `make signoff` at commit 7fd9a76 that redid no flow stage (run
 record Sign-off of record of release 1.1). Its runs are part_rel11 and
 top_rel11 in the run table, and its sign-off figures are in the sign-off
 figures table, both under runs/. Timing is at the slow corner (1.08 V,
