@@ -14,10 +14,8 @@ top_rel11. Each table names the run that gave its figures, so that a new
 build refreshes them table by table. ``make handoff`` writes the views of
 that build to build/handoff with a MANIFEST.
 
-Both levels pass sign-off (part_rel11 and top_rel11). The partition also
-passes with the release bars. The top's release run was made before the
-figures of top_rel11 were recorded and fails only where it compares them
-with release 1.0's, and it has not been run again since.
+Both levels pass sign-off (part_rel11 and top_rel11), release bars
+included.
 
 Outline and pins
 ----------------
@@ -113,12 +111,16 @@ figure (top_rel11)            slow          typical       fast
 ============================= ============= ============= =============
 ``clk`` insertion, abstract   3.06 to 3.89  1.96 to 2.55  1.34 to 1.78
 ``aclk`` insertion, abstract  3.04 to 3.18  1.93 to 2.03  1.33 to 1.39
+``clk`` flat, 15,457 regs     3.07 to 3.58                1.38 to 1.73
+``clk`` skew, flat            0.511                       0.347
+``aclk`` flat, 69 regs        3.07 to 3.21                1.37 to 1.43
 ============================= ============= ============= =============
 
 All figures are in ns, for a rising edge at the pin. The limits are the
-specification's 5.1 ns insertion and 0.7 ns skew. The flat check of both
-levels, which gives the reference figures and the skew, has not been run
-on top_rel11.
+specification's 5.1 ns insertion and 0.7 ns skew. The abstract's ``clk``
+maximum lies 0.31 ns above the flat registers' at the slow corner and
+0.05 ns at the fast corner, because it counts the partitions' SRAM clock
+pins (up to 3.88 ns), which the flat register figures leave out.
 
 Port budgets
 ------------
@@ -254,7 +256,7 @@ Views
 -----
 
 ``make handoff`` builds every view from the build of record and reads it
-back in fresh sessions (Hand-off views of part_rel11 and top_rel11).
+back in fresh sessions (run record Hand-off views of release 1.1).
 Each delivered SDC is read back in an OpenROAD session that runs in a
 mount namespace with an empty file system over the sign-off command's
 folder, so that nothing of it can be read. The routed layout timed there

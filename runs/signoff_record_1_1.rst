@@ -122,7 +122,7 @@ Top
 ---
 
 top_rel11: SIGNOFF PASS with 30 checks passing, and ``signoff run
---release`` SIGNOFF PASS with @TREL@.
+--release`` SIGNOFF PASS with 31.
 
 ============================= ================ ================
 figure                        top_held         top_rel11
@@ -232,8 +232,8 @@ What was not run or not met
   before that run had recorded the top's new figures, and failed only its
   record item (setup, cell area, wire length and the latency figure had
   moved from 1.0's record, and the new figure ``bench_workload_end_ns`` was
-  not yet in it). It was run again once the record was written (result
-  above).
+  not yet in it). Run again once the record was written, it gave SIGNOFF
+  PASS with 31 checks.
 - The partition's abstract is 11.34 um shorter than release 1.0's (see
   Partition). Only the top's abstract is held to 1.0's.
 - Metal5 holds the kit's global density with 0.64 points to spare.
@@ -242,5 +242,5 @@ What was not run or not met
   whether a preemption happened.
 - The twelve bench runs took 31.8 s of their 40 s in the partition's run
   of record.
-- The whole ``make signoff`` took 71 minutes on this machine, with the
+- The whole ``make signoff`` took 86 minutes on this machine, with the
   flow stages up to date.

@@ -20,7 +20,7 @@ abstracts.
 Release 1.1 is declared at commit 7fd9a76, the commit of the sign-off of
 record below. Both levels give SIGNOFF PASS in their whole runs
 (part_rel11 and top_rel11), and `signoff run --release` on the same build
-gives SIGNOFF PASS at both levels (30 checks for the partition, @TREL@ for the
+gives SIGNOFF PASS at both levels (30 checks for the partition, 31 for the
 top). Every own check of `make signoff` passes on that build, and `make
 handoff` built and read back the views from it. Nothing is pending.
 
