@@ -80,7 +80,8 @@ the architecture is reviewed the same way and added here.
        BIST holds the port) and the merge's bounded-wait assertion are
        checked in every bench run on the RTL. The round-robin arbiter has
        a formal proof (``formal/run.sh``, in ``make ci``).
-     - passes: 312 cycles at 8 lanes, 201 at 16
+     - passes: 1,361 cycles at 8 lanes, 1,249 at 16, lagged carriers
+       included
    * - O4
      - A stolen burst carries normal training sequence 2. Correlating only the
        configured sequence gives wrong timing and taps, and the soft bits go
@@ -134,8 +135,8 @@ the architecture is reviewed the same way and added here.
        wrappers' idle-cycle assertions at all 18 SRAMs in every bench run
        on the RTL,
        ``test=mbist_traffic`` (traffic running while ``mbist_en`` changes)
-     - passes: ``mbist`` setup slack at the slow corner 0.227 ns in the
-       partition and 0.107 ns at the top
+     - passes: ``mbist`` setup slack at the slow corner 0.167 ns in the
+       partition and 0.427 ns at the top
    * - L4
      - With 8 lanes a trellis step takes two cycles. Updating metrics in place
        lets second-cycle states read first-cycle results of the same step, at
@@ -169,7 +170,7 @@ the architecture is reviewed the same way and added here.
        the whole die, stitched to the partitions' TopMetal1 straps.
      - sign-off check ``ir`` at both levels at the workload's power,
        ``make check-tm2`` on the top's final GDS
-     - passes: 0.061% in the partition and 0.72% at the top against 0.8%,
+     - passes: 0.122% in the partition and 0.69% at the top against 0.8%,
        closest wide TopMetal2 pair 6.09 um apart
    * - B2
      - The burst buffer and survivor store side by side at mid-height leave
@@ -200,7 +201,7 @@ the architecture is reviewed the same way and added here.
      - Rows of about 65 um lie above ring buffer 0, and the spare reach is
        measured on the placed design.
      - ``make check-shares`` (spare share and reach at each level)
-     - passes: 148.8 um in the partition, 148.3 um beside the partitions
+     - passes: 146.7 um in the partition, 147.9 um beside the partitions
        and 145.0 um in the top's strip
    * - R1
      - Packets carried no slot number, so after a dropped burst the sink
