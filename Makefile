@@ -172,22 +172,27 @@ ci:
 SIGNOFF_OUT := build/signoff
 SIGNOFF_RECORD ?= --record
 
-# Both levels are built first. The stricter antenna deck and the checks on
-# the layout then go beside the two sign-off runs, as makes of their own,
-# since this Makefile runs its targets one at a time. The sign-off runs go
-# one after the other, because each records its figures in
-# runs/signoff.csv. The flat checks read the netlists and parasitics that
-# the sign-off runs write, so they come last.
+# The partition's sign-off run starts once it is built, beside the top's
+# build. The stricter antenna deck and the checks on the layout go beside
+# the top's sign-off run, as makes of their own, since this Makefile runs
+# its targets one at a time. The two sign-off runs still go one after the
+# other, because each records its figures in runs/signoff.csv. The flat
+# checks read the netlists and parasitics that the sign-off runs write, so
+# they come last.
 STRICT_ANTENNA ?= check-antenna-strict
+SIGNOFF_SIDE_JOBS ?= 6
 
 signoff:
 	@status=0; \
-	$(MAKE) LEVEL=rxeq_part gds views final-timing final-targets || status=1; \
-	$(MAKE) LEVEL=rxeq_top gds final-timing final-targets || status=1; \
 	mkdir -p $(SIGNOFF_OUT); \
+	$(MAKE) LEVEL=rxeq_part gds views final-timing final-targets || status=1; \
+	signoff run signoff/rxeq_part.toml -j $(SIGNOFF_SIDE_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/rxeq_part > $(SIGNOFF_OUT)/rxeq_part.log 2>&1 & part=$$!; \
+	$(MAKE) LEVEL=rxeq_top gds final-timing final-targets || status=1; \
 	$(MAKE) check-antenna-strict > $(SIGNOFF_OUT)/antenna_strict.log 2>&1 & antenna=$$!; \
 	$(MAKE) signoff-checks-layout STRICT_ANTENNA= > $(SIGNOFF_OUT)/checks.log 2>&1 & layout=$$!; \
-	$(MAKE) signoff-runs || status=1; \
+	wait $$part || status=1; \
+	cat $(SIGNOFF_OUT)/rxeq_part.log; \
+	signoff run signoff/rxeq_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/rxeq_top || status=1; \
 	$(MAKE) signoff-checks-flat || status=1; \
 	wait $$layout || status=1; \
 	cat $(SIGNOFF_OUT)/checks.log; \

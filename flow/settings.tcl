@@ -16,7 +16,7 @@ proc corner_libs {corner} {
     return $libs
 }
 
-set threads 4
+set threads 8
 
 # SYNTHESIS
 # ABC maps for the least delay, with no target to relax towards, because

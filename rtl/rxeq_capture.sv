@@ -33,8 +33,10 @@ module rxeq_capture (
   logic [3:0]      pending_user;
 
   logic [3:0][8:0] count;                  // per stream {carrier, antenna}
+  logic [3:0][1:0] number;                 // slot number of each stream
   logic [3:0]      started;
-  logic [3:0]      reached_mid;
+  logic [3:0]      behind;                 // two slots behind the other stream
+  logic [3:0]      reached_mid;            // in the stream's own slot
   logic [3:0]      reached_end;
 
   logic            write;
@@ -45,8 +47,13 @@ module rxeq_capture (
   logic [1:0]      stream;
   logic [1:0]      other;
   logic [8:0]      sample;
+  logic [1:0]      next_number;
+  logic [1:0]      ahead;                  // other stream's slot number less this one's
+  logic            other_live;
   logic            hit_mid;
   logic            hit_end;
+  logic            mid;
+  logic            close;
 
   // PENDING SAMPLE
   // A sample waits at most one cycle for a write slot, and beats are far
@@ -82,20 +89,31 @@ module rxeq_capture (
   assign ring_wmask = antenna ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
 
   // EVENTS
-  // Each event fires when the second stream of the carrier reaches its
-  // sample, so it fires once however far apart the two streams run.
-  assign hit_mid = started[stream] & ~slot_start & (sample == MIDAMBLE_SAMPLE) & ~reached_mid[stream];
-  assign hit_end = started[stream] & ~slot_start & (sample == WINDOW_END) & ~reached_end[stream];
+  // Both streams have captured a sample in a slot when the second of them
+  // reaches it, whether the first is still in that slot or has already
+  // passed into the next, so an event fires once for any skew below one
+  // slot. It never fires while the other stream is in an earlier slot; it
+  // fires when that stream reaches the sample. A stream that falls two
+  // slots behind, as one that has stopped does, takes part in no event
+  // until its next frame-start marker.
+  assign next_number = frame_start ? 2'd0 : number[stream] + 2'd1;
+  assign ahead       = number[other] - number[stream];
+  assign other_live  = started[other] & ~behind[other];
+  assign hit_mid = started[stream] & ~behind[stream] & ~slot_start & (sample == MIDAMBLE_SAMPLE) & ~reached_mid[stream];
+  assign hit_end = started[stream] & ~behind[stream] & ~slot_start & (sample == WINDOW_END) & ~reached_end[stream];
+  assign mid     = hit_mid & other_live & ((ahead == 2'd0 & reached_mid[other]) | (ahead == 2'd1));
+  assign close   = hit_end & other_live & ((ahead == 2'd0 & reached_end[other]) | (ahead == 2'd1));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count       <= '0;
+      number      <= '0;
       started     <= '0;
+      behind      <= '0;
       reached_mid <= '0;
       reached_end <= '0;
       mid_event   <= '0;
       close_event <= '0;
-      slot        <= '0;
       marks       <= '0;
     end else begin
       mid_event   <= '0;
@@ -105,9 +123,16 @@ module rxeq_capture (
         count[stream] <= sample;
 
         if (slot_start) begin
+          number[stream]      <= next_number;
           started[stream]     <= 1'b1;
           reached_mid[stream] <= 1'b0;
           reached_end[stream] <= 1'b0;
+          if (frame_start) begin
+            behind[stream] <= 1'b0;
+          end
+          if (started[other] && next_number - number[other] == 2'd2) begin
+            behind[other] <= 1'b1;
+          end
         end
         if (hit_mid) begin
           reached_mid[stream] <= 1'b1;
@@ -116,14 +141,10 @@ module rxeq_capture (
           reached_end[stream] <= 1'b1;
         end
 
-        mid_event[carrier]   <= hit_mid & reached_mid[other];
-        close_event[carrier] <= hit_end & reached_end[other];
+        mid_event[carrier]   <= mid;
+        close_event[carrier] <= close;
 
-        if (!antenna && slot_start) begin
-          slot[carrier] <= frame_start ? 2'd0 : slot[carrier] + 2'd1;
-        end
-
-        if (hit_mid && reached_mid[other]) begin
+        if (mid) begin
           marks[carrier] <= 2'd0;
         end else if (!antenna && slot_start && marks[carrier] != 2'd2) begin
           marks[carrier] <= marks[carrier] + 2'd1;
@@ -134,8 +155,22 @@ module rxeq_capture (
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
+      // The level is the count of the stream in the older slot, or of the
+      // one further behind when both are in the same slot. A stream two
+      // slots behind holds the level at its own count.
+      slot[l]     = number[2*l];
       position[l] = count[2*l];
-      level[l]    = (count[2*l] < count[2*l+1]) ? count[2*l] : count[2*l+1];
+      if (behind[2*l+1]) begin
+        level[l] = count[2*l+1];
+      end else if (behind[2*l]) begin
+        level[l] = count[2*l];
+      end else if (number[2*l] == number[2*l+1] + 2'd1) begin
+        level[l] = count[2*l+1];
+      end else if (number[2*l+1] == number[2*l] + 2'd1) begin
+        level[l] = count[2*l];
+      end else begin
+        level[l] = (count[2*l] < count[2*l+1]) ? count[2*l] : count[2*l+1];
+      end
     end
   end
 

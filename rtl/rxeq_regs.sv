@@ -70,7 +70,6 @@ module rxeq_regs (
       s_axi_bresp   <= OKAY;
       s_axi_rvalid  <= 1'b0;
       s_axi_rresp   <= OKAY;
-      xfer_write    <= 1'b0;
     end else begin
       s_axi_awready <= 1'b0;
       s_axi_wready  <= 1'b0;
@@ -87,12 +86,10 @@ module rxeq_regs (
           end
         end
         TAKE_WRITE: begin
-          state      <= DISPATCH;
-          xfer_write <= 1'b1;
+          state <= DISPATCH;
         end
         TAKE_READ: begin
-          state      <= DISPATCH;
-          xfer_write <= 1'b0;
+          state <= DISPATCH;
         end
         DISPATCH: begin
           if (is_id || !xfer_core_ready) begin
@@ -140,14 +137,19 @@ module rxeq_regs (
   assign xfer_start = (state == DISPATCH) && !is_id && xfer_core_ready;
 
   // ACCESS FIELDS
+  // The clk side reads these while a transfer is open, so none of them has
+  // a reset: the asynchronous reset of this domain would change them
+  // between aclk edges, inside the clk side's capture window.
   always_ff @(posedge aclk) begin
     if (state == TAKE_WRITE) begin
+      xfer_write <= 1'b1;
       xfer_addr  <= s_axi_awaddr[11:2];
       xfer_wdata <= s_axi_wdata[7:0];
       xfer_wstrb <= s_axi_wstrb[0];
     end
     if (state == TAKE_READ) begin
-      xfer_addr <= s_axi_araddr[11:2];
+      xfer_write <= 1'b0;
+      xfer_addr  <= s_axi_araddr[11:2];
     end
   end
 

@@ -16,8 +16,9 @@ set_timing_derate -late 1.05 -net_delay
 # Test mode opens every clock gate and bypasses the reset synchronizer for
 # the whole scan test.
 set_case_analysis 1 [get_ports test_mode]
-# Shift mode times only the scan paths: every flop takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that this mode times both inputs of every scan
+# flop at the scan clock, and scan_en itself through its buffer tree to
+# the scan-enable pins, against the test budget.
 
 # PORTS
 source constraints/rxeq_part/ports.sdc

@@ -138,6 +138,24 @@ foreach {check side} {setup max hold min} {
     }
     result $check/$tag [expr {$worst >= 0.0}] [format "WNS %.3f ns, TNS %.3f ns" $worst $total]
 }
+# The scan enable is timed in shift alone, the mode that gives it a budget:
+# from the port through its buffer tree in both levels to the scan-enable
+# pins. A shift run with no path from it fails, because the port would then
+# be held by case analysis and its budget never checked.
+if {$mode eq "shift"} {
+    foreach {check side} {setup max hold min} {
+        set paths [find_timing_paths -from [get_ports scan_en] -path_delay $side -group_path_count 1]
+        if {[llength $paths] == 0} {
+            result scan_enable_$check/$tag 0 "no path timed from scan_en"
+            continue
+        }
+        set path [lindex $paths 0]
+        set slack [get_property $path slack]
+        set endpoint [get_full_name [get_property $path endpoint]]
+        result scan_enable_$check/$tag [expr {$slack >= 0.0}] [format "worst slack %.3f ns at %s" $slack $endpoint]
+    }
+}
+
 set details $reports/${mode}_$corner.paths
 report_checks -path_delay max -group_path_count 20 -format end -digits 3 > $details
 report_checks -path_delay min -group_path_count 20 -format end -digits 3 >> $details
