@@ -112,10 +112,13 @@ the architecture is reviewed the same way and added here.
        outstanding when ``rst_n`` asserted was never answered and hung the
        bus.
      - high
-     - Transfer registers are cleared synchronously, and each side learns the
-       other's reset through a two-stage synchronizer. A half-done transfer
-       is dropped whole, and an outstanding core access is answered SLVERR.
-       Each reset has a minimum length.
+     - The transfer's request and ownership registers are cleared
+       synchronously, and its access fields (direction, address, data and
+       strobe) have no reset. Each side learns the other's reset through a
+       two-stage synchronizer, and apart from these synchronizers no
+       register that a reset clears asynchronously feeds the other domain.
+       A half-done transfer is dropped whole, and an outstanding core
+       access is answered SLVERR. Each reset has a minimum length.
      - ``test=xfer_resets,seed=1`` (each reset alone in every cycle of a
        transfer in both directions, with an access in the first cycle after
        release), ``test=reset_random,seed=3`` (both resets at their minimum
@@ -239,7 +242,8 @@ the architecture is reviewed the same way and added here.
      - passes
 
 Release 1.1 changed the burst scheduler so that lagged carriers meet the
-latency limit at every feed. The rule and its worst cases were worked
+latency limit at any rate that the sample stream accepts, with the streams
+of each partition fed at one rate. The rule and its worst cases were worked
 through in the same way, by a reviewer who had no part in the rule, with the
 lagged, overrun, reset and BIST-during-traffic cases run on the RTL bench.
 These rows are marked S.

@@ -136,14 +136,20 @@ ports                                  clock     ``func``  ``mbist`` ``shift``
 ``s_smp_*``                            ``clk``   3.5 ns    3.5 ns    20 ns
 ``m_sb_*``                             ``clk``   4.3 ns    4.3 ns    20 ns
 ``s_axi_*``                            ``aclk``  8.0 ns    8.0 ns    20 ns
-``test_mode``, ``scan_*``              ``clk``   4.35 ns   4.35 ns   20 ns
+``scan_in``, ``scan_out``              ``clk``   4.35 ns   4.35 ns   20 ns
+``scan_en``                            ``clk``   held at 0 held at 0 20 ns
 ``mbist_done``, ``mbist_fail``         ``clk``   4.35 ns   4.35 ns   20 ns
 ``rst_n``, ``aresetn``, ``mbist_en``   none      8.695 ns  8.695 ns  8.695 ns
+``test_mode``                          static    held at 0 held at 0 held at 1
 ====================================== ========= ========= ========= =========
 
 The asynchronous inputs take no clock, so their figure is a maximum delay
-from the pin to the first register. The minimum external delay is 0 for
-every clocked port. Inputs are driven
+from the pin to the first register. ``test_mode`` is static. Case analysis
+holds it in every mode, so it has no budget. ``scan_en`` is timed in
+``shift`` alone, through its buffer tree to the scan enable of every flop.
+The scan inputs are timed into the first flop of their chains in every mode,
+since the flop's check on its scan input does not depend on ``scan_en``.
+The minimum external delay is 0 for every clocked port. Inputs are driven
 through ``sg13g2_buf_4`` and outputs load 20 fF.
 
 Each delivered SDC stands alone and sources no other file. It holds the
@@ -177,7 +183,7 @@ mode      ``test_mode``  ``scan_en``  ``mbist_en``
 ========= ============== ============ ============
 ``func``  0              0            0
 ``mbist`` 0              0            1
-``shift`` 1              1            free
+``shift`` 1              free         free
 ========= ============== ============ ============
 
 Resets
@@ -227,10 +233,13 @@ Memory BIST
 
 Raising ``mbist_en`` starts all five controllers, which test the 18 SRAMs
 through their BIST ports with March C-. ``mbist_en`` is synchronized inside
-and must stay high for the whole test. While it is high, ``s_smp_tready``
-is low and no new packet starts. The partition controllers finish last,
-after 15,360 operation cycles and a few to enter and leave, 134 us at
-115 MHz. ``mbist_done`` then rises and stays high until ``mbist_en`` falls.
+and must stay high for the whole test. A release of ``rst_n`` while it is
+high starts the test again. While it is high, ``s_smp_tready`` is low and
+no new packet starts. The partition controllers finish last, after 15,360
+operation cycles and a few to enter and leave. ``mbist_done`` rises on the
+15,374th ``clk`` edge after ``mbist_en`` rises at the pin (the 15,375th when
+the synchronizer misses the first edge), 133.7 us at 115 MHz, and stays high
+until ``mbist_en`` falls.
 ``mbist_fail`` rises at the first miscompare and holds until ``rst_n``.
 
 The fail map is read over AXI4-Lite, at byte address 0x018
@@ -313,9 +322,10 @@ the new block unchanged. For the chip team the changes are:
 
 - Function. The burst scheduler lets a closed second half preempt the
   other carrier's first half, so a lagged carrier meets the 3,000-cycle
-  latency at every feed that the sample stream accepts (Kaikoura-RXEQ
-  specification, Scheduling and Lagged carriers). Ports, registers and
-  packets are unchanged.
+  latency at any rate that the sample stream accepts, with the streams of
+  each partition fed at one rate (Kaikoura-RXEQ specification, Scheduling
+  and Lagged carriers, and Kaikoura-RXEQ interface, Sample stream). Ports,
+  registers and packets are unchanged.
 - Constraints. The delivered SDCs stand alone, one for each level, mode
   and corner, with the register arrivals as figures. Nothing needs to be
   kept at a path on the chip team's machines.

@@ -55,11 +55,31 @@ Sample stream
 
 One beat carries one sample of one stream. ``carrier`` and ``antenna`` name
 the stream, ``slot_start`` marks slot sample 0 and ``frame_start`` marks slot
-sample 0 of slot 0 (with ``slot_start``). The order of streams is free. The
-filter accepts a beat at most every 20 cycles: ``s_smp_tready`` falls for 19
-cycles after each accepted beat. It is low while ``rst_n`` is asserted, for
-the 256 cycles after its release in which the filter history and estimate
-store are cleared, and while ``mbist_en`` (synchronized) is high.
+sample 0 of slot 0 (with ``slot_start``). The order of streams is free, and
+so are the slot phases of different carriers. The two streams of a carrier
+must stay close. Antenna 0 may run at most 64 samples ahead of antenna 1,
+and antenna 1 at most 7 samples ahead of antenna 0 (Kaikoura-RXEQ
+specification, Stream skew and feed).
+
+The latency limit (Kaikoura-RXEQ specification, Latency) holds, and no
+burst is dropped without a stall of ``m_sb_tready``, when the streams of
+each partition are fed at one rate, each within 16 samples of the others.
+Counted from any point, the numbers of samples accepted on the streams of a
+partition then differ by at most 16, leaving out a carrier that is not fed
+at all. A carrier fed much faster than the other carrier of its partition
+can have a burst dropped and counted in ``DROP_COUNT``. A stream may stop.
+Its carrier then raises no further midamble event until the stream's next
+frame-start marker, and a burst whose window the stop leaves open may be
+dropped and counted in ``DROP_COUNT``.
+
+The filter accepts a beat at most every 20 cycles: ``s_smp_tready`` falls
+for 19 cycles after each accepted beat. It is low while ``rst_n`` is
+asserted, for the 256 cycles after its release in which the filter history
+and estimate store are cleared, and while ``mbist_en`` (synchronized) is
+high. It first rises on the 259th ``clk`` edge after ``rst_n`` is released
+at the pin, or the 260th when the reset synchronizer misses the first edge.
+In ``test_mode``, which bypasses the reset synchronizers, it rises on the
+257th.
 
 Soft-bit stream
 ~~~~~~~~~~~~~~~
@@ -141,10 +161,10 @@ defaults.
 Register map
 ------------
 
-AXI4-Lite, 32-bit data, byte addresses. Accesses to the ``clk`` domain cross
-through a timed transfer. One access is handled at a time; a write whose
-address and data are both present is taken before a read presented in the
-same cycle.
+AXI4-Lite, 32-bit data, byte addresses. Address bits 1:0 are ignored.
+Accesses to the ``clk`` domain cross through a timed transfer. One access is
+handled at a time; a write whose address and data are both present is taken
+before a read presented in the same cycle.
 
 =============== ========== ====== ============ ===================================
 address         name       access reset        content
@@ -158,6 +178,9 @@ address         name       access reset        content
 0x018           MBIST_MAP  RO     0            bits 17:0, one per SRAM (below)
 0x800 - 0xBFC   EST        RO     0            estimate store word ``(addr - 0x800) / 4``
 =============== ========== ====== ============ ===================================
+
+``STATUS`` bit 0 is high from the synchronized rise of ``mbist_en`` until
+``mbist_done`` rises, so ``STATUS`` reads 0x2 after a passing test.
 
 Writes use ``s_axi_wstrb`` per byte. Unused bits read 0. An address outside
 the map reads 0 and ignores writes, with OKAY. A write to a read-only
@@ -225,7 +248,13 @@ Merge contention                   Round-robin per packet; a waiting
 Configuration written during a     A burst uses the values taken at its
 burst                              midamble event. A write lands in every
                                    partition within 4 cycles of the
-                                   transfer completing.
+                                   transfer completing. The event takes
+                                   the values on the 41st or 42nd ``clk``
+                                   edge after the input beat that
+                                   completes sample 283 of the carrier's
+                                   later stream, depending on the beat's
+                                   phase, so a write that lands on the
+                                   41st edge may or may not be used.
 Traffic while ``rst_n`` asserts    Samples are refused; packets in flight
                                    are abandoned without ``tlast``.
 Traffic while ``aresetn`` asserts  The signal chain continues unchanged.
@@ -237,8 +266,11 @@ Traffic while ``aresetn`` asserts  The signal chain continues unchanged.
                                    ``tlast``. Bursts in work are abandoned.
 EST read while BIST holds the      Answered OKAY with 0.
 estimate store
-A packet not yet taken by the      It does not start.
-merge when ``mbist_en`` rises
+A packet not yet taken by the      It does not start. The merge takes
+merge when ``mbist_en`` rises      no packet from the fourth ``clk`` edge
+                                   after ``mbist_en`` rises at the pin
+                                   (the fifth when the synchronizer
+                                   misses the first edge).
 ``mbist_en`` falls                 BIST results stay readable. The SRAM
                                    contents are undefined, so the signal
                                    chain stays stopped (``s_smp_tready``
@@ -257,7 +289,8 @@ cycle later, and tests its SRAMs one after another. The SRAM datasheet allows
 no operation on either port in the cycle before and after ``A_BIST_EN``
 changes, so ``A_BIST_MEN`` stays low in the first two and the last two cycles
 in which ``A_BIST_EN`` is high. When all have finished, ``A_BIST_EN`` falls,
-the select falls one cycle later and ``done`` rises.
+the select falls one cycle later and ``done`` rises. A release of ``rst_n``
+while ``mbist_en`` is high starts the test again.
 ``mbist_done`` is high when all five controllers are done and stays high
 until ``mbist_en`` falls. ``mbist_fail`` is the OR of the per-SRAM failures,
 rises at the first miscompare and, with ``MBIST_MAP``, holds until ``rst_n``.

@@ -37,9 +37,9 @@ There are 16 sample streams, one for each carrier ``c`` (0 to 7) and antenna
 slot-start marker. The frame-start marker comes with slot-start on sample 0 of
 slot 0, and slots are numbered 0 to 3 within the frame.
 
-The slot number of a carrier is counted from the markers of its antenna 0
-stream: frame-start sets it to 0, and a slot-start without frame-start adds 1
-modulo 4. It is 0 after reset.
+Each stream counts its own slot number from its markers: frame-start sets it
+to 0, and a slot-start without frame-start adds 1 modulo 4. It is 0 after
+reset. The slot number of a carrier is that of its antenna 0 stream.
 
 Burst layout
 ~~~~~~~~~~~~
@@ -163,10 +163,27 @@ stream has its own sample counter, cleared by its slot-start marker and
 counting modulo 512. Below, ``y_a(s)`` is the sample of antenna ``a`` at slot
 sample ``s`` and ``y_a[k] = y_a(b + 2k)`` the one of burst symbol ``k``.
 
-A carrier's *midamble event* is the first time in a slot that both its
-streams have captured sample 275, and its *window close* the first time that
-both have captured sample 499. A stream that has not yet seen a slot-start
-marker since reset raises neither.
+A carrier's *midamble event* marks that both its streams have captured
+sample 275 of a slot, and its *window close* that both have captured sample
+499. Each is raised when one stream captures that sample while the other
+stream of the carrier is in the same slot and has already captured it, or is
+already one slot further on. Neither is raised while the other stream is
+still in an earlier slot. The event then comes when that stream captures
+the sample, so each event comes once per slot for any skew between the
+antennas below one slot.
+
+A stream takes part in no event:
+
+- before its first slot-start marker after reset,
+- once a slot-start marker of the other stream has taken the other's slot
+  number two above its own (modulo 4), as happens when a stream stops. It
+  takes part again from its own next frame-start marker.
+
+The *level* of a carrier, which a second half that starts before its window
+closes reads up to (Scheduling), is the sample counter of the stream in the
+older slot. That is the smaller counter when both streams are in one slot,
+the counter of the stream one slot behind, and the counter of a stream that
+takes part in no event for being two slots behind.
 
 Correlation (``rxeq_corr``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -180,9 +197,10 @@ symbols:
 ``M(t, j) = sum_a ((Re A_a)^2 + (Im A_a)^2)``  (exact, 43 bits)
 
 Offsets are visited in increasing order, sequence 1 before sequence 2 at each
-offset, and a candidate replaces the best so far only if its ``M`` is
-strictly larger. The winner gives the burst start ``b``, the sequence ``s``
-(0 for sequence 1, 1 for sequence 2) and the peak ``min(M >> 18, 65535)``.
+offset. The first candidate visited starts as the best, and a later one
+replaces the best so far only if its ``M`` is strictly larger. The winner
+gives the burst start ``b``, the sequence ``s`` (0 for sequence 1, 1 for
+sequence 2) and the peak ``min(M >> 18, 65535)``.
 ``TS_SEL = 0`` behaves as 1.
 
 Least-squares fit (``rxeq_lsfit``)
@@ -365,10 +383,12 @@ Whether a second half starts before its window closes, and whether a first
 half is preempted, is free. Either choice moves packets in time and may swap
 a packet with one of the other carrier, but it changes no packet's contents,
 the order of one carrier's packets or the estimates. The drop count changes
-only under a stall of ``m_sb_tready``: the preempting half's passes then wait
-for the packer, and a preempted first half that can go on only late in its
-slot is dropped by the checks below, where it might have finished without
-the preemption. The latency budget below does not rely on an early start.
+only under a stall of ``m_sb_tready``, after a stream stops (Capture), or
+when the streams of a partition are not fed at one rate (Stream skew and
+feed). Under a stall the preempting half's passes wait for the packer, and a
+preempted first half that can go on only late in its slot is dropped by the
+checks below, where it might have finished without the preemption. The
+latency budget below does not rely on an early start.
 
 Before each half starts, and again when a preempted first half goes on,
 it checks the capture position. Counting slot-start markers of antenna 0 since
@@ -396,8 +416,9 @@ The window closes when the partition receives filtered sample 499 of the
 carrier's last stream. That sample exists once input sample 507 of that
 stream is accepted at ``s_smp_*``. The bench measures ``burst_latency_cycles``
 from that input beat to the accepted last word of the burst's second-half
-packet. The limit is 3,000 cycles, at every feed that the sample stream
-accepts.
+packet. The limit is 3,000 cycles. It holds at any rate that the sample
+stream accepts, provided the streams of each partition are fed at one rate
+(Stream skew and feed).
 
 
 Latency budget
@@ -569,6 +590,58 @@ overwritten, and the first half finishes 126 periods before its window
 closes. If only this carrier is fed after the other closes, a period lasts
 40 cycles and the window closes 8,960 cycles after the event, still 1,093
 cycles after the first half finishes.
+
+Stream skew and feed
+~~~~~~~~~~~~~~~~~~~~
+
+The overrun checks follow antenna 0 of a carrier, its slot-start markers and
+its sample counter, while the events follow whichever stream is later. This
+bounds how far the two streams of a carrier may run apart, and how unevenly
+the streams of a partition may be fed (Kaikoura-RXEQ interface, Sample
+stream). Leads are counted in samples, across slot boundaries.
+
+Antenna 1 ahead of antenna 0 overwrites its half of each ring buffer word
+earlier than the checks assume. A second half reads its oldest sample a few
+cycles after passing its start check, which drops the half once antenna 0's
+counter plus 8 reaches that sample. With a lead of 7, antenna 1 is then at
+least two samples short of it, and its captures are at least 20 cycles
+apart. A lead of 8 uses up the margin, and antenna 1 could overwrite the
+sample between the check and the read.
+
+A lead ``L`` of antenna 0 over antenna 1 moves antenna 0's counter, which
+the checks read, ahead of the later stream, which sets the events:
+
+- At the midamble event antenna 0 must still be in the burst's slot, since
+  the event takes its slot number and starts counting its markers. This
+  needs 275 + ``L`` < 510.
+- A preempted first half starts its filter again by sample 355 at the
+  fastest feed (table above), and its filter-start check drops it once
+  antenna 0's counter plus 25 reaches 512. This needs ``L`` <= 131.
+- A first half that waits at its event behind the other carrier's whole
+  first half starts its filter latest. The other first half takes about
+  5,800 cycles to its packet, and this half's correlation, fit and estimate
+  write take 4,658 cycles, up to 4,700 when the write waits behind other
+  partitions. The filter then starts at most 10,530 cycles after the other
+  carrier's event, 132 periods at the fastest feed of the partition's four
+  streams (80 cycles a period). This carrier's later stream had not captured
+  sample 275 at that event, so it stands at sample 406 at most, and antenna
+  0 at 406 + ``L``. The check drops the half once antenna 0 reaches sample
+  487, so this needs ``L`` <= 80.
+
+We allow a lead of 64, which leaves 16 samples of the last case's margin
+for the feed. The case then holds while the waiting carrier's streams gain
+at most 16 samples on the other carrier's. The latency limit holds, and no
+burst is dropped without a stall of ``m_sb_tready`` or a stopped stream,
+when the streams of a partition are fed at one rate, each within 16 samples
+of the others. A carrier fed much faster than the other carrier of its
+partition can lose a burst this way. If carrier B's slot phase is a few
+samples behind carrier A's and only B's streams are fed after B's midamble
+event, one beat every 20 cycles (40 cycles a period), B's first half waits
+behind A's (about 5,800 cycles) and then correlates and fits (about 4,650).
+B's antenna 0 counter is then at 509, and the filter-start check drops the
+burst and counts it in ``DROP_COUNT``. One correlator per partition cannot
+serve two first halves in the 8,960 cycles that B's window then lasts. At
+the down-converter's 36 ksample/s on every stream this cannot happen.
 
 Lagged carriers
 ~~~~~~~~~~~~~~~
@@ -844,11 +917,14 @@ fast corner (1.32 V, -40 C). The kit characterizes its fast SRAM models at
      - south
      - ``aclk``
      - 8.0 ns
-   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``mbist_done``,
-       ``mbist_fail``
+   * - ``scan_en``, ``scan_in``, ``scan_out``, ``mbist_done``, ``mbist_fail``
      - south
      - ``clk``
      - 50% of the period, 40% in ``shift``
+   * - ``test_mode``
+     - south
+     - static
+     - none, held by case analysis in every mode
    * - ``rst_n``, ``aresetn``, ``mbist_en``
      - southwest corner, south
      - none
@@ -887,13 +963,15 @@ The three modes are set by case analysis.
      - 115 MHz and 57.5 MHz
    * - ``shift``
      - 1
-     - 1
+     - no case
      - no case
      - no case
      - 20 MHz on both pins
 
-A case on ``mbist_en`` stops at its synchronizer, so ``func`` also holds the
-select flops at 0 to time every functional port as in use.
+``shift`` leaves ``scan_en`` free, so both inputs of every scan flop and the
+scan-enable tree are timed at the scan clock. A case on ``mbist_en`` stops
+at its synchronizer, so ``func`` also holds the select flops at 0 to time
+every functional port as in use.
 
 In ``mbist`` the select and ``A_BIST_EN`` flops carry no case. A constant has
 no transition, so a case there would leave the paths from these flops to
@@ -1358,7 +1436,9 @@ Five controllers, one in each partition and one at the top, test their SRAMs
 one after another with March C-, which takes 10 operations per word. The
 synchronized ``mbist_en`` starts all of them. The partition controllers finish
 last, after 10 x (2 x 512 + 2 x 256) = 15,360 operation cycles and a few
-cycles to enter and leave. The top controller needs 5,120.
+cycles to enter and leave. ``mbist_done`` rises on the 15,374th ``clk`` edge
+after ``mbist_en`` rises at the pin, or the 15,375th when the synchronizer
+misses the first edge. The top controller needs 5,120.
 
 ``mbist_done`` rises when all five have finished, and ``mbist_fail`` reports
 any miscompare. ``STATUS`` shows running, done and fail, and ``MBIST_MAP``
