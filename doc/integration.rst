@@ -158,8 +158,8 @@ the late arrival that its ``-max`` delays add and the early one that its
 ``-min`` delays add, and it sets the clocks propagated. The figures depend
 on the corner, so there is one SDC for each level, mode and corner. They
 were measured by ``make handoff`` on the layout that is handed off
-(top_rel11 and part_rel11, with their SPEF), with the same helper and in
-the same kind of session as sign-off: one OpenROAD session for each mode
+(top_rel11 and part_rel11, with their SPEF), with the clock-arrival script
+that sign-off installs and in the same kind of session as sign-off: one OpenROAD session for each mode
 and corner, clocks propagated, 5% OCV. Each SDC names that run, the sha1
 of the database and SPEF that were timed and the commit that wrote it.
 The modes give the same figures.

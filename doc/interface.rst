@@ -75,8 +75,8 @@ dropped and counted in ``DROP_COUNT``.
 The filter accepts a beat at most every 20 cycles: ``s_smp_tready`` falls
 for 19 cycles after each accepted beat. It is low while ``rst_n`` is
 asserted, for the 256 cycles after its release in which the filter history
-and estimate store are cleared, and while ``mbist_en`` (synchronized) is
-high. It first rises on the 259th ``clk`` edge after ``rst_n`` is released
+and estimate store are cleared, and from the synchronized rise of
+``mbist_en`` until the next ``rst_n``. It first rises on the 259th ``clk`` edge after ``rst_n`` is released
 at the pin, or the 260th when the reset synchronizer misses the first edge.
 In ``test_mode``, which bypasses the reset synchronizers, it rises on the
 257th.
