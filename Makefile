@@ -163,6 +163,7 @@ ci:
 	signoff run signoff/rxeq_part.toml --early build/rxeq_part/place.odb -j 4 --out $(CI)/part-early
 	$(MAKE) LEVEL=rxeq_top synth
 	signoff run signoff/rxeq_top.toml --early build/rxeq_top/synth.v -j 4 --out $(CI)/top-early
+	$(MAKE) bench-capture
 
 # SIGN-OFF
 # Both levels from the committed sources to GDS, the sign-off command on
@@ -303,6 +304,25 @@ bench-lag-sweep: $(LAG_BENCH)
 	    --converter-step $(LAG_SWEEP_STEP) --table runs/lag_sweep.rst
 
 .PHONY: bench-lag bench-lag-sweep
+
+# CAPTURE RUNS
+# skew feeds one carrier alone with either antenna ahead of the other, and
+# stopped ends one antenna of a carrier in slot 1.
+CAPTURE_RUNS := skew stopped
+
+bench-capture: $(LAG_BENCH)
+	@status=0; \
+	for run in $(CAPTURE_RUNS); do \
+	    log=$(LAG)/capture_$$run.log; \
+	    $(LAG_BENCH) +test=$$run +seed=1 +period_ns=8.695 > $$log 2>&1 || status=1; \
+	    echo "$$log:"; \
+	    grep -E "^NOTE (skew|stopped) result" $$log; \
+	    grep "^BENCH" $$log || echo "no verdict"; \
+	    if grep -q -E "^BENCH FAIL|%Error" $$log; then status=1; fi; \
+	    grep -v "^- " $$log | tail -1 | grep -qx "BENCH PASS" || status=1; \
+	done; exit $$status
+
+.PHONY: bench-capture
 
 # Every case under tests/cases must make its check fail, with its message.
 CASES := $(sort $(wildcard tests/cases/*.patch) $(wildcard tests/cases/*.sh))

@@ -83,6 +83,26 @@ CASES = {
         "config": {"CARRIER_EN": 0x03, "SOFT_SHIFT": 2},
         "amplitudes": [256] * 8,
     },
+    # The bench feeds one antenna of a carrier ahead of the other on this
+    # case. Carrier 0 starts last in the search range, so its second half
+    # needs samples up to the window end, and carrier 1 starts first.
+    "skew": {
+        "seed": 808,
+        "frames": [True, False, False],
+        "bursts": [[0, 0, None, None, None, None, None, None]] * 3,
+        "starts": [[35, 4, None, None, None, None, None, None]] * 3,
+        "snr": 20.0,
+        "config": {"CARRIER_EN": 0x03},
+    },
+    # The bench stops one stream of carrier 0 in slot 1 on this case. Seven
+    # slots let the other antenna's slot number wrap after the stop.
+    "stopped": {
+        "seed": 909,
+        "frames": [True, False, False, False, True, False, False],
+        "bursts": [[0, 0, None, None, None, None, None, None]] * 7,
+        "snr": 20.0,
+        "config": {"CARRIER_EN": 0x03},
+    },
 }
 
 

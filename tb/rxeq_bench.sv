@@ -368,6 +368,8 @@ module rxeq_bench;
   int feed_gap_percent = 0;
   int feed_order [MAX_BEATS];          // case beat presented at each feed position
   int carrier_lag [8] = '{default: 0}; // sample periods by which each carrier is fed behind the case
+  int antenna_lag [2] = '{default: 0}; // and each antenna, on top of its carrier's lag
+  int stream_stop [16] = '{default: MAX_BEATS}; // case beat from which stream 2c+a is no longer fed
   int pause_beat = -1;                 // case beat after which the feed stops for pause_cycles
   int beat_gap = 0;                    // least cycles from one accepted beat to the next, 0 for the stream's own pace
   int pause_cycles = 0;
@@ -438,6 +440,11 @@ module rxeq_bench;
 
   // STREAM DRIVERS
 
+  function automatic bit beat_fed(int beat);
+    logic [3:0] stream = {stim[beat][34:32], stim[beat][35]};
+    return feed_mask[stim[beat][34:32]] && stream_mask[stream] && beat < stream_stop[stream];
+  endfunction
+
   always @(negedge clk) begin
     logic [39:0] beat;
 
@@ -457,8 +464,7 @@ module rxeq_bench;
           {s_smp_tuser, s_smp_tdata} = beat[37:0];
           s_smp_tvalid = 1'b1;
         end else begin
-          while (feed_index < feed_end && !(feed_mask[stim[feed_order[feed_index]][34:32]]
-                                            && stream_mask[{stim[feed_order[feed_index]][34:32], stim[feed_order[feed_index]][35]}]))
+          while (feed_index < feed_end && !beat_fed(feed_order[feed_index]))
             feed_index++;
           if (feed_index < feed_end) begin
             beat = stim[feed_order[feed_index]];
@@ -1228,22 +1234,27 @@ module rxeq_bench;
     foreach (carrier_lag[c]) carrier_lag[c] = mask[c] ? periods : 0;
   endfunction
 
+  function automatic int stream_lag(int stream);
+    return carrier_lag[stream / 2] + antenna_lag[stream % 2];
+  endfunction
+
   function automatic int longest_lag();
     int longest = 0;
-    foreach (carrier_lag[c])
-      if (carrier_lag[c] > longest)
-        longest = carrier_lag[c];
+    for (int stream = 0; stream < 16; stream++)
+      if (stream_lag(stream) > longest)
+        longest = stream_lag(stream);
     return longest;
   endfunction
 
-  // Cases hold one beat of each stream per sample period, stream 2c+a at offset 2c+a. A lagging carrier's beats move
-  // carrier_lag sample periods later, so the last periods of the carriers that lag most are fed alone at the end.
+  // Cases hold one beat of each stream per sample period, stream 2c+a at offset 2c+a. A lagging stream's beats move
+  // later by its carrier's and its antenna's lag together, so the last periods of the streams that lag most are fed
+  // alone at the end.
   task automatic lag_order();
     int periods = beat_count / 16;
     int position = 0;
     for (int period = 0; period < periods + longest_lag(); period++)
       for (int stream = 0; stream < 16; stream++) begin
-        int source = period - carrier_lag[stream / 2];
+        int source = period - stream_lag(stream);
         if (source >= 0 && source < periods) begin
           if (stim[source * 16 + stream][35:32] != {stream[0], 3'(stream / 2)})
             fatal($sformatf("case %s: beat %0d is not stream %0d, so it cannot be fed with a lag", case_name, source * 16 + stream, stream));
@@ -1363,18 +1374,26 @@ module rxeq_bench;
 
     for (int burst = 0; burst < burst_count; burst++) begin
       longint latency_cycles;
+      longint window_beat_cycle;
       longint close_cycle;
       if (!mask[burst_carrier[burst]] || ordinal >= 0 && burst_ordinal[burst] != ordinal)
         continue;
-      if (burst_second[burst] < 0 || !packet_got[burst_second[burst]] || accept_cycle[burst_beat[burst]] < 0) begin
+
+      // The case names antenna 1's beat of input sample 507. Antenna 0's beat of it comes just before in the case, and
+      // the window completes with whichever of the two is accepted later.
+      window_beat_cycle = accept_cycle[burst_beat[burst]];
+      if (accept_cycle[burst_beat[burst] - 1] > window_beat_cycle)
+        window_beat_cycle = accept_cycle[burst_beat[burst] - 1];
+      if (burst_second[burst] < 0 || !packet_got[burst_second[burst]] || accept_cycle[burst_beat[burst]] < 0
+          || accept_cycle[burst_beat[burst] - 1] < 0) begin
         fail($sformatf("burst %0d (carrier %0d slot ordinal %0d) has no latency", burst, burst_carrier[burst], burst_ordinal[burst]));
         continue;
       end
-      latency_cycles = packet_end[burst_second[burst]] - accept_cycle[burst_beat[burst]];
+      latency_cycles = packet_end[burst_second[burst]] - window_beat_cycle;
 
       // The close is taken at the latest that the filter allows, because the first half's packet is seen at the port a
       // few cycles after it leaves the partition.
-      close_cycle = accept_cycle[burst_beat[burst]] + CLOSE_DELAY;
+      close_cycle = window_beat_cycle + CLOSE_DELAY;
       if (burst_first[burst] < 0 || !packet_got[burst_first[burst]])
         fail($sformatf("burst %0d (carrier %0d slot ordinal %0d) has no first half", burst, burst_carrier[burst], burst_ordinal[burst]));
       else if (packet_end[burst_first[burst]] >= close_cycle)
@@ -1382,7 +1401,7 @@ module rxeq_bench;
                        burst, burst_carrier[burst], burst_ordinal[burst], packet_end[burst_first[burst]], close_cycle,
                        condition == "" ? "" : {", ", condition}));
       $display("NOTE burst %0d carrier %0d slot ordinal %0d: window closes at cycle %0d, first half ends at %0d, second half at %0d, latency %0d",
-               burst, burst_carrier[burst], burst_ordinal[burst], accept_cycle[burst_beat[burst]], packet_end[burst_first[burst]],
+               burst, burst_carrier[burst], burst_ordinal[burst], window_beat_cycle, packet_end[burst_first[burst]],
                packet_end[burst_second[burst]], latency_cycles);
       if (latency_cycles > LATENCY_LIMIT)
         fail($sformatf("burst %0d (carrier %0d slot ordinal %0d) took %0d cycles after its window closed, over the limit of %0d%s",
@@ -1557,6 +1576,150 @@ module rxeq_bench;
     int periods [7] = '{180, 162, 170, 162, 180, 170, 162};
     for (int index = 0; index < 7; index++)
       test_pair_lag($sformatf("paced/lag carrier %0d", carriers[index]), carriers[index], periods[index], BEAT_SPACING);
+  endtask
+
+  // TEST: ANTENNA LEAD
+
+  // Case skew is fed one carrier alone, with antenna 0 running lead sample periods ahead of antenna 1, or antenna 1
+  // running -lead periods ahead of antenna 0. Carrier 0 starts every burst at 35, so its second half starts early and
+  // waits for samples up to the window end, and carrier 1 starts every burst at 4. Every packet must equal the model's,
+  // none may be dropped and every burst must meet the latency limit.
+  task automatic skew_run(int carrier, int lead);
+    logic [7:0] fed = 8'(1 << carrier);
+    logic [31:0] drops;
+    int errors_before = errors;
+    int expected = 0;
+    string condition;
+
+    if (lead >= 0)
+      condition = $sformatf("carrier %0d alone, antenna 0 ahead by %0d periods", carrier, lead);
+    else
+      condition = $sformatf("carrier %0d alone, antenna 1 ahead by %0d periods", carrier, -lead);
+    phase = $sformatf("skew/carrier %0d lead %0d", carrier, lead);
+    sink_mode = SINK_READY;
+    pause_beat = -1;
+    stream_mask = 16'hFFFF;
+    set_lag(8'h00, 0);
+    reset_both();
+    load_case("skew");
+    drive_point();
+    write_case_config();
+    clear_packets();
+    keep_carriers(fed);
+    for (int index = 0; index < packet_count; index++)
+      if (!packet_got[index])
+        expected++;
+    check_packets = 1;
+
+    antenna_lag[0] = lead < 0 ? -lead : 0;
+    antenna_lag[1] = lead > 0 ? lead : 0;
+    watchdog_limit = cycle + longint'(2 * (beat_count / 16 + longest_lag())) * BEAT_SPACING + 60000;
+    start_feed(fed);
+    wait_feed_done();
+    wait_packets(20000);
+    repeat (200) @(negedge clk);
+    check_estimates();
+    read_ok(ADDR_DROP_COUNT, drops);
+    if (drops != 0)
+      fail($sformatf("DROP_COUNT reads %h with %s", drops, condition));
+    check_latency(fed, condition);
+    antenna_lag = '{0, 0};
+    $display("NOTE skew result: %s: %0d of %0d packets matched, worst latency %0d cycles, DROP_COUNT %h, %s", condition,
+             packets_matched, expected, last_worst_latency, drops, errors == errors_before ? "pass" : "FAIL");
+  endtask
+
+  // Antenna 0 may run up to 64 sample periods ahead of antenna 1, and antenna 1 up to 8 ahead of antenna 0. A lead of
+  // 15 takes antenna 0 into the next slot while antenna 1 is at sample 495, before it has captured the window end.
+  task automatic test_skew();
+    int leads [5] = '{-8, 0, 15, 40, 64};
+    for (int carrier = 0; carrier < 2; carrier++)
+      foreach (leads[index])
+        skew_run(carrier, leads[index]);
+  endtask
+
+  // TEST: STOPPED STREAM
+
+  // Antenna 1 of carrier 0 in case stopped is not fed from sample 400 of slot 1, after that slot's midamble event, and
+  // antenna 0 goes on for five more slots, through the next frame start. No midamble event may follow the stop, so
+  // carrier 0 sends its slot-0 burst and the first half of its slot-1 burst and nothing more, and writes no estimates
+  // after them. The slot-1 burst, whose window never closes, may be dropped once. Carrier 1, fed in the second phase
+  // alongside, must lose nothing.
+  task automatic stopped_run(logic [7:0] fed);
+    logic [31:0] drops;
+    logic [31:0] value [256];
+    int stop_beat;
+    int errors_before = errors;
+    int wrong = 0;
+    string condition;
+
+    condition = fed[1] ? "carrier 0 antenna 1 stopped, carrier 1 fed" : "carrier 0 alone, antenna 1 stopped";
+    phase = fed[1] ? "stopped/with carrier 1" : "stopped/carrier 0 alone";
+    sink_mode = SINK_READY;
+    pause_beat = -1;
+    stream_mask = 16'hFFFF;
+    set_lag(8'h00, 0);
+    reset_both();
+    load_case("stopped");
+    if (slot_starts < 7)
+      fatal($sformatf("case stopped has %0d slot starts, expected 7", slot_starts));
+    stop_beat = slot_start_beat[1] + 400 * 16 + 1;
+    if (stim[stop_beat][35:32] != 4'b1000)
+      fatal($sformatf("case stopped: beat %0d is not carrier 0 antenna 1", stop_beat));
+    drive_point();
+    write_case_config();
+    clear_packets();
+    keep_carriers(fed);
+
+    // Packets marked as taken make any that arrives unexpected.
+    for (int burst = 0; burst < burst_count; burst++)
+      if (burst_carrier[burst] == 0 && burst_ordinal[burst] >= 1) begin
+        packet_got[burst_second[burst]] = 1;
+        if (burst_ordinal[burst] >= 2)
+          packet_got[burst_first[burst]] = 1;
+      end
+    check_packets = 1;
+
+    stream_stop[1] = stop_beat;
+    watchdog_limit = cycle + longint'(2 * $countones(fed) * (beat_count / 16)) * BEAT_SPACING + 60000;
+    start_feed(fed);
+    wait_feed_done();
+    wait_packets(20000);
+    repeat (8000) @(negedge clk);
+    stream_stop[1] = MAX_BEATS;
+
+    read_ok(ADDR_DROP_COUNT, drops);
+    if (drops[31:8] != 0 || drops[7:0] > 1)
+      fail($sformatf("DROP_COUNT reads %h with %s, expected at most the slot-1 burst of carrier 0", drops, condition));
+    check_latency(8'h01, condition, 0);
+    if (fed[1])
+      check_latency(8'h02, condition);
+
+    // Carrier 0's slot-0 and slot-1 sets hold its first two update counts. Slots 2 and 3 are never written. Carrier 1
+    // ends with the model's estimates.
+    read_estimates(value);
+    for (int slot = 0; slot < 4; slot++) begin
+      logic [31:0] timing = value[slot * 8 + 6];
+      if (slot < 2 && timing[31:24] != 8'(2 * slot + 2))
+        fail($sformatf("timing word of carrier 0 slot %0d reads %h, expected update count %0d", slot, timing, 2 * slot + 2));
+      for (int word = 0; word < 8; word++)
+        if (slot >= 2 && value[slot * 8 + word] != 0)
+          fail($sformatf("estimate word %0d of carrier 0 slot %0d reads %h after the stop, expected 0", word, slot,
+                         value[slot * 8 + word]));
+    end
+    for (int index = 32; index < 64; index++)
+      if (value[index] != est_expected[index]) begin
+        wrong++;
+        if (wrong <= 4)
+          fail($sformatf("estimate word %0d (carrier 1 slot %0d word %0d) read %h, expected %h", index, (index >> 3) & 3,
+                         index & 7, value[index], est_expected[index]));
+      end
+    $display("NOTE stopped result: %s: %0d packets matched, %0d wrong, %0d unexpected, DROP_COUNT %h, %s", condition,
+             packets_matched, packets_wrong, packets_unexpected, drops, errors == errors_before ? "pass" : "FAIL");
+  endtask
+
+  task automatic test_stopped();
+    stopped_run(8'h01);
+    stopped_run(8'h03);
   endtask
 
   // TEST: STOLEN BURSTS
@@ -2775,6 +2938,8 @@ module rxeq_bench;
       "stall": watchdog_limit = 800000;
       "est_seqlock": watchdog_limit = 240000;
       "axi_map": watchdog_limit = 20000;
+      "skew": watchdog_limit = 100000;
+      "stopped": watchdog_limit = 100000;
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
 
@@ -2805,6 +2970,8 @@ module rxeq_bench;
       "stall": test_stall();
       "est_seqlock": test_est_seqlock();
       "axi_map": test_axi_map();
+      "skew": test_skew();
+      "stopped": test_stopped();
       default: ;
     endcase
     if (run_worst_latency >= 0)
