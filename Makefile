@@ -270,12 +270,13 @@ LAG_BENCH := $(LAG)/obj/bench
 # -O0. That largest source is compiled first at -O0 and the rest at -O1,
 # which leaves the design's code at full speed. The precompiled header is
 # left out of both steps because GCC rejects one built at another -O level.
-$(LAG_BENCH): tb/rxeq_bench.sv tb/models/sg13g2_slgcp_1.v $(TOP_RTL)
+$(LAG_BENCH): tb/rxeq_bench.sv tb/rxeq_xfer_check.sv tb/models/sg13g2_slgcp_1.v $(TOP_RTL)
 	@mkdir -p $(LAG)
 	rm -rf $(LAG)/obj
 	verilator --cc --exe --main --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
 	    --output-groups 4 --output-split-cfuncs 1000 \
-	    --top-module rxeq_bench --Mdir $(LAG)/obj -o bench tb/models/sg13g2_slgcp_1.v $(SRAM_MODELS) $(TOP_RTL) tb/rxeq_bench.sv > $(LAG)/build.log 2>&1
+	    --top-module rxeq_bench --Mdir $(LAG)/obj -o bench tb/models/sg13g2_slgcp_1.v $(SRAM_MODELS) $(TOP_RTL) \
+	    tb/rxeq_bench.sv tb/rxeq_xfer_check.sv > $(LAG)/build.log 2>&1
 	largest=$$(ls -S $(LAG)/obj/Vrxeq_bench___024root__*.cpp | head -1); \
 	make -C $(LAG)/obj -f Vrxeq_bench.mk OPT_FAST=-O0 VK_PCH_I_FAST= $$(basename $$largest .cpp).o >> $(LAG)/build.log 2>&1
 	make -C $(LAG)/obj -f Vrxeq_bench.mk -j $(BENCH_JOBS) OPT_FAST=-O1 OPT_GLOBAL=-O1 VK_PCH_I_FAST= bench >> $(LAG)/build.log 2>&1
@@ -305,10 +306,11 @@ bench-lag-sweep: $(LAG_BENCH)
 
 .PHONY: bench-lag bench-lag-sweep
 
-# CAPTURE RUNS
+# CAPTURE AND TRANSFER RUNS
 # skew feeds one carrier alone with either antenna ahead of the other, and
-# stopped ends one antenna of a carrier in slot 1.
-CAPTURE_RUNS := skew stopped
+# stopped ends one antenna of a carrier in slot 1. xfer_resets is run again
+# here because only this bench holds the check on the transfer fields.
+CAPTURE_RUNS := skew stopped xfer_resets
 
 bench-capture: $(LAG_BENCH)
 	@status=0; \
@@ -316,7 +318,7 @@ bench-capture: $(LAG_BENCH)
 	    log=$(LAG)/capture_$$run.log; \
 	    $(LAG_BENCH) +test=$$run +seed=1 +period_ns=8.695 > $$log 2>&1 || status=1; \
 	    echo "$$log:"; \
-	    grep -E "^NOTE (skew|stopped) result" $$log; \
+	    grep -E "^NOTE (skew|stopped) result|^NOTE [0-9]+ reset episodes" $$log; \
 	    grep "^BENCH" $$log || echo "no verdict"; \
 	    if grep -q -E "^BENCH FAIL|%Error" $$log; then status=1; fi; \
 	    grep -v "^- " $$log | tail -1 | grep -qx "BENCH PASS" || status=1; \

@@ -1990,7 +1990,43 @@ module rxeq_bench;
     $display("NOTE %s takes %0d clk cycles from valid to the response handshake", operation_name(operation), length);
   endtask
 
+  // CARRIER_EN holds FF and software writes 0F. aresetn falls sixteenths/16 of an aclk period after a rising aclk edge,
+  // aclk_edges edges after the one that takes the address. The next edge opens the transfer, and the clk side takes the
+  // write at the clk edge inside that aclk cycle. The write must land whole or not at all. Zero-delay simulation shows
+  // only that outcome, so make bench-capture also checks when the transfer fields change (tb/rxeq_xfer_check.sv).
+  task automatic xfer_take_episode(int aclk_edges, int sixteenths);
+    access_t access;
+    access_t after;
+
+    drive_point();
+    write_ok(ADDR_CARRIER_EN, 32'h0000_00FF);
+    check_registers();
+    drive_point();
+    fork
+      reg_write(ADDR_CARRIER_EN, 32'h0000_000F, 4'hF, access);
+      begin
+        do
+          @(posedge aclk);
+        while (!(s_axi_awvalid && s_axi_awready));
+        repeat (aclk_edges) @(posedge aclk);
+        #(period_ns * sixteenths / 8.0 * 1ns);
+        aresetn = 1'b0;
+        repeat (ARESETN_CYCLES) @(posedge aclk);
+        @(negedge clk);
+        aresetn = 1'b1;
+        wait_read_free();
+        reg_read(ADDR_CARRIER_EN, after);
+      end
+    join
+    if (after.aborted || after.response != OKAY)
+      fail($sformatf("aresetn %0d/16 aclk period after edge %0d of a write: first read after release answered %0d (aborted %0d)",
+                     sixteenths, aclk_edges, after.response, after.aborted));
+    drive_point();
+    check_registers();
+  endtask
+
   task automatic test_xfer_resets();
+    int sixteenths [6] = '{1, 4, 7, 9, 12, 15};
     int length;
     int step = 0;
     int episodes = 0;
@@ -2009,6 +2045,14 @@ module rxeq_bench;
           episodes++;
         end
     end
+
+    // around the clk side's take of a write
+    for (int aclk_edges = 0; aclk_edges < 3; aclk_edges++)
+      foreach (sixteenths[index]) begin
+        phase = $sformatf("aresetn %0d/16 aclk period after edge %0d of a write", sixteenths[index], aclk_edges);
+        xfer_take_episode(aclk_edges, sixteenths[index]);
+        episodes++;
+      end
     $display("NOTE %0d reset episodes across transfers", episodes);
   endtask
 
