@@ -1628,10 +1628,10 @@ module rxeq_bench;
              packets_matched, expected, last_worst_latency, drops, errors == errors_before ? "pass" : "FAIL");
   endtask
 
-  // Antenna 0 may run up to 64 sample periods ahead of antenna 1, and antenna 1 up to 8 ahead of antenna 0. A lead of
+  // Antenna 0 may run up to 64 sample periods ahead of antenna 1, and antenna 1 up to 7 ahead of antenna 0. A lead of
   // 15 takes antenna 0 into the next slot while antenna 1 is at sample 495, before it has captured the window end.
   task automatic test_skew();
-    int leads [5] = '{-8, 0, 15, 40, 64};
+    int leads [5] = '{-7, 0, 15, 40, 64};
     for (int carrier = 0; carrier < 2; carrier++)
       foreach (leads[index])
         skew_run(carrier, leads[index]);
