@@ -62,6 +62,23 @@ from = ["aresetn"]
 to = ["u_axi_reset.stage1_reg", "u_axi_reset.stage2_reg"]
 reason = "AXI reset, asserted asynchronously and released through u_axi_reset"
 
+# In shift, test_mode bypasses the reset synchronizers and scan_en is left
+# free, so the reset pins reach the flops' reset pins and the reset views
+# directly, and mbist_en reaches its synchronizer. The tester holds both
+# resets released and mbist_en low while it shifts and captures.
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "aresetn"]
+reason = "reset synchronizers bypassed by test_mode; both resets held released by the tester during scan"
+
+[[crossing]]
+scheme = "synchroniser"
+modes = ["shift"]
+from = ["mbist_en"]
+to = ["u_mbist_top.u_enable_sync.stage1_reg"]
+reason = "memory BIST enable, asynchronous at the pin, through its two-stage synchronizer"
+
 # Bits 31:30 of a partition's packet word are tied low inside the partition,
 # so its timing view gives them no arc and they read as asynchronous.
 [[crossing]]
