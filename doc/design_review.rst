@@ -334,3 +334,79 @@ These rows are marked S.
        midamble event, and checks ``DROP_COUNT`` exactly.
      - ``test=stall``; the mutant fails it in all four partitions
      - passes
+
+After release 1.1, cases run against the documents found four faults in the
+released design. Each was mended at its cause, with a bench case or check
+that fails on release 1.1 and passes on the new build. These rows are
+marked C.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 20 8
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - C1
+     - One carrier fed alone, antenna 0 running 15 sample periods ahead of
+       antenna 1, bursts at b = 35. Antenna 0 entered the next slot before
+       antenna 1 captured sample 499, which had already cleared its own
+       flag, so the window never closed. The early second half then waited
+       for samples until the next midamble event dropped the burst, and
+       ``DROP_COUNT`` counted it with no stall. Any lead from about 11
+       periods lost the half.
+     - high
+     - Each stream counts its own slot number, and an event fires when the
+       second stream reaches the sample with the other in the same slot and
+       past it, or already one slot ahead. The level of a paced half is the
+       count of the stream in the older slot. The supported lead is stated
+       (64 periods for antenna 0, 7 for antenna 1) and derived in the
+       specification.
+     - ``test=skew`` in ``make bench-capture`` (leads of -7, 0, 15, 40 and
+       64 at burst starts 35 and 4)
+     - STATUS_C1
+   * - C2
+     - Antenna 1 of a carrier stopped at sample 400 of slot 1. Its flag from
+       slot 1 stayed set, so antenna 0 alone raised a midamble event in
+       every later slot. ``DROP_COUNT`` counted three drops with no stall,
+       and beside the partition's other carrier a first-half packet for
+       slot 2 came out, built from antenna 1's old words.
+     - high
+     - A stream that falls two slots behind the other takes part in no event
+       until its next frame-start marker. The documents say that a stream
+       may stop and that the burst whose window it leaves open may be
+       dropped and counted.
+     - ``test=stopped`` in ``make bench-capture`` (five slots after the
+       stop, alone and beside the other carrier)
+     - STATUS_C2
+   * - C3
+     - ``aresetn`` asserted between ``aclk`` edges in the cycle in which
+       the ``clk`` side takes a write. ``xfer_write`` was cleared
+       asynchronously by the synchronized ``aresetn`` while the ``clk``
+       side could still load ``CARRIER_EN`` and the partition mirror from
+       it, so the registers could take different values or a value never
+       written. Zero-delay simulation shows only the clean outcome.
+     - high
+     - ``xfer_write`` is loaded with no reset, like the other access
+       fields, so no register that a reset clears asynchronously feeds the
+       other domain. Row L1 holds again.
+     - ``test=xfer_resets,seed=1`` with episodes that assert ``aresetn``
+       between edges around the write's take, and in ``make bench-capture``
+       a bound check that every field the ``clk`` side reads changes only
+       at a rising ``aclk`` edge
+     - STATUS_C3
+   * - C4
+     - Every mode held ``scan_en`` by case analysis, so the input delays on
+       it applied nowhere and no report timed the scan-enable tree against
+       the budget that the integration notes give.
+     - medium
+     - ``shift`` leaves ``scan_en`` free at both levels, so both inputs of
+       every scan flop and the scan-enable tree are timed at the scan clock
+       against the 20 ns test budget, in sign-off and in the flat check.
+       The integration notes give ``scan_en`` a budget in ``shift`` alone.
+     - ``slack`` and ``clocks`` in both sign-off runs, mode ``shift``;
+       ``make checks`` (``scan_enable_setup`` and ``scan_enable_hold``)
+     - STATUS_C4
