@@ -155,10 +155,12 @@ foreach net {VDD VSS} {
         set x1 [expr {$centre + $half}]
         shape $net TopMetal2 $x0 [$core yMin] $x1 $end
         dict lappend straps $net [list $x0 $x1]
+        # The stitch ends at the core's top edge, where the VSS drop's own
+        # stitch starts, so that the two keep TopVia2's spacing.
         foreach box $shapes {
             lassign $box a0 b0 a1 b1
             if {$a0 >= $x0 && $a1 <= $x1} {
-                stitch $net $a0 [expr {max($b0, [$core yMin])}] $a1 $b1 $stitch_pitch
+                stitch $net $a0 [expr {max($b0, [$core yMin])}] $a1 [expr {min($b1, $core_top)}] $stitch_pitch
             }
         }
     }
