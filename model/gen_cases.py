@@ -88,18 +88,20 @@ CASES = {
     # needs samples up to the window end, and carrier 1 starts first.
     "skew": {
         "seed": 808,
-        "frames": [True, False, False],
-        "bursts": [[0, 0, None, None, None, None, None, None]] * 3,
-        "starts": [[35, 4, None, None, None, None, None, None]] * 3,
+        "frames": [True, False],
+        "bursts": [[0, 0, None, None, None, None, None, None]] * 2,
+        "starts": [[35, 4, None, None, None, None, None, None]] * 2,
         "snr": 20.0,
         "config": {"CARRIER_EN": 0x03},
     },
-    # The bench stops one stream of carrier 0 in slot 1 on this case. Seven
-    # slots let the other antenna's slot number wrap after the stop.
+    # The bench stops one stream of carrier 0 in slot 1 on this case. Six
+    # slots let the other antenna's slot number wrap round to the stopped
+    # one's, and give a stream fed again from slot 3 two slots after the
+    # next frame start.
     "stopped": {
         "seed": 909,
-        "frames": [True, False, False, False, True, False, False],
-        "bursts": [[0, 0, None, None, None, None, None, None]] * 7,
+        "frames": [True, False, False, False, True, False],
+        "bursts": [[0, 0, None, None, None, None, None, None]] * 6,
         "snr": 20.0,
         "config": {"CARRIER_EN": 0x03},
     },

@@ -370,6 +370,7 @@ module rxeq_bench;
   int carrier_lag [8] = '{default: 0}; // sample periods by which each carrier is fed behind the case
   int antenna_lag [2] = '{default: 0}; // and each antenna, on top of its carrier's lag
   int stream_stop [16] = '{default: MAX_BEATS}; // case beat from which stream 2c+a is no longer fed
+  int stream_resume [16] = '{default: MAX_BEATS}; // and from which it is fed again
   int pause_beat = -1;                 // case beat after which the feed stops for pause_cycles
   int beat_gap = 0;                    // least cycles from one accepted beat to the next, 0 for the stream's own pace
   int pause_cycles = 0;
@@ -442,7 +443,7 @@ module rxeq_bench;
 
   function automatic bit beat_fed(int beat);
     logic [3:0] stream = {stim[beat][34:32], stim[beat][35]};
-    return feed_mask[stim[beat][34:32]] && stream_mask[stream] && beat < stream_stop[stream];
+    return feed_mask[stim[beat][34:32]] && stream_mask[stream] && (beat < stream_stop[stream] || beat >= stream_resume[stream]);
   endfunction
 
   always @(negedge clk) begin
@@ -1630,41 +1631,70 @@ module rxeq_bench;
 
   // Antenna 0 may run up to 64 sample periods ahead of antenna 1, and antenna 1 up to 7 ahead of antenna 0. A lead of
   // 15 takes antenna 0 into the next slot while antenna 1 is at sample 495, before it has captured the window end.
+  // Antenna 1 ahead by 64 lies beyond the bound of 7, which holds while both carriers of a partition are fed at the
+  // fastest rate. The events and the level follow the stream in the older slot for any lead below one slot, and a
+  // carrier fed alone reads its samples long before antenna 1 overwrites them, so every packet must still equal the
+  // model's and none may be dropped. Antenna 1 then enters the next slot while antenna 0 is at sample 446, so the
+  // level is antenna 0's counter while carrier 0's second half is still paced.
+  //
+  // Carrier 1 leaves out a lead of 0, which every other run feeds, and 15, whose window close comes as with 64, from
+  // antenna 1 once antenna 0 is in the next slot.
   task automatic test_skew();
-    int leads [5] = '{-7, 0, 15, 40, 64};
-    for (int carrier = 0; carrier < 2; carrier++)
-      foreach (leads[index])
-        skew_run(carrier, leads[index]);
+    int leads [5] = '{-64, -7, 0, 15, 64};
+    int odd_leads [3] = '{-64, -7, 64};
+    foreach (leads[index])
+      skew_run(0, leads[index]);
+    foreach (odd_leads[index])
+      skew_run(1, odd_leads[index]);
   endtask
 
   // TEST: STOPPED STREAM
 
-  // Antenna 1 of carrier 0 in case stopped is not fed from sample 400 of slot 1, after that slot's midamble event, and
-  // antenna 0 goes on for five more slots, through the next frame start. No midamble event may follow the stop, so
-  // carrier 0 sends its slot-0 burst and the first half of its slot-1 burst and nothing more, and writes no estimates
-  // after them. The slot-1 burst, whose window never closes, may be dropped once. Carrier 1, fed in the second phase
+  // Antenna 1 of carrier 0 in case stopped is not fed from sample 400 of slot 1, after that slot's midamble event. The
+  // slot-start marker of slot 3 takes antenna 0's slot number two above antenna 1's, so antenna 1 takes part in no
+  // event from then on until its own next frame-start marker. The slot-1 burst, whose window never closes, may be
+  // dropped once.
+  //
+  // Left stopped, antenna 1 misses the frame start of slot 4, and antenna 0's slot number wraps round to its own. No
+  // midamble event may follow the stop, so carrier 0 sends its slot-0 burst and the first half of its slot-1 burst and
+  // nothing more, and writes no estimates after them.
+  //
+  // Resumed, antenna 1 is fed again from its slot-3 slot-start marker, which is no frame start. Its slot number becomes
+  // 2, one below antenna 0's, so at sample 275 of slot 3 antenna 0 looks one slot further on, and no event may come.
+  // The frame start of slot 4 lets antenna 1 take part again, so carrier 0 sends its bursts of slots 4 and 5 equal to
+  // the model's. The slot-1 burst is then dropped at the latest by the slot-4 midamble event. Carrier 1, when fed
   // alongside, must lose nothing.
-  task automatic stopped_run(logic [7:0] fed);
+  task automatic stopped_run(logic [7:0] fed, bit resume);
     logic [31:0] drops;
     logic [31:0] value [256];
     int stop_beat;
+    int resume_beat;
+    int frame_beat;
     int errors_before = errors;
     int wrong = 0;
     string condition;
 
     condition = fed[1] ? "carrier 0 antenna 1 stopped, carrier 1 fed" : "carrier 0 alone, antenna 1 stopped";
-    phase = fed[1] ? "stopped/with carrier 1" : "stopped/carrier 0 alone";
+    if (resume)
+      condition = {condition, ", resumed in slot 3"};
+    phase = {"stopped/", fed[1] ? "with carrier 1" : "carrier 0 alone", resume ? ", resumed" : ""};
     sink_mode = SINK_READY;
     pause_beat = -1;
     stream_mask = 16'hFFFF;
     set_lag(8'h00, 0);
     reset_both();
     load_case("stopped");
-    if (slot_starts < 7)
-      fatal($sformatf("case stopped has %0d slot starts, expected 7", slot_starts));
+    if (slot_starts < 6)
+      fatal($sformatf("case stopped has %0d slot starts, expected 6", slot_starts));
     stop_beat = slot_start_beat[1] + 400 * 16 + 1;
     if (stim[stop_beat][35:32] != 4'b1000)
       fatal($sformatf("case stopped: beat %0d is not carrier 0 antenna 1", stop_beat));
+    resume_beat = slot_start_beat[3] + 1;
+    if (stim[resume_beat][37:32] != 6'b011000)
+      fatal($sformatf("case stopped: beat %0d is not a slot start of carrier 0 antenna 1 without frame start", resume_beat));
+    frame_beat = slot_start_beat[4] + 1;
+    if (stim[frame_beat][37:32] != 6'b111000)
+      fatal($sformatf("case stopped: beat %0d is not a frame start of carrier 0 antenna 1", frame_beat));
     drive_point();
     write_case_config();
     clear_packets();
@@ -1672,7 +1702,7 @@ module rxeq_bench;
 
     // Packets marked as taken make any that arrives unexpected.
     for (int burst = 0; burst < burst_count; burst++)
-      if (burst_carrier[burst] == 0 && burst_ordinal[burst] >= 1) begin
+      if (burst_carrier[burst] == 0 && burst_ordinal[burst] >= 1 && !(resume && burst_ordinal[burst] >= 4)) begin
         packet_got[burst_second[burst]] = 1;
         if (burst_ordinal[burst] >= 2)
           packet_got[burst_first[burst]] = 1;
@@ -1680,31 +1710,58 @@ module rxeq_bench;
     check_packets = 1;
 
     stream_stop[1] = stop_beat;
+    stream_resume[1] = resume ? resume_beat : MAX_BEATS;
     watchdog_limit = cycle + longint'(2 * $countones(fed) * (beat_count / 16)) * BEAT_SPACING + 60000;
     start_feed(fed);
     wait_feed_done();
     wait_packets(20000);
     repeat (8000) @(negedge clk);
     stream_stop[1] = MAX_BEATS;
+    stream_resume[1] = MAX_BEATS;
+
+    // A packet of slots 4 and 5 seen before antenna 1's frame start went in was sent for an earlier slot.
+    if (resume)
+      for (int burst = 0; burst < burst_count; burst++)
+        if (burst_carrier[burst] == 0 && burst_ordinal[burst] >= 4)
+          for (int half = 0; half < 2; half++) begin
+            int index = half == 0 ? burst_first[burst] : burst_second[burst];
+            if (index >= 0 && packet_got[index] && packet_end[index] <= accept_cycle[frame_beat])
+              fail($sformatf("packet %s came at cycle %0d, before antenna 1's frame start of slot 4 was accepted at cycle %0d",
+                             user_text(expected_user(index)), packet_end[index], accept_cycle[frame_beat]));
+          end
 
     read_ok(ADDR_DROP_COUNT, drops);
-    if (drops[31:8] != 0 || drops[7:0] > 1)
+    if (resume && drops != 1)
+      fail($sformatf("DROP_COUNT reads %h with %s, expected exactly the slot-1 burst of carrier 0", drops, condition));
+    else if (!resume && (drops[31:8] != 0 || drops[7:0] > 1))
       fail($sformatf("DROP_COUNT reads %h with %s, expected at most the slot-1 burst of carrier 0", drops, condition));
     check_latency(8'h01, condition, 0);
+    if (resume)
+      for (int ordinal = 4; ordinal < 6; ordinal++)
+        check_latency(8'h01, condition, ordinal);
     if (fed[1])
       check_latency(8'h02, condition);
 
-    // Carrier 0's slot-0 and slot-1 sets hold its first two update counts. Slots 2 and 3 are never written. Carrier 1
-    // ends with the model's estimates.
+    // Carrier 0's slot-0 and slot-1 bursts write its first two update counts into slot sets 0 and 1. Resumed, its bursts
+    // of slots 4 and 5 write the same sets again with the next two counts and the model's contents. Sets 2 and 3 are
+    // never written. Carrier 1 ends with the model's estimates.
     read_estimates(value);
     for (int slot = 0; slot < 4; slot++) begin
-      logic [31:0] timing = value[slot * 8 + 6];
-      if (slot < 2 && timing[31:24] != 8'(2 * slot + 2))
-        fail($sformatf("timing word of carrier 0 slot %0d reads %h, expected update count %0d", slot, timing, 2 * slot + 2));
-      for (int word = 0; word < 8; word++)
-        if (slot >= 2 && value[slot * 8 + word] != 0)
-          fail($sformatf("estimate word %0d of carrier 0 slot %0d reads %h after the stop, expected 0", word, slot,
-                         value[slot * 8 + word]));
+      bit written = slot < 2;
+      int count = resume ? 2 * slot + 6 : 2 * slot + 2;
+      for (int word = 0; word < 8; word++) begin
+        logic [31:0] got = value[slot * 8 + word];
+        logic [31:0] model = est_expected[slot * 8 + word];
+        if (!written) begin
+          if (got != 0)
+            fail($sformatf("estimate word %0d of carrier 0 slot %0d reads %h, expected 0", word, slot, got));
+        end else if (word == 6) begin
+          if (got[31:24] != 8'(count) || resume && got[23:0] != model[23:0])
+            fail($sformatf("timing word of carrier 0 slot %0d reads %h, expected update count %0d%s", slot, got, count,
+                           resume ? $sformatf(" and the model's %h below it", model[23:0]) : ""));
+        end else if (resume && got != model)
+          fail($sformatf("estimate word %0d of carrier 0 slot %0d reads %h, expected %h", word, slot, got, model));
+      end
     end
     for (int index = 32; index < 64; index++)
       if (value[index] != est_expected[index]) begin
@@ -1718,8 +1775,14 @@ module rxeq_bench;
   endtask
 
   task automatic test_stopped();
-    stopped_run(8'h01);
-    stopped_run(8'h03);
+    stopped_run(8'h01, 0);
+    stopped_run(8'h03, 1);
+  endtask
+
+  // Fed alone, carrier 0 starts the second half of its slot-1 burst early, and that half still waits for samples above
+  // 399 when antenna 1 resumes. It must not read the resumed stream's slot-3 samples into the slot-1 burst.
+  task automatic test_resume_alone();
+    stopped_run(8'h01, 1);
   endtask
 
   // TEST: STOLEN BURSTS
@@ -2984,6 +3047,7 @@ module rxeq_bench;
       "axi_map": watchdog_limit = 20000;
       "skew": watchdog_limit = 100000;
       "stopped": watchdog_limit = 100000;
+      "resume_alone": watchdog_limit = 100000;
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
 
@@ -3016,6 +3080,7 @@ module rxeq_bench;
       "axi_map": test_axi_map();
       "skew": test_skew();
       "stopped": test_stopped();
+      "resume_alone": test_resume_alone();
       default: ;
     endcase
     if (run_worst_latency >= 0)
