@@ -77,7 +77,7 @@
       "+test=est_seqlock",
       "+test=axi_map",
       "+test=shift4",
-      "+test=paced"
+      "+test=paced,skew,stopped"
     ]
   },
   "spec": "doc/plan.rst",

@@ -2997,62 +2997,32 @@ module rxeq_bench;
 
   // RUN SELECTION
 
-  initial begin
-    int seed = 1;
-    bit lag_only;
-    int lag_carrier = 3;
-    int lag_count = 217;
-    int lag_gap = BEAT_SPACING;
-    bit lag_option;
-
-    shadow_defaults();
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    void'($value$plusargs("seed=%d", seed));
-    random_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
-    if (random_state == 0)
-      random_state = 1;
-    $display("NOTE test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
-
-    // LAG PHASE OPTIONS
-    lag_only = $test$plusargs("lag_only");
-    lag_option = lag_only;
-    if ($value$plusargs("lag_carrier=%d", lag_carrier))
-      lag_option = 1;
-    if ($value$plusargs("lag_periods=%d", lag_count))
-      lag_option = 1;
-    if ($value$plusargs("beat_gap=%d", lag_gap))
-      lag_option = 1;
-    if (lag_option && test_name != "paced")
-      fatal($sformatf("+lag_only, +lag_carrier, +lag_periods and +beat_gap belong to test paced, not %s", test_name));
-    if (lag_carrier < 0 || lag_carrier > 7)
-      fatal($sformatf("+lag_carrier=%0d is not a carrier", lag_carrier));
-    if (lag_count < 0)
-      fatal($sformatf("+lag_periods=%0d is negative", lag_count));
-    if (lag_gap < BEAT_SPACING)
-      fatal($sformatf("+beat_gap=%0d is below the stream's spacing of %0d cycles", lag_gap, BEAT_SPACING));
-
-    case (test_name)
-      "workload": watchdog_limit = 450000;
-      "stolen": watchdog_limit = 450000;
-      "shift4": watchdog_limit = 300000;
-      "paced": watchdog_limit = 400000;
-      "areset_alone": watchdog_limit = 240000;
-      "rst_alone": watchdog_limit = 150000;
-      "xfer_resets": watchdog_limit = 60000;
-      "reset_random": watchdog_limit = 260000;
-      "mbist_traffic": watchdog_limit = 250000;
-      "stall": watchdog_limit = 800000;
-      "est_seqlock": watchdog_limit = 240000;
-      "axi_map": watchdog_limit = 20000;
-      "skew": watchdog_limit = 100000;
-      "stopped": watchdog_limit = 100000;
-      "resume_alone": watchdog_limit = 100000;
-      default: fatal($sformatf("unknown test %s", test_name));
+  // Cycles that a test may take, 0 for a name that is no test.
+  function automatic longint test_cycles(string name);
+    case (name)
+      "workload": return 450000;
+      "stolen": return 450000;
+      "shift4": return 300000;
+      "paced": return 400000;
+      "areset_alone": return 240000;
+      "rst_alone": return 150000;
+      "xfer_resets": return 60000;
+      "reset_random": return 260000;
+      "mbist_traffic": return 250000;
+      "stall": return 800000;
+      "est_seqlock": return 240000;
+      "axi_map": return 20000;
+      "skew": return 100000;
+      "stopped": return 100000;
+      "resume_alone": return 100000;
+      default: return 0;
     endcase
+  endfunction
 
-    phase = test_name;
-    case (test_name)
+  task automatic run_test(string name, bit lag_only, int lag_carrier, int lag_count, int lag_gap);
+    phase = name;
+    watchdog_limit = cycle + test_cycles(name);
+    case (name)
       "workload": begin
         test_plain("workload", 1);
 
@@ -3083,6 +3053,57 @@ module rxeq_bench;
       "resume_alone": test_resume_alone();
       default: ;
     endcase
+  endtask
+
+  initial begin
+    int seed = 1;
+    bit lag_only;
+    int lag_carrier = 3;
+    int lag_count = 217;
+    int lag_gap = BEAT_SPACING;
+    bit lag_option;
+    string tests [$];
+    int first = 0;
+
+    shadow_defaults();
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
+    if (random_state == 0)
+      random_state = 1;
+    $display("NOTE test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+
+    // Sign-off takes twelve runs at most, so one run may name several tests, separated by commas.
+    for (int index = 0; index <= test_name.len(); index++)
+      if (index == test_name.len() || test_name.getc(index) == ",") begin
+        tests.push_back(test_name.substr(first, index - 1));
+        first = index + 1;
+      end
+    foreach (tests[index])
+      if (test_cycles(tests[index]) == 0)
+        fatal($sformatf("unknown test %s", tests[index]));
+
+    // LAG PHASE OPTIONS
+    lag_only = $test$plusargs("lag_only");
+    lag_option = lag_only;
+    if ($value$plusargs("lag_carrier=%d", lag_carrier))
+      lag_option = 1;
+    if ($value$plusargs("lag_periods=%d", lag_count))
+      lag_option = 1;
+    if ($value$plusargs("beat_gap=%d", lag_gap))
+      lag_option = 1;
+    if (lag_option && test_name != "paced")
+      fatal($sformatf("+lag_only, +lag_carrier, +lag_periods and +beat_gap belong to test paced, not %s", test_name));
+    if (lag_carrier < 0 || lag_carrier > 7)
+      fatal($sformatf("+lag_carrier=%0d is not a carrier", lag_carrier));
+    if (lag_count < 0)
+      fatal($sformatf("+lag_periods=%0d is negative", lag_count));
+    if (lag_gap < BEAT_SPACING)
+      fatal($sformatf("+beat_gap=%0d is below the stream's spacing of %0d cycles", lag_gap, BEAT_SPACING));
+
+    foreach (tests[index])
+      run_test(tests[index], lag_only, lag_carrier, lag_count, lag_gap);
     if (run_worst_latency >= 0)
       $display("FIGURE burst_latency_cycles %0d", run_worst_latency);
     $display("NOTE %s finished at cycle %0d", test_name, cycle);
