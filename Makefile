@@ -309,9 +309,10 @@ bench-lag-sweep: $(LAG_BENCH)
 # CAPTURE AND TRANSFER RUNS
 # skew feeds one carrier alone with either antenna ahead of the other, and
 # stopped ends one antenna of a carrier in slot 1, then in a second phase
-# feeds it again from slot 3. xfer_resets is run again here because only
+# feeds it again from slot 3, and resume_alone does the same with the
+# carrier fed alone. xfer_resets is run again here because only
 # this bench holds the check on the transfer fields.
-CAPTURE_RUNS := skew stopped xfer_resets
+CAPTURE_RUNS := skew stopped resume_alone xfer_resets
 
 bench-capture: $(LAG_BENCH)
 	@status=0; \
@@ -326,18 +327,6 @@ bench-capture: $(LAG_BENCH)
 	done; exit $$status
 
 .PHONY: bench-capture
-
-# resume_alone feeds carrier 0 alone and resumes its stopped antenna 1 with a
-# slot start that is no frame start, while the early second half of the
-# open slot-1 window still waits for samples.
-bench-resume: $(LAG_BENCH)
-	@log=$(LAG)/resume_alone.log; \
-	$(LAG_BENCH) +test=resume_alone +seed=1 +period_ns=8.695 > $$log 2>&1; \
-	echo "$$log:"; \
-	grep -E "^NOTE stopped result|^BENCH" $$log || echo "no verdict"; \
-	grep -v "^- " $$log | tail -1 | grep -qx "BENCH PASS"
-
-.PHONY: bench-resume
 
 # Every case under tests/cases must make its check fail, with its message.
 CASES := $(sort $(wildcard tests/cases/*.patch) $(wildcard tests/cases/*.sh))

@@ -77,7 +77,7 @@
       "+test=est_seqlock",
       "+test=axi_map",
       "+test=shift4",
-      "+test=paced,skew,stopped"
+      "+test=paced,skew,stopped,resume_alone"
     ]
   },
   "spec": "doc/plan.rst",

@@ -182,8 +182,11 @@ A stream takes part in no event:
 The *level* of a carrier, which a second half that starts before its window
 closes reads up to (Scheduling), is the sample counter of the stream in the
 older slot. That is the smaller counter when both streams are in one slot,
-the counter of the stream one slot behind, and the counter of a stream that
-takes part in no event for being two slots behind.
+and the counter of the stream one slot behind. While either stream takes
+part in no event for being two slots behind, the level is 0. Such a stream
+may start again in a later slot, and its counter would then let a waiting
+half read that slot's samples. The waiting half instead gives way at the
+carrier's next midamble event, which drops its burst.
 
 Correlation (``rxeq_corr``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -156,14 +156,14 @@ module rxeq_capture (
   always_comb begin
     for (int l = 0; l < 2; l++) begin
       // The level is the count of the stream in the older slot, or of the
-      // one further behind when both are in the same slot. A stream two
-      // slots behind holds the level at its own count.
+      // one further behind when both are in the same slot. It is 0 while a
+      // stream is two slots behind, because such a stream may start again
+      // in a later slot, and its count would then pace a waiting half with
+      // samples of that slot.
       slot[l]     = number[2*l];
       position[l] = count[2*l];
-      if (behind[2*l+1]) begin
-        level[l] = count[2*l+1];
-      end else if (behind[2*l]) begin
-        level[l] = count[2*l];
+      if (behind[2*l] || behind[2*l+1]) begin
+        level[l] = '0;
       end else if (number[2*l] == number[2*l+1] + 2'd1) begin
         level[l] = count[2*l+1];
       end else if (number[2*l+1] == number[2*l] + 2'd1) begin
