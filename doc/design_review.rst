@@ -24,9 +24,10 @@ Each row names what covers it on the final build:
 - the project's own checks by their make target,
 - earlier runs by their name in the run table.
 
-The status column gives the result in the sign-off of record of release
-1.1, which is part_rel11 for the partition and top_rel11 for the top. A later change to
-the architecture is reviewed the same way and added here.
+The status column gives the result in the sign-off of the new layout after
+release 1.1, which is part_rel12 for the partition and top_rel12 for the
+top. A later change to the architecture is reviewed the same way and added
+here.
 
 .. list-table::
    :header-rows: 1
@@ -138,8 +139,8 @@ the architecture is reviewed the same way and added here.
        wrappers' idle-cycle assertions at all 18 SRAMs in every bench run
        on the RTL,
        ``test=mbist_traffic`` (traffic running while ``mbist_en`` changes)
-     - passes: ``mbist`` setup slack at the slow corner 0.167 ns in the
-       partition and 0.427 ns at the top
+     - passes: ``mbist`` setup slack at the slow corner 0.156 ns in the
+       partition and 0.252 ns at the top
    * - L4
      - With 8 lanes a trellis step takes two cycles. Updating metrics in place
        lets second-cycle states read first-cycle results of the same step, at
@@ -173,7 +174,7 @@ the architecture is reviewed the same way and added here.
        the whole die, stitched to the partitions' TopMetal1 straps.
      - sign-off check ``ir`` at both levels at the workload's power,
        ``make check-tm2`` on the top's final GDS
-     - passes: 0.122% in the partition and 0.69% at the top against 0.8%,
+     - passes: 0.084% in the partition and 0.68% at the top against 0.8%,
        closest wide TopMetal2 pair 6.09 um apart
    * - B2
      - The burst buffer and survivor store side by side at mid-height leave
@@ -204,7 +205,7 @@ the architecture is reviewed the same way and added here.
      - Rows of about 65 um lie above ring buffer 0, and the spare reach is
        measured on the placed design.
      - ``make check-shares`` (spare share and reach at each level)
-     - passes: 146.7 um in the partition, 147.9 um beside the partitions
+     - passes: 144.2 um in the partition, 143.9 um beside the partitions
        and 145.0 um in the top's strip
    * - R1
      - Packets carried no slot number, so after a dropped burst the sink
@@ -365,9 +366,10 @@ marked C.
        count of the stream in the older slot. The supported lead is stated
        (64 periods for antenna 0, 7 for antenna 1) and derived in the
        specification.
-     - ``test=skew`` in ``make bench-capture`` (leads of -7, 0, 15, 40 and
-       64 at burst starts 35 and 4)
-     - STATUS_C1
+     - ``test=paced,skew,stopped,resume_alone`` in sign-off's bench, and
+       ``make bench-capture`` (antenna 1 ahead by 64 and 7 periods, antenna
+       0 ahead by 0, 15 and 64, at burst starts 35 and 4)
+     - passes
    * - C2
      - Antenna 1 of a carrier stopped at sample 400 of slot 1. Its flag from
        slot 1 stayed set, so antenna 0 alone raised a midamble event in
@@ -376,12 +378,16 @@ marked C.
        slot 2 came out, built from antenna 1's old words.
      - high
      - A stream that falls two slots behind the other takes part in no event
-       until its next frame-start marker. The documents say that a stream
-       may stop and that the burst whose window it leaves open may be
-       dropped and counted.
-     - ``test=stopped`` in ``make bench-capture`` (five slots after the
-       stop, alone and beside the other carrier)
-     - STATUS_C2
+       until its next frame-start marker, and the carrier's level is 0
+       meanwhile, so a half that waits for samples cannot read those of a
+       later slot when the stream starts again. The documents say that a
+       stream may stop and that the burst whose window it leaves open may
+       be dropped and counted.
+     - ``test=paced,skew,stopped,resume_alone`` in sign-off's bench, and
+       ``make bench-capture`` (the stop alone and beside the other carrier,
+       and the stopped antenna fed again from a slot start that is no frame
+       start, with and without the other carrier)
+     - passes
    * - C3
      - ``aresetn`` asserted between ``aclk`` edges in the cycle in which
        the ``clk`` side takes a write. ``xfer_write`` was cleared
@@ -397,7 +403,7 @@ marked C.
        between edges around the write's take, and in ``make bench-capture``
        a bound check that every field the ``clk`` side reads changes only
        at a rising ``aclk`` edge
-     - STATUS_C3
+     - passes
    * - C4
      - Every mode held ``scan_en`` by case analysis, so the input delays on
        it applied nowhere and no report timed the scan-enable tree against
@@ -409,4 +415,5 @@ marked C.
        The integration notes give ``scan_en`` a budget in ``shift`` alone.
      - ``slack`` and ``clocks`` in both sign-off runs, mode ``shift``;
        ``make checks`` (``scan_enable_setup`` and ``scan_enable_hold``)
-     - STATUS_C4
+     - passes: from ``scan_en`` in ``shift``, flat setup slack +25.508 ns
+       and hold slack +0.579 ns

@@ -34,3 +34,7 @@ rxeq_top,top_held,final,0.107,0.000,0.136,0,0,261604,9aac22b,clean checkout on p
 rxeq_top,top_rrc_place,final,0.419,0.000,0.053,0,,249614,9cfbc5f,trial on part_clean's views: top global placement at a density of at least 0.45 keeps the sample path west of u_est; RRC path +2.895 with no repeater; ECO changed nothing; partial signoff (slack clocks ir) only
 rxeq_part,part_rel11,final,0.167,0.000,0.077,0,0,648681,7fd9a76,release 1.1 sign-off of record from a clean checkout (flow at 7b44568 and 882cc02); preempting scheduler; 34983 cells; 55.3% routed; die 1050 x 1859.76; grounded-fill bound setup 0.157; whole signoff PASS (29 checks) and --release PASS (30)
 rxeq_top,top_rel11,final,0.427,0.000,0.072,0,0,250262,7fd9a76,release 1.1 sign-off of record from a clean checkout on part_rel11 (flow at 882cc02; die held at 1.0 size from e866fbd); top placement density 0.45; ECO nothing to repair; RRC path +3.311; grounded-fill bound setup 0.228; whole signoff PASS (30 checks)
+rxeq_part,part_rel12a,final,0.239,0.000,0.036,0,0,646275,0fdbfd0,first rebuild for the capture and transfer mends from a clean checkout; every check passes but mutants (23 of 30: three survivors in the new capture logic that the bench then did not reach)
+rxeq_top,top_rel12a,final,0.185,0.000,0.092,0,6,249068,0fdbfd0,first rebuild on part_rel12a; fails crossings (726 unlisted in shift with scan_en free) and DRC (six TV2.b markers where the grid stitch met the VSS drop's at the core's top edge); stopped
+rxeq_part,part_rel12,final,0.156,0.000,0.054,0,0,651003,2487fa1,sign-off of record of the new layout from the same clone (flow at 2487fa1); level 0 while a stream is two slots behind; 34780 cells; 55.3% routed; die 1050 x 1863.54; SIGNOFF PASS (29 checks)
+rxeq_top,top_rel12,final,0.252,0.000,0.083,0,0,249030,2487fa1,sign-off of record of the new layout on part_rel12 (grid stitch from 49b608e; shift crossings from 93cb7f4); SIGNOFF PASS (30 checks); flat clock skew 0.753 ns against 0.7 fails the own check
