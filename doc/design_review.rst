@@ -81,8 +81,9 @@ here.
        BIST holds the port) and the merge's bounded-wait assertion are
        checked in every bench run on the RTL. The round-robin arbiter has
        a formal proof (``formal/run.sh``, in ``make ci``).
-     - passes: 1,361 cycles at 8 lanes, 1,249 at 16, lagged carriers
-       included
+     - passes: 1,361 cycles at 8 lanes, lagged carriers included; at 16
+       lanes the workload passes in sign-off's extra bench run (1,249 cycles
+       on release 1.1's RTL)
    * - O4
      - A stolen burst carries normal training sequence 2. Correlating only the
        configured sequence gives wrong timing and taps, and the soft bits go

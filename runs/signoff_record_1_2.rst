@@ -163,6 +163,7 @@ What was not run or not met
 
 - The flat clock skew (above), listed in signoff/pending.
 - ``signoff run --release`` was not run on this build.
-- The lag sweep and the 16-lane workload were run on the RTL of 2487fa1
-  outside ``make signoff`` (run table rows of the sweep's run record and
-  ``make bench-lanes16``).
+- The lag sweep ran on the RTL of 2487fa1 outside ``make signoff`` (run
+  record Lagged-carrier sweep): 192 of 192 runs pass, with the same figures
+  as on release 1.1. ``make bench-lanes16`` was not run again; the 16-lane
+  workload passes in the top's sign-off run as its extra bench.
