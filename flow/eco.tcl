@@ -51,6 +51,33 @@ foreach pin [get_pins */CLK] {
         set clean 0
     }
 }
+
+# The spread of clock arrival over the partition's registers at the slow
+# corner, clock gates left out
+proc register_spread {} {
+    set early ""
+    set late ""
+    foreach pin [get_pins */CLK] {
+        if {[string match *lgcp* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq ""} continue
+        if {$early eq "" || $arrival < $early} {
+            set early $arrival
+        }
+        if {$late eq "" || $arrival > $late} {
+            set late $arrival
+        }
+    }
+    return [list $early $late]
+}
+set skew_target 0.6
+if {$::env(LEVEL) eq "rxeq_part"} {
+    lassign [register_spread] early late
+    puts [format "registers clocked from %.3f to %.3f ns at the slow corner" $early $late]
+    if {$late - $early > $skew_target} {
+        set clean 0
+    }
+}
 if {$clean} {
     set summary [open $reports/$output.txt w]
     puts $summary [join $routed \n]
@@ -97,6 +124,39 @@ foreach pin [get_pins */CLK] {
         -buffer_name eco_clock_$eco_clocks -net_name eco_clock_$eco_clocks
     puts "clock pin [get_full_name $pin] at [format %.3f $slew] ns gets eco_clock_$eco_clocks"
     incr eco_clocks
+}
+
+# REGISTER TREE DELAY
+# The tree builder balances the register tree against the branches behind
+# the clock gates on placement estimates. Routed, those branches came out
+# up to 0.6 ns later than the register tree, and the spread over the
+# partition's registers broke the flat skew limit of 0.7 ns. Buffers are
+# added at the register tree's root, one at a time, while the spread is
+# over 0.6 ns and each buffer narrows it. The 0.1 ns left covers this
+# round's reroute and the offsets between partitions at the top. Setup
+# repair below then mends the paths into the gated branches, which lose
+# the same delay.
+set balance_buffers 0
+if {$::env(LEVEL) eq "rxeq_part"} {
+    set root [$block findInst clkbuf_regs_0_clk]
+    if {$root eq "NULL"} {
+        error "no register tree root clkbuf_regs_0_clk"
+    }
+    lassign [register_spread] early late
+    while {$late - $early > $skew_target} {
+        set net [[$root findITerm X] getNet]
+        set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+        insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$net getName]] -load_pins $loads \
+            -buffer_name clock_balance_$balance_buffers -net_name clock_balance_$balance_buffers
+        lassign [register_spread] new_early new_late
+        puts [format "register tree delay %d: registers from %.3f to %.3f ns" $balance_buffers $new_early $new_late]
+        incr balance_buffers
+        if {$new_late - $new_early >= $late - $early} {
+            error "a register tree delay buffer did not narrow the spread"
+        }
+        set early $new_early
+        set late $new_late
+    }
 }
 
 # SIZING ON EXTRACTED PARASITICS
@@ -456,6 +516,6 @@ set_thread_count $threads
 
 set summary [open $reports/$output.txt w]
 puts $summary [join $routed \n]
-puts $summary "$eco_clocks clock pins buffered, $upsized cells upsized, $rerouted nets routed again, $rounds rounds of antenna repair"
+puts $summary "$eco_clocks clock pins buffered, $balance_buffers register tree delay buffers, $upsized cells upsized, $rerouted nets routed again, $rounds rounds of antenna repair"
 close $summary
 write_db $out/$output.odb
