@@ -71,7 +71,8 @@ proc register_spread {} {
     return [list $early $late]
 }
 set skew_target 0.6
-if {$::env(LEVEL) eq "rxeq_part"} {
+set balance [expr {$::env(LEVEL) eq "rxeq_part" && $input eq "eco"}]
+if {$balance} {
     lassign [register_spread] early late
     puts [format "registers clocked from %.3f to %.3f ns at the slow corner" $early $late]
     if {$late - $early > $skew_target} {
@@ -130,14 +131,15 @@ foreach pin [get_pins */CLK] {
 # The tree builder balances the register tree against the branches behind
 # the clock gates on placement estimates. Routed, those branches came out
 # up to 0.6 ns later than the register tree, and the spread over the
-# partition's registers broke the flat skew limit of 0.7 ns. Buffers are
-# added at the register tree's root, one at a time, while the spread is
-# over 0.6 ns and each buffer narrows it. The 0.1 ns left covers this
-# round's reroute and the offsets between partitions at the top. Setup
-# repair below then mends the paths into the gated branches, which lose
-# the same delay.
+# partition's registers broke the flat skew limit of 0.7 ns. In the second
+# round, whose parasitics include the first round's reroute of the clock
+# nets, buffers are added at the register tree's root one at a time, while
+# the spread is over 0.6 ns and each buffer narrows it. The 0.1 ns left
+# covers this round's reroute and the offsets between partitions at the
+# top. Paths from the register tree into the gated branches lose the same
+# delay, and are mended below.
 set balance_buffers 0
-if {$::env(LEVEL) eq "rxeq_part"} {
+if {$balance} {
     set root [$block findInst clkbuf_regs_0_clk]
     if {$root eq "NULL"} {
         error "no register tree root clkbuf_regs_0_clk"
@@ -159,6 +161,55 @@ if {$::env(LEVEL) eq "rxeq_part"} {
     }
 }
 
+# HOLD CELLS ON SETUP PATHS
+# Hold repair after the tree put delay cells on shared paths to meet hold
+# on one branch, and a delay cell of 0.77 ns then stood on the worst setup
+# path with 0.5 ns of hold to spare at the fast corner. A delay cell on a
+# path under the setup margin steps down to a smaller one, and last to a
+# buffer, while every hold path through it keeps 0.1 ns at the fast and
+# typical corners.
+set setup_margin 0.15
+set hold_floor 0.1
+set smaller_delay {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1
+    sg13g2_dlygate4sd1_1 sg13g2_buf_1}
+proc hold_through {inst} {
+    set worst ""
+    foreach corner {fast typ} {
+        foreach path [find_timing_paths -path_delay min -through [get_pins $inst/X] -scene $corner -group_path_count 1] {
+            set slack [get_property $path slack]
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+            }
+        }
+    }
+    return $worst
+}
+set delay_cells [dict create]
+foreach path [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 -slack_max $setup_margin] {
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+        set inst [get_cells -of_objects $pin]
+        if {[string match sg13g2_dlygate* [get_property $inst ref_name]]} {
+            dict set delay_cells [get_full_name $inst] 1
+        }
+    }
+}
+set delay_steps 0
+foreach name [dict keys $delay_cells] {
+    while {[dict exists $smaller_delay [set cell [get_property [get_cells $name] ref_name]]]} {
+        replace_cell [get_cells $name] [dict get $smaller_delay $cell]
+        set hold [hold_through $name]
+        if {$hold ne "" && $hold < $hold_floor} {
+            replace_cell [get_cells $name] $cell
+            break
+        }
+        incr delay_steps
+        puts "$name from $cell to [dict get $smaller_delay $cell], hold through it $hold ns"
+    }
+}
+puts "$delay_steps delay cell steps down on setup paths, slow setup [format %.3f [worst_slack -max -scene slow]]"
+
 # SIZING ON EXTRACTED PARASITICS
 # repair_design and repair_timing estimate every net that they touch from
 # the global route, which read the long nets here up to 0.8 ns faster than
@@ -171,7 +222,6 @@ if {$::env(LEVEL) eq "rxeq_part"} {
 # which no extraction sees. With the fill kept clear of the nets of the
 # slowest paths, grounded fill took up to 0.06 ns from them
 # (runs/fill_timing.rst).
-set setup_margin 0.15
 proc larger_cell {cell} {
     if {![regexp {^(.*)_(\d+)$} $cell -> base size]} {
         return ""
