@@ -24,10 +24,9 @@ Each row names what covers it on the final build:
 - the project's own checks by their make target,
 - earlier runs by their name in the run table.
 
-The status column gives the result in the sign-off of the new layout after
-release 1.1, which is part_rel12 for the partition and top_rel12 for the
-top. A later change to the architecture is reviewed the same way and added
-here.
+The status column gives the result in the sign-off of release 1.2, which
+is part_rel12b for the partition and top_rel12b for the top. A later
+change to the architecture is reviewed the same way and added here.
 
 .. list-table::
    :header-rows: 1
@@ -140,8 +139,8 @@ here.
        wrappers' idle-cycle assertions at all 18 SRAMs in every bench run
        on the RTL,
        ``test=mbist_traffic`` (traffic running while ``mbist_en`` changes)
-     - passes: ``mbist`` setup slack at the slow corner 0.156 ns in the
-       partition and 0.252 ns at the top
+     - passes: ``mbist`` setup slack at the slow corner 0.118 ns in the
+       partition and 0.231 ns at the top
    * - L4
      - With 8 lanes a trellis step takes two cycles. Updating metrics in place
        lets second-cycle states read first-cycle results of the same step, at
@@ -416,5 +415,5 @@ marked C.
        The integration notes give ``scan_en`` a budget in ``shift`` alone.
      - ``slack`` and ``clocks`` in both sign-off runs, mode ``shift``;
        ``make checks`` (``scan_enable_setup`` and ``scan_enable_hold``)
-     - passes: from ``scan_en`` in ``shift``, flat setup slack +25.508 ns
-       and hold slack +0.579 ns
+     - passes: from ``scan_en`` in ``shift``, flat setup slack +25.690 ns
+       and hold slack +0.391 ns

@@ -9,12 +9,12 @@ give what the chip team needs to place the block, feed it, clock it, test
 it and sign it off.
 
 Figures from the layout are taken from the build of record, which was made
-from a clean checkout: the partition of run part_rel12 under the top of run
-top_rel12. Each table names the run that gave its figures, so that a new
+from a clean checkout: the partition of run part_rel12b under the top of
+run top_rel12b. Each table names the run that gave its figures, so that a new
 build refreshes them table by table. ``make handoff`` writes the views of
 that build to build/handoff with a MANIFEST.
 
-Both levels pass sign-off (part_rel12 and top_rel12).
+Both levels pass sign-off (part_rel12b and top_rel12b).
 
 Outline and pins
 ----------------
@@ -37,7 +37,7 @@ south        ``s_axi_*``, from x = 2,412.5 to 2,563.7 um      106   Metal4
 ============ ================================================ ===== ===========
 
 Exact pin shapes are in the LEF abstract, which the read-back holds equal to
-the routed database (top_rel12).
+the routed database (top_rel12b).
 
 Supply
 ------
@@ -49,31 +49,31 @@ bar and the ``VSS`` taps drop to a TopMetal1 bar, and TopMetal2 straps of
 both nets run south over the whole block.
 
 The peak load is a slot with bursts on all eight carriers. The sign-off run
-top_rel12 measured 120.0 mW for it (typical corner, the workload of the
+top_rel12b measured 120.1 mW for it (typical corner, the workload of the
 testbench on the final netlist, each partition at its own run's 24.7 mW).
-The table gives each tap's current at 1.25 times that power (150.0 mW,
-125.0 mA per net at 1.2 V). The split between taps comes from the same
+The table gives each tap's current at 1.25 times that power (150.1 mW,
+125.1 mA per net at 1.2 V). The split between taps comes from the same
 run's static IR analysis at the workload's power, as the current in the
 grid segments that leave each tap, scaled by 1.25.
 
 ====== ============== ========== ============
 net    x (um)         width (um) current (mA)
 ====== ============== ========== ============
-VDD    475.36         10         31.7
-VDD    1,315.36       10         25.8
+VDD    475.36         10         31.8
+VDD    1,315.36       10         25.7
 VDD    2,155.36       10         20.5
 VDD    2,995.36       10         22.5
-VDD    3,835.36       10         24.5
+VDD    3,835.36       10         24.6
 VSS    505.36         10         29.8
 VSS    1,345.36       10         25.4
 VSS    2,185.36       10         22.5
 VSS    3,025.36       10         23.2
-VSS    3,865.36       10         24.1
+VSS    3,865.36       10         24.2
 ====== ============== ========== ============
 
-The block's own static drop at the workload's power is 0.33% (3.93 mV) on
-``VDD`` and 0.68% (8.22 mV) on ``VSS`` (top_rel12), and 0.08% inside a
-partition (part_rel12), against the specification's 0.8% at each level. Of
+The block's own static drop at the workload's power is 0.30% (3.62 mV) on
+``VDD`` and 0.70% (8.37 mV) on ``VSS`` (top_rel12b), and 0.08% inside a
+partition (part_rel12b), against the specification's 0.8% at each level. Of
 the 24 mV (2%) per rail at 1.25 times peak power, each level of the block
 takes half, so the drop in the chip's ring up to the taps is not the
 block's to judge. Note that the power rests on the kit's typical SRAM
@@ -106,23 +106,20 @@ register of both levels (the partitions' registers through their own
 trees).
 
 ============================= ============= ============= =============
-figure (top_rel12)            slow          typical       fast
+figure (top_rel12b)           slow          typical       fast
 ============================= ============= ============= =============
-``clk`` insertion, abstract   2.92 to 3.76  1.88 to 2.46  1.29 to 1.72
-``aclk`` insertion, abstract  2.99 to 3.06  1.90 to 1.94  1.29 to 1.33
-``clk`` flat, 15,489 regs     2.94 to 3.69                1.34 to 1.78
-``clk`` skew, flat            0.753                       0.446
-``aclk`` flat, 69 regs        3.03 to 3.09                1.33 to 1.37
+``clk`` insertion, abstract   3.11 to 3.75  2.00 to 2.45  1.38 to 1.71
+``aclk`` insertion, abstract  3.12 to 3.17  1.98 to 2.02  1.36 to 1.39
+``clk`` flat, 15,489 regs     3.12 to 3.68                1.39 to 1.78
+``clk`` skew, flat            0.557                       0.385
+``aclk`` flat, 69 regs        3.15 to 3.20                1.40 to 1.43
 ============================= ============= ============= =============
 
 All figures are in ns, for a rising edge at the pin. The limits are the
-specification's 5.1 ns insertion and 0.7 ns skew. The flat skew at the slow
-corner misses that limit by 0.053 ns inside the partitions, whose registers
-span 2.94 to 3.68 ns. The latest are those of the matched filter, behind a
-clock gate whose clock input has a repair buffer of its own. The abstract's
-``clk`` maximum lies 0.08 ns above the flat registers' at the slow corner,
-because it counts the partitions' SRAM clock pins (up to 3.76 ns), and
-0.07 ns below them at the fast corner.
+specification's 5.1 ns insertion and 0.7 ns skew. The abstract's ``clk``
+maximum lies 0.07 ns above the flat registers' at the slow corner, because
+it counts the partitions' SRAM clock pins (up to 3.75 ns), and 0.07 ns
+below them at the fast corner.
 
 Port budgets
 ------------
@@ -160,7 +157,7 @@ the late arrival that its ``-max`` delays add and the early one that its
 ``-min`` delays add, and it sets the clocks propagated. The figures depend
 on the corner, so there is one SDC for each level, mode and corner. They
 were measured by ``make handoff`` on the layout that is handed off
-(top_rel12 and part_rel12, with their SPEF), with the clock-arrival script
+(top_rel12b and part_rel12b, with their SPEF), with the clock-arrival script
 that sign-off installs and in the same kind of session as sign-off: one
 OpenROAD session for each mode and corner, clocks propagated, 5% OCV. Each SDC names that run, the sha1
 of the database and SPEF that were timed and the commit that wrote it.
@@ -169,9 +166,9 @@ The modes give the same figures.
 ========== ========= ================================= ============= =============
 level      clock     register at the slow corner       slow (ns)     fast (ns)
 ========== ========= ================================= ============= =============
-top        ``clk``   ``u_est_store.write_word[3]_reg`` 3.496, 3.163  1.493, 1.351
-top        ``aclk``  ``u_regs.s_axi_rresp[1]_reg``     3.211, 2.905  1.386, 1.254
-partition  ``clk``   ``u_ring0.rdata[2]_reg``          2.194, 1.985  0.918, 0.831
+top        ``clk``   ``u_rrc.marker_line[23]_reg``     3.592, 3.250  1.535, 1.389
+top        ``aclk``  ``u_regs.s_axi_rdata[25]_reg``    3.337, 3.019  1.451, 1.313
+partition  ``clk``   ``u_lsfit.tag_step[0][5]_reg``    2.323, 2.102  0.974, 0.881
 ========== ========= ================================= ============= =============
 
 Each pair is the late and the early arrival. The fast corner picks a
@@ -222,13 +219,13 @@ shift clock.
 ============== ============================== ========== =====================
 level          ``scan_in``, ``scan_out`` bits chains     longest chain (flops)
 ============== ============================== ========== =====================
-top            0 to 7                         8          231 (top_rel12)
-partition p    8+8p to 15+8p                  8 each     434 (part_rel12)
+top            0 to 7                         8          231 (top_rel12b)
+partition p    8+8p to 15+8p                  8 each     434 (part_rel12b)
 ============== ============================== ========== =====================
 
 A load of the longest chain takes 434 shift cycles, 21.7 us at 20 MHz. The
-top holds 1,686 scan flops (top_rel12) and each partition 3,468
-(part_rel12). The scan outputs are driven by the last flop of each chain.
+top holds 1,686 scan flops (top_rel12b) and each partition 3,468
+(part_rel12b). The scan outputs are driven by the last flop of each chain.
 
 Memory BIST
 -----------
@@ -260,8 +257,8 @@ layers, and the core ring reaches the taps from the north on TopMetal2.
 The GDS contains the block's density fill on every layer from Activ to
 TopMetal2 and the fill cells of both levels. The chip's own fill must stay
 outside the outline. The merged GDS of the block passes the kit's density
-rules, and each level passes its DRC, LVS and antenna checks (part_rel12
-and top_rel12).
+rules, and each level passes its DRC, LVS and antenna checks (part_rel12b
+and top_rel12b).
 
 Views
 -----
@@ -363,9 +360,9 @@ Known limits
 
 - The abstract's arcs are single figures for a sharp edge at each pin. With
   the SDC's ``sg13g2_buf_4`` drivers, the routed top's port slack is up to
-  43 ps below the abstract's at the slow corner (``scan_in[33]``, setup),
-  35 ps at the typical corner and 30 ps at the fast corner, where the
-  largest gap is a hold check on ``scan_in[38]`` (top_rel12).
+  53 ps below the abstract's at the slow corner (``scan_in[36]``, setup),
+  31 ps at the typical corner and 27 ps at the fast corner, where the
+  largest gap is a hold check on ``scan_in[38]`` (top_rel12b).
 - The abstract holds no on-chip variation inside the block. The chip must
   derate its arcs, and the flat sign-off with 5% OCV stays the reference.
 - ``rst_n``, ``aresetn`` and ``mbist_en`` are bounded by a maximum delay
@@ -375,14 +372,14 @@ Known limits
   the flow extracted. Sign-off extracts its own, so the port slacks of
   sign-off and of the delivered SDCs differ by the change in arrival
   between the two extractions. That change was not measured on
-  top_rel12.
+  top_rel12b.
 - The parasitics hold no coupling to the density fill, because extraction
   reads the routed database and the fill lies in the GDS alone. A bound is
-  run with every metal fill shape grounded. In part_rel12 it moves the
-  worst setup slack at the slow corner from +0.189 to +0.166 ns and leaves
+  run with every metal fill shape grounded. In part_rel12b it moves the
+  worst setup slack at the slow corner from +0.167 to +0.072 ns and leaves
   the worst hold slack at the fast corner at +0.062 ns (Metal fill in the
-  timing). In top_rel12 it moves the worst setup slack at the slow corner
-  from +0.249 to +0.212 ns and the worst hold slack at the fast corner from
-  +0.085 to +0.090 ns.
-- The partition has 34,780 cells against 17,000 planned (part_rel12). Its
+  timing). In top_rel12b it moves the worst setup slack at the slow corner
+  from +0.239 to +0.186 ns and the worst hold slack at the fast corner from
+  +0.048 to +0.076 ns.
+- The partition has 34,780 cells against 17,000 planned (part_rel12b). Its
   utilization after routing is 55.3% against the specification's 54%.

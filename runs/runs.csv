@@ -38,3 +38,5 @@ rxeq_part,part_rel12a,final,0.239,0.000,0.036,0,0,646275,0fdbfd0,first rebuild f
 rxeq_top,top_rel12a,final,0.185,0.000,0.092,0,6,249068,0fdbfd0,first rebuild on part_rel12a; fails crossings (726 unlisted in shift with scan_en free) and DRC (six TV2.b markers where the grid stitch met the VSS drop's at the core's top edge); stopped
 rxeq_part,part_rel12,final,0.156,0.000,0.054,0,0,651003,2487fa1,sign-off of record of the new layout from the same clone (flow at 2487fa1); level 0 while a stream is two slots behind; 34780 cells; 55.3% routed; die 1050 x 1863.54; SIGNOFF PASS (29 checks)
 rxeq_top,top_rel12,final,0.252,0.000,0.083,0,0,249030,2487fa1,sign-off of record of the new layout on part_rel12 (grid stitch from 49b608e; shift crossings from 93cb7f4); SIGNOFF PASS (30 checks); flat clock skew 0.753 ns against 0.7 fails the own check
+rxeq_part,part_rel12b,final,0.118,0.000,0.054,0,0,651123,bab9f23,release 1.2 sign-off from the same clone (partition from its ECO); the ECO's second round delays the register tree at its root by two buffers and steps one delay cell down to a buffer; registers at the slow corner 2.053 to 2.627 ns from its own pin; SIGNOFF PASS (29 checks) and --release PASS (30)
+rxeq_top,top_rel12b,final,0.231,0.000,0.049,0,0,248560,bab9f23,release 1.2 sign-off on part_rel12b (top from its floorplan on the new views; ECO unchanged); flat clock skew 0.557 ns; every own check passes; SIGNOFF PASS (30 checks)

@@ -1,5 +1,5 @@
-Sign-off of the new layout: part_rel12 and top_rel12
-====================================================
+Sign-off of the new layout: part_rel12b and top_rel12b
+======================================================
 
 How it was run
 --------------
@@ -28,25 +28,44 @@ commit      what it changed, and what ran again
             the bench's capture runs in sign-off's twelfth run. ``make
             signoff``: the partition from synthesis, its sign-off run beside
             the top's build from synthesis, then the top's sign-off run and
-            every own check
+            every own check (part_rel12, top_rel12). Every check passed but
+            the flat clock skew, 0.753 ns against 0.7 ns
+bab9f23     the partition's ECO delays the register tree in its second
+            round and steps down delay cells on setup paths (run record
+            Flat clock skew of the new layout). ``make signoff``: the
+            partition from its ECO, the top from its floorplan, both
+            sign-off runs and every own check (part_rel12b, top_rel12b);
+            then ``signoff run --release`` at both levels and ``make
+            handoff``
 =========== =============================================================
 
-The commits after 2487fa1 change only documents, run records and the
-layout picture.
+The commits after bab9f23 change only documents, run records, the
+hand-off's run labels and the layout picture.
+
+The last lines of the four runs on this build::
+
+    SIGNOFF PASS rxeq_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS rxeq_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF PASS rxeq_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS rxeq_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The first two are ``make signoff``'s runs with ``--record``, the last two
+``signoff run --release`` into folders of their own.
 
 Partition
 ---------
 
-part_rel12: SIGNOFF PASS with 29 checks passing.
+part_rel12b: SIGNOFF PASS with 29 checks passing, and ``signoff run
+--release`` SIGNOFF PASS with 30.
 
 ============================= ================ ================
-figure                        part_rel11       part_rel12
+figure                        part_rel11       part_rel12b
                               (release 1.1)    (release 1.2)
 ============================= ================ ================
 synthesized cells             34,983           34,780
 die (um)                      1,050 x 1,859.76 1,050 x 1,863.54
 utilization, routed           55.3%            55.3%
-setup slack, slow             +0.167 ns        +0.156 ns
+setup slack, slow             +0.167 ns        +0.118 ns
 hold slack, fast              +0.077 ns        +0.054 ns
 IR drop                       0.122%           0.084%
 power, workload               24.7 mW          24.7 mW
@@ -55,33 +74,39 @@ mutants, all and control      26/30, 17/20     26/30, 17/20
 line and branch coverage      98.7%, 97.7%     99.0%, 97.9%
 ============================= ================ ================
 
-The partition's global route read -0.450 ns on the ACS metric paths, the
-routed database -0.166 ns on two endpoints, and the ECO's first round met
-setup (+0.185 ns) by upsizing 21 cells. Its core follows the synthesized
+The partition's global route read -0.450 ns on the ACS metric paths and
+the routed database -0.166 ns on two endpoints. The ECO's first round met
+setup (+0.170 ns) by upsizing 19 cells. Its second round added two delay
+buffers at the register tree's root, stepped one delay cell down to a
+buffer and upsized 17 cells (+0.181 ns). Its core follows the synthesized
 area at the specification's 54%, so it came out 3.78 um taller than in
 release 1.1.
 
 Top
 ---
 
-top_rel12: SIGNOFF PASS with 30 checks passing.
+top_rel12b: SIGNOFF PASS with 30 checks passing, and ``signoff run
+--release`` SIGNOFF PASS with 31.
 
 ============================= ================ ================
-figure                        top_rel11        top_rel12
-                              (release 1.1)    (new layout)
+figure                        top_rel11        top_rel12b
+                              (release 1.1)    (release 1.2)
 ============================= ================ ================
 die (um)                      4,365.6 x        4,365.6 x
                               2,176.8          2,176.8
-cell area                     250,262 um2      249,030 um2
-wire length                   1,311,306 um     1,307,881 um
-setup slack, slow             +0.427 ns        +0.252 ns
-hold slack, fast              +0.072 ns        +0.083 ns
-IR drop                       0.69%            0.68%
-power, workload               119.9 mW         120.0 mW
+cell area                     250,262 um2      248,560 um2
+wire length                   1,311,306 um     1,301,270 um
+setup slack, slow             +0.427 ns        +0.231 ns
+hold slack, fast              +0.072 ns        +0.049 ns
+IR drop                       0.69%            0.70%
+power, workload               119.9 mW         120.1 mW
 burst latency (locked figure) 1,361 cycles     1,361 cycles
 mutants, all and control      29/30, 15/20     29/30, 15/20
 line and branch coverage      99.0%, 98.3%     99.2%, 98.4%
 ============================= ================ ================
+
+The top's routed database met timing and every electrical limit, so both
+rounds of its ECO left it unchanged.
 
 The first top of the new layout (top_rel12a, at 0fdbfd0) failed two
 checks. Its crossing search in ``shift``, where ``scan_en`` is now free,
@@ -103,7 +128,7 @@ Hand-off
 
 ``make handoff`` on this build: SDC READ-BACK PASS with the largest slack
 difference 0.01 ps against 1 ps, HANDOFF CHECK PASS with the largest port
-difference 43 ps against 60 ps (``scan_in[33]``, setup, slow corner).
+difference 53 ps against 60 ps (``scan_in[36]``, setup, slow corner).
 ``make handoff-compare`` holds the top's abstract to release 1.0's::
 
     279 pins in the reference, 279 now, 2 of them supplies; outline 4365.6 BY 2176.8 at None
@@ -115,21 +140,21 @@ Own checks
 ===================================== =====================================
 check                                 result
 ===================================== =====================================
-flat timing, both netlists            setup +0.222 ns slow, hold +0.054 ns
+flat timing, both netlists            setup +0.160 ns slow, hold +0.049 ns
                                       fast; from ``scan_en`` in ``shift``
-                                      setup +25.508 ns slow, hold +0.579 ns
+                                      setup +25.690 ns slow, hold +0.391 ns
                                       fast
-flat clock tree, slow                 FAIL: skew 0.753 ns against 0.7 ns,
-                                      insertion 3.69 ns over 15,489
+flat clock tree                       skew 0.557 ns slow, 0.385 ns fast;
+                                      insertion 3.677 ns slow over 15,489
                                       registers
-shares                                decap 79.8% (partition), 90.8% (top);
-                                      spares 2.09% and 6.48%; reach 144.2 um
+shares                                decap 79.9% (partition), 90.8% (top);
+                                      spares 2.09% and 6.50%; reach 144.2 um
                                       (partition), 145.0 um strip, 143.9 um
                                       beside the partitions
-fill bound, partition                 setup +0.189 to +0.166 ns, hold
+fill bound, partition                 setup +0.167 to +0.072 ns, hold
                                       +0.062 ns with and without fill
-fill bound, top                       setup +0.249 to +0.212 ns, hold
-                                      +0.085 to +0.090 ns
+fill bound, top                       setup +0.239 to +0.186 ns, hold
+                                      +0.048 to +0.076 ns
 kit density, top                      Metal1 to Metal5 40.5, 39.7, 38.6,
                                       44.0 and 36.3%; 0 markers
 fill pieces                           every metal fill shape at least 2.0
@@ -139,31 +164,22 @@ partition edge band                   0 pairs under the fill spacings
 stricter antenna deck                 0 markers
 gate-level shift, reset, BIST         pass on both final netlists; the BIST
                                       fault case fails as it must
-bad inputs                            every case fails with its message,
-                                      the new scan-enable case included
+bad inputs                            every case fails with its message
 ===================================== =====================================
 
-The flat clock check fails. Inside each partition the registers span
-2.937 to 3.676 ns at the slow corner, 0.739 ns, against 0.511 ns over the
-whole block in release 1.1. The latest are u_mfc's, behind its clock gate.
-The partition's ECO gave that gate's clock input a buffer of its own,
-because its slew at the slow corner (0.306 ns) was above the 0.15 ns that
-the ECO keeps for sign-off's clock-slew limit, and the buffer delays every
-register behind the gate::
+The first build of this layout (part_rel12, top_rel12) failed the flat
+clock check with 0.753 ns. Its cause and fix are in the run record Flat
+clock skew of the new layout::
 
-    FAIL skew/clk/func/slow: 0.753 ns from 2.937 ns at u_part0/u_mlse.u_acs.metric[263]_reg/CLK to 3.690 ns at u_part3/u_mfc.acc_im_low[20]_reg/CLK, limit 0.7 ns
-    NOTE latency/clk/func/slow/u_part0: 3468 registers, 2.937 to 3.676 ns
-
-Sign-off's own clock check of the partition passed (its skew figure
-0.696 ns). The mend lies in the partition's ECO or clock tree and needs
-both levels laid out again, which was not done.
+    PASS skew/clk/func/slow: 0.557 ns from 3.120 ns at u_part0/u_mlse.u_acs.metric[263]_reg/CLK to 3.677 ns at u_part3/u_mfc.acc_im_low[20]_reg/CLK, limit 0.7 ns
 
 What was not run or not met
 ---------------------------
 
-- The flat clock skew (above), listed in signoff/pending.
-- ``signoff run --release`` was not run on this build.
+- The grounded-fill bound leaves the partition 0.072 ns of setup on the
+  path into ``u_mfc.m1_a_q[14]_reg``, against 0.166 ns in part_rel12.
 - The lag sweep ran on the RTL of 2487fa1 outside ``make signoff`` (run
   record Lagged-carrier sweep): 192 of 192 runs pass, with the same figures
-  as on release 1.1. ``make bench-lanes16`` was not run again; the 16-lane
-  workload passes in the top's sign-off run as its extra bench.
+  as on release 1.1. The RTL has not changed since.
+- ``make bench-lanes16`` ran on the same RTL outside ``make signoff``:
+  BENCH PASS, burst latency 1,249 cycles, as on release 1.1.

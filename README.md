@@ -12,29 +12,30 @@ one hardened partition (`rxeq_part`) and 18 SRAMs.
 ![Top level after routing: four partitions under the north supply band, the strip with its logic and two SRAMs along the south edge](runs/rxeq_top_final.png)
 
 The picture is drawn by `flow/picture.py` from the routed top of the
-sign-off run top_rel12, with the partitions shown as their abstracts.
+sign-off run top_rel12b, with the partitions shown as their abstracts.
 
-## Status of the new layout
+## Release 1.2
 
-Release 1.1 (commit 7fd9a76) is the last declared release. Four faults
-were found in it since: a window close lost when one antenna runs ahead
-into the next slot, midamble events from one antenna after the other
-stream stops, `aresetn` clearing the transfer's write flag while the
-`clk` side may be taking the write, and a `scan_en` that no mode timed
-(run record Faults after release 1.1). Each is mended at its cause, with
-a bench case or check that fails on release 1.1, and both levels were laid
-out again.
+Release 1.2 is declared with this README, on the layout built at commit
+bab9f23. Release 1.1 (commit 7fd9a76) is the one before it. Four faults were found in 1.1:
+a window close lost when one antenna runs ahead into the next slot,
+midamble events from one antenna after the other stream stops, `aresetn`
+clearing the transfer's write flag while the `clk` side may be taking the
+write, and a `scan_en` that no mode timed (run record Faults after release
+1.1). Each is mended at its cause, with a bench case or check that fails
+on release 1.1, and both levels were laid out again.
 
 The new layout gives SIGNOFF PASS in the whole sign-off runs of both levels
-(part_rel12 with 29 checks, top_rel12 with 30), made by `make signoff` in a
-clean checkout and carried on from the stage that changed after each fix,
-with the last run at commit 2487fa1 (run record Sign-off of the new
-layout). Every own check of that run passes but one: the flat clock
-skew at the slow corner is 0.753 ns against the specification's 0.7 ns,
-listed in signoff/pending. Release 1.2 is therefore not declared. `make
-handoff` built and read back the views of this layout, and `make
-handoff-compare` holds the top's abstract to release 1.0's. `signoff run
---release` was not run on it.
+(part_rel12b with 29 checks, top_rel12b with 30) and in `signoff run
+--release` at both levels (30 and 31 checks). It was made by `make
+signoff` in a clean checkout, carried on from the stage that changed after
+each fix, with the last run at commit bab9f23 (run record Sign-off of the
+new layout). Every own check of that run passes. The first build of the
+layout missed the flat clock skew (0.753 ns against 0.7 ns), and the
+partition's ECO now balances its register tree against the gated branches
+(run record Flat clock skew of the new layout). `make handoff` built and
+read back the views of this layout, and `make handoff-compare` holds the
+top's abstract to release 1.0's.
 
 What changed since release 1.1:
 - A carrier's midamble event and window close are judged slot by slot
@@ -54,42 +55,46 @@ What changed since release 1.1:
   (Kaikoura-RXEQ interface, Sample stream).
 - The top's grid stitch stops at the core's top edge, which the taller
   partition now meets (TopVia2 spacing).
+- The partition's ECO delays its register tree at the root in its second
+  round, so that the registers' clock arrival spreads by at most 0.6 ns
+  inside the partition. It also steps down a hold delay cell that stands
+  on a setup path while hold keeps 0.1 ns through it.
 
 ## Targets and results
 
 The figures come from the last `make signoff` of the new layout at commit
-2487fa1 (runs part_rel12 and top_rel12 in the run table, and the sign-off
-figures table, both under runs/). Timing is at the slow corner (1.08 V,
+bab9f23 (runs part_rel12b and top_rel12b in the run table, and the
+sign-off figures table, both under runs/). Timing is at the slow corner (1.08 V,
 125 C) with 5% OCV and 0.26 ns setup uncertainty, from extracted parasitics
 of the routed layouts. These parasitics leave out the metal fill, whose
 effect is bounded by `make fill-timing` (last row).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns) | partition +0.156 ns; top +0.252 ns | part_rel12, top_rel12 |
-| hold | no miss at any corner | partition +0.054 ns; top +0.083 ns | part_rel12, top_rel12 |
-| burst latency after window close | at most 3,000 cycles, with the streams of each partition fed at one rate, each within 16 samples of the others | 1,361 cycles in the workload run, whose lagged-carrier phase runs at the fastest feed (8 lanes); with 16 lanes it passes in sign-off's extra bench run of top_rel12 (1,249 cycles in `make bench-lanes16` on release 1.1's RTL, not run again); the lag sweep on the new RTL at most 1,370 at the bench rate and 1,302 at the down-converter's rate | bench, `make bench-lanes16`, `make bench-lag-sweep` |
+| core clock | 115 MHz (8.695 ns) | partition +0.118 ns; top +0.231 ns | part_rel12b, top_rel12b |
+| hold | no miss at any corner | partition +0.054 ns; top +0.049 ns | part_rel12b, top_rel12b |
+| burst latency after window close | at most 3,000 cycles, with the streams of each partition fed at one rate, each within 16 samples of the others | 1,361 cycles in the workload run, whose lagged-carrier phase runs at the fastest feed (8 lanes); 1,249 cycles with 16 lanes (`make bench-lanes16` on the RTL of release 1.2, and sign-off's extra bench run of top_rel12b); the lag sweep on the new RTL at most 1,370 at the bench rate and 1,302 at the down-converter's rate | bench, `make bench-lanes16`, `make bench-lag-sweep` |
 | antenna skew | antenna 0 up to 64 sample periods ahead, antenna 1 up to 7 | every packet equal to the model and no drop, one carrier fed alone at the fastest rate, with antenna 1 ahead by 64 and 7 and antenna 0 ahead by 0, 15 and 64 | `test=paced,skew,stopped,resume_alone`, `make bench-capture` |
-| scan enable timing | 20 ns in `shift` | flat worst slack from `scan_en`: setup +25.508 ns (slow), hold +0.579 ns (fast) | `make checks`, `slack` |
+| scan enable timing | 20 ns in `shift` | flat worst slack from `scan_en`: setup +25.690 ns (slow), hold +0.391 ns (fast) | `make checks`, `slack` |
 | soft bits against the reference model | every bit | equal in every bench run | `bench` (16 of 16 items) |
-| mutants | 85% of 30, 70% of 20 in control | top draw 97% (29 of 30) and 75% (15 of 20); partition draw 87% (26 of 30) and 85% (17 of 20) | top_rel12, part_rel12 |
-| line and branch coverage | 90% each | 99.2% lines, 98.4% branches (top); 99.0% and 97.9% (partition) | top_rel12, part_rel12 |
-| partition cells | 17,000 planned, 34,000 locked ceiling | 34,780 synthesized (34,659 without buffers and ties, within the check's 51,000) | part_rel12 |
-| partition utilization | 54% within 2 points, after routing | 55.3% (cells 651,003 um2, macros 399,182 um2, core 1,900,472 um2) | part_rel12 |
-| partition die area | at most 2,120,000 um2 | 1,956,717 um2 (1,050 x 1,863.54 um) | part_rel12 |
-| top die area | at most 10,200,000 um2 | 9,503,038 um2 (4,365.6 x 2,176.8 um, as in release 1.0) | top_rel12 |
-| channels between partitions | under 40 um | 30 um | top_rel12 |
-| routing | no overflow, no DRC | 0 router violations and DRC clean at both levels | part_rel12, top_rel12 |
-| metal density after fill | 35% to 60% (Metal1 to Metal5) | top: Metal1 40.5%, Metal2 39.7%, Metal3 38.6%, Metal4 44.0%, Metal5 36.3%; 0 markers | `make fill-check` on top_rel12 |
+| mutants | 85% of 30, 70% of 20 in control | top draw 97% (29 of 30) and 75% (15 of 20); partition draw 87% (26 of 30) and 85% (17 of 20) | top_rel12b, part_rel12b |
+| line and branch coverage | 90% each | 99.2% lines, 98.4% branches (top); 99.0% and 97.9% (partition) | top_rel12b, part_rel12b |
+| partition cells | 17,000 planned, 34,000 locked ceiling | 34,780 synthesized (34,659 without buffers and ties, within the check's 51,000) | part_rel12b |
+| partition utilization | 54% within 2 points, after routing | 55.3% (cells 651,123 um2, macros 399,182 um2, core 1,900,472 um2) | part_rel12b |
+| partition die area | at most 2,120,000 um2 | 1,956,717 um2 (1,050 x 1,863.54 um) | part_rel12b |
+| top die area | at most 10,200,000 um2 | 9,503,038 um2 (4,365.6 x 2,176.8 um, as in release 1.0) | top_rel12b |
+| channels between partitions | under 40 um | 30 um | top_rel12b |
+| routing | no overflow, no DRC | 0 router violations and DRC clean at both levels | part_rel12b, top_rel12b |
+| metal density after fill | 35% to 60% (Metal1 to Metal5) | top: Metal1 40.5%, Metal2 39.7%, Metal3 38.6%, Metal4 44.0%, Metal5 36.3%; 0 markers | `make fill-check` on top_rel12b |
 | metal fill pieces | the kit's MFil.a1 and MFil.b under both readings | at least 2.0 um wide and 0.65 um apart on Metal1 to Metal5 | `make check-fill-pieces` |
-| IR drop | 0.8% | partition 0.084%, top 0.68% | part_rel12, top_rel12 |
-| decap | at least half the filler area | partition 79.8%, top 90.8% | `make check-shares` |
-| spare cells | 1.5% of cell area, reach 150 um | partition 2.09%, 144.2 um; top 6.48%, 143.9 um beside the partitions and 145.0 um in the strip | `make check-shares` |
-| clock tree | insertion within 5.1 ns flat, skew 0.7 ns | **missed**: 3.69 ns and 0.753 ns at the slow corner over 15,489 registers (0.446 ns at the fast corner) | `make checks` |
+| IR drop | 0.8% | partition 0.084%, top 0.70% | part_rel12b, top_rel12b |
+| decap | at least half the filler area | partition 79.9%, top 90.8% | `make check-shares` |
+| spare cells | 1.5% of cell area, reach 150 um | partition 2.09%, 144.2 um; top 6.50%, 143.9 um beside the partitions and 145.0 um in the strip | `make check-shares` |
+| clock tree | insertion within 5.1 ns flat, skew 0.7 ns | 3.677 ns and 0.557 ns at the slow corner over 15,489 registers (skew 0.385 ns at the fast corner) | `make checks` |
 | scan chains | at most 600 flops | 434 (partition), 231 (top) | `make final-targets` |
 | TopMetal2 wide-line spacing (TM2.bR) | 5 um | closest wide pair 6.09 um | `make check-tm2` |
 | partition edge band | the kit's fill spacing | 0 pairs under MxFil.c or TM1Fil.c | `make check-edge` |
-| metal fill in the timing | bounded | partition: grounded fill takes setup from +0.189 to +0.166 ns; top: from +0.249 to +0.212 ns; hold at the fast corner +0.062 ns with and without it (partition), and from +0.085 to +0.090 ns (top); both PASS | `make fill-timing` |
+| metal fill in the timing | bounded | partition: grounded fill takes setup from +0.167 to +0.072 ns; top: from +0.239 to +0.186 ns; hold at the fast corner +0.062 ns with and without it (partition), and from +0.048 to +0.076 ns (top); both PASS | `make fill-timing` |
 
 ## Status
 
@@ -113,34 +118,32 @@ Closed:
   holds the top's clock trunk out of its detailed route, and metal fill
   that keeps clear of the slowest paths' wires and meets both readings of
   the kit's fill rules.
-- Sign-off of the new layout: part_rel12 and top_rel12 give SIGNOFF PASS.
+- Sign-off of release 1.2: part_rel12b and top_rel12b give SIGNOFF PASS,
+  and `signoff run --release` passes at both levels on the same build.
 - The project's own checks on both final layouts, each seen to fail on its
   bad inputs and run by `make signoff`: flat timing with the scan enable,
   the shares, the routed utilization and floorplan targets, the gate-level
   shift, reset and BIST simulations, the kit's density rules, the fill
   pieces, TopMetal2 spacing, the partition-edge band, the stricter antenna
-  deck and the fill bound at both levels. The flat clock tree is the one
-  that fails (below).
+  deck and the fill bound at both levels. All of them pass on release
+  1.2's layout.
 - The hand-off views (`make handoff`) with their read-back: stand-alone
   SDCs read back where the sign-off command's files cannot be seen, LEFs
   with antenna figures, and the top's abstract held to release 1.0's
   (`make handoff-compare`).
 
 Open:
-- The flat clock skew at the slow corner is 0.753 ns against the
-  specification's 0.7 ns (signoff/pending). Inside each partition the
-  registers span 2.94 to 3.68 ns. The latest are the matched filter's,
-  behind a clock gate whose clock input the partition's ECO gave a buffer
-  of its own for clock slew. In release 1.1 the flat skew was 0.511 ns.
-  The mend is in the partition's clock tree or its ECO, and needs both
-  levels laid out again.
-- Release 1.2 is not declared until that check passes, and `signoff run
-  --release` was not run on the new layout.
 - The partition holds 34,780 cells against 17,000 planned (8 lanes).
 - Sign-off reads the partitions as black boxes at the top, so the spacing
   between the top's wires and the partitions' fill in the edge strips is
   held by `make check-edge` alone.
 - Weaknesses found and not yet answered:
+  - With every metal fill shape grounded, the partition keeps 0.072 ns of
+    setup on its worst path (0.166 ns in the first build of this layout),
+    although the fill keeps clear of that path's nets.
+  - The tree builder's register tree alone spreads by 0.55 ns at the slow
+    corner, and the balance against the gated branches is set only after
+    routing, by the ECO's root delay.
   - The reference model applies the midamble event and window close as
     release 1.1 did, so the skew and stopped cases are generated with the
     streams in step and the bench applies the lead or the stop. No run
