@@ -1264,6 +1264,14 @@ paths between the top and a partition see the same arrival at both ends.
 arrival, because ``aclk``-to-``clk`` paths are timed. Leaf clusters hold at
 most 8 sinks, the kit's fanout limit.
 
+Inside a partition the tree builder makes one tree for the registers and
+another for the SRAMs and the three clock gates, and balances them on
+placement estimates. Routed, the gated branches come out later. The
+partition's ECO therefore delays the register tree at its root, after the
+first round's reroute, until the registers' clock arrivals spread by at
+most 0.6 ns at the slow corner. That leaves 0.1 ns of the flat skew limit
+for the top's input slew and the offsets between partitions.
+
 .. list-table::
    :header-rows: 1
    :widths: 50 25 25
