@@ -307,12 +307,14 @@ bench-lag-sweep: $(LAG_BENCH)
 .PHONY: bench-lag bench-lag-sweep
 
 # CAPTURE AND TRANSFER RUNS
-# skew feeds one carrier alone with either antenna ahead of the other, and
+# skew feeds one carrier alone with either antenna ahead of the other.
+# skew_pair feeds carriers 0 and 1 together with the lead on both, carrier 1
+# one period behind so that its first half waits behind carrier 0's, and
 # stopped ends one antenna of a carrier in slot 1, then in a second phase
 # feeds it again from slot 3, and resume_alone does the same with the
 # carrier fed alone. xfer_resets is run again here because only
 # this bench holds the check on the transfer fields.
-CAPTURE_RUNS := skew stopped resume_alone xfer_resets
+CAPTURE_RUNS := skew skew_pair stopped resume_alone xfer_resets
 
 bench-capture: $(LAG_BENCH)
 	@status=0; \

@@ -368,7 +368,10 @@ marked C.
        specification.
      - ``test=paced,skew,stopped,resume_alone`` in sign-off's bench, and
        ``make bench-capture`` (antenna 1 ahead by 64 and 7 periods, antenna
-       0 ahead by 0, 15 and 64, at burst starts 35 and 4)
+       0 ahead by 0, 15 and 64, at burst starts 35 and 4, and in
+       ``skew_pair`` antenna 0 ahead by 64 and antenna 1 by 7 on both
+       carriers of partition 0, the second waiting behind the first's
+       whole first half)
      - passes
    * - C2
      - Antenna 1 of a carrier stopped at sample 400 of slot 1. Its flag from

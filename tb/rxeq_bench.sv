@@ -1586,21 +1586,26 @@ module rxeq_bench;
   // waits for samples up to the window end, and carrier 1 starts every burst at 4. Every packet must equal the model's,
   // none may be dropped and every burst must meet the latency limit.
   task automatic skew_run(int carrier, int lead);
-    logic [7:0] fed = 8'(1 << carrier);
+    set_lag(8'h00, 0);
+    lead_run($sformatf("skew/carrier %0d lead %0d", carrier, lead), 8'(1 << carrier), $sformatf("carrier %0d alone", carrier),
+             lead);
+  endtask
+
+  // Case skew on the carriers in fed, with the carrier lags set by the caller and the antenna lead on top
+  task automatic lead_run(string name, logic [7:0] fed, string carriers, int lead);
     logic [31:0] drops;
     int errors_before = errors;
     int expected = 0;
     string condition;
 
     if (lead >= 0)
-      condition = $sformatf("carrier %0d alone, antenna 0 ahead by %0d periods", carrier, lead);
+      condition = $sformatf("%s, antenna 0 ahead by %0d periods", carriers, lead);
     else
-      condition = $sformatf("carrier %0d alone, antenna 1 ahead by %0d periods", carrier, -lead);
-    phase = $sformatf("skew/carrier %0d lead %0d", carrier, lead);
+      condition = $sformatf("%s, antenna 1 ahead by %0d periods", carriers, -lead);
+    phase = name;
     sink_mode = SINK_READY;
     pause_beat = -1;
     stream_mask = 16'hFFFF;
-    set_lag(8'h00, 0);
     reset_both();
     load_case("skew");
     drive_point();
@@ -1614,7 +1619,7 @@ module rxeq_bench;
 
     antenna_lag[0] = lead < 0 ? -lead : 0;
     antenna_lag[1] = lead > 0 ? lead : 0;
-    watchdog_limit = cycle + longint'(2 * (beat_count / 16 + longest_lag())) * BEAT_SPACING + 60000;
+    watchdog_limit = cycle + longint'(2 * $countones(fed) * (beat_count / 16 + longest_lag())) * BEAT_SPACING + 60000;
     start_feed(fed);
     wait_feed_done();
     wait_packets(20000);
@@ -1646,6 +1651,27 @@ module rxeq_bench;
       skew_run(0, leads[index]);
     foreach (odd_leads[index])
       skew_run(1, odd_leads[index]);
+  endtask
+
+  // Carriers 0 and 1 share partition 0 and are fed together at the fastest pace, so a sample period lasts four beats
+  // (80 cycles), and the antenna lead applies to both. Carrier 1 runs one period behind, the least lag that puts its slot
+  // phase behind carrier 0's. Its midamble event then comes 120 cycles after carrier 0's, once carrier 0's first half
+  // has started to correlate, so carrier 1's first half waits behind the whole of carrier 0's (about 5,800 cycles)
+  // before its own correlation and fit. A longer lag would shorten that wait. With antenna 0 ahead by 64, carrier 1's
+  // filter starts with its antenna 0 counter near 468, and the filter-start check would drop the burst from 487.
+  localparam int PAIR_LAG = 1;
+
+  task automatic test_skew_pair();
+    int leads [3] = '{0, 64, -7};
+    string carriers = $sformatf("carriers 0 and 1, carrier 1 behind by %0d period", PAIR_LAG);
+
+    if (PAIR_LAG != 1)
+      carriers = {carriers, "s"};
+    foreach (leads[index]) begin
+      set_lag(8'h02, PAIR_LAG);
+      lead_run($sformatf("skew_pair/lead %0d", leads[index]), 8'h03, carriers, leads[index]);
+    end
+    set_lag(8'h00, 0);
   endtask
 
   // TEST: STOPPED STREAM
@@ -3013,6 +3039,7 @@ module rxeq_bench;
       "est_seqlock": return 240000;
       "axi_map": return 20000;
       "skew": return 100000;
+      "skew_pair": return 100000;
       "stopped": return 100000;
       "resume_alone": return 100000;
       default: return 0;
@@ -3049,6 +3076,7 @@ module rxeq_bench;
       "est_seqlock": test_est_seqlock();
       "axi_map": test_axi_map();
       "skew": test_skew();
+      "skew_pair": test_skew_pair();
       "stopped": test_stopped();
       "resume_alone": test_resume_alone();
       default: ;

@@ -74,7 +74,7 @@ effect is bounded by `make fill-timing` (last row).
 | core clock | 115 MHz (8.695 ns) | partition +0.118 ns; top +0.231 ns | part_rel12b, top_rel12b |
 | hold | no miss at any corner | partition +0.054 ns; top +0.049 ns | part_rel12b, top_rel12b |
 | burst latency after window close | at most 3,000 cycles, with the streams of each partition fed at one rate, each within 16 samples of the others | 1,361 cycles in the workload run, whose lagged-carrier phase runs at the fastest feed (8 lanes); 1,249 cycles with 16 lanes (`make bench-lanes16` on the RTL of release 1.2, and sign-off's extra bench run of top_rel12b); the lag sweep on the new RTL at most 1,370 at the bench rate and 1,302 at the down-converter's rate | bench, `make bench-lanes16`, `make bench-lag-sweep` |
-| antenna skew | antenna 0 up to 64 sample periods ahead, antenna 1 up to 7 | every packet equal to the model and no drop, one carrier fed alone at the fastest rate, with antenna 1 ahead by 64 and 7 and antenna 0 ahead by 0, 15 and 64 | `test=paced,skew,stopped,resume_alone`, `make bench-capture` |
+| antenna skew | antenna 0 up to 64 sample periods ahead, antenna 1 up to 7 | every packet equal to the model and no drop, one carrier fed alone at the fastest rate, with antenna 1 ahead by 64 and 7 and antenna 0 ahead by 0, 15 and 64; the same with carriers 0 and 1 fed together and carrier 1's first half waiting behind carrier 0's, with antenna 0 ahead by 0 and 64 and antenna 1 by 7 on both (worst latency 632 cycles) | `test=paced,skew,stopped,resume_alone`, `make bench-capture` |
 | scan enable timing | 20 ns in `shift` | flat worst slack from `scan_en`: setup +25.690 ns (slow), hold +0.391 ns (fast) | `make checks`, `slack` |
 | soft bits against the reference model | every bit | equal in every bench run | `bench` (16 of 16 items) |
 | mutants | 85% of 30, 70% of 20 in control | top draw 97% (29 of 30) and 75% (15 of 20); partition draw 87% (26 of 30) and 85% (17 of 20) | top_rel12b, part_rel12b |
@@ -205,9 +205,10 @@ Outside CI:
 - `make handoff-compare` holds the handed-off top abstract to release
   1.0's outline, pins and supply taps.
 - `make bench-lanes16` runs the workload with 16 lanes.
-- `make bench-capture` runs the antenna-skew, stopped-stream and resumed
-  stream cases, and the reset sweep with the check that every transfer
-  field the `clk` side reads changes only at an `aclk` edge.
+- `make bench-capture` runs the antenna-skew cases (one carrier alone and
+  both carriers of partition 0), the stopped-stream and resumed stream
+  cases, and the reset sweep with the check that every transfer field the
+  `clk` side reads changes only at an `aclk` edge.
 
 Tools the project needs, all used where they are installed:
 
