@@ -146,8 +146,11 @@ Open:
     routing, by the ECO's root delay.
   - The reference model applies the midamble event and window close as
     release 1.1 did, so the skew and stopped cases are generated with the
-    streams in step and the bench applies the lead or the stop. No run
-    leads one antenna with both carriers of a partition fed.
+    streams in step and the bench applies the lead or the stop.
+  - The run that leads one antenna with both carriers of a partition fed
+    (`skew_pair`) runs in `make bench-capture` only, not in sign-off's
+    bench, and only with carrier 1 one period behind carrier 0. It was
+    added after the sign-off of release 1.2, on the same RTL.
   - The bound check on the transfer fields runs in `make bench-capture`
     only, because sign-off's bench may not bind into the design.
   - The top's timing abstract has no input-slew dependence and no on-chip
