@@ -183,3 +183,11 @@ What was not run or not met
   as on release 1.1. The RTL has not changed since.
 - ``make bench-lanes16`` ran on the same RTL outside ``make signoff``:
   BENCH PASS, burst latency 1,249 cycles, as on release 1.1.
+- After these runs the bench gained the run ``skew_pair`` (both carriers
+  of partition 0 fed with an antenna lead) and ``skew`` now shares its
+  task, at commit a535e52. The RTL and the layout did not change. With the
+  bench of 5adfc51 the partition's ``bench``, ``coverage``, ``gatesim`` and
+  ``mutants`` were run again on this build with ``--only`` (4 of 4 pass,
+  mutants 26 of 30 and 17 of 20), the top's ``gatesim`` likewise (24 of 24
+  items), and the top's ``bench``, ``coverage`` and ``mutants`` in CI
+  (29 of 30 and 15 of 20). The whole runs above were not repeated.
