@@ -313,8 +313,11 @@ bench-lag-sweep: $(LAG_BENCH)
 # stopped ends one antenna of a carrier in slot 1, then in a second phase
 # feeds it again from slot 3, and resume_alone does the same with the
 # carrier fed alone. xfer_resets is run again here because only
-# this bench holds the check on the transfer fields.
-CAPTURE_RUNS := skew skew_pair stopped resume_alone xfer_resets
+# this bench holds the check on the transfer fields. capture_frame,
+# capture_stop_frame and capture_split_start start a carrier's streams partway
+# through case late_start: across the first frame start after rst_n, with one
+# antenna stopped before it, and on either side of a slot-start marker.
+CAPTURE_RUNS := skew skew_pair stopped resume_alone xfer_resets capture_frame capture_stop_frame capture_split_start
 
 bench-capture: $(LAG_BENCH)
 	@status=0; \
@@ -322,7 +325,7 @@ bench-capture: $(LAG_BENCH)
 	    log=$(LAG)/capture_$$run.log; \
 	    $(LAG_BENCH) +test=$$run +seed=1 +period_ns=8.695 > $$log 2>&1 || status=1; \
 	    echo "$$log:"; \
-	    grep -E "^NOTE (skew|stopped) result|^NOTE [0-9]+ reset episodes" $$log; \
+	    grep -E "^NOTE (skew|stopped|capture) result|^NOTE [0-9]+ reset episodes" $$log; \
 	    grep "^BENCH" $$log || echo "no verdict"; \
 	    if grep -q -E "^BENCH FAIL|%Error" $$log; then status=1; fi; \
 	    grep -v "^- " $$log | tail -1 | grep -qx "BENCH PASS" || status=1; \

@@ -369,6 +369,7 @@ module rxeq_bench;
   int feed_order [MAX_BEATS];          // case beat presented at each feed position
   int carrier_lag [8] = '{default: 0}; // sample periods by which each carrier is fed behind the case
   int antenna_lag [2] = '{default: 0}; // and each antenna, on top of its carrier's lag
+  int stream_first [16] = '{default: 0}; // case beat from which stream 2c+a is fed
   int stream_stop [16] = '{default: MAX_BEATS}; // case beat from which stream 2c+a is no longer fed
   int stream_resume [16] = '{default: MAX_BEATS}; // and from which it is fed again
   int pause_beat = -1;                 // case beat after which the feed stops for pause_cycles
@@ -441,9 +442,13 @@ module rxeq_bench;
 
   // STREAM DRIVERS
 
+  function automatic bit stream_fed(int stream, int beat);
+    return beat >= stream_first[stream] && (beat < stream_stop[stream] || beat >= stream_resume[stream]);
+  endfunction
+
   function automatic bit beat_fed(int beat);
     logic [3:0] stream = {stim[beat][34:32], stim[beat][35]};
-    return feed_mask[stim[beat][34:32]] && stream_mask[stream] && (beat < stream_stop[stream] || beat >= stream_resume[stream]);
+    return feed_mask[stim[beat][34:32]] && stream_mask[stream] && stream_fed(stream, beat);
   endfunction
 
   always @(negedge clk) begin
@@ -1811,6 +1816,265 @@ module rxeq_bench;
     stopped_run(8'h01, 1);
   endtask
 
+  // TEST: LATE START
+
+  // Case late_start holds six slots with frame starts in slots 0 and 4. Carrier 0 starts every burst at 35, so its
+  // second halves read up to sample 499 and wait for it, and carrier 1 starts every burst at 4. A run feeds its carriers
+  // from a period partway through the case, each stream from a first beat of its own, so a carrier can send a burst
+  // only from the first slot whose marker both its streams were fed. The design numbers a carrier's slots by antenna
+  // 0's markers counted from rst_n, so packets and estimates are expected under that number, not the case's.
+  localparam int MIDAMBLE_INPUT = 283;     // input sample whose filter output is slot sample 275
+  localparam int WINDOW_INPUT = 507;       // and slot sample 499
+
+  int slot_period [8];                     // sample period of each slot-start marker of the case
+  logic [31:0] late_estimate [256];
+  logic [31:0] late_mask [256];            // bits of each estimate word that the run can predict
+
+  function automatic int stream_beat(int carrier, int antenna, int period);
+    return 16 * period + 2 * carrier + antenna;
+  endfunction
+
+  // Both streams were fed the slot's marker and the input beat that completes the event.
+  function automatic bit event_fed(int carrier, int ordinal, int input_sample);
+    for (int antenna = 0; antenna < 2; antenna++)
+      if (!stream_fed(2 * carrier + antenna, stream_beat(carrier, antenna, slot_period[ordinal]))
+          || !stream_fed(2 * carrier + antenna, stream_beat(carrier, antenna, slot_period[ordinal] + input_sample)))
+        return 0;
+    return 1;
+  endfunction
+
+  // Halves that cannot come are marked as taken, so that one arriving is unexpected. Every expected first half writes
+  // the estimates of its slot with the next even update count. A word of the model's store is predicted only if the
+  // model's last write to it came from the same burst.
+  task automatic expect_late(logic [7:0] fed, output int expected, output int open_windows);
+    expected = 0;
+    open_windows = 0;
+    foreach (late_estimate[index]) begin
+      late_estimate[index] = 0;
+      late_mask[index] = '1;
+    end
+
+    for (int carrier = 0; carrier < 8; carrier++) begin
+      logic [1:0] fed_number [8];
+      logic [1:0] case_number [8];
+      logic [1:0] fed_count;
+      logic [1:0] case_count;
+      int latest [4];
+      int updates;
+
+      if (!fed[carrier])
+        continue;
+      fed_count = 2'd0;
+      case_count = 2'd0;
+      latest = '{default: -1};
+      updates = 0;
+      for (int ordinal = 0; ordinal < slot_starts; ordinal++) begin
+        logic [39:0] marker = stim[stream_beat(carrier, 0, slot_period[ordinal])];
+        if (!marker[36] || marker[35:32] != {1'b0, 3'(carrier)})
+          fatal($sformatf("case %s: carrier %0d has no slot start in period %0d", case_name, carrier, slot_period[ordinal]));
+        case_count = marker[37] ? 2'd0 : case_count + 2'd1;
+        if (stream_fed(2 * carrier, stream_beat(carrier, 0, slot_period[ordinal])))
+          fed_count = marker[37] ? 2'd0 : fed_count + 2'd1;
+        case_number[ordinal] = case_count;
+        fed_number[ordinal] = fed_count;
+      end
+      for (int burst = 0; burst < burst_count; burst++)
+        if (burst_carrier[burst] == carrier)
+          latest[case_number[burst_ordinal[burst]]] = burst_ordinal[burst];
+
+      for (int burst = 0; burst < burst_count; burst++) begin
+        int ordinal;
+        bit first;
+        bit second;
+        if (burst_carrier[burst] != carrier)
+          continue;
+        ordinal = burst_ordinal[burst];
+        first = event_fed(carrier, ordinal, MIDAMBLE_INPUT);
+        second = event_fed(carrier, ordinal, WINDOW_INPUT);
+        packet_line[burst_first[burst] * 45][6:5] = fed_number[ordinal];
+        packet_line[burst_second[burst] * 45][6:5] = fed_number[ordinal];
+        packet_got[burst_first[burst]] = !first;
+        packet_got[burst_second[burst]] = !second;
+        expected += int'(first) + int'(second);
+        if (first && !second)
+          open_windows++;
+        if (!first)
+          continue;
+
+        updates++;
+        for (int word = 0; word < 8; word++) begin
+          int index = {3'(carrier), fed_number[ordinal], 3'(word)};
+          late_estimate[index] = est_expected[{3'(carrier), case_number[ordinal], 3'(word)}];
+          if (latest[case_number[ordinal]] == ordinal)
+            late_mask[index] = '1;
+          else
+            late_mask[index] = word == 6 ? 32'hFF00_0000 : 32'h0;
+          if (word == 6)
+            late_estimate[index][31:24] = 8'(2 * updates);
+        end
+      end
+    end
+  endtask
+
+  task automatic check_late_estimates(string condition);
+    logic [31:0] value [256];
+    int wrong = 0;
+    read_estimates(value);
+    for (int index = 0; index < 256; index++)
+      if ((value[index] & late_mask[index]) != (late_estimate[index] & late_mask[index])) begin
+        wrong++;
+        if (wrong <= 6)
+          fail($sformatf("estimate word %0d (carrier %0d slot %0d word %0d) reads %h, expected %h in the bits %h, with %s",
+                         index, index >> 5, (index >> 3) & 3, index & 7, value[index], late_estimate[index] & late_mask[index],
+                         late_mask[index], condition));
+      end
+    if (wrong > 6)
+      fail($sformatf("%0d estimate words differ in all", wrong));
+  endtask
+
+  // A half cannot end before both antennas' input beats that complete its event. Carrier 0's second halves read
+  // sample 499 and so wait for the window close, while carrier 1's, starting at 4, may end before it.
+  task automatic check_event_beats(logic [7:0] fed, string condition);
+    for (int burst = 0; burst < burst_count; burst++)
+      for (int half = 0; half < 2; half++) begin
+        int carrier = burst_carrier[burst];
+        int index = half == 0 ? burst_first[burst] : burst_second[burst];
+        int input_sample = half == 0 ? MIDAMBLE_INPUT : WINDOW_INPUT;
+        if (!fed[carrier] || half == 1 && carrier != 0 || packet_end[index] == 0)
+          continue;
+        for (int antenna = 0; antenna < 2; antenna++) begin
+          longint accepted = accept_cycle[stream_beat(carrier, antenna, slot_period[burst_ordinal[burst]] + input_sample)];
+          if (accepted < 0 || packet_end[index] <= accepted)
+            fail($sformatf("packet %s ended at cycle %0d, before antenna %0d's beat of input sample %0d %s, with %s",
+                           user_text(expected_user(index)), packet_end[index], antenna, input_sample,
+                           accepted < 0 ? "was fed" : $sformatf("was accepted at cycle %0d", accepted), condition));
+        end
+      end
+  endtask
+
+  // Feeds the carriers in fed from the period in which antenna 0 is at sample first_sample of case slot first_slot, and
+  // antenna 1 lead samples behind it (ahead for a negative lead). stop_slot and stop_sample name antenna 1's input
+  // beat of carrier 0 from which it is no longer fed, a negative stop_slot none. The feed of every stream ends at the
+  // marker of case slot end_slot, and gap sets the least cycles between beats (0 for the stream's own pace).
+  task automatic late_run(string name, logic [7:0] fed, int lead, int first_slot, int first_sample, int stop_slot,
+                          int stop_sample, int end_slot, int gap);
+    logic [31:0] drops;
+    int errors_before = errors;
+    int expected;
+    int open_windows;
+    int start_period;
+    int fed_beats = 0;
+    string condition;
+
+    phase = name;
+    sink_mode = SINK_READY;
+    pause_beat = -1;
+    stream_mask = 16'hFFFF;
+    set_lag(8'h00, 0);
+    reset_both();
+    load_case("late_start");
+    if (slot_starts != 6)
+      fatal($sformatf("case late_start has %0d slot starts, expected 6", slot_starts));
+    for (int ordinal = 0; ordinal < slot_starts; ordinal++)
+      slot_period[ordinal] = slot_start_beat[ordinal] / 16;
+
+    // condition
+    condition = fed == 8'h01 ? "carrier 0 alone" : "carriers 0 and 1";
+    condition = {condition, $sformatf(", antenna 0 first fed at slot %0d sample %0d", first_slot, first_sample)};
+    if (lead > 0)
+      condition = {condition, $sformatf(", antenna 0 ahead by %0d", lead)};
+    else if (lead < 0)
+      condition = {condition, $sformatf(", antenna 1 ahead by %0d", -lead)};
+    else
+      condition = {condition, ", antennas in step"};
+    if (stop_slot >= 0)
+      condition = {condition, $sformatf(", carrier 0 antenna 1 stopped at slot %0d sample %0d", stop_slot, stop_sample)};
+    if (gap > 0)
+      condition = {condition, $sformatf(", one beat every %0d cycles", gap)};
+
+    // streams
+    start_period = slot_period[first_slot] + first_sample;
+    for (int carrier = 0; carrier < 8; carrier++) begin
+      stream_first[2 * carrier] = stream_beat(carrier, 0, start_period);
+      stream_first[2 * carrier + 1] = stream_beat(carrier, 1, start_period - lead);
+    end
+    if (stop_slot >= 0)
+      stream_stop[1] = stream_beat(0, 1, slot_period[stop_slot] + stop_sample);
+    if (end_slot < slot_starts)
+      for (int stream = 0; stream < 16; stream++)
+        if (stream_stop[stream] > 16 * slot_period[end_slot] + stream)
+          stream_stop[stream] = 16 * slot_period[end_slot] + stream;
+    antenna_lag[0] = lead < 0 ? -lead : 0;
+    antenna_lag[1] = lead > 0 ? lead : 0;
+
+    drive_point();
+    write_case_config();
+    clear_packets();
+    keep_carriers(fed);
+    expect_late(fed, expected, open_windows);
+    check_packets = 1;
+
+    for (int beat = 0; beat < beat_count; beat++)
+      if (fed[stim[beat][34:32]] && stream_fed({stim[beat][34:32], stim[beat][35]}, beat))
+        fed_beats++;
+    watchdog_limit = cycle + longint'(fed_beats) * (gap > BEAT_SPACING ? gap : BEAT_SPACING) + 80000;
+    beat_gap = gap;
+    start_feed(fed);
+    wait_feed_done();
+    wait_packets(20000);
+    repeat (8000) @(negedge clk);
+    beat_gap = 0;
+
+    // A stop may leave one burst's window open, and that burst may be dropped.
+    read_ok(ADDR_DROP_COUNT, drops);
+    if (drops > 32'(open_windows))
+      fail($sformatf("DROP_COUNT reads %h with %s, expected at most %0d", drops, condition, open_windows));
+    for (int burst = 0; burst < burst_count; burst++)
+      if (fed[burst_carrier[burst]] && event_fed(burst_carrier[burst], burst_ordinal[burst], WINDOW_INPUT))
+        check_latency(8'(1 << burst_carrier[burst]), condition, burst_ordinal[burst]);
+    check_event_beats(fed, condition);
+    check_late_estimates(condition);
+
+    foreach (stream_first[stream]) begin
+      stream_first[stream] = 0;
+      stream_stop[stream] = MAX_BEATS;
+    end
+    antenna_lag = '{0, 0};
+    $display("NOTE capture result: %s: %0d of %0d packets matched, %0d wrong, %0d unexpected, DROP_COUNT %h, %s", condition,
+             packets_matched, expected, packets_wrong, packets_unexpected, drops, errors == errors_before ? "pass" : "FAIL");
+  endtask
+
+  // Both streams of carrier 0 start in slot 2, so the first marker after rst_n opens slot 3 without a frame start and
+  // slot 4 starts a frame. Antenna 0 ahead by 15 takes slot 4's frame-start marker while antenna 1 is at sample 495 of
+  // slot 3, and by 64, the interface's bound, while it is at 446. Slot 3's window must still close when antenna 1
+  // captures sample 499, so every packet comes and none is dropped.
+  task automatic test_capture_frame();
+    int leads [2] = '{15, 64};
+    foreach (leads[index])
+      late_run($sformatf("capture_frame/lead %0d", leads[index]), 8'h01, leads[index], 2, 255 + leads[index], -1, 0, 6, 0);
+  endtask
+
+  // Antenna 1 of carrier 0 is no longer fed from input sample 400 of slot 3, after that slot's midamble event, and
+  // antenna 0 goes on through the frame start of slot 4 and slot 5. No event may follow the stop, so only slot 3's
+  // first half comes and only slot 3's burst may be dropped. Beside carrier 1, antenna 1 stops at sample 173, before
+  // slot 3's midamble point, so carrier 0 sends nothing at all and carrier 1 loses nothing.
+  task automatic test_capture_stop_frame();
+    late_run("capture_stop_frame/alone", 8'h01, 0, 2, 255, 3, 400, 6, 0);
+    late_run("capture_stop_frame/with carrier 1", 8'h03, 0, 2, 255, 3, 173, 6, 0);
+  endtask
+
+  // The streams of carrier 0 start on either side of slot 1's marker, so only one of them takes it and the other's
+  // first marker is slot 2's. With antenna 1 ahead by 3, antenna 0 starts at sample 508 of slot 0 and antenna 1 at
+  // sample 1 of slot 1. With antenna 0 ahead by 40, antenna 0 starts at sample 20 of slot 1 and antenna 1 at sample 490
+  // of slot 0. Slot 2's events must wait for the later stream. At one beat every 200 cycles a half that came from an
+  // early event would end before the later stream's input beat, so the first start is fed at that pace as well,
+  // through slot 2 only.
+  task automatic test_capture_split_start();
+    late_run("capture_split_start/antenna 1 ahead by 3", 8'h01, -3, 0, 508, -1, 0, 6, 0);
+    late_run("capture_split_start/antenna 0 ahead by 40", 8'h01, 40, 1, 20, -1, 0, 6, 0);
+    late_run("capture_split_start/antenna 1 ahead by 3, paced", 8'h01, -3, 0, 508, -1, 0, 3, 200);
+  endtask
+
   // TEST: STOLEN BURSTS
 
   // TS_SEL is 2 from the start of the last slot, so that slot is correlated with sequence 2 alone. Its sequence-2 bursts
@@ -3042,6 +3306,9 @@ module rxeq_bench;
       "skew_pair": return 100000;
       "stopped": return 100000;
       "resume_alone": return 100000;
+      "capture_frame": return 100000;
+      "capture_stop_frame": return 100000;
+      "capture_split_start": return 100000;
       default: return 0;
     endcase
   endfunction
@@ -3079,6 +3346,9 @@ module rxeq_bench;
       "skew_pair": test_skew_pair();
       "stopped": test_stopped();
       "resume_alone": test_resume_alone();
+      "capture_frame": test_capture_frame();
+      "capture_stop_frame": test_capture_stop_frame();
+      "capture_split_start": test_capture_split_start();
       default: ;
     endcase
   endtask
