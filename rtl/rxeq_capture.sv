@@ -27,13 +27,15 @@ module rxeq_capture (
 
   localparam logic [8:0] MIDAMBLE_SAMPLE = 9'd275;
   localparam logic [8:0] WINDOW_END      = 9'd499;
+  localparam logic [8:0] HALF_SLOT       = 9'd255;
 
   logic            pending;
   logic [31:0]     pending_data;
   logic [3:0]      pending_user;
 
   logic [3:0][8:0] count;                  // per stream {carrier, antenna}
-  logic [3:0][1:0] number;                 // slot number of each stream
+  logic [3:0][1:0] order;                  // slot-start markers, modulo 4
+  logic [1:0][1:0] number;                 // slot number of each carrier
   logic [3:0]      started;
   logic [3:0]      behind;                 // two slots behind the other stream
   logic [3:0]      reached_mid;            // in the stream's own slot
@@ -47,8 +49,9 @@ module rxeq_capture (
   logic [1:0]      stream;
   logic [1:0]      other;
   logic [8:0]      sample;
-  logic [1:0]      next_number;
-  logic [1:0]      ahead;                  // other stream's slot number less this one's
+  logic            align;
+  logic [1:0]      next_order;
+  logic [1:0]      ahead;                  // other stream's order less this one's
   logic            other_live;
   logic            hit_mid;
   logic            hit_end;
@@ -88,6 +91,20 @@ module rxeq_capture (
   assign ring_wdata = {pending_data, pending_data};
   assign ring_wmask = antenna ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
 
+  // SLOT ORDER
+  // The two streams of a carrier are ordered by their slot-start markers,
+  // which frame starts do not reset, so that a frame start that reaches one
+  // stream a few samples before the other cannot reorder them. A stream
+  // takes its place from the other one at its first marker after reset and
+  // when it returns from being two slots behind. It is in the other's slot
+  // if that one passed its own marker less than half a slot ago, and in the
+  // next slot otherwise.
+  assign align      = ~started[stream] | (behind[stream] & frame_start);
+  assign next_order = !align                                     ? order[stream] + 2'd1 :
+                      (started[other] && count[other] < HALF_SLOT) ? order[other] :
+                                                                     order[other] + 2'd1;
+  assign ahead      = order[other] - order[stream];
+
   // EVENTS
   // Both streams have captured a sample in a slot when the second of them
   // reaches it, whether the first is still in that slot or has already
@@ -96,8 +113,6 @@ module rxeq_capture (
   // fires when that stream reaches the sample. A stream that falls two
   // slots behind, as one that has stopped does, takes part in no event
   // until its next frame-start marker.
-  assign next_number = frame_start ? 2'd0 : number[stream] + 2'd1;
-  assign ahead       = number[other] - number[stream];
   assign other_live  = started[other] & ~behind[other];
   assign hit_mid = started[stream] & ~behind[stream] & ~slot_start & (sample == MIDAMBLE_SAMPLE) & ~reached_mid[stream];
   assign hit_end = started[stream] & ~behind[stream] & ~slot_start & (sample == WINDOW_END) & ~reached_end[stream];
@@ -107,6 +122,7 @@ module rxeq_capture (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count       <= '0;
+      order       <= '0;
       number      <= '0;
       started     <= '0;
       behind      <= '0;
@@ -123,15 +139,18 @@ module rxeq_capture (
         count[stream] <= sample;
 
         if (slot_start) begin
-          number[stream]      <= next_number;
+          order[stream]       <= next_order;
           started[stream]     <= 1'b1;
           reached_mid[stream] <= 1'b0;
           reached_end[stream] <= 1'b0;
           if (frame_start) begin
             behind[stream] <= 1'b0;
           end
-          if (started[other] && next_number - number[other] == 2'd2) begin
+          if (started[other] && !behind[stream] && next_order - order[other] == 2'd2) begin
             behind[other] <= 1'b1;
+          end
+          if (!antenna) begin
+            number[carrier] <= frame_start ? 2'd0 : number[carrier] + 2'd1;
           end
         end
         if (hit_mid) begin
@@ -160,13 +179,13 @@ module rxeq_capture (
       // stream is two slots behind, because such a stream may start again
       // in a later slot, and its count would then pace a waiting half with
       // samples of that slot.
-      slot[l]     = number[2*l];
+      slot[l]     = number[l];
       position[l] = count[2*l];
       if (behind[2*l] || behind[2*l+1]) begin
         level[l] = '0;
-      end else if (number[2*l] == number[2*l+1] + 2'd1) begin
+      end else if (order[2*l] == order[2*l+1] + 2'd1) begin
         level[l] = count[2*l+1];
-      end else if (number[2*l+1] == number[2*l] + 2'd1) begin
+      end else if (order[2*l+1] == order[2*l] + 2'd1) begin
         level[l] = count[2*l];
       end else begin
         level[l] = (count[2*l] < count[2*l+1]) ? count[2*l] : count[2*l+1];
