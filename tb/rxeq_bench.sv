@@ -2047,9 +2047,10 @@ module rxeq_bench;
   // Both streams of carrier 0 start in slot 2, so the first marker after rst_n opens slot 3 without a frame start and
   // slot 4 starts a frame. Antenna 0 ahead by 15 takes slot 4's frame-start marker while antenna 1 is at sample 495 of
   // slot 3, and by 64, the interface's bound, while it is at 446. Slot 3's window must still close when antenna 1
-  // captures sample 499, so every packet comes and none is dropped.
+  // captures sample 499, so every packet comes and none is dropped. Antenna 1 ahead by 7 takes the frame start first,
+  // and the window must then close when antenna 0 captures sample 499.
   task automatic test_capture_frame();
-    int leads [2] = '{15, 64};
+    int leads [3] = '{15, 64, -7};
     foreach (leads[index])
       late_run($sformatf("capture_frame/lead %0d", leads[index]), 8'h01, leads[index], 2, 255 + leads[index], -1, 0, 6, 0);
   endtask

@@ -210,8 +210,12 @@ Outside CI:
 - `make bench-lanes16` runs the workload with 16 lanes.
 - `make bench-capture` runs the antenna-skew cases (one carrier alone and
   both carriers of partition 0), the stopped-stream and resumed stream
-  cases, and the reset sweep with the check that every transfer field the
-  `clk` side reads changes only at an `aclk` edge.
+  cases, the late-start cases, and the reset sweep with the check that
+  every transfer field the `clk` side reads changes only at an `aclk` edge.
+  The late-start cases start a carrier's streams partway through a frame,
+  so that the first frame start after `rst_n` reaches one antenna first,
+  one antenna stops before it, or the two antennas start on either side of
+  a slot-start marker.
 
 Tools the project needs, all used where they are installed:
 
