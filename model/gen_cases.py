@@ -105,11 +105,11 @@ CASES = {
         "snr": 20.0,
         "config": {"CARRIER_EN": 0x03},
     },
-    # The bench starts the streams of one carrier partway through this case,
-    # each from its own beat, so that they meet their first slot-start marker
-    # in different slots or one of them first meets a frame start. Carrier 0
-    # starts every burst last in the search range, so its second halves wait
-    # for samples up to the window end.
+    # The bench starts the fed streams partway through this case, each from
+    # its own beat, so that the two streams of a carrier meet their first
+    # slot-start marker in different slots, or one of them meets the frame
+    # start of slot 4 first. Carrier 0 starts every burst last in the search
+    # range, so its second halves wait for samples up to the window end.
     "late_start": {
         "seed": 1010,
         "frames": [True, False, False, False, True, False],
