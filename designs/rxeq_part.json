@@ -66,7 +66,7 @@
       "+test=est_seqlock",
       "+test=axi_map",
       "+test=shift4",
-      "+test=paced,skew,stopped,resume_alone"
+      "+test=paced,skew,stopped,resume_alone,capture_frame,capture_stop_frame,capture_split_start"
     ]
   },
   "spec": "doc/plan.rst",
