@@ -37,9 +37,11 @@ There are 16 sample streams, one for each carrier ``c`` (0 to 7) and antenna
 slot-start marker. The frame-start marker comes with slot-start on sample 0 of
 slot 0, and slots are numbered 0 to 3 within the frame.
 
-Each stream counts its own slot number from its markers: frame-start sets it
-to 0, and a slot-start without frame-start adds 1 modulo 4. It is 0 after
-reset. The slot number of a carrier is that of its antenna 0 stream.
+The slot number of a carrier is counted on its antenna 0 stream:
+frame-start sets it to 0, and a slot-start without frame-start adds 1 modulo
+4. It is 0 after reset. The two streams of a carrier are ordered by a count
+of their slot-start markers that frame-start does not reset (Capture), so a
+frame start that reaches one stream before the other does not reorder them.
 
 Burst layout
 ~~~~~~~~~~~~
@@ -163,26 +165,39 @@ stream has its own sample counter, cleared by its slot-start marker and
 counting modulo 512. Below, ``y_a(s)`` is the sample of antenna ``a`` at slot
 sample ``s`` and ``y_a[k] = y_a(b + 2k)`` the one of burst symbol ``k``.
 
+Each stream counts its slot-start markers modulo 4, frame starts included,
+and this *order* tells which slot each stream of a carrier is in. A
+stream's order is one more at each slot-start marker, except at its first
+marker after reset and at the frame-start marker on which it returns from
+being two slots behind. There it takes its order from the other stream of
+the carrier: the same order when the other stream has started and its
+sample counter is below 255 (less than half a slot past its own marker),
+and one more otherwise. The streams may start anywhere in a slot, and within the allowed
+leads (Stream skew and feed) the rule puts both in the same slot whatever
+markers each has seen.
+
 A carrier's *midamble event* marks that both its streams have captured
 sample 275 of a slot, and its *window close* that both have captured sample
 499. Each is raised when one stream captures that sample while the other
-stream of the carrier is in the same slot and has already captured it, or is
-already one slot further on. Neither is raised while the other stream is
-still in an earlier slot. The event then comes when that stream captures
-the sample, so each event comes once per slot for any skew between the
-antennas below one slot.
+stream of the carrier is in the same slot by order and has already captured
+it, or is already one slot further on. Neither is raised while the other
+stream is still in an earlier slot. The event then comes when that stream
+captures the sample, so each event comes once per slot for any skew between
+the antennas below one slot, once the order of both streams is set. Setting
+it at a first marker or a return needs a skew below half a slot.
 
 A stream takes part in no event:
 
 - before its first slot-start marker after reset,
-- once a slot-start marker of the other stream has taken the other's slot
-  number two above its own (modulo 4), as happens when a stream stops. It
-  takes part again from its own next frame-start marker.
+- once a slot-start marker of the other stream has taken the other's order
+  two above its own (modulo 4), as happens when a stream stops. It takes
+  part again from its own next frame-start marker. A stream that is two
+  slots behind does not mark the other one.
 
 The *level* of a carrier, which a second half that starts before its window
 closes reads up to (Scheduling), is the sample counter of the stream in the
-older slot. That is the smaller counter when both streams are in one slot,
-and the counter of the stream one slot behind. While either stream takes
+older slot by order. That is the smaller counter when both streams are in
+one slot, and the counter of the stream one slot behind. While either stream takes
 part in no event for being two slots behind, the level is 0. Such a stream
 may start again in a later slot, and its counter would then let a waiting
 half read that slot's samples. The waiting half instead gives way at the
