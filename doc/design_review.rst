@@ -360,13 +360,14 @@ marked C.
        ``DROP_COUNT`` counted it with no stall. Any lead from about 11
        periods lost the half.
      - high
-     - Each stream counts its own slot number, and an event fires when the
-       second stream reaches the sample with the other in the same slot and
-       past it, or already one slot ahead. The level of a paced half is the
+     - An event fires when the second stream reaches the sample with the
+       other in the same slot and past it, or already one slot ahead. The
+       slots of the two streams are ordered as row D1 gives. The level of a paced half is the
        count of the stream in the older slot. The supported lead is stated
        (64 periods for antenna 0, 7 for antenna 1) and derived in the
        specification.
-     - ``test=paced,skew,stopped,resume_alone`` in sign-off's bench, and
+     - ``test=paced,skew,stopped,resume_alone,capture_frame,capture_stop_frame,capture_split_start``
+       in sign-off's bench, and
        ``make bench-capture`` (antenna 1 ahead by 64 and 7 periods, antenna
        0 ahead by 0, 15 and 64, at burst starts 35 and 4, and in
        ``skew_pair`` antenna 0 ahead by 64 and antenna 1 by 7 on both
@@ -386,7 +387,8 @@ marked C.
        later slot when the stream starts again. The documents say that a
        stream may stop and that the burst whose window it leaves open may
        be dropped and counted.
-     - ``test=paced,skew,stopped,resume_alone`` in sign-off's bench, and
+     - ``test=paced,skew,stopped,resume_alone,capture_frame,capture_stop_frame,capture_split_start``
+       in sign-off's bench, and
        ``make bench-capture`` (the stop alone and beside the other carrier,
        and the stopped antenna fed again from a slot start that is no frame
        start, with and without the other carrier)
@@ -420,3 +422,67 @@ marked C.
        ``make checks`` (``scan_enable_setup`` and ``scan_enable_hold``)
      - passes: from ``scan_en`` in ``shift``, flat setup slack +25.690 ns
        and hold slack +0.391 ns
+
+After release 1.2, cases run against the documents found that the capture
+logic still ordered a carrier's two streams by their slot numbers, which a
+frame-start marker resets and which count from 0 after ``rst_n``. The
+mend, one count of slot-start markers per stream, answers all three rows,
+which are marked D. Each case fails on release 1.2 and passes on the new
+build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 20 8
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - D1
+     - One carrier fed alone from the middle of a slot, antenna 0 ahead by
+       15, bursts at b = 35. The first slot after ``rst_n`` has no frame
+       start and the next one starts a frame. Antenna 0's frame start took
+       its slot number to 0 while antenna 1 still had 1, which read as
+       antenna 0 in an earlier slot, so the window close was lost and the
+       burst dropped with no stall.
+     - high
+     - The events, the two-slots-behind rule and the level compare a count
+       of slot-start markers per stream that frame starts do not reset
+       (Kaikoura-RXEQ specification, Capture).
+     - ``test=paced,skew,stopped,resume_alone,capture_frame,capture_stop_frame,capture_split_start``
+       in sign-off's bench (``capture_frame``: antenna 0 ahead by 15 and
+       64, antenna 1 ahead by 7), and ``make bench-capture``
+     - to be run on the new build
+   * - D2
+     - Antenna 1 stopped in the slot before the first frame start, at
+       sample 400 with the carrier alone and at sample 173 beside the other
+       carrier. Antenna 0's frame start made the stopped stream read as one
+       slot ahead, so antenna 0 alone raised midamble events: three drops,
+       estimates written after the stop, and packets of a later slot built
+       from antenna 1's old words.
+     - high
+     - As D1. The stopped stream's count stays behind, so it is marked two
+       slots behind at the second marker after the stop and takes part in
+       no event until its own frame start. A stream that is two slots
+       behind does not mark the other one.
+     - ``capture_stop_frame`` in the same run of sign-off's bench, and
+       ``make bench-capture``
+     - to be run on the new build
+   * - D3
+     - The streams of one carrier start on either side of a slot-start
+       marker (antenna 1 ahead by 3 with its first beat at sample 1, or
+       antenna 0 ahead by 40 with its first beat at sample 20). The two
+       streams numbered the same slot differently, so each event came when
+       the first stream captured the sample, and second halves had up to 43
+       of 44 words wrong.
+     - high
+     - At its first marker after ``rst_n``, and at the frame start on which
+       it returns from being two slots behind, a stream takes its count
+       from the other stream: the same count when that one is less than
+       half a slot past its own marker, and one more otherwise.
+     - ``capture_split_start`` in the same run of sign-off's bench
+       (including a run at one beat every 200 cycles), and ``make
+       bench-capture``
+     - to be run on the new build
