@@ -312,6 +312,25 @@ carry only their metal areas. The partition's own abstract carries the
 same figures, so the top's antenna checks judge the partition inputs too
 (run record Antenna figures on the abstract pins).
 
+Changes since release 1.2
+-------------------------
+
+Release 1.3 keeps the outline, pin shapes and supply taps of the releases
+before it (``make handoff-compare``). For the chip team the changes are:
+
+- Function. The two streams of a carrier are ordered by a count of their
+  slot-start markers that frame-start markers do not reset. A stream takes
+  its place from the other stream of its carrier at its first slot-start
+  marker after ``rst_n`` and at the frame start on which it returns from
+  being two slots behind (Kaikoura-RXEQ specification, Capture). A frame
+  start that reaches one antenna first, a stream that stops before a frame
+  start, and streams that start on either side of a slot-start marker now
+  give each event once, when both streams have the sample. The streams may
+  start at any sample of a slot (Kaikoura-RXEQ interface, Sample stream).
+  Ports, registers, packets and the slot number in ``m_sb_tuser`` are
+  unchanged.
+- Layout. Both levels were laid out again from synthesis.
+
 Changes since release 1.1
 -------------------------
 
