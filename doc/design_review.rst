@@ -24,8 +24,8 @@ Each row names what covers it on the final build:
 - the project's own checks by their make target,
 - earlier runs by their name in the run table.
 
-The status column gives the result in the sign-off of release 1.2, which
-is part_rel12b for the partition and top_rel12b for the top. A later
+The status column gives the result in the sign-off of release 1.3, which
+is part_rel13 for the partition and top_rel13 for the top. A later
 change to the architecture is reviewed the same way and added here.
 
 .. list-table::
@@ -82,7 +82,7 @@ change to the architecture is reviewed the same way and added here.
        a formal proof (``formal/run.sh``, in ``make ci``).
      - passes: 1,361 cycles at 8 lanes, lagged carriers included; at 16
        lanes the workload passes in sign-off's extra bench run (1,249 cycles
-       on release 1.1's RTL)
+       in top_rel13)
    * - O4
      - A stolen burst carries normal training sequence 2. Correlating only the
        configured sequence gives wrong timing and taps, and the soft bits go
@@ -139,8 +139,8 @@ change to the architecture is reviewed the same way and added here.
        wrappers' idle-cycle assertions at all 18 SRAMs in every bench run
        on the RTL,
        ``test=mbist_traffic`` (traffic running while ``mbist_en`` changes)
-     - passes: ``mbist`` setup slack at the slow corner 0.118 ns in the
-       partition and 0.231 ns at the top
+     - passes: ``mbist`` setup slack at the slow corner 0.153 ns in the
+       partition and 0.387 ns at the top
    * - L4
      - With 8 lanes a trellis step takes two cycles. Updating metrics in place
        lets second-cycle states read first-cycle results of the same step, at
@@ -174,7 +174,7 @@ change to the architecture is reviewed the same way and added here.
        the whole die, stitched to the partitions' TopMetal1 straps.
      - sign-off check ``ir`` at both levels at the workload's power,
        ``make check-tm2`` on the top's final GDS
-     - passes: 0.084% in the partition and 0.68% at the top against 0.8%,
+     - passes: 0.12% in the partition and 0.67% at the top against 0.8%,
        closest wide TopMetal2 pair 6.09 um apart
    * - B2
      - The burst buffer and survivor store side by side at mid-height leave
@@ -205,7 +205,7 @@ change to the architecture is reviewed the same way and added here.
      - Rows of about 65 um lie above ring buffer 0, and the spare reach is
        measured on the placed design.
      - ``make check-shares`` (spare share and reach at each level)
-     - passes: 144.2 um in the partition, 143.9 um beside the partitions
+     - passes: 144.7 um in the partition, 146.5 um beside the partitions
        and 145.0 um in the top's strip
    * - R1
      - Packets carried no slot number, so after a dropped burst the sink
@@ -420,8 +420,8 @@ marked C.
        The integration notes give ``scan_en`` a budget in ``shift`` alone.
      - ``slack`` and ``clocks`` in both sign-off runs, mode ``shift``;
        ``make checks`` (``scan_enable_setup`` and ``scan_enable_hold``)
-     - passes: from ``scan_en`` in ``shift``, flat setup slack +25.690 ns
-       and hold slack +0.391 ns
+     - passes: from ``scan_en`` in ``shift``, flat setup slack +25.175 ns
+       and hold slack +0.688 ns
 
 After release 1.2, cases run against the documents found that the capture
 logic still ordered a carrier's two streams by their slot numbers, which a
@@ -454,7 +454,7 @@ build.
      - ``test=paced,skew,stopped,resume_alone,capture_frame,capture_stop_frame,capture_split_start``
        in sign-off's bench (``capture_frame``: antenna 0 ahead by 15 and
        64, antenna 1 ahead by 7), and ``make bench-capture``
-     - to be run on the new build
+     - passes
    * - D2
      - Antenna 1 stopped in the slot before the first frame start, at
        sample 400 with the carrier alone and at sample 173 beside the other
@@ -469,7 +469,7 @@ build.
        behind does not mark the other one.
      - ``capture_stop_frame`` in the same run of sign-off's bench, and
        ``make bench-capture``
-     - to be run on the new build
+     - passes
    * - D3
      - The streams of one carrier start on either side of a slot-start
        marker (antenna 1 ahead by 3 with its first beat at sample 1, or
@@ -485,4 +485,4 @@ build.
      - ``capture_split_start`` in the same run of sign-off's bench
        (including a run at one beat every 200 cycles), and ``make
        bench-capture``
-     - to be run on the new build
+     - passes

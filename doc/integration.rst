@@ -3,18 +3,18 @@ Kaikoura-RXEQ integration notes
 
 Kaikoura-RXEQ (``rxeq_top``) is a hard block of 4,365.6 x 2,176.8 um in IHP
 SG13G2. It holds four copies of the partition ``rxeq_part`` (1,050 x
-1,863.54 um) in one row under a supply band at the north edge, and a strip
+1,867.32 um) in one row under a supply band at the north edge, and a strip
 with the top's own logic and two SRAMs along the south edge. These notes
 give what the chip team needs to place the block, feed it, clock it, test
 it and sign it off.
 
 Figures from the layout are taken from the build of record, which was made
-from a clean checkout: the partition of run part_rel12b under the top of
-run top_rel12b. Each table names the run that gave its figures, so that a new
+from a clean checkout: the partition of run part_rel13 under the top of
+run top_rel13. Each table names the run that gave its figures, so that a new
 build refreshes them table by table. ``make handoff`` writes the views of
 that build to build/handoff with a MANIFEST.
 
-Both levels pass sign-off (part_rel12b and top_rel12b).
+Both levels pass sign-off (part_rel13 and top_rel13).
 
 Outline and pins
 ----------------
@@ -37,7 +37,7 @@ south        ``s_axi_*``, from x = 2,412.5 to 2,563.7 um      106   Metal4
 ============ ================================================ ===== ===========
 
 Exact pin shapes are in the LEF abstract, which the read-back holds equal to
-the routed database (top_rel12b).
+the routed database (top_rel13).
 
 Supply
 ------
@@ -49,31 +49,30 @@ bar and the ``VSS`` taps drop to a TopMetal1 bar, and TopMetal2 straps of
 both nets run south over the whole block.
 
 The peak load is a slot with bursts on all eight carriers. The sign-off run
-top_rel12b measured 120.1 mW for it (typical corner, the workload of the
-testbench on the final netlist, each partition at its own run's 24.7 mW).
-The table gives each tap's current at 1.25 times that power (150.1 mW,
-125.1 mA per net at 1.2 V). The split between taps comes from the same
+top_rel13 measured 119.7 mW for it (typical corner, the workload of the
+testbench on the final netlist, each partition at its own run's 24.6 mW).
+The table gives each tap's current at 1.25 times that power (149.6 mW,
+124.7 mA per net at 1.2 V). The split between taps comes from the same
 run's static IR analysis at the workload's power, as the current in the
 grid segments that leave each tap, scaled by 1.25.
 
 ====== ============== ========== ============
 net    x (um)         width (um) current (mA)
 ====== ============== ========== ============
-VDD    475.36         10         31.8
-VDD    1,315.36       10         25.7
-VDD    2,155.36       10         20.5
-VDD    2,995.36       10         22.5
-VDD    3,835.36       10         24.6
-VSS    505.36         10         29.8
+VDD    475.36         10         32.0
+VDD    1,315.36       10         25.8
+VDD    2,155.36       10         20.3
+VDD    2,995.36       10         22.1
+VDD    3,835.36       10         24.4
+VSS    505.36         10         29.7
 VSS    1,345.36       10         25.4
-VSS    2,185.36       10         22.5
+VSS    2,185.36       10         22.4
 VSS    3,025.36       10         23.2
-VSS    3,865.36       10         24.2
-====== ============== ========== ============
+VSS    3,865.36       10         24.0===== ============== ========== ============
 
-The block's own static drop at the workload's power is 0.30% (3.62 mV) on
-``VDD`` and 0.70% (8.37 mV) on ``VSS`` (top_rel12b), and 0.08% inside a
-partition (part_rel12b), against the specification's 0.8% at each level. Of
+The block's own static drop at the workload's power is 0.29% (3.47 mV) on
+``VDD`` and 0.67% (8.08 mV) on ``VSS`` (top_rel13), and 0.12% inside a
+partition (part_rel13), against the specification's 0.8% at each level. Of
 the 24 mV (2%) per rail at 1.25 times peak power, each level of the block
 takes half, so the drop in the chip's ring up to the taps is not the
 block's to judge. Note that the power rests on the kit's typical SRAM
@@ -219,13 +218,13 @@ shift clock.
 ============== ============================== ========== =====================
 level          ``scan_in``, ``scan_out`` bits chains     longest chain (flops)
 ============== ============================== ========== =====================
-top            0 to 7                         8          231 (top_rel12b)
-partition p    8+8p to 15+8p                  8 each     434 (part_rel12b)
+top            0 to 7                         8          231 (top_rel13)
+partition p    8+8p to 15+8p                  8 each     434 (part_rel13)
 ============== ============================== ========== =====================
 
 A load of the longest chain takes 434 shift cycles, 21.7 us at 20 MHz. The
-top holds 1,686 scan flops (top_rel12b) and each partition 3,468
-(part_rel12b). The scan outputs are driven by the last flop of each chain.
+top holds 1,686 scan flops (top_rel13) and each partition 3,472
+(part_rel13). The scan outputs are driven by the last flop of each chain.
 
 Memory BIST
 -----------
@@ -257,8 +256,8 @@ layers, and the core ring reaches the taps from the north on TopMetal2.
 The GDS contains the block's density fill on every layer from Activ to
 TopMetal2 and the fill cells of both levels. The chip's own fill must stay
 outside the outline. The merged GDS of the block passes the kit's density
-rules, and each level passes its DRC, LVS and antenna checks (part_rel12b
-and top_rel12b).
+rules, and each level passes its DRC, LVS and antenna checks (part_rel13
+and top_rel13).
 
 Views
 -----
@@ -329,7 +328,10 @@ before it (``make handoff-compare``). For the chip team the changes are:
   start at any sample of a slot (Kaikoura-RXEQ interface, Sample stream).
   Ports, registers, packets and the slot number in ``m_sb_tuser`` are
   unchanged.
-- Layout. Both levels were laid out again from synthesis.
+- Layout. Both levels were laid out again from synthesis. The partition
+  inside is 3.78 um taller (1,050 x 1,867.32 um), which the supply band
+  above it absorbs, and every figure in these notes is refreshed from the
+  new layout.
 
 Changes since release 1.1
 -------------------------
@@ -394,11 +396,11 @@ Known limits
   top_rel12b.
 - The parasitics hold no coupling to the density fill, because extraction
   reads the routed database and the fill lies in the GDS alone. A bound is
-  run with every metal fill shape grounded. In part_rel12b it moves the
-  worst setup slack at the slow corner from +0.167 to +0.072 ns and leaves
-  the worst hold slack at the fast corner at +0.062 ns (Metal fill in the
-  timing). In top_rel12b it moves the worst setup slack at the slow corner
-  from +0.239 to +0.186 ns and the worst hold slack at the fast corner from
-  +0.048 to +0.076 ns.
-- The partition has 34,780 cells against 17,000 planned (part_rel12b). Its
-  utilization after routing is 55.3% against the specification's 54%.
+  run with every metal fill shape grounded. In part_rel13 it moves the
+  worst setup slack at the slow corner from +0.185 to +0.152 ns and the
+  worst hold slack at the fast corner from +0.044 to +0.061 ns (Metal fill
+  in the timing). In top_rel13 it moves the worst setup slack at the slow
+  corner from +0.390 to +0.355 ns and the worst hold slack at the fast
+  corner from +0.076 to +0.095 ns.
+- The partition has 35,545 cells against 17,000 planned (part_rel13). Its
+  utilization after routing is 54.8% against the specification's 54%.

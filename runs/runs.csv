@@ -40,3 +40,5 @@ rxeq_part,part_rel12,final,0.156,0.000,0.054,0,0,651003,2487fa1,sign-off of reco
 rxeq_top,top_rel12,final,0.252,0.000,0.083,0,0,249030,2487fa1,sign-off of record of the new layout on part_rel12 (grid stitch from 49b608e; shift crossings from 93cb7f4); SIGNOFF PASS (30 checks); flat clock skew 0.753 ns against 0.7 fails the own check
 rxeq_part,part_rel12b,final,0.118,0.000,0.054,0,0,651123,bab9f23,release 1.2 sign-off from the same clone (partition from its ECO); the ECO's second round delays the register tree at its root by two buffers and steps one delay cell down to a buffer; registers at the slow corner 2.053 to 2.627 ns from its own pin; SIGNOFF PASS (29 checks) and --release PASS (30)
 rxeq_top,top_rel12b,final,0.231,0.000,0.049,0,0,248560,bab9f23,release 1.2 sign-off on part_rel12b (top from its floorplan on the new views; ECO unchanged); flat clock skew 0.557 ns; every own check passes; SIGNOFF PASS (30 checks)
+rxeq_part,part_rel13,final,0.153,0.000,0.039,0,0,647196,5e95815,release 1.3 sign-off from a clean clone (layout inputs of 9c5f8b0: a carrier's streams ordered by slot-start markers); from synthesis; ECO unchanged in both rounds; registers at the slow corner 1.821 to 2.243 ns; 35545 cells; 54.8% routed; die 1050 x 1867.32; SIGNOFF PASS (29 checks)
+rxeq_top,top_rel13,final,0.387,0.000,0.074,0,0,250200,5e95815,release 1.3 sign-off on part_rel13 (top from synthesis; ECO unchanged); flat clock skew 0.419 ns; every own check passes; SIGNOFF PASS (30 checks)

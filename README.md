@@ -12,58 +12,53 @@ one hardened partition (`rxeq_part`) and 18 SRAMs.
 ![Top level after routing: four partitions under the north supply band, the strip with its logic and two SRAMs along the south edge](runs/rxeq_top_final.png)
 
 The picture is drawn by `flow/picture.py` from the routed top of the
-sign-off run top_rel12b, with the partitions shown as their abstracts.
+sign-off run top_rel13, with the partitions shown as their abstracts.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is declared with this README, on the layout built at commit
-bab9f23. Release 1.1 (commit 7fd9a76) is the one before it. Four faults were found in 1.1:
-a window close lost when one antenna runs ahead into the next slot,
-midamble events from one antenna after the other stream stops, `aresetn`
-clearing the transfer's write flag while the `clk` side may be taking the
-write, and a `scan_en` that no mode timed (run record Faults after release
-1.1). Each is mended at its cause, with a bench case or check that fails
-on release 1.1, and both levels were laid out again.
+Release 1.3 is declared with this README, on the layout built at commit
+5e95815. Release 1.2 (commit bab9f23) is the one before it. Release 1.2
+judged a carrier's midamble event and window close by each stream's slot
+number, which a frame-start marker sets to 0 and which counts from 0 after
+`rst_n`, so the two streams' numbers did not always step together. Three
+faults followed: a window close lost at the first frame start after
+`rst_n`, midamble events from one stream after the other stopped before a
+frame start, and early events when the streams started on either side of
+a slot-start marker (run record Faults after release 1.2: the slot order
+of a carrier's two streams). The cause is mended in the capture logic,
+each fault has a bench case that fails on release 1.2's RTL and passes
+now, and both levels were laid out again from synthesis.
 
 The new layout gives SIGNOFF PASS in the whole sign-off runs of both levels
-(part_rel12b with 29 checks, top_rel12b with 30) and in `signoff run
---release` at both levels (30 and 31 checks). It was made by `make
-signoff` in a clean checkout, carried on from the stage that changed after
-each fix, with the last run at commit bab9f23 (run record Sign-off of the
-new layout). Every own check of that run passes. The first build of the
-layout missed the flat clock skew (0.753 ns against 0.7 ns), and the
-partition's ECO now balances its register tree against the gated branches
-(run record Flat clock skew of the new layout). `make handoff` built and
-read back the views of this layout, and `make handoff-compare` holds the
-top's abstract to release 1.0's.
+(part_rel13 with 29 checks, top_rel13 with 30). It was made by `make
+signoff` in a clean checkout at commit 5e95815, whose layout inputs are
+those of 9c5f8b0, both levels from synthesis in one pass (run record
+Sign-off of release 1.3). Every own check of that run passes. `signoff run
+--release` was not run on this build (Status, Open). `make handoff` built
+and read back the views of this layout, and `make handoff-compare` holds
+the top's abstract to release 1.0's.
 
-What changed since release 1.1:
-- A carrier's midamble event and window close are judged slot by slot
-  (Kaikoura-RXEQ specification, Capture). The interface states how far
-  the two streams of a carrier may run apart (antenna 0 up to 64 sample
-  periods ahead, antenna 1 up to 7) and what a stream that stops does.
-  While a stream is two slots behind, the carrier's level is 0, so a half
-  that waits for samples cannot read a later slot's.
-- `xfer_write` has no reset, so `aresetn` no longer changes a field that
-  the `clk` side reads between `aclk` edges.
-- `shift` leaves `scan_en` free at both levels, so its 20 ns budget is
-  timed in sign-off and in the flat check.
-- The latency limit and the no-drop rule are stated for the feed that they
-  hold for: the streams of each partition fed at one rate, each within 16
-  samples of the others. A carrier fed much faster than the other carrier
-  of its partition can have a burst dropped and counted in `DROP_COUNT`
-  (Kaikoura-RXEQ interface, Sample stream).
-- The top's grid stitch stops at the core's top edge, which the taller
-  partition now meets (TopVia2 spacing).
-- The partition's ECO delays its register tree at the root in its second
-  round, so that the registers' clock arrival spreads by at most 0.6 ns
-  inside the partition. It also steps down a hold delay cell that stands
-  on a setup path while hold keeps 0.1 ns through it.
+What changed since release 1.2:
+- The two streams of a carrier are ordered by a 2-bit count of their
+  slot-start markers that frame-start markers do not reset. At its first
+  slot-start marker after `rst_n`, and at the frame start on which it
+  returns from being two slots behind, a stream takes the other stream's
+  count if that stream has started and is less than half a slot into its
+  slot, and that count plus one otherwise. The midamble event, the window
+  close, the two-slots-behind rule and the level use these counts
+  (Kaikoura-RXEQ specification, Capture). A stream that is two slots
+  behind no longer marks the other behind. The streams may start at any
+  sample of a slot (Kaikoura-RXEQ interface, Sample stream). The slot
+  number in `m_sb_tuser` and the estimate index are antenna 0's, as
+  before.
+- Sign-off's twelfth bench run adds the three cases (`capture_frame`,
+  `capture_stop_frame`, `capture_split_start`), which also run in `make
+  bench-capture`.
 
 ## Targets and results
 
-The figures come from the last `make signoff` of the new layout at commit
-bab9f23 (runs part_rel12b and top_rel12b in the run table, and the
+The figures come from the `make signoff` of the new layout at commit
+5e95815 (runs part_rel13 and top_rel13 in the run table, and the
 sign-off figures table, both under runs/). Timing is at the slow corner (1.08 V,
 125 C) with 5% OCV and 0.26 ns setup uncertainty, from extracted parasitics
 of the routed layouts. These parasitics leave out the metal fill, whose
@@ -71,43 +66,44 @@ effect is bounded by `make fill-timing` (last row).
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 115 MHz (8.695 ns) | partition +0.118 ns; top +0.231 ns | part_rel12b, top_rel12b |
-| hold | no miss at any corner | partition +0.054 ns; top +0.049 ns | part_rel12b, top_rel12b |
-| burst latency after window close | at most 3,000 cycles, with the streams of each partition fed at one rate, each within 16 samples of the others | 1,361 cycles in the workload run, whose lagged-carrier phase runs at the fastest feed (8 lanes); 1,249 cycles with 16 lanes (`make bench-lanes16` on the RTL of release 1.2, and sign-off's extra bench run of top_rel12b); the lag sweep on the new RTL at most 1,370 at the bench rate and 1,302 at the down-converter's rate | bench, `make bench-lanes16`, `make bench-lag-sweep` |
-| antenna skew | antenna 0 up to 64 sample periods ahead, antenna 1 up to 7 | every packet equal to the model and no drop, one carrier fed alone at the fastest rate, with antenna 1 ahead by 64 and 7 and antenna 0 ahead by 0, 15 and 64; the same with carriers 0 and 1 fed together and carrier 1's first half waiting behind carrier 0's, with antenna 0 ahead by 0 and 64 and antenna 1 by 7 on both (worst latency 632 cycles) | `test=paced,skew,stopped,resume_alone`, `make bench-capture` |
-| scan enable timing | 20 ns in `shift` | flat worst slack from `scan_en`: setup +25.690 ns (slow), hold +0.391 ns (fast) | `make checks`, `slack` |
+| core clock | 115 MHz (8.695 ns) | partition +0.153 ns; top +0.387 ns | part_rel13, top_rel13 |
+| hold | no miss at any corner | partition +0.039 ns; top +0.074 ns | part_rel13, top_rel13 |
+| burst latency after window close | at most 3,000 cycles, with the streams of each partition fed at one rate, each within 16 samples of the others | 1,361 cycles in the workload run, whose lagged-carrier phase runs at the fastest feed (8 lanes); 1,249 cycles with 16 lanes (sign-off's extra bench run of top_rel13, and `make bench-lanes16` on the RTL of release 1.2); the lag sweep on the RTL of release 1.3 at most 1,370 at the bench rate and 1,302 at the down-converter's rate | bench, `make bench-lanes16`, `make bench-lag-sweep` |
+| antenna skew | antenna 0 up to 64 sample periods ahead, antenna 1 up to 7 | every packet equal to the model and no drop, one carrier fed alone at the fastest rate, with antenna 1 ahead by 64 and 7 and antenna 0 ahead by 0, 15 and 64; the same with carriers 0 and 1 fed together and carrier 1's first half waiting behind carrier 0's, with antenna 0 ahead by 0 and 64 and antenna 1 by 7 on both (worst latency 632 cycles). With the streams started partway through a frame: every packet equal to the model and no drop when the first frame start after `rst_n` reaches antenna 0 first (ahead by 15 and 64) or antenna 1 first (ahead by 7), and when the two streams start on either side of a slot-start marker (antenna 1 ahead by 3, also at one beat every 200 cycles, and antenna 0 ahead by 40); with antenna 1 stopped before a frame start, no event after the stop and at most the open burst dropped | `test=paced,skew,stopped,resume_alone,capture_frame,capture_stop_frame,capture_split_start`, `make bench-capture` |
+| scan enable timing | 20 ns in `shift` | flat worst slack from `scan_en`: setup +25.175 ns (slow), hold +0.688 ns (fast) | `make checks`, `slack` |
 | soft bits against the reference model | every bit | equal in every bench run | `bench` (16 of 16 items) |
-| mutants | 85% of 30, 70% of 20 in control | top draw 97% (29 of 30) and 75% (15 of 20); partition draw 87% (26 of 30) and 85% (17 of 20) | top_rel12b, part_rel12b |
-| line and branch coverage | 90% each | 99.2% lines, 98.4% branches (top); 99.0% and 97.9% (partition) | top_rel12b, part_rel12b |
-| partition cells | 17,000 planned, 34,000 locked ceiling | 34,780 synthesized (34,659 without buffers and ties, within the check's 51,000) | part_rel12b |
-| partition utilization | 54% within 2 points, after routing | 55.3% (cells 651,123 um2, macros 399,182 um2, core 1,900,472 um2) | part_rel12b |
-| partition die area | at most 2,120,000 um2 | 1,956,717 um2 (1,050 x 1,863.54 um) | part_rel12b |
-| top die area | at most 10,200,000 um2 | 9,503,038 um2 (4,365.6 x 2,176.8 um, as in release 1.0) | top_rel12b |
-| channels between partitions | under 40 um | 30 um | top_rel12b |
-| routing | no overflow, no DRC | 0 router violations and DRC clean at both levels | part_rel12b, top_rel12b |
-| metal density after fill | 35% to 60% (Metal1 to Metal5) | top: Metal1 40.5%, Metal2 39.7%, Metal3 38.6%, Metal4 44.0%, Metal5 36.3%; 0 markers | `make fill-check` on top_rel12b |
+| mutants | 85% of 30, 70% of 20 in control | top draw 97% (29 of 30) and 75% (15 of 20); partition draw 87% (26 of 30) and 85% (17 of 20) | top_rel13, part_rel13 |
+| line and branch coverage | 90% each | 99.2% lines, 98.4% branches (top); 99.0% and 97.9% (partition) | top_rel13, part_rel13 |
+| partition cells | 17,000 planned, 34,000 locked ceiling | 35,545 synthesized (35,409 without buffers and ties, within the check's 51,000) | part_rel13 |
+| partition utilization | 54% within 2 points, after routing | 54.8% (cells 647,196 um2, macros 399,182 um2, core 1,908,803 um2) | part_rel13 |
+| partition die area | at most 2,120,000 um2 | 1,960,686 um2 (1,050 x 1,867.32 um) | part_rel13 |
+| top die area | at most 10,200,000 um2 | 9,503,038 um2 (4,365.6 x 2,176.8 um, as in release 1.0) | top_rel13 |
+| channels between partitions | under 40 um | 30 um | top_rel13 |
+| routing | no overflow, no DRC | 0 router violations and DRC clean at both levels | part_rel13, top_rel13 |
+| metal density after fill | 35% to 60% (Metal1 to Metal5) | top: Metal1 40.5%, Metal2 39.7%, Metal3 38.6%, Metal4 43.9%, Metal5 35.8%; 0 markers | `make fill-check` on top_rel13 |
 | metal fill pieces | the kit's MFil.a1 and MFil.b under both readings | at least 2.0 um wide and 0.65 um apart on Metal1 to Metal5 | `make check-fill-pieces` |
-| IR drop | 0.8% | partition 0.084%, top 0.70% | part_rel12b, top_rel12b |
-| decap | at least half the filler area | partition 79.9%, top 90.8% | `make check-shares` |
-| spare cells | 1.5% of cell area, reach 150 um | partition 2.09%, 144.2 um; top 6.50%, 143.9 um beside the partitions and 145.0 um in the strip | `make check-shares` |
-| clock tree | insertion within 5.1 ns flat, skew 0.7 ns | 3.677 ns and 0.557 ns at the slow corner over 15,489 registers (skew 0.385 ns at the fast corner) | `make checks` |
+| IR drop | 0.8% | partition 0.12%, top 0.67% | part_rel13, top_rel13 |
+| decap | at least half the filler area | partition 79.9%, top 90.6% | `make check-shares` |
+| spare cells | 1.5% of cell area, reach 150 um | partition 2.07%, 144.7 um; top 6.45%, 146.5 um beside the partitions and 145.0 um in the strip | `make check-shares` |
+| clock tree | insertion within 5.1 ns flat, skew 0.7 ns | 3.410 ns and 0.419 ns at the slow corner over 15,505 registers (skew 0.278 ns at the fast corner) | `make checks` |
 | scan chains | at most 600 flops | 434 (partition), 231 (top) | `make final-targets` |
 | TopMetal2 wide-line spacing (TM2.bR) | 5 um | closest wide pair 6.09 um | `make check-tm2` |
 | partition edge band | the kit's fill spacing | 0 pairs under MxFil.c or TM1Fil.c | `make check-edge` |
-| metal fill in the timing | bounded | partition: grounded fill takes setup from +0.167 to +0.072 ns; top: from +0.239 to +0.186 ns; hold at the fast corner +0.062 ns with and without it (partition), and from +0.048 to +0.076 ns (top); both PASS | `make fill-timing` |
+| metal fill in the timing | bounded | partition: grounded fill takes setup from +0.185 to +0.152 ns; top: from +0.390 to +0.355 ns; hold at the fast corner from +0.044 to +0.061 ns (partition) and from +0.076 to +0.095 ns (top); both PASS | `make fill-timing` |
 
 ## Status
 
 Closed:
 - Specification, interface notes, design review and integration notes
   (doc/). The scheduling rule of release 1.1 and the faults found after
-  it were reviewed like the plan, and the review table names the test for
+  releases 1.1 and 1.2 were reviewed like the plan, and the review table names the test for
   each finding.
 - Full-size RTL of every unit, the reference model with its decode check,
   the generated cases and the self-checking testbench. The 12 bench runs of
   sign-off pass at 8 lanes, and the workload also passes at 16 lanes.
-- The capture and transfer faults found after release 1.1, each with a
-  bench case that fails on release 1.1's RTL and passes now (`make
+- The capture and transfer faults found after release 1.1, and the
+  slot-order faults found after release 1.2, each with a bench case that
+  fails on the release it was found in and passes now (`make
   bench-capture`, and sign-off's twelfth bench run).
 - The lagged-carrier case within the latency limit at any rate that the
   sample stream accepts, with the streams of each partition fed at one
@@ -118,15 +114,15 @@ Closed:
   holds the top's clock trunk out of its detailed route, and metal fill
   that keeps clear of the slowest paths' wires and meets both readings of
   the kit's fill rules.
-- Sign-off of release 1.2: part_rel12b and top_rel12b give SIGNOFF PASS,
-  and `signoff run --release` passes at both levels on the same build.
+- Sign-off of release 1.3: part_rel13 and top_rel13 give SIGNOFF PASS in
+  `make signoff` from a clean checkout.
 - The project's own checks on both final layouts, each seen to fail on its
   bad inputs and run by `make signoff`: flat timing with the scan enable,
   the shares, the routed utilization and floorplan targets, the gate-level
   shift, reset and BIST simulations, the kit's density rules, the fill
   pieces, TopMetal2 spacing, the partition-edge band, the stricter antenna
   deck and the fill bound at both levels. All of them pass on release
-  1.2's layout.
+  1.3's layout.
 - The hand-off views (`make handoff`) with their read-back: stand-alone
   SDCs read back where the sign-off command's files cannot be seen, LEFs
   with antenna figures, and the top's abstract held to release 1.0's
@@ -138,15 +134,33 @@ Open:
   between the top's wires and the partitions' fill in the edge strips is
   held by `make check-edge` alone.
 - Weaknesses found and not yet answered:
-  - With every metal fill shape grounded, the partition keeps 0.072 ns of
-    setup on its worst path (0.166 ns in the first build of this layout),
-    although the fill keeps clear of that path's nets.
-  - The tree builder's register tree alone spreads by 0.55 ns at the slow
-    corner, and the balance against the gated branches is set only after
-    routing, by the ECO's root delay.
+  - The balance of the partition's register tree against its gated
+    branches is judged only after routing, by the ECO, which delays the
+    tree at its root while the registers' clock arrival spreads by more
+    than 0.6 ns at the slow corner. In release 1.3 they spread from 1.821
+    to 2.243 ns and it added nothing; in release 1.2 it added two buffers.
+  - `signoff run --release` was not run on release 1.3's build, for want
+    of time in the session that made it; the release rests on the two
+    `--record` runs of `make signoff`, which run every check but the
+    comparison with the recorded figures.
+  - The stricter antenna deck (own check) finds one net in partition 0's
+    area, at (314.1, 1609.6) um in the top, with a cumulative ratio of
+    202.1 against that deck's 200; the check lets ratios up to 220 stand,
+    and the kit's deck in sign-off passes.
   - The reference model applies the midamble event and window close as
-    release 1.1 did, so the skew and stopped cases are generated with the
-    streams in step and the bench applies the lead or the stop.
+    release 1.1 did, so the skew, stopped and late-start cases are
+    generated with the streams in step from the first beat, and the bench
+    applies the lead, the stop or the late start and renumbers the slots.
+  - No late-start run resumes a stopped stream; the return at a frame
+    start runs only with the streams in step (`stopped`, `resume_alone`).
+  - Placing a stream at its first slot-start marker, or at its return,
+    needs a skew below half a slot. Leads beyond the interface's bound are
+    not run.
+  - The check that no second half ends before both streams' sample 499
+    covers carrier 0 only, and its paced run stops after slot 2.
+  - With antenna 1 stopped at sample 400 and the carrier fed alone, the
+    slot's early second half waits for good and is never dropped, since
+    no later midamble event comes; the interface allows that.
   - The run that leads one antenna with both carriers of a partition fed
     (`skew_pair`) runs in `make bench-capture` only, not in sign-off's
     bench, and only with carrier 1 one period behind carrier 0. It was
@@ -170,15 +184,21 @@ Open:
   - The bench's preemption phases rest on lags chosen for today's RTL
     timing. The bench cannot see inside the design, so a change in timing
     could leave a phase without a preemption and without a failure.
-  - The twelve bench runs take about 31 to 45 s against sign-off's 40 s
-    on this machine, depending on its load.
+  - The twelve bench runs took 83 s in all in top_rel13 and 92 s in
+    part_rel13, with other jobs of `make signoff` running beside them,
+    against the 40 s above which sign-off notes that its gate-level and
+    mutant runs slow down. The twelfth run alone grew from 10.5 to 16.3 s
+    with the late-start cases.
   - The stall run's check of a carrier B burst dropped at its next
     midamble covers carrier B alone, with carrier A unfed.
 
 RTL freeze was declared at commit e77790f. Release 1.1 changed the RTL of
 the scheduler (rxeq_seq, rxeq_corr, rxeq_part) for the lagged-carrier
-miss, and the new layout changes rxeq_capture and rxeq_regs for the faults
-above, with the review and run records named above.
+miss, release 1.2 changed rxeq_capture and rxeq_regs for the faults found
+after release 1.1, and release 1.3 changes rxeq_capture for the slot order
+of a carrier's streams, each with its review rows and run record (run
+records Faults after release 1.1, and Faults after release 1.2: the slot
+order of a carrier's two streams).
 
 ## Using the repository
 
