@@ -105,19 +105,19 @@ register of both levels (the partitions' registers through their own
 trees).
 
 ============================= ============= ============= =============
-figure (top_rel12b)           slow          typical       fast
+figure (top_rel13)            slow          typical       fast
 ============================= ============= ============= =============
-``clk`` insertion, abstract   3.11 to 3.75  2.00 to 2.45  1.38 to 1.71
-``aclk`` insertion, abstract  3.12 to 3.17  1.98 to 2.02  1.36 to 1.39
-``clk`` flat, 15,489 regs     3.12 to 3.68                1.39 to 1.78
-``clk`` skew, flat            0.557                       0.385
-``aclk`` flat, 69 regs        3.15 to 3.20                1.40 to 1.43
+``clk`` insertion, abstract   2.95 to 3.49  1.89 to 2.28  1.30 to 1.59
+``aclk`` insertion, abstract  2.84 to 2.88  1.80 to 1.83  1.23 to 1.26
+``clk`` flat, 15,505 regs     2.99 to 3.41                1.33 to 1.61
+``clk`` skew, flat            0.419                       0.278
+``aclk`` flat, 69 regs        2.87 to 2.91                1.26 to 1.30
 ============================= ============= ============= =============
 
 All figures are in ns, for a rising edge at the pin. The limits are the
 specification's 5.1 ns insertion and 0.7 ns skew. The abstract's ``clk``
-maximum lies 0.07 ns above the flat registers' at the slow corner, because
-it counts the partitions' SRAM clock pins (up to 3.75 ns), and 0.07 ns
+maximum lies 0.08 ns above the flat registers' at the slow corner, because
+it counts the partitions' SRAM clock pins (up to 3.51 ns flat), and 0.02 ns
 below them at the fast corner.
 
 Port budgets
@@ -156,7 +156,7 @@ the late arrival that its ``-max`` delays add and the early one that its
 ``-min`` delays add, and it sets the clocks propagated. The figures depend
 on the corner, so there is one SDC for each level, mode and corner. They
 were measured by ``make handoff`` on the layout that is handed off
-(top_rel12b and part_rel12b, with their SPEF), with the clock-arrival script
+(top_rel13 and part_rel13, with their SPEF), with the clock-arrival script
 that sign-off installs and in the same kind of session as sign-off: one
 OpenROAD session for each mode and corner, clocks propagated, 5% OCV. Each SDC names that run, the sha1
 of the database and SPEF that were timed and the commit that wrote it.
@@ -165,9 +165,9 @@ The modes give the same figures.
 ========== ========= ================================= ============= =============
 level      clock     register at the slow corner       slow (ns)     fast (ns)
 ========== ========= ================================= ============= =============
-top        ``clk``   ``u_rrc.marker_line[23]_reg``     3.592, 3.250  1.535, 1.389
-top        ``aclk``  ``u_regs.s_axi_rdata[25]_reg``    3.337, 3.019  1.451, 1.313
-partition  ``clk``   ``u_lsfit.tag_step[0][5]_reg``    2.323, 2.102  0.974, 0.881
+top        ``clk``   ``u_merge.drop_count[5]_reg``     3.359, 3.039  1.440, 1.303
+top        ``aclk``  ``u_regs.xfer_wstrb_reg``         3.045, 2.755  1.326, 1.200
+partition  ``clk``   ``u_mfc.m2_high[2][4]_reg``       2.012, 1.820  0.838, 0.758
 ========== ========= ================================= ============= =============
 
 Each pair is the late and the early arrival. The fast corner picks a
@@ -381,19 +381,19 @@ Known limits
 
 - The abstract's arcs are single figures for a sharp edge at each pin. With
   the SDC's ``sg13g2_buf_4`` drivers, the routed top's port slack is up to
-  53 ps below the abstract's at the slow corner (``scan_in[36]``, setup),
-  31 ps at the typical corner and 27 ps at the fast corner, where the
-  largest gap is a hold check on ``scan_in[38]`` (top_rel12b).
+  53 ps below the abstract's at the slow corner (``scan_in[33]``, setup),
+  22 ps at the typical corner and 20 ps at the fast corner, where the
+  largest gap is a hold check on ``scan_in[35]`` (top_rel13).
 - The abstract holds no on-chip variation inside the block. The chip must
   derate its arcs, and the flat sign-off with 5% OCV stays the reference.
 - ``rst_n``, ``aresetn`` and ``mbist_en`` are bounded by a maximum delay
   that ignores clock latency. The abstract gives them plain setup and hold
-  arcs, which differ from the flat timing by up to 3.3 ns.
+  arcs, which differ from the flat timing by up to 3.2 ns.
 - The register arrivals in the SDCs come from the handed-off SPEF, which
   the flow extracted. Sign-off extracts its own, so the port slacks of
   sign-off and of the delivered SDCs differ by the change in arrival
   between the two extractions. That change was not measured on
-  top_rel12b.
+  top_rel13.
 - The parasitics hold no coupling to the density fill, because extraction
   reads the routed database and the fill lies in the GDS alone. A bound is
   run with every metal fill shape grounded. In part_rel13 it moves the

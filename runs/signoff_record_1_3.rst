@@ -103,12 +103,53 @@ Lagged-carrier sweep) ran on the RTL of 9c5f8b0 outside ``make signoff``:
 Hand-off
 --------
 
-@HANDOFF@
+``make handoff`` on this build, after both sign-off runs: SDC READ-BACK
+PASS with the largest slack difference 0.03 ps against 1 ps, HANDOFF
+CHECK PASS with the largest port difference 53 ps against 60 ps
+(``scan_in[33]``, setup, slow corner). ``make handoff-compare`` holds the
+top's abstract to release 1.0's::
+
+    279 pins in the reference, 279 now, 2 of them supplies; outline 4365.6 BY 2176.8 at None
+    LEF COMPARE PASS: outline, pins and supply taps match
 
 Own checks
 ----------
 
-@OWN@
+===================================== =====================================
+check                                 result
+===================================== =====================================
+flat timing, both netlists            setup +0.198 ns slow, hold +0.050 ns
+                                      fast; from ``scan_en`` in ``shift``
+                                      setup +25.175 ns slow, hold +0.688 ns
+                                      fast
+flat clock tree                       skew 0.419 ns slow, 0.278 ns fast;
+                                      insertion 3.410 ns slow over 15,505
+                                      registers
+shares                                decap 79.9% (partition), 90.6% (top);
+                                      spares 2.07% and 6.45%; reach 144.7 um
+                                      (partition), 145.0 um strip, 146.5 um
+                                      beside the partitions
+fill bound, partition                 setup +0.185 to +0.152 ns, hold
+                                      +0.044 to +0.061 ns
+fill bound, top                       setup +0.390 to +0.355 ns, hold
+                                      +0.076 to +0.095 ns
+kit density, top                      Metal1 to Metal5 40.5, 39.7, 38.6,
+                                      43.9 and 35.8%; 0 markers
+fill pieces                           every metal fill shape at least 2.0
+                                      um wide and 0.65 um apart
+TopMetal2 spacing                     closest wide pair 6.09 um
+partition edge band                   0 pairs under the fill spacings
+stricter antenna deck                 8 markers, all on one net with
+                                      ratio 202.1, standing under 220; 0
+                                      failing
+gate-level shift, reset, BIST         pass on both final netlists; the BIST
+                                      fault case fails as it must
+bad inputs                            every case fails with its message
+===================================== =====================================
+
+The flat clock check::
+
+    PASS skew/clk/func/slow: 0.419 ns from 2.991 ns at u_part0/u_mlse.branch[183]_reg/CLK to 3.410 ns at u_part3/u_mbist.address[2]_reg/CLK, limit 0.7 ns
 
 What was not run or not met
 ---------------------------

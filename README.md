@@ -17,17 +17,12 @@ sign-off run top_rel13, with the partitions shown as their abstracts.
 ## Release 1.3
 
 Release 1.3 is declared with this README, on the layout built at commit
-5e95815. Release 1.2 (commit bab9f23) is the one before it. Release 1.2
-judged a carrier's midamble event and window close by each stream's slot
-number, which a frame-start marker sets to 0 and which counts from 0 after
-`rst_n`, so the two streams' numbers did not always step together. Three
-faults followed: a window close lost at the first frame start after
-`rst_n`, midamble events from one stream after the other stopped before a
-frame start, and early events when the streams started on either side of
-a slot-start marker (run record Faults after release 1.2: the slot order
-of a carrier's two streams). The cause is mended in the capture logic,
-each fault has a bench case that fails on release 1.2's RTL and passes
-now, and both levels were laid out again from synthesis.
+5e95815. Release 1.2 (commit bab9f23) is the one before it. Release 1.3
+changes the capture logic alone, for three faults of release 1.2 in the
+order of a carrier's two streams (run record Faults after release 1.2: the
+slot order of a carrier's two streams). Each has a bench case that fails
+on release 1.2's RTL and passes now, and both levels were laid out again
+from synthesis.
 
 The new layout gives SIGNOFF PASS in the whole sign-off runs of both levels
 (part_rel13 with 29 checks, top_rel13 with 30). It was made by `make
@@ -138,7 +133,7 @@ Open:
     branches is judged only after routing, by the ECO, which delays the
     tree at its root while the registers' clock arrival spreads by more
     than 0.6 ns at the slow corner. In release 1.3 they spread from 1.821
-    to 2.243 ns and it added nothing; in release 1.2 it added two buffers.
+    to 2.243 ns and it added nothing.
   - `signoff run --release` was not run on release 1.3's build, for want
     of time in the session that made it; the release rests on the two
     `--record` runs of `make signoff`, which run every check but the
@@ -168,7 +163,7 @@ Open:
   - The bound check on the transfer fields runs in `make bench-capture`
     only, because sign-off's bench may not bind into the design.
   - The top's timing abstract has no input-slew dependence and no on-chip
-    variation split. Its `clk` insertion lies 0.07 ns below the flat
+    variation split. Its `clk` insertion lies 0.02 ns below the flat
     registers' at the fast corner.
   - The register arrivals in the hand-off SDCs come from the flow's own
     extraction, which puts them up to 23 ps later than sign-off's (measured
