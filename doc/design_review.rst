@@ -338,7 +338,7 @@ These rows are marked S.
 
 After release 1.1, cases run against the documents found four faults in the
 released design. Each was mended at its cause, with a bench case or check
-that fails on release 1.1 and passes on the new build. These rows are
+that fails on release 1.1 and passes since release 1.2. These rows are
 marked C.
 
 .. list-table::
@@ -427,8 +427,8 @@ After release 1.2, cases run against the documents found that the capture
 logic still ordered a carrier's two streams by their slot numbers, which a
 frame-start marker resets and which count from 0 after ``rst_n``. The
 mend, one count of slot-start markers per stream, answers all three rows,
-which are marked D. Each case fails on release 1.2 and passes on the new
-build.
+which are marked D. Each case fails on release 1.2 and passes in release
+1.3.
 
 .. list-table::
    :header-rows: 1
