@@ -158,8 +158,7 @@ Open:
     no later midamble event comes; the interface allows that.
   - The run that leads one antenna with both carriers of a partition fed
     (`skew_pair`) runs in `make bench-capture` only, not in sign-off's
-    bench, and only with carrier 1 one period behind carrier 0. It was
-    added after the sign-off of release 1.2, on the same RTL.
+    bench, and only with carrier 1 one period behind carrier 0.
   - The bound check on the transfer fields runs in `make bench-capture`
     only, because sign-off's bench may not bind into the design.
   - The top's timing abstract has no input-slew dependence and no on-chip
