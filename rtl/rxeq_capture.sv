@@ -20,8 +20,8 @@ module rxeq_capture (
   output logic [1:0]      mid_event,
   output logic [1:0]      close_event,
   output logic [1:0][1:0] slot,
-  output logic [1:0][1:0] marks,           // antenna 0 slot starts since the midamble event, up to 2
-  output logic [1:0][8:0] position,        // antenna 0 sample last captured
+  output logic [1:0][1:0] marks,           // slot starts since the midamble event of the stream further on, up to 2
+  output logic [1:0][8:0] position,        // sample last captured by the stream further on
   output logic [1:0][8:0] level            // sample captured on both antennas
 );
 
@@ -34,10 +34,13 @@ module rxeq_capture (
   logic [3:0]      pending_user;
 
   logic [3:0][8:0] count;                  // per stream {carrier, antenna}
+  logic [3:0][8:0] last;                   // count at the last slot start, if the other stream was in that slot
   logic [3:0][1:0] order;                  // slot-start markers, modulo 4
+  logic [3:0][1:0] passed;                 // slot starts since the midamble event, up to 2
   logic [1:0][1:0] number;                 // slot number of each carrier
   logic [3:0]      started;
-  logic [3:0]      behind;                 // two slots behind the other stream
+  logic [3:0][1:0] alone;                  // slot starts since the other stream's last, up to 2
+  logic [3:0]      stale;                  // stopped, until its next frame start
   logic [3:0]      reached_mid;            // in the stream's own slot
   logic [3:0]      reached_end;
 
@@ -49,10 +52,13 @@ module rxeq_capture (
   logic [1:0]      stream;
   logic [1:0]      other;
   logic [8:0]      sample;
-  logic            align;
+  logic            other_live;
+  logic            missed;                 // the other stream missed a marker
+  logic            late;                   // this stream missed a marker
+  logic            follow;
+  logic            in_step;
   logic [1:0]      next_order;
   logic [1:0]      ahead;                  // other stream's order less this one's
-  logic            other_live;
   logic            hit_mid;
   logic            hit_end;
   logic            mid;
@@ -93,44 +99,48 @@ module rxeq_capture (
 
   // SLOT ORDER
   // The two streams of a carrier are ordered by their slot-start markers,
-  // which frame starts do not reset, so that a frame start that reaches one
-  // stream a few samples before the other cannot reorder them. A stream
-  // takes its place from the other one at its first marker after reset and
-  // when it returns from being two slots behind. It is in the other's slot
-  // if that one passed its own marker less than half a slot ago, and in the
-  // next slot otherwise.
-  assign align      = ~started[stream] | (behind[stream] & frame_start);
-  assign next_order = !align                                     ? order[stream] + 2'd1 :
-                      (started[other] && count[other] < HALF_SLOT) ? order[other] :
-                                                                     order[other] + 2'd1;
+  // which frame starts do not reset. At every marker a stream takes its
+  // place from the other one: it is in the other's slot if the other passed
+  // its own marker less than half a slot ago, and in the next slot
+  // otherwise. The streams' markers alternate, so a stream that meets two
+  // of the other's markers since its own last has stopped, or has come back
+  // a slot late. It is stale until its next frame-start marker, and a stale
+  // stream neither sets the other's order nor takes part in an event.
+  assign other_live = started[other] & ~stale[other];
+  assign missed     = started[other] & (alone[stream] != 2'd0);
+  assign late       = started[stream] & (alone[other] == 2'd2);
+  assign follow     = other_live & ~missed;
+  assign next_order = !follow                    ? order[stream] + 2'd1 :
+                      (count[other] < HALF_SLOT) ? order[other] :
+                                                   order[other] + 2'd1;
+  assign in_step    = started[stream] & ~stale[stream] & ~late & other_live & (order[stream] == order[other]);
   assign ahead      = order[other] - order[stream];
 
   // EVENTS
   // Both streams have captured a sample in a slot when the second of them
-  // reaches it, whether the first is still in that slot or has already
-  // passed into the next, so an event fires once for any skew below one
-  // slot. It never fires while the other stream is in an earlier slot; it
-  // fires when that stream reaches the sample. A stream that falls two
-  // slots behind, as one that has stopped does, takes part in no event
-  // until its next frame-start marker.
-  assign other_live  = started[other] & ~behind[other];
-  assign hit_mid = started[stream] & ~behind[stream] & ~slot_start & (sample == MIDAMBLE_SAMPLE) & ~reached_mid[stream];
-  assign hit_end = started[stream] & ~behind[stream] & ~slot_start & (sample == WINDOW_END) & ~reached_end[stream];
-  assign mid     = hit_mid & other_live & ((ahead == 2'd0 & reached_mid[other]) | (ahead == 2'd1));
-  assign close   = hit_end & other_live & ((ahead == 2'd0 & reached_end[other]) | (ahead == 2'd1));
+  // reaches it. The first may have passed into the next slot meanwhile, and
+  // then counts only if its count at that marker had reached the sample,
+  // because a stream that stops can come back at its next marker without
+  // the end of the slot it left.
+  assign hit_mid = started[stream] & ~stale[stream] & ~slot_start & (sample == MIDAMBLE_SAMPLE) & ~reached_mid[stream];
+  assign hit_end = started[stream] & ~stale[stream] & ~slot_start & (sample == WINDOW_END) & ~reached_end[stream];
+  assign mid     = hit_mid & other_live & ((ahead == 2'd0 & reached_mid[other]) | (ahead == 2'd1 & last[other] >= MIDAMBLE_SAMPLE));
+  assign close   = hit_end & other_live & ((ahead == 2'd0 & reached_end[other]) | (ahead == 2'd1 & last[other] >= WINDOW_END));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count       <= '0;
+      last        <= '0;
       order       <= '0;
+      passed      <= '0;
       number      <= '0;
       started     <= '0;
-      behind      <= '0;
+      alone       <= '0;
+      stale       <= '0;
       reached_mid <= '0;
       reached_end <= '0;
       mid_event   <= '0;
       close_event <= '0;
-      marks       <= '0;
     end else begin
       mid_event   <= '0;
       close_event <= '0;
@@ -139,15 +149,17 @@ module rxeq_capture (
         count[stream] <= sample;
 
         if (slot_start) begin
+          last[stream]        <= in_step ? count[stream] : 9'd0;
           order[stream]       <= next_order;
+          passed[stream]      <= (passed[stream] == 2'd2) ? 2'd2 : passed[stream] + 2'd1;
           started[stream]     <= 1'b1;
           reached_mid[stream] <= 1'b0;
           reached_end[stream] <= 1'b0;
-          if (frame_start) begin
-            behind[stream] <= 1'b0;
-          end
-          if (started[other] && !behind[stream] && next_order - order[other] == 2'd2) begin
-            behind[other] <= 1'b1;
+          alone[stream]       <= (alone[stream] == 2'd2) ? 2'd2 : alone[stream] + 2'd1;
+          alone[other]        <= 2'd0;
+          stale[stream]       <= ~frame_start & (stale[stream] | late);
+          if (missed) begin
+            stale[other] <= 1'b1;
           end
           if (!antenna) begin
             number[carrier] <= frame_start ? 2'd0 : number[carrier] + 2'd1;
@@ -160,35 +172,47 @@ module rxeq_capture (
           reached_end[stream] <= 1'b1;
         end
 
+        // The overrun checks count slot starts from the event's slot, which
+        // the other stream may already have left.
+        if (mid) begin
+          passed[stream] <= 2'd0;
+          passed[other]  <= (ahead == 2'd1) ? 2'd1 : 2'd0;
+        end
+
         mid_event[carrier]   <= mid;
         close_event[carrier] <= close;
-
-        if (mid) begin
-          marks[carrier] <= 2'd0;
-        end else if (!antenna && slot_start && marks[carrier] != 2'd2) begin
-          marks[carrier] <= marks[carrier] + 2'd1;
-        end
       end
     end
   end
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
-      // The level is the count of the stream in the older slot, or of the
-      // one further behind when both are in the same slot. It is 0 while a
-      // stream is two slots behind, because such a stream may start again
-      // in a later slot, and its count would then pace a waiting half with
-      // samples of that slot.
-      slot[l]     = number[l];
-      position[l] = count[2*l];
-      if (behind[2*l] || behind[2*l+1]) begin
+      // The level is the count of the stream in the older slot, at most the
+      // other's count at its marker, or of the one further behind when both
+      // are in the same slot. It is 0 while a stream is stale, because such a
+      // stream may start again in a later slot, and its count would then pace
+      // a waiting half with samples of that slot.
+      slot[l] = number[l];
+      if (!started[2*l] || !started[2*l+1] || stale[2*l] || stale[2*l+1]) begin
         level[l] = '0;
-      end else if (order[2*l] == order[2*l+1] + 2'd1) begin
-        level[l] = count[2*l+1];
-      end else if (order[2*l+1] == order[2*l] + 2'd1) begin
-        level[l] = count[2*l];
-      end else begin
+      end else if (order[2*l] == order[2*l+1]) begin
         level[l] = (count[2*l] < count[2*l+1]) ? count[2*l] : count[2*l+1];
+      end else if (order[2*l] == order[2*l+1] + 2'd1) begin
+        level[l] = (count[2*l+1] < last[2*l]) ? count[2*l+1] : last[2*l];
+      end else if (order[2*l+1] == order[2*l] + 2'd1) begin
+        level[l] = (count[2*l] < last[2*l+1]) ? count[2*l] : last[2*l+1];
+      end else begin
+        level[l] = '0;
+      end
+
+      // Each stream overwrites the ring buffer from its own markers, so the
+      // overrun checks follow the stream that is further on.
+      if ({passed[2*l+1], count[2*l+1]} > {passed[2*l], count[2*l]}) begin
+        marks[l]    = passed[2*l+1];
+        position[l] = count[2*l+1];
+      end else begin
+        marks[l]    = passed[2*l];
+        position[l] = count[2*l];
       end
     end
   end

@@ -116,6 +116,8 @@ module rxeq_seq (
   logic              fresh_search;
   logic              filter_overrun;
   logic [1:0]        overrun_filter;
+  logic              read_overrun;
+  logic [1:0]        overrun_read;
   logic              yield_early;
   logic              early_pick;
   logic              job_early;
@@ -147,7 +149,10 @@ module rxeq_seq (
   // which a sink stall can hold past the next slot start.
   //
   // A first half reads its oldest sample last, at the end of its filter, so
-  // the filter start is checked against the next slot as well.
+  // the filter start is checked against the next slot as well. One stream
+  // fed alone at its fastest rate can outrun that check, so a first-half
+  // filter is also stopped and its burst dropped once the stream further on
+  // comes within 8 samples of the oldest sample the filter still reads.
   //
   // With nothing waiting, a second half whose window is still open starts
   // early, its filter reading each sample once captured, so that little is
@@ -189,9 +194,10 @@ module rxeq_seq (
     yield_early = (job == J_MFC) & job_early & ~closed[job_carrier]
                 & ((mid_event != 2'b00) | (eligible[~job_carrier] & ~complete));
     corr_pause  = (job == J_CORR) & second_ready[~job_carrier];
-    preempt     = ~job_half & second_ready[~job_carrier]
+    read_overrun = (job == J_MFC) & ~job_half & overrun_read[job_carrier];
+    preempt     = ~job_half & second_ready[~job_carrier] & ~read_overrun
                 & (((job == J_CORR) & corr_paused & ~corr_resume) | (job == J_FIT) | (job == J_MFC));
-    job_abort   = yield_early | preempt;
+    job_abort   = yield_early | preempt | read_overrun;
     fresh_search   = begin_job & ~overrun & ~pick_half & ~filtered[pick] & ~correlated[pick] & ~suspended[pick];
     filter_overrun = (job == J_EST) & est_done & overrun_filter[job_carrier];
   end
@@ -206,6 +212,7 @@ module rxeq_seq (
     if (!rst_n) begin
       overrun_first  <= '0;
       overrun_second <= '0;
+      overrun_read   <= '0;
       start_lower    <= 1'b0;
       start_equal    <= 1'b0;
     end else begin
@@ -213,6 +220,7 @@ module rxeq_seq (
         overrun_first[l]  <= (marks[l] == 2'd2) | ((marks[l] == 2'd1) & (10'(position[l]) + 10'd8 >= 10'd2));
         overrun_second[l] <= (marks[l] == 2'd2) | ((marks[l] == 2'd1) & (10'(position[l]) + 10'd8 >= oldest[l]));
         overrun_filter[l] <= (marks[l] != 2'd0) | (10'(position[l]) + 10'd25 >= 10'd512);
+        overrun_read[l]   <= (marks[l] == 2'd2) | ((marks[l] == 2'd1) & (10'(position[l]) + 10'd10 >= 10'(burst_start[l])));
       end
       start_lower <= burst_start[1] < burst_start[0];
       start_equal <= burst_start[1] == burst_start[0];
@@ -376,7 +384,7 @@ module rxeq_seq (
       logic   running;
       state         = burst[l];
       drop_count[l] = 2'd0;
-      ending[l]     = (end_job | filter_overrun) & (job_carrier == 1'(l));
+      ending[l]     = (end_job | filter_overrun | read_overrun) & (job_carrier == 1'(l));
       stopping[l]   = preempt & (job_carrier == 1'(l));
 
       if (begin_job && pick == 1'(l)) begin
@@ -402,7 +410,7 @@ module rxeq_seq (
       end
 
       if (ending[l]) begin
-        if (state == RUN_FIRST && !drop_after[l] && !filter_overrun) begin
+        if (state == RUN_FIRST && !drop_after[l] && !filter_overrun && !read_overrun) begin
           state = WAIT_SECOND;
         end else begin
           if (state == RUN_FIRST) begin
