@@ -34,15 +34,17 @@ module rxeq_capture (
   logic [3:0]      pending_user;
 
   logic [3:0][8:0] count;                  // per stream {carrier, antenna}
-  logic [3:0][8:0] last;                   // count at the last slot start, if the other stream was in that slot
   logic [3:0][1:0] order;                  // slot-start markers, modulo 4
   logic [3:0][1:0] passed;                 // slot starts since the midamble event, up to 2
   logic [1:0][1:0] number;                 // slot number of each carrier
   logic [3:0]      started;
-  logic [3:0][1:0] alone;                  // slot starts since the other stream's last, up to 2
+  logic [1:0][1:0] run;                    // markers in a row of one stream, up to 2
+  logic [1:0]      run_antenna;            // the stream that passed them
   logic [3:0]      stale;                  // stopped, until its next frame start
   logic [3:0]      reached_mid;            // in the stream's own slot
   logic [3:0]      reached_end;
+  logic [3:0]      left_mid;               // reached in the slot before, the other stream's slot
+  logic [3:0]      left_end;
 
   logic            write;
   logic            carrier;
@@ -107,8 +109,8 @@ module rxeq_capture (
   // a slot late. It is stale until its next frame-start marker, and a stale
   // stream neither sets the other's order nor takes part in an event.
   assign other_live = started[other] & ~stale[other];
-  assign missed     = started[other] & (alone[stream] != 2'd0);
-  assign late       = started[stream] & (alone[other] == 2'd2);
+  assign missed     = started[other] & (run[carrier] != 2'd0) & (run_antenna[carrier] == antenna);
+  assign late       = started[stream] & (run[carrier] == 2'd2) & (run_antenna[carrier] != antenna);
   assign follow     = other_live & ~missed;
   assign next_order = !follow                    ? order[stream] + 2'd1 :
                       (count[other] < HALF_SLOT) ? order[other] :
@@ -119,26 +121,28 @@ module rxeq_capture (
   // EVENTS
   // Both streams have captured a sample in a slot when the second of them
   // reaches it. The first may have passed into the next slot meanwhile, and
-  // then counts only if its count at that marker had reached the sample,
+  // then counts only if it had reached the sample before its marker,
   // because a stream that stops can come back at its next marker without
   // the end of the slot it left.
   assign hit_mid = started[stream] & ~stale[stream] & ~slot_start & (sample == MIDAMBLE_SAMPLE) & ~reached_mid[stream];
   assign hit_end = started[stream] & ~stale[stream] & ~slot_start & (sample == WINDOW_END) & ~reached_end[stream];
-  assign mid     = hit_mid & other_live & ((ahead == 2'd0 & reached_mid[other]) | (ahead == 2'd1 & last[other] >= MIDAMBLE_SAMPLE));
-  assign close   = hit_end & other_live & ((ahead == 2'd0 & reached_end[other]) | (ahead == 2'd1 & last[other] >= WINDOW_END));
+  assign mid     = hit_mid & other_live & ((ahead == 2'd0 & reached_mid[other]) | (ahead == 2'd1 & left_mid[other]));
+  assign close   = hit_end & other_live & ((ahead == 2'd0 & reached_end[other]) | (ahead == 2'd1 & left_end[other]));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count       <= '0;
-      last        <= '0;
       order       <= '0;
       passed      <= '0;
       number      <= '0;
       started     <= '0;
-      alone       <= '0;
+      run         <= '0;
+      run_antenna <= '0;
       stale       <= '0;
       reached_mid <= '0;
       reached_end <= '0;
+      left_mid    <= '0;
+      left_end    <= '0;
       mid_event   <= '0;
       close_event <= '0;
     end else begin
@@ -149,14 +153,15 @@ module rxeq_capture (
         count[stream] <= sample;
 
         if (slot_start) begin
-          last[stream]        <= in_step ? count[stream] : 9'd0;
+          left_mid[stream]    <= in_step & reached_mid[stream];
+          left_end[stream]    <= in_step & reached_end[stream];
           order[stream]       <= next_order;
           passed[stream]      <= (passed[stream] == 2'd2) ? 2'd2 : passed[stream] + 2'd1;
           started[stream]     <= 1'b1;
           reached_mid[stream] <= 1'b0;
           reached_end[stream] <= 1'b0;
-          alone[stream]       <= (alone[stream] == 2'd2) ? 2'd2 : alone[stream] + 2'd1;
-          alone[other]        <= 2'd0;
+          run[carrier]         <= (run_antenna[carrier] != antenna) ? 2'd1 : (run[carrier] == 2'd2) ? 2'd2 : run[carrier] + 2'd1;
+          run_antenna[carrier] <= antenna;
           stale[stream]       <= ~frame_start & (stale[stream] | late);
           if (missed) begin
             stale[other] <= 1'b1;
@@ -187,20 +192,21 @@ module rxeq_capture (
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
-      // The level is the count of the stream in the older slot, at most the
-      // other's count at its marker, or of the one further behind when both
-      // are in the same slot. It is 0 while a stream is stale, because such a
-      // stream may start again in a later slot, and its count would then pace
-      // a waiting half with samples of that slot.
+      // The level is the count of the stream in the older slot, or of the
+      // one further behind when both are in the same slot. It is 0 while a
+      // stream is stale, because such a stream may start again in a later
+      // slot, and its count would then pace a waiting half with samples of
+      // that slot. It is also 0 when the stream further on left the older
+      // slot before its window end, so that no half reads what it skipped.
       slot[l] = number[l];
       if (!started[2*l] || !started[2*l+1] || stale[2*l] || stale[2*l+1]) begin
         level[l] = '0;
       end else if (order[2*l] == order[2*l+1]) begin
         level[l] = (count[2*l] < count[2*l+1]) ? count[2*l] : count[2*l+1];
       end else if (order[2*l] == order[2*l+1] + 2'd1) begin
-        level[l] = (count[2*l+1] < last[2*l]) ? count[2*l+1] : last[2*l];
+        level[l] = left_end[2*l] ? count[2*l+1] : '0;
       end else if (order[2*l+1] == order[2*l] + 2'd1) begin
-        level[l] = (count[2*l] < last[2*l+1]) ? count[2*l] : last[2*l+1];
+        level[l] = left_end[2*l+1] ? count[2*l] : '0;
       end else begin
         level[l] = '0;
       end
