@@ -107,11 +107,14 @@ module rxeq_capture (
   // otherwise. The streams' markers alternate, so a stream that meets two
   // of the other's markers since its own last has stopped, or has come back
   // a slot late. It is stale until its next frame-start marker, and a stale
-  // stream neither sets the other's order nor takes part in an event.
+  // stream neither sets the other's order nor takes part in an event. Its
+  // own markers start the alternation afresh and mark nothing, since the
+  // markers left in the filter come out only when the stream comes back,
+  // often just ahead of its next one.
   assign other_live = started[other] & ~stale[other];
   assign missed     = started[other] & (run[carrier] != 2'd0) & (run_antenna[carrier] == antenna);
   assign late       = started[stream] & (run[carrier] == 2'd2) & (run_antenna[carrier] != antenna);
-  assign follow     = other_live & ~missed;
+  assign follow     = other_live & (~missed | stale[stream]);
   assign next_order = !follow                    ? order[stream] + 2'd1 :
                       (count[other] < HALF_SLOT) ? order[other] :
                                                    order[other] + 2'd1;
@@ -160,10 +163,11 @@ module rxeq_capture (
           started[stream]     <= 1'b1;
           reached_mid[stream] <= 1'b0;
           reached_end[stream] <= 1'b0;
-          run[carrier]         <= (run_antenna[carrier] != antenna) ? 2'd1 : (run[carrier] == 2'd2) ? 2'd2 : run[carrier] + 2'd1;
+          run[carrier]         <= (stale[stream] || late || run_antenna[carrier] != antenna) ? 2'd1 :
+                                  (run[carrier] == 2'd2)                                 ? 2'd2 : run[carrier] + 2'd1;
           run_antenna[carrier] <= antenna;
           stale[stream]       <= ~frame_start & (stale[stream] | late);
-          if (missed) begin
+          if (missed && !stale[stream]) begin
             stale[other] <= 1'b1;
           end
           if (!antenna) begin
