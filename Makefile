@@ -317,7 +317,13 @@ bench-lag-sweep: $(LAG_BENCH)
 # capture_stop_frame and capture_split_start start a carrier's streams partway
 # through case late_start: across the first frame start after rst_n, with one
 # antenna stopped before it, and on either side of a slot-start marker.
-CAPTURE_RUNS := skew skew_pair stopped resume_alone xfer_resets capture_frame capture_stop_frame capture_split_start
+# capture_resume brings one antenna, and then both, back at a frame start
+# after a stop with the lead changed, capture_skipped_end brings one antenna
+# back at the next slot's frame start before it has reached the window end,
+# and capture_alone_overrun stops one antenna for good and feeds the other
+# alone at the stream's fastest pace.
+CAPTURE_RUNS := skew skew_pair stopped resume_alone xfer_resets capture_frame capture_stop_frame capture_split_start \
+    capture_resume capture_skipped_end capture_alone_overrun
 
 bench-capture: $(LAG_BENCH)
 	@status=0; \

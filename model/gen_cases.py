@@ -118,6 +118,45 @@ CASES = {
         "snr": 20.0,
         "config": {"CARRIER_EN": 0x03},
     },
+    # The bench stops carrier 0's streams and feeds them again from the frame
+    # start of slot 2 or slot 3. Every burst starts at 35, so no first half
+    # reads the eight samples after a return, whose filter outputs still take
+    # in the samples fed before the stop, and every second half waits for the
+    # window end.
+    "resume": {
+        "seed": 1111,
+        "frames": [True, False, True, True],
+        "bursts": [[0, None, None, None, None, None, None, None]] * 4,
+        "starts": [[35, None, None, None, None, None, None, None]] * 4,
+        "snr": 20.0,
+        "config": {},
+    },
+    # One stream of carrier 0 skips the end of slot 0 and comes back at the
+    # frame start of slot 1. Slot 0 has no frame start, so its packets carry
+    # slot number 1 and cannot be taken for slot 1's. Slot 0's burst starts
+    # at 35 and slot 1's at 28 to 35, so both second halves read samples
+    # above 487.
+    "skipped_end": {
+        "seed": 1212,
+        "frames": [False, True],
+        "bursts": [[0, None, None, None, None, None, None, None]] * 2,
+        "starts": [[35, None, None, None, None, None, None, None], [None] * 8],
+        "start_range": (28, 35),
+        "snr": 20.0,
+        "config": {},
+    },
+    # One stream of carrier 0 stops for good in slot 0 and the other runs on
+    # alone into slots 1 and 2. Bursts start at 4 to 12, slot 0's at 4, so
+    # the first half reads ring words that the next slot overwrites first.
+    "alone_overrun": {
+        "seed": 1313,
+        "frames": [True, False, False],
+        "bursts": [[0, None, None, None, None, None, None, None]] * 3,
+        "starts": [[4, None, None, None, None, None, None, None]] + [[None] * 8] * 2,
+        "start_range": (4, 12),
+        "snr": 20.0,
+        "config": {},
+    },
 }
 
 
@@ -171,7 +210,7 @@ def channel_taps(rng):
 
 # CASE
 
-def build_streams(rng, frames, bursts, snr, amplitudes, starts=None, unit_samples=None):
+def build_streams(rng, frames, bursts, snr, amplitudes, starts=None, unit_samples=None, start_range=(4, 35)):
     length = LEAD_IN + SLOT_SAMPLES * len(frames)
     clean = np.zeros((16, length), dtype=complex)
     truth = []
@@ -179,7 +218,7 @@ def build_streams(rng, frames, bursts, snr, amplitudes, starts=None, unit_sample
         for carrier, seq in enumerate(slot_bursts):
             if seq is None:
                 continue
-            start = int(rng.integers(4, 36))
+            start = int(rng.integers(start_range[0], start_range[1] + 1))
             if starts and starts[ordinal][carrier] is not None:
                 start = starts[ordinal][carrier]
             bits, dibits = burst_dibits(rng, seq)
@@ -235,9 +274,9 @@ def close_beat(ordinal, carrier):
     return 16 * time + 2 * carrier + 1
 
 
-def build_case(seed, frames, bursts, snr, config, amplitudes=None, starts=None, unit_samples=None):
+def build_case(seed, frames, bursts, snr, config, amplitudes=None, starts=None, unit_samples=None, start_range=(4, 35)):
     rng = np.random.default_rng(seed)
-    streams, truth = build_streams(rng, frames, bursts, snr, amplitudes or [AMPLITUDE] * 8, starts, unit_samples)
+    streams, truth = build_streams(rng, frames, bursts, snr, amplitudes or [AMPLITUDE] * 8, starts, unit_samples, start_range)
     beats = stream_beats(streams, frames)
     results, _ = rxeq_model.run_case(beats, config)
     return beats, truth, results
@@ -271,7 +310,7 @@ def write_lines(path, lines):
 
 def write_case(directory, case):
     beats, truth, results = build_case(case["seed"], case["frames"], case["bursts"], case["snr"], case["config"], case.get("amplitudes"),
-                                       case.get("starts"), case.get("unit_samples"))
+                                       case.get("starts"), case.get("unit_samples"), case.get("start_range", (4, 35)))
     config = dict(rxeq_model.DEFAULT_CONFIG, **case["config"])
     results.sort(key=lambda result: (burst_ordinal(result), result["carrier"]))
 

@@ -374,6 +374,7 @@ module rxeq_bench;
   int stream_resume [16] = '{default: MAX_BEATS}; // and from which it is fed again
   int pause_beat = -1;                 // case beat after which the feed stops for pause_cycles
   int beat_gap = 0;                    // least cycles from one accepted beat to the next, 0 for the stream's own pace
+  int gap_position = 0;                // feed position from which beat_gap holds
   int pause_cycles = 0;
   longint pause_end = 0;
   longint accept_cycle [MAX_BEATS];
@@ -603,8 +604,28 @@ module rxeq_bench;
         end
       end
     if (candidate < 0) begin
+      string model = "";
       packets_unexpected++;
-      fail($sformatf("unexpected packet %s (none or no more of this kind expected in case %s)", user_text(packet_user), case_name));
+
+      // model packet of this kind that the run ruled out
+      for (int index = 0; index < packet_count; index++)
+        if (expected_user(index) == packet_user && packet_end[index] == 0) begin
+          int wrong = 0;
+          int first = -1;
+          for (int word = 0; word < PACKET_WORDS; word++)
+            if (packet_word[word] !== expected_word(index, word)) begin
+              wrong++;
+              if (first < 0)
+                first = word;
+            end
+          if (wrong == 0)
+            model = ", equal to the model's";
+          else
+            model = $sformatf(", %0d of 44 words differ from the model's, first word %0d", wrong, first);
+          break;
+        end
+      fail($sformatf("unexpected packet %s (none or no more of this kind expected in case %s)%s", user_text(packet_user), case_name,
+                     model));
       return;
     end
     chosen = exact >= 0 ? exact : candidate;
@@ -662,7 +683,7 @@ module rxeq_bench;
         feed_index = feed_presented + 1;
         if (feed_order[feed_presented] == pause_beat)
           pause_end = cycle + pause_cycles;
-        else if (beat_gap > 0)
+        else if (beat_gap > 0 && feed_presented >= gap_position)
           pause_end = cycle + longint'(beat_gap);
       end
     end
@@ -1933,14 +1954,15 @@ module rxeq_bench;
   endtask
 
   // A half cannot end before both antennas' input beats that complete its event. Carrier 0's second halves read
-  // sample 499 and so wait for the window close, while carrier 1's, starting at 4, may end before it.
-  task automatic check_event_beats(logic [7:0] fed, string condition);
+  // sample 499 and so wait for the window close, while carrier 1's, starting at 4, may end before it. Without
+  // window_end only the first halves are held to their event.
+  task automatic check_event_beats(logic [7:0] fed, string condition, bit window_end = 1);
     for (int burst = 0; burst < burst_count; burst++)
       for (int half = 0; half < 2; half++) begin
         int carrier = burst_carrier[burst];
         int index = half == 0 ? burst_first[burst] : burst_second[burst];
         int input_sample = half == 0 ? MIDAMBLE_INPUT : WINDOW_INPUT;
-        if (!fed[carrier] || half == 1 && carrier != 0 || packet_end[index] == 0)
+        if (!fed[carrier] || half == 1 && (carrier != 0 || !window_end) || packet_end[index] == 0)
           continue;
         for (int antenna = 0; antenna < 2; antenna++) begin
           longint accepted = accept_cycle[stream_beat(carrier, antenna, slot_period[burst_ordinal[burst]] + input_sample)];
@@ -2074,6 +2096,222 @@ module rxeq_bench;
     late_run("capture_split_start/antenna 1 ahead by 3", 8'h01, -3, 0, 508, -1, 0, 6, 0);
     late_run("capture_split_start/antenna 0 ahead by 40", 8'h01, 40, 1, 20, -1, 0, 6, 0);
     late_run("capture_split_start/antenna 1 ahead by 3, paced", 8'h01, -3, 0, 508, -1, 0, 3, 200);
+  endtask
+
+  // TEST: STOPPED AND SKIPPED SAMPLES
+
+  // Slots A to D are the case's first four, in the order of their markers after rst_n. Only carrier 0 is fed, with the
+  // configuration left at its reset values. Antenna a's beat of case period p goes at feed step p + lag[a] until its
+  // resume beat (stream_resume), and from there at resume_step[a] plus the periods since. Antenna 0 goes first within
+  // a step, so the other stream "is at" the sample of its beat in the same step. The feed runs to the end of the case.
+  int resume_step [2] = '{0, 0};
+
+  function automatic int feed_step(int antenna, int period, int lag [2]);
+    int resume_period = stream_resume[antenna] / 16;
+    return period >= resume_period ? resume_step[antenna] + period - resume_period : period + lag[antenna];
+  endfunction
+
+  task automatic schedule_feed(int lag [2]);
+    int end_period = beat_count / 16;
+    int period [2] = '{0, 0};
+    int last_step [2] = '{-1, -1};
+    int position = 0;
+
+    @(negedge clk);
+    feed_random = 0;
+    feed_mask = 8'h01;
+    feed_index = 0;
+    feed_taken = 0;
+    for (int beat = 0; beat < beat_count; beat++)
+      accept_cycle[beat] = -1;
+    forever begin
+      int antenna;
+      for (int a = 0; a < 2; a++)
+        while (period[a] < end_period && !stream_fed(a, stream_beat(0, a, period[a])))
+          period[a]++;
+      if (period[0] >= end_period && period[1] >= end_period)
+        break;
+      if (period[0] >= end_period)
+        antenna = 1;
+      else if (period[1] >= end_period)
+        antenna = 0;
+      else
+        antenna = feed_step(1, period[1], lag) < feed_step(0, period[0], lag) ? 1 : 0;
+      if (feed_step(antenna, period[antenna], lag) <= last_step[antenna])
+        fatal($sformatf("antenna %0d resumes at step %0d, not after its last beat", antenna, resume_step[antenna]));
+      last_step[antenna] = feed_step(antenna, period[antenna], lag);
+      feed_order[position] = stream_beat(0, antenna, period[antenna]);
+      position++;
+      period[antenna]++;
+    end
+    feed_end = position;
+    feed_on = 1;
+  endtask
+
+  task automatic load_stop_case(string name);
+    load_case(name);
+    if (slot_starts < 2)
+      fatal($sformatf("case %s has %0d slot starts, expected at least 2", name, slot_starts));
+    for (int ordinal = 0; ordinal < slot_starts; ordinal++)
+      slot_period[ordinal] = slot_start_beat[ordinal] / 16;
+    for (int index = 0; index < 3; index++)
+      if (config_line[index] != RW_DEFAULT[index])
+        fatal($sformatf("case %s is made with configuration word %0d at %h, not its reset value", name, index, config_line[index]));
+  endtask
+
+  function automatic int period_of(int slot, int sample);
+    return slot_period[slot] + sample;
+  endfunction
+
+  // Runs the schedule at one beat every 20 cycles and from case beat slow_beat on at one every gap cycles. A half is
+  // expected when both streams were fed its slot's marker and the beat that completes its event, and a burst whose
+  // window stays open may be dropped. The first half of slot optional may be missing instead of right, and its burst
+  // must then be counted. With window_end every second half reads sample 499.
+  task automatic stop_run(string name, string condition, int lag [2], int slow_beat, int gap, int optional, bit window_end);
+    logic [31:0] drops;
+    int errors_before = errors;
+    int expected;
+    int open_windows;
+    int optional_index = -1;
+
+    phase = name;
+    sink_mode = SINK_READY;
+    pause_beat = -1;
+    stream_mask = 16'hFFFF;
+    set_lag(8'h00, 0);
+    antenna_lag = '{0, 0};
+    reset_both();
+    clear_packets();
+    keep_carriers(8'h01);
+    expect_late(8'h01, expected, open_windows);
+    for (int burst = 0; burst < burst_count; burst++)
+      if (burst_carrier[burst] == 0 && burst_ordinal[burst] == optional)
+        optional_index = burst_first[burst];
+    check_packets = 1;
+
+    schedule_feed(lag);
+    for (int position = 0; position < feed_end; position++)
+      if (feed_order[position] == slow_beat)
+        gap_position = position;
+    beat_gap = gap;
+    watchdog_limit = cycle + longint'(feed_end) * (gap > BEAT_SPACING ? gap : BEAT_SPACING) + 80000;
+    wait_feed_done();
+    for (int waited = 0; waited < 20000 && missing_packets() > int'(optional_index >= 0 && !packet_got[optional_index]);
+         waited++)
+      @(negedge clk);
+    repeat (8000) @(negedge clk);
+    beat_gap = 0;
+    gap_position = 0;
+    for (int index = 0; index < packet_count; index++)
+      if (!packet_got[index] && index != optional_index)
+        fail($sformatf("packet %s never arrived, with %s", user_text(expected_user(index)), condition));
+
+    // drops
+    read_ok(ADDR_DROP_COUNT, drops);
+    if (drops > 32'(open_windows))
+      fail($sformatf("DROP_COUNT reads %h with %s, expected at most %0d", drops, condition, open_windows));
+    if (optional_index >= 0 && !packet_got[optional_index]) begin
+      $display("NOTE %s: the first half of slot %s did not come", name, 8'(65 + optional));
+      if (drops != 1)
+        fail($sformatf("first half %s neither came nor was counted, DROP_COUNT reads %h with %s",
+                       user_text(expected_user(optional_index)), drops, condition));
+      for (int word = 0; word < 8; word++)
+        late_mask[{3'd0, expected_user(optional_index)[6:5], 3'(word)}] = 0;
+    end
+
+    for (int burst = 0; burst < burst_count; burst++)
+      if (burst_carrier[burst] == 0 && event_fed(0, burst_ordinal[burst], WINDOW_INPUT))
+        check_latency(8'h01, condition, burst_ordinal[burst]);
+    check_event_beats(8'h01, condition, window_end);
+    check_late_estimates(condition);
+
+    foreach (stream_stop[stream]) begin
+      stream_stop[stream] = MAX_BEATS;
+      stream_resume[stream] = MAX_BEATS;
+    end
+    $display("NOTE capture result: %s: %0d of %0d packets matched, %0d wrong, %0d unexpected, DROP_COUNT %h, %s", condition,
+             packets_matched, expected, packets_wrong, packets_unexpected, drops, errors == errors_before ? "pass" : "FAIL");
+  endtask
+
+  // Antenna 0 runs 18 samples ahead and stops after sample 164 of A, before A's midamble point. Antenna 1 goes on
+  // through B, and antenna 0 comes back at C's frame start while antenna 1 is at sample 492 of B. From there both are
+  // fed at 400 cycles a sample period, so a half that came from an event at antenna 0's capture would end before
+  // antenna 1's beat. C's events must wait for antenna 1. Only the bursts of C and D may come, equal to the model's,
+  // and none is dropped.
+  //
+  // Both antennas then stop together, antenna 0 ahead by 2 after B's marker and antenna 1 after sample 508 of A, so
+  // A's window has closed. They come back at D's frame start with antenna 1 ahead by 3, and D's events must wait for
+  // antenna 0. A and D send both halves equal to the model's and nothing is dropped.
+  task automatic test_capture_resume();
+    string condition;
+
+    load_stop_case("resume");
+    stream_stop[0] = stream_beat(0, 0, period_of(0, 165));
+    stream_resume[0] = stream_beat(0, 0, period_of(2, 0));
+    resume_step[0] = period_of(1, 492) + 18;
+    condition = {"carrier 0 alone, antenna 0 ahead by 18, antenna 0 last fed at A sample 164 and again from C sample 0",
+                 " (frame start) while antenna 1 is at B sample 492, one beat every 200 cycles from there"};
+    stop_run("capture_resume/antenna 0 back at C", condition, '{0, 18}, stream_resume[0], 200, -1, 1);
+
+    load_stop_case("resume");
+    if (slot_starts < 4)
+      fatal($sformatf("case resume has %0d slot starts, expected 4", slot_starts));
+    stream_stop[0] = stream_beat(0, 0, period_of(1, 1));
+    stream_resume[0] = stream_beat(0, 0, period_of(3, 0));
+    stream_stop[1] = stream_beat(0, 1, period_of(0, 509));
+    stream_resume[1] = stream_beat(0, 1, period_of(3, 0));
+    resume_step[1] = period_of(1, 0) + 1;
+    resume_step[0] = period_of(1, 0) + 4;
+    condition = {"carrier 0 alone, antenna 0 ahead by 2, antenna 0 last fed at B sample 0 and antenna 1 at A sample 508,",
+                 " both again from D sample 0 (frame start) with antenna 1 ahead by 3"};
+    stop_run("capture_resume/both back at D", condition, '{0, 2}, -1, 0, -1, 1);
+  endtask
+
+  // Antenna 0 runs 12 samples ahead and skips the end of A after sample 487, after A's midamble event. It comes back at
+  // B's frame start while antenna 1 is at sample 497 of A, so antenna 1 captures A's sample 499 with antenna 0 already
+  // in B. Antenna 0's samples 488 to 499 of A never come, so A's second half must not come and A's burst may be dropped
+  // once. A's first half and B's burst come equal to the model's.
+  //
+  // The same with antenna 1 skipping: it runs 3 samples ahead, is last fed at sample 482 of A and comes back at B's
+  // frame start while antenna 0 is at sample 507 of A.
+  task automatic test_capture_skipped_end();
+    string condition;
+
+    load_stop_case("skipped_end");
+    stream_stop[0] = stream_beat(0, 0, period_of(0, 488));
+    stream_resume[0] = stream_beat(0, 0, period_of(1, 0));
+    resume_step[0] = period_of(0, 497) + 12;
+    condition = {"carrier 0 alone, antenna 0 ahead by 12, antenna 0 last fed at A sample 487 and again from B sample 0",
+                 " (frame start) while antenna 1 is at A sample 497"};
+    stop_run("capture_skipped_end/antenna 0", condition, '{0, 12}, -1, 0, -1, 0);
+
+    load_stop_case("skipped_end");
+    stream_stop[1] = stream_beat(0, 1, period_of(0, 483));
+    stream_resume[1] = stream_beat(0, 1, period_of(1, 0));
+    resume_step[1] = period_of(0, 507) + 3;
+    condition = {"carrier 0 alone, antenna 1 ahead by 3, antenna 1 last fed at A sample 482 and again from B sample 0",
+                 " (frame start) while antenna 0 is at A sample 507"};
+    stop_run("capture_skipped_end/antenna 1", condition, '{3, 0}, -1, 0, -1, 0);
+  endtask
+
+  // Antenna 0 runs 54 samples ahead and stops for good after sample 309 of A. Antenna 1 runs on alone at one beat
+  // every 20 cycles, a sample period of 20 cycles, so it enters B while A's first half correlates and its filter lasts
+  // 34 periods instead of 17. Antenna 1 then overwrites A's first samples before the filter reads them. A's first half
+  // must come equal to the model's or be dropped and counted, and nothing else may come.
+  //
+  // The same with antenna 1 ahead by 3 and stopping after sample 309 of A, and antenna 0 running on alone.
+  task automatic test_capture_alone_overrun();
+    string condition;
+
+    load_stop_case("alone_overrun");
+    stream_stop[0] = stream_beat(0, 0, period_of(0, 310));
+    condition = "carrier 0 alone, antenna 0 ahead by 54, antenna 0 last fed at A sample 309, antenna 1 alone to the end of C";
+    stop_run("capture_alone_overrun/antenna 1 alone", condition, '{0, 54}, -1, 0, 0, 0);
+
+    load_stop_case("alone_overrun");
+    stream_stop[1] = stream_beat(0, 1, period_of(0, 310));
+    condition = "carrier 0 alone, antenna 1 ahead by 3, antenna 1 last fed at A sample 309, antenna 0 alone to the end of C";
+    stop_run("capture_alone_overrun/antenna 0 alone", condition, '{3, 0}, -1, 0, 0, 0);
   endtask
 
   // TEST: STOLEN BURSTS
@@ -3310,6 +3548,9 @@ module rxeq_bench;
       "capture_frame": return 100000;
       "capture_stop_frame": return 100000;
       "capture_split_start": return 100000;
+      "capture_resume": return 100000;
+      "capture_skipped_end": return 100000;
+      "capture_alone_overrun": return 100000;
       default: return 0;
     endcase
   endfunction
@@ -3350,6 +3591,9 @@ module rxeq_bench;
       "capture_frame": test_capture_frame();
       "capture_stop_frame": test_capture_stop_frame();
       "capture_split_start": test_capture_split_start();
+      "capture_resume": test_capture_resume();
+      "capture_skipped_end": test_capture_skipped_end();
+      "capture_alone_overrun": test_capture_alone_overrun();
       default: ;
     endcase
   endtask
