@@ -448,8 +448,8 @@ which are marked D. Each case fails on release 1.2 and passes in release
        antenna 0 in an earlier slot, so the window close was lost and the
        burst dropped with no stall.
      - high
-     - The events, the two-slots-behind rule and the level compare a count
-       of slot-start markers per stream that frame starts do not reset
+     - The events, the stale rule and the level compare a count of
+       slot-start markers per stream that frame starts do not reset
        (Kaikoura-RXEQ specification, Capture).
      - ``test=paced,skew,stopped,resume_alone,capture_frame,capture_stop_frame,capture_split_start``
        in sign-off's bench (``capture_frame``: antenna 0 ahead by 15 and
@@ -463,10 +463,9 @@ which are marked D. Each case fails on release 1.2 and passes in release
        estimates written after the stop, and packets of a later slot built
        from antenna 1's old words.
      - high
-     - As D1. The stopped stream's count stays behind, so it is marked two
-       slots behind at the second marker after the stop and takes part in
-       no event until its own frame start. A stream that is two slots
-       behind does not mark the other one.
+     - As D1. The stopped stream is marked stale at the other stream's
+       second marker after the stop and takes part in no event until its
+       own frame start. A stale stream marks nothing (row E1).
      - ``capture_stop_frame`` in the same run of sign-off's bench, and
        ``make bench-capture``
      - passes
@@ -478,11 +477,78 @@ which are marked D. Each case fails on release 1.2 and passes in release
        the first stream captured the sample, and second halves had up to 43
        of 44 words wrong.
      - high
-     - At its first marker after ``rst_n``, and at the frame start on which
-       it returns from being two slots behind, a stream takes its count
-       from the other stream: the same count when that one is less than
-       half a slot past its own marker, and one more otherwise.
+     - A stream takes its count from the other stream at its markers: the
+       same count when that one is less than half a slot past its own
+       marker, and one more otherwise (at every marker since row E1).
      - ``capture_split_start`` in the same run of sign-off's bench
        (including a run at one beat every 200 cycles), and ``make
+       bench-capture``
+     - passes
+
+After release 1.3, cases run against the interface's rule that a stream may
+stop found that the capture still trusted a stream's order, and the slot it
+had left, after a stop. The mend, an order taken from the other stream at
+every marker, flags of the slot a stream left, marker counts of its own and
+a filter check in every cycle, answers the three rows marked E. Each case
+fails on release 1.3 and passes in release 1.4 (run record Faults after
+release 1.3: streams that stop and come back).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 20 8
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - E1
+     - One carrier fed alone. Antenna 0, ahead by 18, stops at sample 164 of
+       slot A and comes back at C's frame start while antenna 1 is at
+       sample 492 of B; or both stop (antenna 0 after B's marker, antenna 1
+       at A 508) and come back at D's frame start with antenna 1 ahead by
+       3. Each stream's order stepped by one from its old value, so the
+       orders stood a slot apart and the events came when the first stream
+       captured the sample, 18 and 3 periods early, with packets wrong.
+     - high
+     - At every marker a stream takes its order from the other stream (the
+       same when the other is less than half a slot past its marker, one
+       more otherwise). A stream that meets two of the other's markers
+       since its own last is stale until its frame start, marks nothing
+       and sets no order (Kaikoura-RXEQ specification, Capture).
+     - ``capture_resume`` in sign-off's twelfth bench run, and ``make
+       bench-capture``
+     - passes
+   * - E2
+     - Bursts at b = 28 to 35. Antenna 0, ahead by 12, stops at A 487 and
+       comes back at B's frame start with antenna 1 at A 497; or antenna 1,
+       ahead by 3, stops at A 482 and comes back with antenna 0 at A 507.
+       The stream one slot further on counted as having captured the whole
+       of A, so A's window closed, or its early second half read on, with
+       3 and 5 words from the slot before A.
+     - high
+     - An event raised while the other stream is one slot further on needs
+       that stream to have reached the sample in the older slot before its
+       marker, and the level of the older slot is 0 unless it reached 499
+       there. A's burst is dropped and counted.
+     - ``capture_skipped_end`` in the same run, and ``make bench-capture``
+     - passes
+   * - E3
+     - Bursts at b = 4 to 12. One antenna (antenna 0 ahead by 54, or
+       antenna 1 ahead by 3) stops for good after A 309 and the other runs
+       on alone at one beat every 20 cycles. The overrun checks followed
+       antenna 0 alone, and the filter-start check allows for the filter at
+       both streams' fastest feed, not one stream's, so A's first half came
+       out with 6 and 2 wrong words.
+     - high
+     - Each stream counts its own markers since the midamble event, and the
+       checks read the stream further on. A first-half filter is checked in
+       every cycle against its oldest sample and stopped, with its burst
+       dropped, once that stream comes within 8 samples of it. The
+       filter-start check and its margin are unchanged, so the leads, the
+       feed bound and the latency stay as they were (Kaikoura-RXEQ
+       specification, Scheduling and Stream skew and feed).
+     - ``capture_alone_overrun`` in the same run, and ``make
        bench-capture``
      - passes

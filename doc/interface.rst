@@ -69,10 +69,14 @@ each partition are fed at one rate, each within 16 samples of the others.
 Counted from any point, the numbers of samples accepted on the streams of a
 partition then differ by at most 16, leaving out a carrier that is not fed
 at all. A carrier fed much faster than the other carrier of its partition
-can have a burst dropped and counted in ``DROP_COUNT``. A stream may stop.
-Its carrier then raises no further midamble event until the stream's next
-frame-start marker, and a burst whose window the stop leaves open may be
-dropped and counted in ``DROP_COUNT``.
+can have a burst dropped and counted in ``DROP_COUNT``. A stream may stop,
+and may come back at a later slot-start marker. Once the other stream of its
+carrier has passed two slot-start markers without it, or when it comes back
+later than that, its carrier raises no further midamble event until the
+stream's next frame-start marker. A burst whose window the stop leaves open,
+or whose samples the stream that runs on overwrites first, may be dropped
+and counted in ``DROP_COUNT``. No packet is built from samples that a
+stopped stream did not send.
 
 The filter accepts a beat at most every 20 cycles: ``s_smp_tready`` falls
 for 19 cycles after each accepted beat. It is low while ``rst_n`` is

@@ -166,42 +166,58 @@ counting modulo 512. Below, ``y_a(s)`` is the sample of antenna ``a`` at slot
 sample ``s`` and ``y_a[k] = y_a(b + 2k)`` the one of burst symbol ``k``.
 
 Each stream counts its slot-start markers modulo 4, frame starts included,
-and this *order* tells which slot each stream of a carrier is in. A
-stream's order is one more at each slot-start marker, except at its first
-marker after reset and at the frame-start marker on which it returns from
-being two slots behind. There it takes its order from the other stream of
-the carrier: the same order when the other stream has started and its
-sample counter is below 255 (less than half a slot past its own marker),
-and one more otherwise. The streams may start anywhere in a slot, and within the allowed
-leads (Stream skew and feed) the rule puts both in the same slot whatever
-markers each has seen.
+and this *order* tells which slot each stream of a carrier is in. At each
+of its slot-start markers a stream takes its order from the other stream of
+the carrier, once that one has started and is not stale (below): the same
+order when the other stream's sample counter is below 255 (less than half a
+slot past its own marker), and one more otherwise. With the other stream
+not started or stale, the order is one more than before. The streams may
+start anywhere in a slot, stop, and come back, and within the allowed leads
+(Stream skew and feed) the rule puts both in the same slot whatever markers
+each has seen.
+
+The markers of a carrier's two streams alternate while both run. A stream
+that meets two markers of the other stream since its own last marker has
+stopped, or has come back a slot late, and it is *stale*: it is marked at
+the other stream's second marker, or at its own marker when it comes back
+late. A stream stays stale until its own next frame-start marker. A stale
+stream takes its order from the other stream at each of its markers and
+marks nothing, and the alternation starts again from its marker. The marker
+that a stream sent last before a stop is still in the filter (Matched
+filter and derotation) and reaches the capture only when the stream comes back, just
+ahead of its next marker, so such a pair must not mark the other stream.
 
 A carrier's *midamble event* marks that both its streams have captured
 sample 275 of a slot, and its *window close* that both have captured sample
 499. Each is raised when one stream captures that sample while the other
-stream of the carrier is in the same slot by order and has already captured
-it, or is already one slot further on. Neither is raised while the other
-stream is still in an earlier slot. The event then comes when that stream
-captures the sample, so each event comes once per slot for any skew between
-the antennas below one slot, once the order of both streams is set. Setting
-it at a first marker or a return needs a skew below half a slot.
+stream of the carrier is either in the same slot by order and has already
+captured it, or is one slot further on and had captured it before its
+marker. Neither is raised while the other stream is still in an earlier
+slot. The event then comes when that stream captures the sample, so each
+event comes once per slot for any skew between the antennas below half a
+slot. A stream that stopped in a slot and came back at its next marker has
+not captured the rest of that slot, so a window that the stop left open
+does not close.
 
-A stream takes part in no event:
-
-- before its first slot-start marker after reset,
-- once a slot-start marker of the other stream has taken the other's order
-  two above its own (modulo 4), as happens when a stream stops. It takes
-  part again from its own next frame-start marker. A stream that is two
-  slots behind does not mark the other one.
+A stream takes part in no event before its first slot-start marker after
+reset, and while it is stale.
 
 The *level* of a carrier, which a second half that starts before its window
 closes reads up to (Scheduling), is the sample counter of the stream in the
 older slot by order. That is the smaller counter when both streams are in
-one slot, and the counter of the stream one slot behind. While either stream takes
-part in no event for being two slots behind, the level is 0. Such a stream
-may start again in a later slot, and its counter would then let a waiting
-half read that slot's samples. The waiting half instead gives way at the
-carrier's next midamble event, which drops its burst.
+one slot, and the counter of the stream one slot behind when the stream
+further on had captured sample 499 of that slot before its marker. The level
+is 0 otherwise, and while either stream has not started or is stale. A
+stale stream may start again in a later slot, and its counter would then let
+a waiting half read that slot's samples. The waiting half instead gives way
+at the carrier's next midamble event, which drops its burst.
+
+Each stream also counts its own slot-start markers since the carrier's last
+midamble event, up to 2. The stream that raises the event starts at 0, and
+the other at 1 if it is already one slot further on. The overrun checks
+(Scheduling) read the count and sample counter of the stream that is
+further on, the one with more markers or, with as many, the higher counter,
+since each stream overwrites its own half of the ring buffer words.
 
 Correlation (``rxeq_corr``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -409,16 +425,23 @@ checks below, where it might have finished without the preemption. The
 latency budget below does not rely on an early start.
 
 Before each half starts, and again when a preempted first half goes on,
-it checks the capture position. Counting slot-start markers of antenna 0 since
-the burst's slot began, a half is overrun if two or more have passed, or one
-has and the carrier's antenna 0 sample counter plus 8 has reached the half's
-oldest sample (sample 2 for the first half, which lies below every burst's
-first sample ``b - 2``, and ``b + 242`` for the second). A first half reads
-its oldest sample last, at the end of its filter, so it is also checked
-whenever its filter starts. It is then overrun if a slot-start marker has
-passed, or if the counter plus 25 has reached 512, which allows 8 samples of
-margin and the 17 sample periods that the filter lasts when one carrier alone
-is fed at the fastest rate. An overrun burst is
+it checks the capture position. Counting the slot-start markers of the
+carrier's stream that is further on (Capture) since the burst's midamble
+event, a half is overrun if two or more have passed, or one has and that
+stream's sample counter plus 8 has reached the half's oldest sample (sample
+2 for the first half, which lies below every burst's first sample
+``b - 2``, and ``b + 242`` for the second). A first half reads its oldest
+sample last, at the end of its filter, so it is also checked whenever its
+filter starts. It is then overrun if a slot-start marker has passed, or if
+the counter plus 25 has reached 512, which allows 8 samples of margin and
+the 17 sample periods that the filter lasts when one carrier alone is fed at
+the fastest rate. One stream fed alone at that rate, as after the other
+stream stops, makes the filter last 34 sample periods. While a first half's
+filter runs, it is therefore checked in every cycle against its oldest
+sample ``b - 2``: the filter is stopped as overrun once two markers have
+passed, or one has and the counter plus 8 has reached ``b - 2``. This check
+never stops a filter that passed its start check while both streams of the
+carrier are fed, so it moves no figure below. An overrun burst is
 dropped: it sends no further packet, and the partition pulses ``sb_drop``
 once. A midamble event for a carrier whose previous burst has not finished
 drops that burst in the same way, once a running half has finished or has
@@ -612,29 +635,24 @@ cycles after the first half finishes.
 Stream skew and feed
 ~~~~~~~~~~~~~~~~~~~~
 
-The overrun checks follow antenna 0 of a carrier, its slot-start markers and
-its sample counter, while the events follow whichever stream is later. This
-bounds how far the two streams of a carrier may run apart, and how unevenly
-the streams of a partition may be fed (Kaikoura-RXEQ interface, Sample
-stream). Leads are counted in samples, across slot boundaries.
+The overrun checks follow the stream of a carrier that is further on, its
+slot-start markers and its sample counter, while the events follow whichever
+stream is later. This bounds how far the two streams of a carrier may run
+apart, and how unevenly the streams of a partition may be fed
+(Kaikoura-RXEQ interface, Sample stream). Leads are counted in samples,
+across slot boundaries. The stream further on overwrites its half of each
+ring buffer word first, and the checks read its counter, so a half passes no
+check with a stream already past the check's sample.
 
-Antenna 1 ahead of antenna 0 overwrites its half of each ring buffer word
-earlier than the checks assume. A second half reads its oldest sample a few
-cycles after passing its start check, which drops the half once antenna 0's
-counter plus 8 reaches that sample. With a lead of 7, antenna 1 is then at
-least two samples short of it, and its captures are at least 20 cycles
-apart. A lead of 8 uses up the margin, and antenna 1 could overwrite the
-sample between the check and the read.
-
-A lead ``L`` of antenna 0 over antenna 1 moves antenna 0's counter, which
-the checks read, ahead of the later stream, which sets the events:
+A lead ``L`` of either antenna moves the counter that the checks read ahead
+of the later stream, which sets the events:
 
 - At the midamble event antenna 0 must still be in the burst's slot, since
-  the event takes its slot number and starts counting its markers. This
-  needs 275 + ``L`` < 510.
+  the event takes its slot number. With antenna 0 ahead this needs
+  275 + ``L`` < 510.
 - A preempted first half starts its filter again by sample 355 at the
   fastest feed (table above), and its filter-start check drops it once
-  antenna 0's counter plus 25 reaches 512. This needs ``L`` <= 131.
+  the counter plus 25 reaches 512. This needs ``L`` <= 131.
 - A first half that waits at its event behind the other carrier's whole
   first half starts its filter latest. The other first half takes about
   5,800 cycles to its packet, and this half's correlation, fit and estimate
@@ -642,12 +660,13 @@ the checks read, ahead of the later stream, which sets the events:
   partitions. The filter then starts at most 10,530 cycles after the other
   carrier's event, 132 periods at the fastest feed of the partition's four
   streams (80 cycles a period). This carrier's later stream had not captured
-  sample 275 at that event, so it stands at sample 406 at most, and antenna
-  0 at 406 + ``L``. The check drops the half once antenna 0 reaches sample
-  487, so this needs ``L`` <= 80.
+  sample 275 at that event, so it stands at sample 406 at most, and the
+  earlier one at 406 + ``L``. The check drops the half once the earlier
+  stream reaches sample 487, so this needs ``L`` <= 80.
 
-We allow a lead of 64, which leaves 16 samples of the last case's margin
-for the feed. The case then holds while the waiting carrier's streams gain
+We allow antenna 0 a lead of 64, which leaves 16 samples of the last case's
+margin for the feed. Antenna 1's lead stays at the 7 samples that the
+interface gives, well inside the same bounds. The case then holds while the waiting carrier's streams gain
 at most 16 samples on the other carrier's. The latency limit holds, and no
 burst is dropped without a stall of ``m_sb_tready`` or a stopped stream,
 when the streams of a partition are fed at one rate, each within 16 samples
@@ -656,7 +675,7 @@ partition can lose a burst this way. If carrier B's slot phase is a few
 samples behind carrier A's and only B's streams are fed after B's midamble
 event, one beat every 20 cycles (40 cycles a period), B's first half waits
 behind A's (about 5,800 cycles) and then correlates and fits (about 4,650).
-B's antenna 0 counter is then at 509, and the filter-start check drops the
+B's earlier stream is then at sample 509, and the filter-start check drops the
 burst and counts it in ``DROP_COUNT``. One correlator per partition cannot
 serve two first halves in the 8,960 cycles that B's window then lasts. At
 the down-converter's 36 ksample/s on every stream this cannot happen.
