@@ -30,10 +30,11 @@ set core_width [snap_up [expr {4 * $part_width + 5 * $channel}] $site_width]
 set core_height [expr {$strip + [snap_up $part_height $row_height]}]
 lassign $core_margin margin_x margin_y
 
-# The die keeps the size of release 1.0, whose abstract the chip's floorplan
-# holds, so a partition that comes out shorter leaves a taller supply band.
+# The die is fixed at exactly 2:1, so that the chip's floorplan keeps one
+# outline while a partition's height moves by a few rows between builds. A
+# partition that comes out shorter leaves a taller supply band.
 set die_width 4365.6
-set die_height 2176.8
+set die_height 2182.8
 if {$core_width + 2 * $margin_x > $die_width + 0.001} {
     error "core of $core_width um does not fit the die width of $die_width um"
 }

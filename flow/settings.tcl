@@ -30,7 +30,7 @@ set tie_low {sg13g2_tielo L_LO}
 
 # FLOORPLAN
 set site CoreSite
-set utilization 0.55
+set utilization 0.54
 set halo 20.0
 set narrow_gap 60.0
 set core_margin {7.68 7.56}

@@ -28,6 +28,7 @@ module rxeq_capture (
   localparam logic [8:0] MIDAMBLE_SAMPLE = 9'd275;
   localparam logic [8:0] WINDOW_END      = 9'd499;
   localparam logic [8:0] HALF_SLOT       = 9'd255;
+  localparam logic [8:0] SLOT_END        = 9'd509;
 
   logic            pending;
   logic [31:0]     pending_data;
@@ -38,8 +39,6 @@ module rxeq_capture (
   logic [3:0][1:0] passed;                 // slot starts since the midamble event, up to 2
   logic [1:0][1:0] number;                 // slot number of each carrier
   logic [3:0]      started;
-  logic [1:0][1:0] run;                    // markers in a row of one stream, up to 2
-  logic [1:0]      run_antenna;            // the stream that passed them
   logic [3:0]      stale;                  // stopped, until its next frame start
   logic [3:0]      reached_mid;            // in the stream's own slot
   logic [3:0]      reached_end;
@@ -55,9 +54,8 @@ module rxeq_capture (
   logic [1:0]      other;
   logic [8:0]      sample;
   logic            other_live;
-  logic            missed;                 // the other stream missed a marker
-  logic            late;                   // this stream missed a marker
   logic            follow;
+  logic [1:0]      taken;                  // order taken from the other stream
   logic            in_step;
   logic [1:0]      next_order;
   logic [1:0]      ahead;                  // other stream's order less this one's
@@ -101,24 +99,24 @@ module rxeq_capture (
 
   // SLOT ORDER
   // The two streams of a carrier are ordered by their slot-start markers,
-  // which frame starts do not reset. At every marker a stream takes its
-  // place from the other one: it is in the other's slot if the other passed
-  // its own marker less than half a slot ago, and in the next slot
-  // otherwise. The streams' markers alternate, so a stream that meets two
-  // of the other's markers since its own last has stopped, or has come back
-  // a slot late. It is stale until its next frame-start marker, and a stale
-  // stream neither sets the other's order nor takes part in an event. Its
-  // own markers start the alternation afresh and mark nothing, since the
-  // markers left in the filter come out only when the stream comes back,
-  // often just ahead of its next one.
+  // which frame starts do not reset. A running stream that captured the
+  // whole slot before its marker steps its own order. Within the allowed
+  // leads the two streams meet each other's markers in either order, so
+  // the order never rests on their alternation. A stream that has not
+  // started, is stale or skipped samples before the marker takes its place
+  // from the other one instead: it is in the other's slot if the other
+  // passed its own marker less than half a slot ago, and in the next slot
+  // otherwise. It does the same when that place is two slots on, since it
+  // then stopped at a slot end and missed a whole slot. A stream that steps
+  // while one slot ahead of the other has passed two markers without it,
+  // and marks the other stale until that one's next frame-start marker. A
+  // stale stream neither sets the other's order nor takes part in an event.
   assign other_live = started[other] & ~stale[other];
-  assign missed     = started[other] & (run[carrier] != 2'd0) & (run_antenna[carrier] == antenna);
-  assign late       = started[stream] & (run[carrier] == 2'd2) & (run_antenna[carrier] != antenna);
-  assign follow     = other_live & (~missed | stale[stream]);
-  assign next_order = !follow                    ? order[stream] + 2'd1 :
-                      (count[other] < HALF_SLOT) ? order[other] :
-                                                   order[other] + 2'd1;
-  assign in_step    = started[stream] & ~stale[stream] & ~late & other_live & (order[stream] == order[other]);
+  assign taken      = (count[other] < HALF_SLOT) ? order[other] : order[other] + 2'd1;
+  assign follow     = other_live & (~started[stream] | stale[stream] | (count[stream] != SLOT_END) |
+                                    (taken == order[stream] + 2'd2));
+  assign next_order = follow ? taken : order[stream] + 2'd1;
+  assign in_step    = started[stream] & ~stale[stream] & other_live & (order[stream] == order[other]);
   assign ahead      = order[other] - order[stream];
 
   // EVENTS
@@ -139,8 +137,6 @@ module rxeq_capture (
       passed      <= '0;
       number      <= '0;
       started     <= '0;
-      run         <= '0;
-      run_antenna <= '0;
       stale       <= '0;
       reached_mid <= '0;
       reached_end <= '0;
@@ -163,11 +159,8 @@ module rxeq_capture (
           started[stream]     <= 1'b1;
           reached_mid[stream] <= 1'b0;
           reached_end[stream] <= 1'b0;
-          run[carrier]         <= (stale[stream] || late || run_antenna[carrier] != antenna) ? 2'd1 :
-                                  (run[carrier] == 2'd2)                                 ? 2'd2 : run[carrier] + 2'd1;
-          run_antenna[carrier] <= antenna;
-          stale[stream]       <= ~frame_start & (stale[stream] | late);
-          if (missed && !stale[stream]) begin
+          stale[stream]       <= ~frame_start & stale[stream];
+          if (!follow && other_live && order[stream] == order[other] + 2'd1) begin
             stale[other] <= 1'b1;
           end
           if (!antenna) begin
