@@ -321,9 +321,13 @@ bench-lag-sweep: $(LAG_BENCH)
 # after a stop with the lead changed, capture_skipped_end brings one antenna
 # back at the next slot's frame start before it has reached the window end,
 # and capture_alone_overrun stops one antenna for good and feeds the other
-# alone at the stream's fastest pace.
+# alone at the stream's fastest pace. capture_reorder turns round which
+# antenna of a carrier runs half a sample ahead at a slot-start marker, so
+# that one stream passes two markers in a row while neither stops.
+# capture_jitter feeds both carriers of a partition with each antenna 1
+# moving at random to either side of its antenna 0 over twelve slots.
 CAPTURE_RUNS := skew skew_pair stopped resume_alone xfer_resets capture_frame capture_stop_frame capture_split_start \
-    capture_resume capture_skipped_end capture_alone_overrun
+    capture_resume capture_skipped_end capture_alone_overrun capture_reorder capture_jitter
 
 bench-capture: $(LAG_BENCH)
 	@status=0; \

@@ -157,6 +157,29 @@ CASES = {
         "snr": 20.0,
         "config": {},
     },
+    # The bench feeds carrier 0 with one antenna half a sample ahead of the
+    # other up to the end of slot 1 and the other one ahead from the marker
+    # of slot 2 on. Slot 4 starts the next frame. Every burst starts at 35,
+    # so every second half waits for the window end.
+    "reorder": {
+        "seed": 1414,
+        "frames": [True, False, False, False, True],
+        "bursts": [[0, None, None, None, None, None, None, None]] * 5,
+        "starts": [[35, None, None, None, None, None, None, None]] * 5,
+        "snr": 20.0,
+        "config": {},
+    },
+    # Carriers 0 and 1 over three frames, fed by the bench with antenna 1
+    # moving to either side of antenna 0. Carrier 0 starts every burst at 35
+    # and carrier 1 at 4.
+    "jitter": {
+        "seed": 1515,
+        "frames": [True, False, False, False] * 3,
+        "bursts": [[0, 0, None, None, None, None, None, None]] * 12,
+        "starts": [[35, 4, None, None, None, None, None, None]] * 12,
+        "snr": 20.0,
+        "config": {"CARRIER_EN": 0x03},
+    },
 }
 
 

@@ -32,9 +32,10 @@ module rxeq_bench;
   localparam int READY_GRACE = 16;         // clk cycles past the clearing for s_smp_tready to rise
   localparam int CLOSE_DELAY = 40;         // clk cycles from the beat that completes a window to its close at the partition
 
-  localparam int MAX_BEATS = 65536;
+  localparam int MAX_BEATS = 131072;
   localparam int MAX_PACKETS = 160;
   localparam int MAX_BURSTS = 80;
+  localparam int MAX_SLOTS = 16;
   localparam int MAX_PORT_LOG = 512;
 
   localparam int SINK_READY = 0;
@@ -230,7 +231,7 @@ module rxeq_bench;
   int packet_partner [MAX_PACKETS];   // first half of a second-half packet, else -1
   bit packet_loose [MAX_PACKETS];     // only the sequence bit is checked
   bit set_loose [32];                 // only the count and sequence of the timing word are checked
-  int slot_start_beat [8];            // carrier 0 antenna 0 slot starts
+  int slot_start_beat [MAX_SLOTS];    // carrier 0 antenna 0 slot starts
   int slot_starts = 0;
 
   function automatic logic [6:0] expected_user(int index);
@@ -300,7 +301,7 @@ module rxeq_bench;
     // slot starts of carrier 0 antenna 0
     slot_starts = 0;
     for (int beat = 0; beat < beat_count; beat++)
-      if (stim[beat][36] && stim[beat][35:32] == 4'd0 && slot_starts < 8) begin
+      if (stim[beat][36] && stim[beat][35:32] == 4'd0 && slot_starts < MAX_SLOTS) begin
         slot_start_beat[slot_starts] = beat;
         slot_starts++;
       end
@@ -1847,7 +1848,7 @@ module rxeq_bench;
   localparam int MIDAMBLE_INPUT = 283;     // input sample whose filter output is slot sample 275
   localparam int WINDOW_INPUT = 507;       // and slot sample 499
 
-  int slot_period [8];                     // sample period of each slot-start marker of the case
+  int slot_period [MAX_SLOTS];             // sample period of each slot-start marker of the case
   logic [31:0] late_estimate [256];
   logic [31:0] late_mask [256];            // bits of each estimate word that the run can predict
 
@@ -1876,8 +1877,8 @@ module rxeq_bench;
     end
 
     for (int carrier = 0; carrier < 8; carrier++) begin
-      logic [1:0] fed_number [8];
-      logic [1:0] case_number [8];
+      logic [1:0] fed_number [MAX_SLOTS];
+      logic [1:0] case_number [MAX_SLOTS];
       logic [1:0] fed_count;
       logic [1:0] case_count;
       int latest [4];
@@ -2100,49 +2101,55 @@ module rxeq_bench;
 
   // TEST: STOPPED AND SKIPPED SAMPLES
 
-  // Slots A to D are the case's first four, in the order of their markers after rst_n. Only carrier 0 is fed, with the
-  // configuration left at its reset values. Antenna a's beat of case period p goes at feed step p + lag[a] until its
-  // resume beat (stream_resume), and from there at resume_step[a] plus the periods since. Antenna 0 goes first within
-  // a step, so the other stream "is at" the sample of its beat in the same step. The feed runs to the end of the case.
-  int resume_step [2] = '{0, 0};
+  // The case's slots are named A, B, C and so on in the order of their markers after rst_n. Antenna a's beat of period p
+  // goes at feed step p + lag[a] until its resume beat (stream_resume), and from there at resume_step plus the periods
+  // since. Within a step the beats go in the order of beat_offset, in eighths of a step, and then of stream number. With
+  // no offset antenna 0 goes first, so the other stream "is at" the sample of its beat in the same step. The feed runs
+  // to the end of the case.
+  int resume_step [16] = '{default: 0};
+  int beat_offset [MAX_BEATS];
 
-  function automatic int feed_step(int antenna, int period, int lag [2]);
-    int resume_period = stream_resume[antenna] / 16;
-    return period >= resume_period ? resume_step[antenna] + period - resume_period : period + lag[antenna];
+  function automatic int feed_step(int stream, int period, int lag [2]);
+    int resume_period = stream_resume[stream] / 16;
+    return period >= resume_period ? resume_step[stream] + period - resume_period : period + lag[stream % 2];
   endfunction
 
-  task automatic schedule_feed(int lag [2]);
+  function automatic int feed_time(int stream, int period, int lag [2]);
+    return 8 * feed_step(stream, period, lag) + beat_offset[stream_beat(stream / 2, stream % 2, period)];
+  endfunction
+
+  task automatic schedule_feed(logic [7:0] fed, int lag [2]);
     int end_period = beat_count / 16;
-    int period [2] = '{0, 0};
-    int last_step [2] = '{-1, -1};
+    int period [16] = '{default: 0};
+    int last_step [16] = '{default: -1};
     int position = 0;
 
     @(negedge clk);
     feed_random = 0;
-    feed_mask = 8'h01;
+    feed_mask = fed;
     feed_index = 0;
     feed_taken = 0;
     for (int beat = 0; beat < beat_count; beat++)
       accept_cycle[beat] = -1;
     forever begin
-      int antenna;
-      for (int a = 0; a < 2; a++)
-        while (period[a] < end_period && !stream_fed(a, stream_beat(0, a, period[a])))
-          period[a]++;
-      if (period[0] >= end_period && period[1] >= end_period)
+      int next = -1;
+      for (int stream = 0; stream < 16; stream++) begin
+        if (!fed[stream / 2])
+          continue;
+        while (period[stream] < end_period && !stream_fed(stream, stream_beat(stream / 2, stream % 2, period[stream])))
+          period[stream]++;
+        if (period[stream] < end_period
+            && (next < 0 || feed_time(stream, period[stream], lag) < feed_time(next, period[next], lag)))
+          next = stream;
+      end
+      if (next < 0)
         break;
-      if (period[0] >= end_period)
-        antenna = 1;
-      else if (period[1] >= end_period)
-        antenna = 0;
-      else
-        antenna = feed_step(1, period[1], lag) < feed_step(0, period[0], lag) ? 1 : 0;
-      if (feed_step(antenna, period[antenna], lag) <= last_step[antenna])
-        fatal($sformatf("antenna %0d resumes at step %0d, not after its last beat", antenna, resume_step[antenna]));
-      last_step[antenna] = feed_step(antenna, period[antenna], lag);
-      feed_order[position] = stream_beat(0, antenna, period[antenna]);
+      if (feed_step(next, period[next], lag) <= last_step[next])
+        fatal($sformatf("stream %0d resumes at step %0d, not after its last beat", next, resume_step[next]));
+      last_step[next] = feed_step(next, period[next], lag);
+      feed_order[position] = stream_beat(next / 2, next % 2, period[next]);
       position++;
-      period[antenna]++;
+      period[next]++;
     end
     feed_end = position;
     feed_on = 1;
@@ -2154,20 +2161,19 @@ module rxeq_bench;
       fatal($sformatf("case %s has %0d slot starts, expected at least 2", name, slot_starts));
     for (int ordinal = 0; ordinal < slot_starts; ordinal++)
       slot_period[ordinal] = slot_start_beat[ordinal] / 16;
-    for (int index = 0; index < 3; index++)
-      if (config_line[index] != RW_DEFAULT[index])
-        fatal($sformatf("case %s is made with configuration word %0d at %h, not its reset value", name, index, config_line[index]));
   endtask
 
   function automatic int period_of(int slot, int sample);
     return slot_period[slot] + sample;
   endfunction
 
-  // Runs the schedule at one beat every 20 cycles and from case beat slow_beat on at one every gap cycles. A half is
-  // expected when both streams were fed its slot's marker and the beat that completes its event, and a burst whose
-  // window stays open may be dropped. The first half of slot optional may be missing instead of right, and its burst
-  // must then be counted. With window_end every second half reads sample 499.
-  task automatic stop_run(string name, string condition, int lag [2], int slow_beat, int gap, int optional, bit window_end);
+  // Runs the schedule on the carriers in fed at one beat every 20 cycles and from case beat slow_beat on at one every gap
+  // cycles. A half is expected when both streams were fed its slot's marker and the beat that completes its event, and
+  // a burst whose window stays open may be dropped. The first half of carrier 0's slot optional may be missing instead
+  // of right, and its burst must then be counted. With window_end every second half of carrier 0 reads sample 499. A case
+  // made with a configuration other than the reset values has it written after rst_n.
+  task automatic stop_run(string name, string condition, logic [7:0] fed, int lag [2], int slow_beat, int gap, int optional,
+                          bit window_end);
     logic [31:0] drops;
     int errors_before = errors;
     int expected;
@@ -2181,15 +2187,19 @@ module rxeq_bench;
     set_lag(8'h00, 0);
     antenna_lag = '{0, 0};
     reset_both();
+    if (config_line[0] != RW_DEFAULT[0] || config_line[1] != RW_DEFAULT[1] || config_line[2] != RW_DEFAULT[2]) begin
+      drive_point();
+      write_case_config();
+    end
     clear_packets();
-    keep_carriers(8'h01);
-    expect_late(8'h01, expected, open_windows);
+    keep_carriers(fed);
+    expect_late(fed, expected, open_windows);
     for (int burst = 0; burst < burst_count; burst++)
       if (burst_carrier[burst] == 0 && burst_ordinal[burst] == optional)
         optional_index = burst_first[burst];
     check_packets = 1;
 
-    schedule_feed(lag);
+    schedule_feed(fed, lag);
     for (int position = 0; position < feed_end; position++)
       if (feed_order[position] == slow_beat)
         gap_position = position;
@@ -2220,15 +2230,17 @@ module rxeq_bench;
     end
 
     for (int burst = 0; burst < burst_count; burst++)
-      if (burst_carrier[burst] == 0 && event_fed(0, burst_ordinal[burst], WINDOW_INPUT))
-        check_latency(8'h01, condition, burst_ordinal[burst]);
-    check_event_beats(8'h01, condition, window_end);
+      if (fed[burst_carrier[burst]] && event_fed(burst_carrier[burst], burst_ordinal[burst], WINDOW_INPUT))
+        check_latency(8'(1 << burst_carrier[burst]), condition, burst_ordinal[burst]);
+    check_event_beats(fed, condition, window_end);
     check_late_estimates(condition);
 
     foreach (stream_stop[stream]) begin
       stream_stop[stream] = MAX_BEATS;
       stream_resume[stream] = MAX_BEATS;
     end
+    foreach (beat_offset[beat])
+      beat_offset[beat] = 0;
     $display("NOTE capture result: %s: %0d of %0d packets matched, %0d wrong, %0d unexpected, DROP_COUNT %h, %s", condition,
              packets_matched, expected, packets_wrong, packets_unexpected, drops, errors == errors_before ? "pass" : "FAIL");
   endtask
@@ -2251,7 +2263,7 @@ module rxeq_bench;
     resume_step[0] = period_of(1, 492) + 18;
     condition = {"carrier 0 alone, antenna 0 ahead by 18, antenna 0 last fed at A sample 164 and again from C sample 0",
                  " (frame start) while antenna 1 is at B sample 492, one beat every 200 cycles from there"};
-    stop_run("capture_resume/antenna 0 back at C", condition, '{0, 18}, stream_resume[0], 200, -1, 1);
+    stop_run("capture_resume/antenna 0 back at C", condition, 8'h01, '{0, 18}, stream_resume[0], 200, -1, 1);
 
     load_stop_case("resume");
     if (slot_starts < 4)
@@ -2264,7 +2276,7 @@ module rxeq_bench;
     resume_step[0] = period_of(1, 0) + 4;
     condition = {"carrier 0 alone, antenna 0 ahead by 2, antenna 0 last fed at B sample 0 and antenna 1 at A sample 508,",
                  " both again from D sample 0 (frame start) with antenna 1 ahead by 3"};
-    stop_run("capture_resume/both back at D", condition, '{0, 2}, -1, 0, -1, 1);
+    stop_run("capture_resume/both back at D", condition, 8'h01, '{0, 2}, -1, 0, -1, 1);
   endtask
 
   // Antenna 0 runs 12 samples ahead and skips the end of A after sample 487, after A's midamble event. It comes back at
@@ -2283,7 +2295,7 @@ module rxeq_bench;
     resume_step[0] = period_of(0, 497) + 12;
     condition = {"carrier 0 alone, antenna 0 ahead by 12, antenna 0 last fed at A sample 487 and again from B sample 0",
                  " (frame start) while antenna 1 is at A sample 497"};
-    stop_run("capture_skipped_end/antenna 0", condition, '{0, 12}, -1, 0, -1, 0);
+    stop_run("capture_skipped_end/antenna 0", condition, 8'h01, '{0, 12}, -1, 0, -1, 0);
 
     load_stop_case("skipped_end");
     stream_stop[1] = stream_beat(0, 1, period_of(0, 483));
@@ -2291,7 +2303,7 @@ module rxeq_bench;
     resume_step[1] = period_of(0, 507) + 3;
     condition = {"carrier 0 alone, antenna 1 ahead by 3, antenna 1 last fed at A sample 482 and again from B sample 0",
                  " (frame start) while antenna 0 is at A sample 507"};
-    stop_run("capture_skipped_end/antenna 1", condition, '{3, 0}, -1, 0, -1, 0);
+    stop_run("capture_skipped_end/antenna 1", condition, 8'h01, '{3, 0}, -1, 0, -1, 0);
   endtask
 
   // Antenna 0 runs 54 samples ahead and stops for good after sample 309 of A. Antenna 1 runs on alone at one beat
@@ -2306,12 +2318,78 @@ module rxeq_bench;
     load_stop_case("alone_overrun");
     stream_stop[0] = stream_beat(0, 0, period_of(0, 310));
     condition = "carrier 0 alone, antenna 0 ahead by 54, antenna 0 last fed at A sample 309, antenna 1 alone to the end of C";
-    stop_run("capture_alone_overrun/antenna 1 alone", condition, '{0, 54}, -1, 0, 0, 0);
+    stop_run("capture_alone_overrun/antenna 1 alone", condition, 8'h01, '{0, 54}, -1, 0, 0, 0);
 
     load_stop_case("alone_overrun");
     stream_stop[1] = stream_beat(0, 1, period_of(0, 310));
     condition = "carrier 0 alone, antenna 1 ahead by 3, antenna 1 last fed at A sample 309, antenna 0 alone to the end of C";
-    stop_run("capture_alone_overrun/antenna 0 alone", condition, '{3, 0}, -1, 0, 0, 0);
+    stop_run("capture_alone_overrun/antenna 0 alone", condition, 8'h01, '{3, 0}, -1, 0, 0, 0);
+  endtask
+
+  // TEST: ORDER OF A CARRIER'S STREAMS
+
+  // Carrier 0 of case reorder is fed with one antenna (first) half a sample ahead of the other up to the end of B, and
+  // with the other antenna half a sample ahead from C's marker on. The capture then meets the markers of B and C in the
+  // order first, other, other, first, so one stream passes two markers in a row although neither stops. Every burst of
+  // A to E must come equal to the model's within the latency limit, and DROP_COUNT stays 0. A gap of 200 cycles gives a
+  // sample period of 400 cycles with its two beats 200 cycles apart.
+  task automatic reorder_run(string name, int first, int gap);
+    string condition;
+
+    load_stop_case("reorder");
+    if (slot_starts != 5)
+      fatal($sformatf("case reorder has %0d slot starts, expected 5", slot_starts));
+    for (int period = 0; period < beat_count / 16; period++)
+      beat_offset[stream_beat(0, 1, period)] = (period < period_of(2, 0)) == (first == 1) ? -4 : 4;
+    condition = $sformatf("carrier 0 alone, antenna %0d half a sample ahead to the end of B and antenna %0d from C's marker on,",
+                          first, 1 - first);
+    condition = {condition, $sformatf(" one beat every %0d cycles", gap > BEAT_SPACING ? gap : BEAT_SPACING)};
+    stop_run(name, condition, 8'h01, '{0, 0}, -1, gap, -1, 1);
+  endtask
+
+  task automatic test_capture_reorder();
+    reorder_run("capture_reorder/antenna 1 first", 1, 200);
+    reorder_run("capture_reorder/antenna 1 first, fastest", 1, 0);
+    reorder_run("capture_reorder/antenna 0 first", 0, 200);
+  endtask
+
+  function automatic int jitter_offset();
+    int size = random_range(1, 7);
+    return random_range(0, 1) == 1 ? size : -size;
+  endfunction
+
+  // Carriers 0 and 1 of case jitter are fed at the stream's fastest pace, four beats a sample period. Antenna 1 of each
+  // carrier is placed up to seven eighths of a sample to either side of its antenna 0, drawn afresh at every slot-start
+  // marker and at one random sample within each slot, so the order of a carrier's two markers changes at random from
+  // slot to slot. Every burst must come equal to the model's within the latency limit, and DROP_COUNT stays 0.
+  task automatic test_capture_jitter();
+    int turns = 0;
+    string condition;
+
+    load_stop_case("jitter");
+    for (int carrier = 0; carrier < 2; carrier++) begin
+      int slot = -1;
+      int change = 0;
+      int offset = 0;
+      int marker_offset = 0;
+      for (int period = 0; period < beat_count / 16; period++) begin
+        if (slot + 1 < slot_starts && period == slot_period[slot + 1]) begin
+          slot++;
+          offset = jitter_offset();
+          change = random_range(period + 1, period + 508);
+          if (slot > 0 && (offset < 0) != (marker_offset < 0))
+            turns++;
+          marker_offset = offset;
+        end else if (period == 0 || period == change) begin
+          offset = jitter_offset();
+        end
+        beat_offset[stream_beat(carrier, 1, period)] = offset;
+      end
+    end
+    condition = $sformatf("carriers 0 and 1, antenna 1 within 7/8 of a sample of antenna 0, marker order turned at %0d of %0d",
+                          turns, 2 * (slot_starts - 1));
+    condition = {condition, $sformatf(" slot starts, one beat every %0d cycles", BEAT_SPACING)};
+    stop_run("capture_jitter", condition, 8'h03, '{0, 0}, -1, 0, -1, 1);
   endtask
 
   // TEST: STOLEN BURSTS
@@ -3551,6 +3629,8 @@ module rxeq_bench;
       "capture_resume": return 100000;
       "capture_skipped_end": return 100000;
       "capture_alone_overrun": return 100000;
+      "capture_reorder": return 100000;
+      "capture_jitter": return 100000;
       default: return 0;
     endcase
   endfunction
@@ -3594,6 +3674,8 @@ module rxeq_bench;
       "capture_resume": test_capture_resume();
       "capture_skipped_end": test_capture_skipped_end();
       "capture_alone_overrun": test_capture_alone_overrun();
+      "capture_reorder": test_capture_reorder();
+      "capture_jitter": test_capture_jitter();
       default: ;
     endcase
   endtask
