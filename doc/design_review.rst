@@ -477,9 +477,10 @@ which are marked D. Each case fails on release 1.2 and passes in release
        the first stream captured the sample, and second halves had up to 43
        of 44 words wrong.
      - high
-     - A stream takes its count from the other stream at its markers: the
-       same count when that one is less than half a slot past its own
-       marker, and one more otherwise (at every marker since row E1).
+     - A stream takes its count from the other stream at its first
+       marker: the same count when that one is less than half a slot past
+       its own marker, and one more otherwise (also after a stop since row
+       E1).
      - ``capture_split_start`` in the same run of sign-off's bench
        (including a run at one beat every 200 cycles), and ``make
        bench-capture``
@@ -487,11 +488,13 @@ which are marked D. Each case fails on release 1.2 and passes in release
 
 After release 1.3, cases run against the interface's rule that a stream may
 stop found that the capture still trusted a stream's order, and the slot it
-had left, after a stop. The mend, an order taken from the other stream at
-every marker, flags of the slot a stream left, marker counts of its own and
-a filter check in every cycle, answers the three rows marked E. Each case
-fails on release 1.3 and passes in release 1.4 (run record Faults after
-release 1.3: streams that stop and come back).
+had left, after a stop. The mend, an order taken from the other stream after
+a stop, flags of the slot a stream left, marker counts of its own and a
+filter check in every cycle, answers rows E1 to E3. Each of their cases
+fails on release 1.3 and passes in release 1.4. Row E4 was found against
+the first form of that mend, which judged stops by the alternation of the
+two streams' markers. Its case passes on release 1.3 and in release 1.4
+(run record Faults after release 1.3: streams that stop and come back).
 
 .. list-table::
    :header-rows: 1
@@ -512,11 +515,12 @@ release 1.3: streams that stop and come back).
        orders stood a slot apart and the events came when the first stream
        captured the sample, 18 and 3 periods early, with packets wrong.
      - high
-     - At every marker a stream takes its order from the other stream (the
-       same when the other is less than half a slot past its marker, one
-       more otherwise). A stream that meets two of the other's markers
-       since its own last is stale until its frame start, marks nothing
-       and sets no order (Kaikoura-RXEQ specification, Capture).
+     - A stream that skipped samples before its marker takes its order
+       from the other stream (the same when the other is less than half a
+       slot past its marker, one more otherwise). A stream that steps its
+       order while one slot ahead of the other marks that one stale until
+       its frame start, and a stale stream marks nothing and sets no order
+       (Kaikoura-RXEQ specification, Capture).
      - ``capture_resume`` in sign-off's twelfth bench run, and ``make
        bench-capture``
      - passes
@@ -551,4 +555,21 @@ release 1.3: streams that stop and come back).
        specification, Scheduling and Stream skew and feed).
      - ``capture_alone_overrun`` in the same run, and ``make
        bench-capture``
+     - passes
+   * - E4
+     - One carrier fed alone, both streams running, the beats of a sample
+       period 200 cycles apart. Antenna 1's beat comes first up to the end
+       of slot B and antenna 0's from C's marker on, so the markers come
+       in the order antenna 1 of B, antenna 0 of B, antenna 0 of C,
+       antenna 1 of C. Two markers of antenna 0 in a row marked antenna 1
+       stale until E's frame start, and the bursts of C and D were lost
+       without a drop count. Also at one beat every 20 cycles, with the
+       order changing the other way, and with antenna 1 jittering within a
+       sample around antenna 0 on every carrier.
+     - high
+     - A running stream that captured the whole slot before its marker
+       steps its own order, so the order of the markers no longer matters
+       (Kaikoura-RXEQ specification, Capture).
+     - ``capture_reorder`` and ``capture_jitter`` in the same run, and
+       ``make bench-capture``
      - passes

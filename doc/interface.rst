@@ -59,7 +59,8 @@ sample 0 of slot 0 (with ``slot_start``). The order of streams is free, and
 so are the slot phases of different carriers. The two streams of a carrier
 must stay close. Antenna 0 may run at most 64 samples ahead of antenna 1,
 and antenna 1 at most 7 samples ahead of antenna 0 (Kaikoura-RXEQ
-specification, Stream skew and feed). A stream may start at any sample of a
+specification, Stream skew and feed). Within those leads either stream may
+be ahead, and which one is can change at any time. A stream may start at any sample of a
 slot, and its carrier's events follow it from its first slot-start marker
 (specification, Capture).
 

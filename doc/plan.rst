@@ -166,26 +166,33 @@ counting modulo 512. Below, ``y_a(s)`` is the sample of antenna ``a`` at slot
 sample ``s`` and ``y_a[k] = y_a(b + 2k)`` the one of burst symbol ``k``.
 
 Each stream counts its slot-start markers modulo 4, frame starts included,
-and this *order* tells which slot each stream of a carrier is in. At each
-of its slot-start markers a stream takes its order from the other stream of
-the carrier, once that one has started and is not stale (below): the same
-order when the other stream's sample counter is below 255 (less than half a
-slot past its own marker), and one more otherwise. With the other stream
-not started or stale, the order is one more than before. The streams may
-start anywhere in a slot, stop, and come back, and within the allowed leads
-(Stream skew and feed) the rule puts both in the same slot whatever markers
-each has seen.
+and this *order* tells which slot each stream of a carrier is in. A running
+stream whose sample counter stands at 509 at its slot-start marker has
+captured the whole slot before it, and its order steps by one. Within the
+allowed leads (Stream skew and feed) the two streams of a carrier meet each
+other's markers in either order, and the order can change from one slot to
+the next, so the rule never asks which marker came first.
 
-The markers of a carrier's two streams alternate while both run. A stream
-that meets two markers of the other stream since its own last marker has
-stopped, or has come back a slot late, and it is *stale*: it is marked at
-the other stream's second marker, or at its own marker when it comes back
-late. A stream stays stale until its own next frame-start marker. A stale
-stream takes its order from the other stream at each of its markers and
-marks nothing, and the alternation starts again from its marker. The marker
-that a stream sent last before a stop is still in the filter (Matched
-filter and derotation) and reaches the capture only when the stream comes back, just
-ahead of its next marker, so such a pair must not mark the other stream.
+A stream takes its order from the other stream of the carrier instead when
+it has not started, is stale (below), or skipped samples before the marker
+(its counter below 509, because it stopped and came back). It does the same
+when the order so taken is two more than its own, because it then stopped at
+a slot's end and missed a whole slot. The order taken is the other stream's
+when that one's sample counter is below 255 (less than half a slot past its
+own marker), and one more otherwise. With the other stream not started or
+stale, the order steps by one. The streams may start anywhere in a slot,
+stop, and come back, and within the allowed leads the rules put both in the
+same slot whatever markers each has seen.
+
+A stream that steps its order while it is already one slot ahead of the
+other stream has passed two markers that the other has not. The other
+stream has then stopped, and it is *stale* from that marker until its own
+next frame-start marker. A stale stream takes its order from the other
+stream at each of its markers and marks nothing. The marker that a stream
+sent last before a stop is still in the filter (Matched filter and
+derotation) and reaches the capture only when the stream comes back, just
+ahead of its next marker. That next marker finds the counter below 509, so
+the pair never steps the stream twice.
 
 A carrier's *midamble event* marks that both its streams have captured
 sample 275 of a slot, and its *window close* that both have captured sample
@@ -666,7 +673,9 @@ of the later stream, which sets the events:
 
 We allow antenna 0 a lead of 64, which leaves 16 samples of the last case's
 margin for the feed. Antenna 1's lead stays at the 7 samples that the
-interface gives, well inside the same bounds. The case then holds while the waiting carrier's streams gain
+interface gives, well inside the same bounds. Either antenna may be ahead,
+and which one is may change from one slot to the next (Capture). The case
+then holds while the waiting carrier's streams gain
 at most 16 samples on the other carrier's. The latency limit holds, and no
 burst is dropped without a stall of ``m_sb_tready`` or a stopped stream,
 when the streams of a partition are fed at one rate, each within 16 samples

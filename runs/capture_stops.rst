@@ -23,8 +23,8 @@ stream may stop failed in three ways:
   check allows for the filter at both streams' fastest feed (17 sample
   periods), not one stream's (34).
 
-Mend
-----
+First mend
+----------
 
 At every slot-start marker a stream now takes its order from the other
 stream, once that one has started and is not stale: the same order when the
@@ -106,6 +106,72 @@ On the mended RTL the older capture runs (``skew``, ``skew_pair``,
 workload, paced and stall runs with the same latencies as before (1,361
 cycles worst in the workload run).
 
+Markers in either order
+-----------------------
+
+The mend above took two markers of one stream in a row as a stop of the
+other stream. Within the allowed leads that premise is false: when two
+running streams are within a sample or so of each other, the order of their
+beats within a sample period, and so of their markers, can change from one
+slot to the next. With one carrier fed alone at 400 cycles a period,
+antenna 1's beat first up to the end of slot B and antenna 0's from C's
+marker on, antenna 0 passed the markers of B and C in a row, marked
+antenna 1 stale until E's frame start, and the bursts of C and D were lost
+without a drop count. Release 1.3 delivers both. The same happened at the
+fastest feed, with the order turning the other way, and in runs of a dozen
+slots with every carrier fed and antenna 1 jittering around antenna 0.
+
+The order now rests on whole slots. A running stream whose counter stands
+at 509 at its marker has captured the whole slot before it and steps its
+own order. It takes the order from the other stream, by the rule above,
+when it has not started, is stale, skipped samples before the marker, or
+when the order so taken is two above its own. A stream that steps while
+already one slot ahead of the other has passed two markers that the other
+has not, and marks the other stale. The run count and the rule for a
+stream that comes back late are gone (commit 06b2333). The other capture
+runs, the workload, paced, stall, stolen, reset and BIST runs pass as
+before, with 1,361 cycles the worst latency in the workload run.
+
+The runs are ``capture_reorder`` (three phases: antenna 1 first at 400
+cycles a period, the same at one beat every 20 cycles, and antenna 0 first)
+and ``capture_jitter`` (carriers 0 and 1 for twelve slots, antenna 1 moved
+at random up to seven eighths of a sample to either side of antenna 0 at
+every marker and once within each slot), with the generated cases reorder
+and jitter. On the RTL of commit 97d1fee::
+
+    capture_reorder: 6 of 10 packets matched ... DROP_COUNT 00000000, FAIL (in each phase)
+    packet carrier 0 slot 2 half 0 sequence 1 never arrived
+    burst 16 (carrier 0 slot ordinal 2) has no latency
+    BENCH FAIL capture_reorder: 39 errors
+    capture_jitter (seed 1): 22 of 48 packets matched
+    BENCH FAIL capture_jitter: 46 errors
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - run and condition
+     - RTL of 97d1fee
+     - RTL of 06b2333
+   * - ``capture_reorder``, antenna 1 first to the end of B, 400 cycles a period
+     - FAIL, C's and D's packets never arrive
+     - PASS, 10 of 10 packets, no drop
+   * - ``capture_reorder``, the same at one beat every 20 cycles
+     - FAIL, as above
+     - PASS, 10 of 10 packets, no drop
+   * - ``capture_reorder``, antenna 0 first to the end of B
+     - FAIL, as above
+     - PASS, 10 of 10 packets, no drop
+   * - ``capture_jitter``, seeds 1 to 9
+     - FAIL, 34 to 58 errors
+     - PASS (seed 1: 48 of 48 packets, marker order turned at 12 of 22 slot starts)
+
+The first mend's flags and marker counts cost the partition area, and at
+the specification's 54% it came out 1,050 x 1,871.10 um, which left the
+top's fixed die of 4,365.6 x 2,176.8 um a supply band of 58 um against its
+60. The utilization had been raised to 0.55 for that. It is 0.54 again, and
+the top's die is 2,182.8 um high instead, exactly half its width.
+
 Not covered
 -----------
 
@@ -119,8 +185,17 @@ Not covered
   the first ``capture_resume`` case C's estimates are checked only through
   its packets, because D's overwrite them.
 - A stream that stops behind the other and comes back at a plain slot-start
-  marker one slot late, but ahead of the other, looks like a leading stream
-  at that marker. It takes the right order, so no packet is wrong, but it
-  is not held stale until its frame start. No run covers it.
+  marker one slot late, but ahead of the other, takes the right order from
+  the other stream, so no packet is wrong, but it is not held stale until
+  its frame start. No run covers it.
+- A stream that stops exactly at a slot's end and comes back one slot late
+  takes its order from the other by the two-above rule. No run covers it.
+- The runs of markers in either order keep antenna 1 within seven eighths
+  of a sample of antenna 0. A lead that turns round near the limits
+  (antenna 0 ahead by 64, then antenna 1 ahead by 7) is not run, and
+  carriers 0 and 1 keep one slot phase in ``capture_jitter``.
+- A and E of case reorder both carry slot number 0, and the bench tells
+  their packets apart by arrival order, so the fault shows as C's and D's
+  packets missing.
 - The model still generates every case with the streams in step. The bench
   applies the stops and returns.
