@@ -363,13 +363,15 @@ include scripts/handoff.mk
 include scripts/filltiming.mk
 
 # RELEASE OUTLINE
-# The chip's floorplan took release 1.0's top abstract, so every later
-# release keeps its outline, pins and supply taps. The reference is the LEF
-# that make handoff wrote for release 1.0.
+# The chip's floorplan took release 1.0's top abstract. Release 1.4 grew the
+# die by 6 um at its north edge, to exactly 2:1, and the supply taps on that
+# edge moved up with it. Every other pin shape stays where release 1.0 put
+# it. The reference is the LEF that make handoff wrote for release 1.0.
 LEF_REFERENCE := tests/fixtures/release-1.0/rxeq_top.lef
+LEF_NORTH_GROWN := 6.0
 
 handoff-compare:
-	python3 scripts/handoff/lef_compare.py $(LEF_REFERENCE) $(HANDOFF_OUT)/rxeq_top.lef
+	python3 scripts/handoff/lef_compare.py --north-grown $(LEF_NORTH_GROWN) $(LEF_REFERENCE) $(HANDOFF_OUT)/rxeq_top.lef
 
 .PHONY: handoff-compare
 

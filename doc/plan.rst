@@ -1282,12 +1282,13 @@ The first synthesis of the full RTL changed the numbers above:
 - Utilization counts cells and macros over the core after routing. The
   tree, ties, spares and the repairs add about 24% to the synthesized cell
   area (Partition cell growth and wire parasitics), so the core is sized for the synthesized
-  cells with that allowance and the macros at 54%. This gives a partition
-  core of 1,031.04 x 1,855.98 um and a die of 1,050 x 1,871.1 um. Its width
-  follows the top's 2:1 outline, which leaves an east corridor of about
-  226 um beside the ring buffers.
+  cells with that allowance and the macros at 54%. In the layout of
+  release 1.4 this gives a partition core of 1,033.92 x 1,859.76 um and a
+  die of 1,050 x 1,874.88 um. Its width follows the top's 2:1 outline,
+  which leaves an east corridor of about 226 um beside the ring buffers.
 - The top has about 9,400 cells against 11,000 planned. With 30 um
-  channels the die is about 4,365.6 x 2,194 um (1.99 to 1).
+  channels its die is 4,365.6 x 2,182.8 um, exactly 2 to 1, and the supply
+  band above the partitions is 62.2 um high.
 
 Clock tree
 ----------

@@ -43,14 +43,37 @@ def read_macro(path):
     return macro
 
 
+def grow_north(macro, height):
+    """Move the reference's north edge and the shapes on it up by height um."""
+    words = macro["SIZE"].split() if macro["SIZE"] else []
+    if len(words) != 3 or words[1] != "BY":
+        sys.exit(f"LEF COMPARE FAIL: cannot read SIZE '{macro['SIZE']}' of the reference")
+    top = round(float(words[2]), 3)
+    macro["SIZE"] = f"{words[0]} BY {top + height:g}"
+    for entry in macro["pins"].values():
+        moved = []
+        for layer, kind, values in entry["shapes"]:
+            if kind != "RECT" or len(values) != 4:
+                sys.exit(f"LEF COMPARE FAIL: --north-grown reads rectangles only, found {kind} on {layer}")
+            x1, y1, x2, y2 = values
+            if y2 == top:
+                values = (x1, round(y1 + height, 3), x2, round(y2 + height, 3))
+            moved.append((layer, kind, values))
+        entry["shapes"] = sorted(moved)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("reference")
     parser.add_argument("candidate")
+    parser.add_argument("--north-grown", type=float, default=0.0,
+                        help="the outline is this many um taller, and shapes on the north edge move up with it")
     args = parser.parse_args()
 
     old = read_macro(args.reference)
     new = read_macro(args.candidate)
+    if args.north_grown:
+        grow_north(old, args.north_grown)
     faults = []
     for key in ("name", "CLASS", "SIZE", "ORIGIN", "SYMMETRY", "FOREIGN"):
         if old[key] != new[key]:

@@ -16,6 +16,13 @@ sign-off run top_rel13, with the partitions shown as their abstracts.
 
 ## Release 1.3
 
+The RTL at the head of main changes the capture after release 1.3, for
+streams that stop and come back and for the two streams of a carrier
+meeting each other's slot-start markers in either order (run record Faults
+after release 1.3: streams that stop and come back). Its bench runs pass,
+but it has not been laid out. The last finished layout is release 1.3's,
+built at commit 5e95815, and the figures below are of that layout.
+
 Release 1.3 is declared with this README, on the layout built at commit
 5e95815. Release 1.2 (commit bab9f23) is the one before it. Release 1.3
 changes the capture logic alone, for three faults of release 1.2 in the
@@ -124,7 +131,7 @@ Closed:
   (`make handoff-compare`).
 
 Open:
-- The partition holds 34,780 cells against 17,000 planned (8 lanes).
+- The partition holds 35,545 cells against 17,000 planned (8 lanes).
 - Sign-off reads the partitions as black boxes at the top, so the spacing
   between the top's wires and the partitions' fill in the edge strips is
   held by `make check-edge` alone.
