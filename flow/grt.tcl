@@ -165,4 +165,29 @@ foreach corner $timing_corners {
 close $summary
 puts [read [open $reports/grt.txt]]
 
+# CLOCK GUIDES
+# The router shares capacity among all nets alike, so where the signal
+# traffic round the SRAM column crowds the vertical tracks, clock nets were
+# sent on detours of up to 1 mm, and one branch of the register tree came
+# out 0.5 ns late after routing. The clock nets are therefore routed again
+# on their own, with every signal net held out, and the detailed router
+# takes their direct guides. The signal nets keep their guides. The
+# reports above still read the first routes, which are the longer ones.
+set held {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && ![$net isSpecial]} {
+        $net setSpecial
+        lappend held $net
+    }
+}
+global_route -congestion_iterations 50 -congestion_report_file $reports/grt_congestion_clock.rpt
+foreach net $held {
+    $net clearSpecial
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [llength [$net getGuides]] == 0 && [llength [$net getITerms]] > 1} {
+        error "clock net [$net getName] has no guides"
+    }
+}
+
 write_db $out/grt.odb
