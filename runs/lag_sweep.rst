@@ -3,7 +3,7 @@ Lagged-carrier sweep
 
 This file is written by scripts/lag_sweep.py (make bench-lag-sweep) and is not edited by hand.
 
-The sweep ran on the RTL of commit 9c5f8b0, the latest that changed rtl/.
+The sweep ran on the RTL of commit 06b2333, the latest that changed rtl/.
 
 Each lag is one run of test=paced +lag_only, the workload run's lagged-carrier phase with the lag
 chosen by plusargs. Carriers 2 and 3 of case workload are fed, one of them the stated number of
