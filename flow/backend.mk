@@ -29,10 +29,10 @@ $(BUILD)/$(1)_$(2).spef: $(call hashes,$(COMMON) flow/extract.tcl $(BUILD)/$(1).
 endef
 $(foreach stage,route eco,$(foreach corner,slow typ fast,$(eval $(call stage_extract_rule,$(stage),$(corner)))))
 
-$(BUILD)/eco.odb: $(call hashes,$(CTS_IN) flow/eco.tcl $(BUILD)/route.odb $(patsubst %,$(BUILD)/route_%.spef,slow typ fast))
+$(BUILD)/eco.odb: $(call hashes,$(CTS_IN) flow/eco.tcl flow/spef_opens.py $(BUILD)/route.odb $(patsubst %,$(BUILD)/route_%.spef,slow typ fast))
 	ECO_INPUT=route ECO_OUTPUT=eco $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco.log
 
-$(BUILD)/eco2.odb: $(call hashes,$(CTS_IN) flow/eco.tcl $(BUILD)/eco.odb $(patsubst %,$(BUILD)/eco_%.spef,slow typ fast))
+$(BUILD)/eco2.odb: $(call hashes,$(CTS_IN) flow/eco.tcl flow/spef_opens.py $(BUILD)/eco.odb $(patsubst %,$(BUILD)/eco_%.spef,slow typ fast))
 	ECO_INPUT=eco ECO_OUTPUT=eco2 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/eco2.log
 
 # FILL CELLS AND SHARES

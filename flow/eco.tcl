@@ -52,6 +52,25 @@ foreach pin [get_pins */CLK] {
     }
 }
 
+# OPEN PARASITICS
+# The extractor can leave a routed net's network in two pieces, with every
+# shape in place, where one of the router's branches ends on another
+# segment between its ends (a spare cells' tie net in part_rel14's first
+# route). Sign-off then counts the net as open. Such a net is routed again.
+set opens {}
+foreach name [split [string trim [exec python3 flow/spef_opens.py $out/${input}_slow.spef]] \n] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+        error "net $name of the extracted parasitics is not in the database"
+    }
+    lappend opens $net
+    puts "net $name has open parasitics"
+    set clean 0
+}
+
 # The spread of clock arrival over the partition's registers at the slow
 # corner, clock gates left out
 proc register_spread {} {
@@ -424,7 +443,7 @@ set rerouted 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
     set name [$net getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name] && $net ni $opens} continue
     odb::dbWire_destroy [$net getWire]
     incr rerouted
 }
