@@ -27,8 +27,8 @@ HANDOFF_ASYNCHRONOUS := rst_n aresetn mbist_en
 # measured on the layout that is handed off. The runs name that layout
 # in every delivered SDC.
 HANDOFF_LEVELS := rxeq_top rxeq_part
-HANDOFF_RUN_rxeq_top ?= run top_rel13
-HANDOFF_RUN_rxeq_part ?= run part_rel13
+HANDOFF_RUN_rxeq_top ?= run top_rel14
+HANDOFF_RUN_rxeq_part ?= run part_rel14
 HANDOFF_BUILD_rxeq_top = $(HANDOFF_TOP)
 HANDOFF_BUILD_rxeq_part = $(HANDOFF_PART)
 HANDOFF_SDC_TOLERANCE ?= 0.001
