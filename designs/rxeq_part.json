@@ -66,7 +66,7 @@
       "+test=est_seqlock",
       "+test=axi_map",
       "+test=shift4",
-      "+test=paced,skew,stopped,resume_alone,capture_frame,capture_stop_frame,capture_split_start"
+      "+test=paced,skew,stopped,resume_alone,capture_frame,capture_stop_frame,capture_split_start,capture_resume,capture_skipped_end,capture_alone_overrun,capture_reorder,capture_jitter"
     ]
   },
   "spec": "doc/plan.rst",
