@@ -24,8 +24,8 @@ Each row names what covers it on the final build:
 - the project's own checks by their make target,
 - earlier runs by their name in the run table.
 
-The status column gives the result in the sign-off of release 1.3, which
-is part_rel13 for the partition and top_rel13 for the top. A later
+The status column gives the result in the sign-off of release 1.4, which
+is part_rel14 for the partition and top_rel14 for the top. A later
 change to the architecture is reviewed the same way and added here.
 
 .. list-table::
@@ -82,7 +82,7 @@ change to the architecture is reviewed the same way and added here.
        a formal proof (``formal/run.sh``, in ``make ci``).
      - passes: 1,361 cycles at 8 lanes, lagged carriers included; at 16
        lanes the workload passes in sign-off's extra bench run (1,249 cycles
-       in top_rel13)
+       in top_rel14)
    * - O4
      - A stolen burst carries normal training sequence 2. Correlating only the
        configured sequence gives wrong timing and taps, and the soft bits go

@@ -1,20 +1,20 @@
 Kaikoura-RXEQ integration notes
 ===============================
 
-Kaikoura-RXEQ (``rxeq_top``) is a hard block of 4,365.6 x 2,176.8 um in IHP
+Kaikoura-RXEQ (``rxeq_top``) is a hard block of 4,365.6 x 2,182.8 um in IHP
 SG13G2. It holds four copies of the partition ``rxeq_part`` (1,050 x
-1,867.32 um) in one row under a supply band at the north edge, and a strip
+1,874.88 um) in one row under a supply band at the north edge, and a strip
 with the top's own logic and two SRAMs along the south edge. These notes
 give what the chip team needs to place the block, feed it, clock it, test
 it and sign it off.
 
 Figures from the layout are taken from the build of record, which was made
-from a clean checkout: the partition of run part_rel13 under the top of
-run top_rel13. Each table names the run that gave its figures, so that a new
+from a clean checkout: the partition of run part_rel14 under the top of
+run top_rel14. Each table names the run that gave its figures, so that a new
 build refreshes them table by table. ``make handoff`` writes the views of
 that build to build/handoff with a MANIFEST.
 
-Both levels pass sign-off (part_rel13 and top_rel13).
+Both levels pass sign-off (part_rel14 and top_rel14).
 
 Outline and pins
 ----------------
@@ -37,42 +37,43 @@ south        ``s_axi_*``, from x = 2,412.5 to 2,563.7 um      106   Metal4
 ============ ================================================ ===== ===========
 
 Exact pin shapes are in the LEF abstract, which the read-back holds equal to
-the routed database (top_rel13).
+the routed database (top_rel14).
 
 Supply
 ------
 
 All current enters at the ten taps on TopMetal2 at the north edge. Each tap
-is 10 um wide and 10 um deep, from y = 2,166.8 um to the edge. The chip's
+is 10 um wide and 10 um deep, from y = 2,172.8 um to the edge. The chip's
 core ring must reach every tap. Inside, the ``VDD`` taps join a TopMetal2
 bar and the ``VSS`` taps drop to a TopMetal1 bar, and TopMetal2 straps of
 both nets run south over the whole block.
 
 The peak load is a slot with bursts on all eight carriers. The sign-off run
-top_rel13 measured 119.7 mW for it (typical corner, the workload of the
-testbench on the final netlist, each partition at its own run's 24.6 mW).
-The table gives each tap's current at 1.25 times that power (149.6 mW,
-124.7 mA per net at 1.2 V). The split between taps comes from the same
+top_rel14 measured 120.5 mW for it (typical corner, the workload of the
+testbench on the final netlist, each partition at its own run's 24.8 mW).
+The table gives each tap's current at 1.25 times that power (150.6 mW,
+125.5 mA per net at 1.2 V). The split between taps comes from the same
 run's static IR analysis at the workload's power, as the current in the
-grid segments that leave each tap, scaled by 1.25.
+TopMetal2 segments that leave each tap, scaled by 1.25.
 
 ====== ============== ========== ============
 net    x (um)         width (um) current (mA)
 ====== ============== ========== ============
-VDD    475.36         10         32.0
-VDD    1,315.36       10         25.8
-VDD    2,155.36       10         20.3
-VDD    2,995.36       10         22.1
-VDD    3,835.36       10         24.4
-VSS    505.36         10         29.7
-VSS    1,345.36       10         25.4
-VSS    2,185.36       10         22.4
-VSS    3,025.36       10         23.2
-VSS    3,865.36       10         24.0===== ============== ========== ============
+VDD    475.36         10         32.1
+VDD    1,315.36       10         26.0
+VDD    2,155.36       10         20.4
+VDD    2,995.36       10         22.4
+VDD    3,835.36       10         24.6
+VSS    505.36         10         29.9
+VSS    1,345.36       10         25.5
+VSS    2,185.36       10         22.5
+VSS    3,025.36       10         23.3
+VSS    3,865.36       10         24.3
+====== ============== ========== ============
 
-The block's own static drop at the workload's power is 0.29% (3.47 mV) on
-``VDD`` and 0.67% (8.08 mV) on ``VSS`` (top_rel13), and 0.12% inside a
-partition (part_rel13), against the specification's 0.8% at each level. Of
+The block's own static drop at the workload's power is 0.28% (3.37 mV) on
+``VDD`` and 0.67% (8.02 mV) on ``VSS`` (top_rel14), and 0.093% inside a
+partition (part_rel14), against the specification's 0.8% at each level. Of
 the 24 mV (2%) per rail at 1.25 times peak power, each level of the block
 takes half, so the drop in the chip's ring up to the taps is not the
 block's to judge. Note that the power rests on the kit's typical SRAM
@@ -105,20 +106,22 @@ register of both levels (the partitions' registers through their own
 trees).
 
 ============================= ============= ============= =============
-figure (top_rel13)            slow          typical       fast
+figure (top_rel14)            slow          typical       fast
 ============================= ============= ============= =============
-``clk`` insertion, abstract   2.95 to 3.49  1.89 to 2.28  1.30 to 1.59
-``aclk`` insertion, abstract  2.84 to 2.88  1.80 to 1.83  1.23 to 1.26
-``clk`` flat, 15,505 regs     2.99 to 3.41                1.33 to 1.61
-``clk`` skew, flat            0.419                       0.278
-``aclk`` flat, 69 regs        2.87 to 2.91                1.26 to 1.30
+``clk`` insertion, abstract   2.75 to 3.23  1.78 to 2.10  1.21 to 1.46
+``aclk`` insertion, abstract  2.72 to 2.79  1.73 to 1.79  1.18 to 1.23
+``clk`` flat, 15,561 regs     2.80 to 3.28                1.25 to 1.53
+``clk`` skew, flat            0.474                       0.273
+``aclk`` flat, 69 regs        2.75 to 2.82                1.22 to 1.28
 ============================= ============= ============= =============
 
 All figures are in ns, for a rising edge at the pin. The limits are the
 specification's 5.1 ns insertion and 0.7 ns skew. The abstract's ``clk``
-maximum lies 0.08 ns above the flat registers' at the slow corner, because
-it counts the partitions' SRAM clock pins (up to 3.51 ns flat), and 0.02 ns
-below them at the fast corner.
+maximum for a rising edge lies 0.05 ns below the flat registers' at the
+slow corner and 0.07 ns below at the fast corner (flat figures from ``make
+checks``), so the chip should balance against the flat figures where they
+are larger. The partitions' SRAM clock pins reach 3.28 ns flat at the slow
+corner.
 
 Port budgets
 ------------
@@ -156,7 +159,7 @@ the late arrival that its ``-max`` delays add and the early one that its
 ``-min`` delays add, and it sets the clocks propagated. The figures depend
 on the corner, so there is one SDC for each level, mode and corner. They
 were measured by ``make handoff`` on the layout that is handed off
-(top_rel13 and part_rel13, with their SPEF), with the clock-arrival script
+(top_rel14 and part_rel14, with their SPEF), with the clock-arrival script
 that sign-off installs and in the same kind of session as sign-off: one
 OpenROAD session for each mode and corner, clocks propagated, 5% OCV. Each SDC names that run, the sha1
 of the database and SPEF that were timed and the commit that wrote it.
@@ -165,9 +168,9 @@ The modes give the same figures.
 ========== ========= ================================= ============= =============
 level      clock     register at the slow corner       slow (ns)     fast (ns)
 ========== ========= ================================= ============= =============
-top        ``clk``   ``u_merge.drop_count[5]_reg``     3.359, 3.039  1.440, 1.303
-top        ``aclk``  ``u_regs.xfer_wstrb_reg``         3.045, 2.755  1.326, 1.200
-partition  ``clk``   ``u_mfc.m2_high[2][4]_reg``       2.012, 1.820  0.838, 0.758
+top        ``clk``   ``u_rrc.ring_pointer[31]_reg``    3.129, 2.831  1.349, 1.220
+top        ``aclk``  ``u_regs.s_axi_rdata[6]_reg``     2.926, 2.647  1.281, 1.159
+partition  ``clk``   ``u_mlse.branch[156]_reg``        1.845, 1.669  0.768, 0.695
 ========== ========= ================================= ============= =============
 
 Each pair is the late and the early arrival. The fast corner picks a
@@ -218,13 +221,13 @@ shift clock.
 ============== ============================== ========== =====================
 level          ``scan_in``, ``scan_out`` bits chains     longest chain (flops)
 ============== ============================== ========== =====================
-top            0 to 7                         8          231 (top_rel13)
-partition p    8+8p to 15+8p                  8 each     434 (part_rel13)
+top            0 to 7                         8          231 (top_rel14)
+partition p    8+8p to 15+8p                  8 each     436 (part_rel14)
 ============== ============================== ========== =====================
 
-A load of the longest chain takes 434 shift cycles, 21.7 us at 20 MHz. The
-top holds 1,686 scan flops (top_rel13) and each partition 3,472
-(part_rel13). The scan outputs are driven by the last flop of each chain.
+A load of the longest chain takes 436 shift cycles, 21.8 us at 20 MHz. The
+top holds 1,686 scan flops (top_rel14) and each partition 3,486
+(part_rel14). The scan outputs are driven by the last flop of each chain.
 
 Memory BIST
 -----------
@@ -256,14 +259,14 @@ layers, and the core ring reaches the taps from the north on TopMetal2.
 The GDS contains the block's density fill on every layer from Activ to
 TopMetal2 and the fill cells of both levels. The chip's own fill must stay
 outside the outline. The merged GDS of the block passes the kit's density
-rules, and each level passes its DRC, LVS and antenna checks (part_rel13
-and top_rel13).
+rules, and each level passes its DRC, LVS and antenna checks (part_rel14
+and top_rel14).
 
 Views
 -----
 
 ``make handoff`` builds every view from the build of record and reads it
-back in fresh sessions (run record Sign-off of the new layout, Hand-off).
+back in fresh sessions (run record Sign-off of release 1.4, Hand-off).
 Each delivered SDC is read back in an OpenROAD session that runs in a
 mount namespace with an empty file system over the sign-off command's
 folder, so that nothing of it can be read. The routed layout timed there
@@ -311,79 +314,52 @@ carry only their metal areas. The partition's own abstract carries the
 same figures, so the top's antenna checks judge the partition inputs too
 (run record Antenna figures on the abstract pins).
 
-Changes since release 1.2
--------------------------
-
-Release 1.3 keeps the outline, pin shapes and supply taps of the releases
-before it (``make handoff-compare``). For the chip team the changes are:
-
-- Function. The two streams of a carrier are ordered by a count of their
-  slot-start markers that frame-start markers do not reset. A stream takes
-  its place from the other stream of its carrier at its first slot-start
-  marker after ``rst_n`` and at the frame start on which it returns from
-  being two slots behind (Kaikoura-RXEQ specification, Capture). A frame
-  start that reaches one antenna first, a stream that stops before a frame
-  start, and streams that start on either side of a slot-start marker now
-  give each event once, when both streams have the sample. The streams may
-  start at any sample of a slot (Kaikoura-RXEQ interface, Sample stream).
-  Ports, registers, packets and the slot number in ``m_sb_tuser`` are
-  unchanged.
-- Layout. Both levels were laid out again from synthesis. The partition
-  inside is 3.78 um taller (1,050 x 1,867.32 um), which the supply band
-  above it absorbs, and every figure in these notes is refreshed from the
-  new layout.
-
-Changes since release 1.1
--------------------------
-
-Release 1.2 keeps the outline, pin shapes and supply taps of releases 1.0
-and 1.1 (``make handoff-compare``). For the chip team the changes are:
-
-- Function. A carrier's midamble event and window close are judged slot by
-  slot, so its two streams may run apart by the leads that the interface
-  gives (antenna 0 up to 64 sample periods ahead, antenna 1 up to 7), and a
-  stream that stops raises no further event (Kaikoura-RXEQ interface,
-  Sample stream). An ``aresetn`` that asserts while the ``clk`` side takes
-  a register write no longer reaches the write's direction flag, so the
-  write lands whole or not at all. Ports, registers and packets are
-  unchanged.
-- Constraints. ``shift`` leaves ``scan_en`` free, so its budget is timed
-  (Port budgets). The delivered ``shift`` SDCs follow.
-- Layout. Both levels were laid out again. The partition is 1,863.54 um
-  high, 3.78 um more than in release 1.1, and the top's supply band took
-  the difference.
-
 Changes since release 1.0
 -------------------------
 
-Release 1.1 keeps release 1.0's outline, pin shapes and supply taps, which
-``make handoff-compare`` holds to 1.0's LEF, so the chip's floorplan takes
-the new block unchanged. For the chip team the changes are:
+This is release 1.4. Against release 1.0, the block a chip team may
+already hold, the changes are:
 
+- Outline. The block is 4,365.6 x 2,182.8 um, 6 um taller than release
+  1.0 and exactly 2:1, so that the supply band keeps its room above a
+  partition at 54% utilization. The supply taps sit at the north edge and
+  moved up with it. Every signal pin keeps release 1.0's shape and place
+  (``make handoff-compare``).
 - Function. The burst scheduler lets a closed second half preempt the
   other carrier's first half, so a lagged carrier meets the 3,000-cycle
   latency at any rate that the sample stream accepts, with the streams of
   each partition fed at one rate (Kaikoura-RXEQ specification, Scheduling
-  and Lagged carriers, and Kaikoura-RXEQ interface, Sample stream). Ports,
-  registers and packets are unchanged.
+  and Lagged carriers). Either stream of a carrier may lead within the
+  interface's leads (antenna 0 up to 64 sample periods, antenna 1 up to
+  7), which one leads may change from slot to slot, and the streams may
+  start at any sample of a slot. A stream may stop and come back at a
+  later slot-start marker; a stream that the other has passed by two
+  slot-start markers is held out of the events until its next frame
+  start, a window that a stop leaves open does not close, and a first half
+  whose samples the stream that runs on alone overwrites is dropped and
+  counted in ``DROP_COUNT`` (Kaikoura-RXEQ specification, Capture, and
+  Kaikoura-RXEQ interface, Sample stream). An ``aresetn`` that asserts
+  while the ``clk`` side takes a register write leaves the write whole or
+  not at all. Ports, registers, packets and the slot number in
+  ``m_sb_tuser`` are as in release 1.0.
 - Constraints. The delivered SDCs stand alone, one for each level, mode
-  and corner, with the register arrivals as figures. Nothing needs to be
-  kept at a path on the chip team's machines.
+  and corner, with the register arrivals as figures. ``shift`` leaves
+  ``scan_en`` free, so its budget is timed (Port budgets).
 - LEF. Signal pins carry antenna figures.
 - GDS. Metal fill shapes are at least 2.0 um wide and 0.65 um apart on
   Metal1 to Metal5, which meets both readings of the kit's MFil.a1 and
   MFil.b.
-- Timing views, SPEF, netlists and GDS come from the new layout, and
-  every figure in these notes is refreshed from it.
+- Views. Timing views, SPEF, netlists and GDS come from release 1.4's
+  layout, and every figure in these notes is taken from it.
 
 Known limits
 ------------
 
 - The abstract's arcs are single figures for a sharp edge at each pin. With
   the SDC's ``sg13g2_buf_4`` drivers, the routed top's port slack is up to
-  53 ps below the abstract's at the slow corner (``scan_in[33]``, setup),
-  22 ps at the typical corner and 20 ps at the fast corner, where the
-  largest gap is a hold check on ``scan_in[35]`` (top_rel13).
+  54 ps below the abstract's at the slow corner (``scan_in[32]``, setup),
+  23 ps at the typical corner (``scan_in[35]``, setup) and 9 ps at the
+  fast corner (``scan_out[39]``) (top_rel14).
 - The abstract holds no on-chip variation inside the block. The chip must
   derate its arcs, and the flat sign-off with 5% OCV stays the reference.
 - ``rst_n``, ``aresetn`` and ``mbist_en`` are bounded by a maximum delay
@@ -393,14 +369,15 @@ Known limits
   the flow extracted. Sign-off extracts its own, so the port slacks of
   sign-off and of the delivered SDCs differ by the change in arrival
   between the two extractions. That change was not measured on
-  top_rel13.
+  top_rel14.
 - The parasitics hold no coupling to the density fill, because extraction
   reads the routed database and the fill lies in the GDS alone. A bound is
-  run with every metal fill shape grounded. In part_rel13 it moves the
-  worst setup slack at the slow corner from +0.185 to +0.152 ns and the
-  worst hold slack at the fast corner from +0.044 to +0.061 ns (Metal fill
-  in the timing). In top_rel13 it moves the worst setup slack at the slow
-  corner from +0.390 to +0.355 ns and the worst hold slack at the fast
-  corner from +0.076 to +0.095 ns.
-- The partition has 35,545 cells against 17,000 planned (part_rel13). Its
-  utilization after routing is 54.8% against the specification's 54%.
+  run with every metal fill shape grounded. In part_rel14 it moves the
+  worst setup slack at the slow corner from +0.164 to +0.135 ns and the
+  worst hold slack at the fast corner from +0.054 to +0.052 ns (Metal fill
+  in the timing). In top_rel14 it moves the worst setup slack at the slow
+  corner from +0.351 to +0.249 ns and the worst hold slack at the fast
+  corner from +0.061 to +0.089 ns.
+- The partition has 35,963 cells against 17,000 planned (part_rel14). Its
+  floorplan sizes the core at the specification's 54% of the synthesized
+  area, and its utilization after routing is 55.3%.
