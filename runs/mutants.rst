@@ -279,3 +279,38 @@ is not a promise of the specification. ``signoff run signoff/rxeq_part.toml
 --only mutants`` gives the same counts as before, 26 of 30 over all modules
 and 17 of 20 in control logic, with the same seven survivors. The top's
 draw does not contain the mutant. The bench is unchanged.
+
+Capture by whole slots (release 1.4)
+------------------------------------
+
+Release 1.4 changes ``rxeq_capture`` and ``rxeq_seq`` (run record Faults
+after release 1.3: streams that stop and come back), so both draws change
+with the RTL. The bench gains ``capture_resume``, ``capture_skipped_end``,
+``capture_alone_overrun``, ``capture_reorder`` and ``capture_jitter`` in its
+twelfth run.
+
+=================================== ============= ==================================================
+draw                                release 1.3   release 1.4
+=================================== ============= ==================================================
+partition, all modules              26 of 30      26 of 30 (87%)
+partition, control                  17 of 20      17 of 20 (85%)
+top, all modules                    29 of 30      28 of 30 (93%)
+top, control                        15 of 20      14 of 20 (70%)
+=================================== ============= ==================================================
+
+The partition draw keeps the seven survivors listed above, at the lines of
+the present RTL. The top draw's survivors are these:
+
+- ``rxeq_capture`` line 162, the write enable of stream 2's stale flag in
+  partition 1 stuck at 1. The flag then copies the stale flag of whichever
+  stream writes a marker. It differs only while a stream of partition 1 is
+  stale, and no run stops a stream outside partition 0.
+- ``rxeq_rrc`` line 296, a bit of the clipping compare.
+- Control: ``rxeq_sb_pack`` line 249, ``rxeq_seq`` line 530 (the drop
+  pulse), ``rxeq_soft`` line 167, ``rxeq_mlse`` lines 113 and 184, and
+  ``rxeq_mfc`` line 83 (the pace check of a second half that starts
+  before its window closes).
+
+The control figure of the top draw stands exactly at its bar of 70%. The
+capture survivor is not argued equivalent: a stop run on a carrier of
+partition 1 would kill it, and none was added in this release.

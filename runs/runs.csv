@@ -16,7 +16,7 @@ rxeq_part,part_clock_tree,cts,0.036,0.000,0.028,,,629210,8be5177-dirty,slow corn
 rxeq_part,part_global_route,grt,,,,770,,,8be5177-dirty,overflow over u_ring1 and u_ring0; best attempt 599 edges with corridor buffers on 348 nets; detailed routing not started
 rxeq_top,top_clock_tree_trial,cts,-8.598,,-26.672,,,,c82da40-dirty,tree on the placed partition view whose clock pin claims 8.98 ns of insertion; repair stopped at RSZ-0060; without that insertion the trunk reaches u_part1/clk at 5.73 ns
 rxeq_part,part_floorplan_corridor,grt,-0.109,-0.510,0.112,0,,,1984bee,soft blockages on north rows and corridor; 40 um rows under ring buffer 1; spare reach 140 um; placed WNS -0.267
-rxeq_part,part_first_route,route,-0.797,-3.683,-0.045,0,0,,688fd60-dirty,first detailed route (0 router markers, 0 antennas); whole signoff run: routing drc lvs ir equiv pass; SRAM outputs 140 fF over 64; hold misses into SRAM inputs at typical and fast
+rxeq_part,part_first_route,route,-0.797,-3.683,-0.045,0,0,,688fd60-dirty,first detailed route (0 router markers; 0 antennas); whole signoff run: routing drc lvs ir equiv pass; SRAM outputs 140 fF over 64; hold misses into SRAM inputs at typical and fast
 rxeq_top,top_clock_tree,cts,0.956,0.000,0.137,,,,58fa724,H-tree trunk 1.71 to 1.73 ns to the partition pins; flat insertion 3.593 ns and skew 0.522 ns at the slow corner on placed partition views
 rxeq_top,top_global_route_trial,grt,0.061,0.000,0.100,0,,,58fa724,clocks on Metal4 and Metal5; adjustments 0.3 0.3 0.15 0.15; supply band closed to signals; 671 diodes at partition pins; placed partition views
 rxeq_part,part_final,final,-0.575,-3.745,0.065,0,46858,642835,718c068,whole signoff run: routing and drc open on minimum area after the ECO's full reroute (Metal2 8115; M2.d 39589); slack open on u_mfc; 6 SRAM BIST address pins over slew; hold met; lvs ir equiv gatesim pass; decap 77.9%
@@ -42,3 +42,7 @@ rxeq_part,part_rel12b,final,0.118,0.000,0.054,0,0,651123,bab9f23,release 1.2 sig
 rxeq_top,top_rel12b,final,0.231,0.000,0.049,0,0,248560,bab9f23,release 1.2 sign-off on part_rel12b (top from its floorplan on the new views; ECO unchanged); flat clock skew 0.557 ns; every own check passes; SIGNOFF PASS (30 checks)
 rxeq_part,part_rel13,final,0.153,0.000,0.039,0,0,647196,5e95815,release 1.3 sign-off from a clean clone (layout inputs of 9c5f8b0: a carrier's streams ordered by slot-start markers); from synthesis; ECO unchanged in both rounds; registers at the slow corner 1.821 to 2.243 ns; 35545 cells; 54.8% routed; die 1050 x 1867.32; SIGNOFF PASS (29 checks)
 rxeq_top,top_rel13,final,0.387,0.000,0.074,0,0,250200,5e95815,release 1.3 sign-off on part_rel13 (top from synthesis; ECO unchanged); flat clock skew 0.419 ns; every own check passes; SIGNOFF PASS (30 checks)
+rxeq_part,part_rel14_detour,final,,,,0,,,06b2333,first layout of the capture by whole slots; two register-tree clock nets detoured round the survivor store (1083 and 1416 um against 446 and 418 um alone); register clock arrival 1.884 to 2.749 ns at the slow corner after routing; other figures not kept; led to the clock guides of bd3c810
+rxeq_part,part_rel14_open,final,,,,0,,,bd3c810,sign-off of the layout with clock guides FAILED parasitics on spare_25_low_0 (one NAND2's pins on an island of the extracted network; LVS passed); register clock arrival 1.592 to 2.080 ns; other figures not kept; led to the ECO reroute of 18a9f2e
+rxeq_part,part_rel14,final,0.139,0.000,0.049,0,0,663370,60f423e,release 1.4 sign-off on the layout of make signoff at 145813e (layout inputs of 18a9f2e) from a clean clone; from synthesis; ECO round 1 upsized 10 cells and routed 22 nets again and round 2 routed spare_25_low_0 again; 35963 cells; 55.3% routed; die 1050 x 1874.88; sign-off run again at 60f423e with the five capture cases in the twelfth bench run; SIGNOFF PASS (29 checks)
+rxeq_top,top_rel14,final,0.356,0.000,0.063,0,0,250320,145813e,release 1.4 sign-off on part_rel14's layout (top from synthesis; die 4365.6 x 2182.8; ECO unchanged); flat clock skew 0.474 ns; every own check passes; SIGNOFF PASS (30 checks)
