@@ -32,8 +32,12 @@ The last lines of the two runs of record::
 The first partition run of ``make signoff`` at 145813e ended with the same
 line as the partition's above.
 
-Both are runs with ``--record``. ``signoff run --release`` was not run on
-this build.
+Both are runs with ``--record``. ``signoff run --release`` ran at the
+partition on the same build at 60f423e and gave::
+
+    SIGNOFF PASS rxeq_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+It was not run at the top.
 
 Earlier builds of this release
 ------------------------------
@@ -193,7 +197,7 @@ Grounded fill costs the top 0.102 ns of setup at the slow corner, against
 What was not run or not met
 ---------------------------
 
-- ``signoff run --release`` at either level.
+- ``signoff run --release`` at the top.
 - ``make bench-lanes16`` was not run on this RTL; the 16-lane workload ran
   in sign-off's extra bench run of top_rel14 instead (above).
 - The partition's utilization after routing is 55.3%, 1.3 points above

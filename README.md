@@ -165,9 +165,10 @@ Open:
     tree at its root while the registers' clock arrival spreads by more
     than 0.6 ns at the slow corner. In release 1.4 they spread by less and
     it added nothing.
-  - `signoff run --release` was not run on release 1.4's build, for want
-    of time in the session that made it; the release rests on the two
-    `--record` runs of `make signoff`, which run every check but the
+  - `signoff run --release` passes at the partition (30 checks, at
+    60f423e on part_rel14's layout) but was not run at the top, for want
+    of time in the session that made it; the top rests on its
+    `--record` run of `make signoff`, which runs every check but the
     comparison with the recorded figures.
   - The stricter antenna deck (own check) finds two gates side by side in
     partition 3's area, at (3751.6, 258 to 260) um in the top, with a
