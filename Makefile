@@ -164,6 +164,7 @@ ci:
 	$(MAKE) LEVEL=rxeq_top synth
 	signoff run signoff/rxeq_top.toml --early build/rxeq_top/synth.v -j 4 --out $(CI)/top-early
 	$(MAKE) bench-capture
+	$(MAKE) bench-cases
 
 # SIGN-OFF
 # Both levels from the committed sources to GDS, the sign-off command on
@@ -342,6 +343,19 @@ bench-capture: $(LAG_BENCH)
 	done; exit $$status
 
 .PHONY: bench-capture
+
+# BENCH BAD INPUTS
+# Each patch under tests/cases/bench changes the RTL in a copy of the
+# sources, and the bench built from that copy must fail its Run line's test
+# with the message of its Expected line.
+BENCH_CASES := $(sort $(wildcard tests/cases/bench/*.patch))
+
+bench-cases:
+	@failed=0; for case in $(BENCH_CASES); do \
+	    scripts/bench_case.sh $$case || failed=1; \
+	done; exit $$failed
+
+.PHONY: bench-cases
 
 # Every case under tests/cases must make its check fail, with its message.
 CASES := $(sort $(wildcard tests/cases/*.patch) $(wildcard tests/cases/*.sh))

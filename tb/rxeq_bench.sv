@@ -2865,6 +2865,22 @@ module rxeq_bench;
 
   // TEST: BIST WITH TRAFFIC
 
+  // Kaikoura-RXEQ specification, Test, Memory BIST: mbist_done rises on the 15,374th clk edge after mbist_en rises at
+  // the pin, when the synchronizer takes mbist_en at the first edge. The bench changes mbist_en half a period before an
+  // edge, so that edge always takes it.
+  localparam longint MBIST_DONE_EDGES = 15374;
+
+  // Value of cycle at the first falling clk edge at which mbist_done is high, -1 while it is low. cycle counts the
+  // rising edges, so the difference to the value of cycle when mbist_en rose is the number of the edge it rose on.
+  longint mbist_done_rise = -1;
+
+  always @(negedge clk) begin
+    if (mbist_done !== 1'b1)
+      mbist_done_rise <= -1;
+    else if (mbist_done_rise < 0)
+      mbist_done_rise <= cycle;
+  end
+
   task automatic test_mbist_traffic();
     logic [31:0] value;
     int waited;
@@ -2908,7 +2924,11 @@ module rxeq_bench;
       if (waited > 400000)
         fatal("mbist_done did not rise within 400000 cycles");
     end
-    $display("NOTE BIST finished %0d cycles after mbist_en rose", cycle - rise_cycle);
+    wait (mbist_done_rise >= 0);
+    $display("NOTE BIST finished %0d cycles after mbist_en rose", mbist_done_rise - rise_cycle);
+    if (mbist_done_rise - rise_cycle != MBIST_DONE_EDGES)
+      fail($sformatf("mbist_done rose on clk edge %0d after mbist_en rose, the specification gives %0d",
+                     mbist_done_rise - rise_cycle, MBIST_DONE_EDGES));
     if (mbist_fail)
       fail("mbist_fail high after BIST of fault-free memories");
     drive_point();
