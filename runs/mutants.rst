@@ -314,3 +314,53 @@ the present RTL. The top draw's survivors are these:
 The control figure of the top draw stands exactly at its bar of 70%. The
 capture survivor is not argued equivalent: a stop run on a carrier of
 partition 1 would kill it, and none was added in this release.
+
+BIST length at the ports
+------------------------
+
+A fault of one line in the BIST controller passed every test in CI:
+``rxeq_mbist`` line 79 with ``last_element`` at element 6 instead of 5.
+The controller then runs a seventh element (up r0, w0) on every SRAM, so
+BIST takes 12 operations per word, and with fault-free memories nothing
+fails; only ``mbist_done`` rises later. ``mbist_traffic`` printed the edge
+on which it rose but did not check it.
+
+The run now fails unless ``mbist_done`` rises on the 15,374th ``clk`` edge
+after ``mbist_en`` rises, the figure of the Kaikoura-RXEQ specification
+(Test, Memory BIST). The bench changes ``mbist_en`` half a period before an
+edge, so the synchronizer takes it at the first edge. The design gives
+15,374; the fault gives 18,446:
+
+::
+
+  NOTE BIST finished 18446 cycles after mbist_en rose
+  BENCH FAIL [BIST] cycle 48591: mbist_done rose on clk edge 18446 after mbist_en rose, the specification gives 15374
+
+``make bench-cases``, which ``make ci`` runs, builds the bench on a copy of
+the RTL with that fault (tests/cases/bench/mbist_last_element.patch) and
+requires that line. The gate-level BIST simulation of the final netlists
+counts the operations at every SRAM's BIST port against 10 per word, so it
+would also fail on a netlist with the fault; it runs in ``make signoff``,
+not in CI.
+
+Sign-off's function checks on the changed bench at commit 36e112b,
+``signoff run --only lock,design,bench,mutants,coverage``: the top's from
+the clean-clone CI run (``-j 8``), the partition's from a run of its own
+(``-j 8``) beside it:
+
+=================================== ========================= =========================
+check                               top                       partition
+=================================== ========================= =========================
+bench                               16 of 16 items, runs      15 of 15 items, runs
+                                    101 s in all              114 s in all
+mutants, all                        28 of 30 (93.3%)          26 of 30 (86.7%)
+mutants, control                    14 of 20 (70.0%)          17 of 20 (85.0%)
+coverage, own bench                 99.1% lines, 97.9%        PASS (bars met; the run
+                                    branches                  prints no percentages)
+=================================== ========================= =========================
+
+The survivors of both draws are those listed under Capture by whole slots
+(release 1.4); neither draw contains the BIST controller's line 79. The
+top's figures are the design's own bench alone; the 98.2% of branches in
+top_rel14 includes sign-off's extra 16-lane run, which the function run
+does not make.

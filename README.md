@@ -67,6 +67,21 @@ What changed since release 1.3:
   `capture_alone_overrun`, `capture_reorder` and `capture_jitter`, which
   also run in `make bench-capture`.
 
+### Since release 1.4
+
+The bench's `mbist_traffic` run now fails unless `mbist_done` rises on the
+15,374th `clk` edge after `mbist_en`, the specification's figure (Test,
+Memory BIST), and `make ci` runs `make bench-cases`, which requires that
+failure from the bench built on a BIST controller with a seventh March C-
+element (commit 36e112b). Neither the RTL nor the layout changed, so the
+sign-off runs of record stay part_rel14 and top_rel14, which ran the bench
+before this check. Sign-off's function checks were run again on the new
+bench at both levels (`signoff run --only lock,design,bench,mutants,coverage`)
+and pass: the top's mutant draw gives 28 of 30 and 14 of 20 as in
+top_rel14, the partition's gives 26 of 30 and 17 of 20 as in part_rel14, and the top's own bench covers 99.1%
+of lines and 97.9% of branches (run record Mutants of the RTL against the
+testbench, BIST length at the ports).
+
 ## Targets and results
 
 The figures come from the `make signoff` of the new layout at commit
@@ -254,7 +269,7 @@ It runs the lock comparison, the design, testbench, mutant and coverage
 checks of `signoff`, the arbiter proof, the model's decode check, the
 partition's flow through placement with the floorplan check, the bad inputs
 of the flow's and the layout scripts' checks, `signoff run --early` on
-both levels, and `make bench-capture`.
+both levels, `make bench-capture` and `make bench-cases`.
 
 Outside CI:
 - `make signoff` builds both levels from the committed sources to GDS, runs
@@ -285,6 +300,13 @@ Outside CI:
   of a carrier leads, once at a slot-start marker and at random over
   twelve slots.
 
+- `make bench-cases` builds the bench on a copy of the RTL with each patch
+  under tests/cases/bench applied, and requires the failure that the
+  patch's Expected line names. Its one case runs a seventh March C-
+  element in the BIST controller, which `mbist_traffic` must catch by the
+  edge on which `mbist_done` rises (15,374 in the specification, 18,446
+  with the fault).
+
 Tools the project needs, all used where they are installed:
 
 | tool | use |
@@ -292,7 +314,7 @@ Tools the project needs, all used where they are installed:
 | `signoff` | the project's sign-off (`signoff help`); only SIGNOFF PASS is signed off |
 | Yosys with `read_slang` | synthesis |
 | OpenROAD and OpenSTA | floorplan, placement, clock tree, routing, extraction, timing, views |
-| Verilator | testbench, through `signoff`, `make bench-lanes16` and `make bench-lag` |
+| Verilator | testbench, through `signoff`, `make bench-lanes16`, `make bench-lag`, `make bench-capture` and `make bench-cases` |
 | Icarus Verilog | gate-level scan, reset and BIST simulation |
 | SymbiYosys with Z3 | the merge arbiter proof |
 | Python 3 with NumPy | the reference model, the test-case generator and the wire RC fit |
